@@ -1,0 +1,36 @@
+# TOOL COMMANDS
+THREADS ?= 2
+SYNTH_THREADS ?= 8
+BUILD ?= build/argun_evc
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+# SYNTHESIS
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC := constraints/argun_evc.func.sdc
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(SYNTH_RTL) design.json
+	@mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(DESIGN_TOP) $(SYNTH_SDC) $(SYNTH_RTL) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+# eqcheck-synth proves the synthesized netlist, eqcheck-place the placed one with its scan chains, both
+# against the RTL. The checker refuses paths through links, so it runs in the real build folder.
+EQ_ROOT = $(abspath $(shell realpath -m $(BUILD)))/eqcheck
+
+.PHONY: eqcheck eqcheck-%
+eqcheck: eqcheck-place
+
+eqcheck-%: $(BUILD)/%/$(DESIGN_TOP).v $(SYNTH_NETLIST) tools/eqcheck.tcl tools/eqcheck.yaml
+	@mkdir -p $(EQ_ROOT)
+	gatesyn tools/eqcheck.tcl $(EQ_ROOT)/$* $< $(SYNTH_DIR)/stages $(DESIGN_TOP) $(SYNTH_RTL) \
+	  > $(EQ_ROOT)/$*.prepare.log 2>&1 || { tail -20 $(EQ_ROOT)/$*.prepare.log; exit 1; }
+	cd $(EQ_ROOT)/$* && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep "Verdict" run.log || tail -20 run.log; exit $$status
