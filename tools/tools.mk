@@ -25,7 +25,7 @@ synth: $(SYNTH_NETLIST)
 # against the RTL. The checker refuses paths through links, so it runs in the real build folder.
 EQ_ROOT = $(abspath $(shell realpath -m $(BUILD)))/eqcheck
 
-.PHONY: eqcheck eqcheck-%
+.PHONY: eqcheck eqcheck-synth eqcheck-place
 eqcheck: eqcheck-place
 
 eqcheck-%: $(BUILD)/%/$(DESIGN_TOP).v $(SYNTH_NETLIST) tools/eqcheck.tcl tools/eqcheck.yaml
@@ -34,3 +34,11 @@ eqcheck-%: $(BUILD)/%/$(DESIGN_TOP).v $(SYNTH_NETLIST) tools/eqcheck.tcl tools/e
 	  > $(EQ_ROOT)/$*.prepare.log 2>&1 || { tail -20 $(EQ_ROOT)/$*.prepare.log; exit 1; }
 	cd $(EQ_ROOT)/$* && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep "Verdict" run.log || tail -20 run.log; exit $$status
+
+# TOOL CHECK
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	  $$tool --version | head -1; \
+	done
