@@ -1,0 +1,85 @@
+DESIGN := argun_evc
+BUILD := build/$(DESIGN)
+THREADS ?= 4
+
+-include tools/tools.mk
+
+PNR ?= $(error PNR is not set: tools/tools.mk names the place-and-route command)
+SYNTH_NETLIST ?= $(error SYNTH_NETLIST is not set: tools/tools.mk names the synthesized netlist)
+SDC ?= constraints/$(DESIGN).func.sdc
+OPENROAD ?= openroad -no_init -no_splash -exit
+
+.DEFAULT_GOAL := place
+.PHONY: floorplan pdn place cts route final early picture check-floorplan check-floorplan-bad FORCE
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+# STAGES
+# A stage runs again when the content of its inputs changes: each keeps a checksum list of
+# its scripts, its part of flow/config.tcl and the database before it, renewed only when
+# that list differs.
+STAGES := floorplan pdn place cts route final
+floorplan_inputs = $(SYNTH_NETLIST) $(SDC) flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pins.tcl
+floorplan_config := COMMON|FLOORPLAN|SCAN
+pdn_inputs = $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/pdn.tcl
+pdn_config := COMMON|POWER GRID
+place_inputs = $(BUILD)/pdn/$(DESIGN).odb $(SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl
+place_config := COMMON|SCAN|PLACEMENT
+cts_inputs = $(BUILD)/place/$(DESIGN).odb $(SDC) flow/setup.tcl flow/cts.tcl
+cts_config := COMMON|CLOCK TREE
+route_inputs = $(BUILD)/cts/$(DESIGN).odb $(SDC) flow/setup.tcl flow/route.tcl
+route_config := COMMON|ROUTING
+final_inputs = $(BUILD)/route/$(DESIGN).odb $(SDC) flow/setup.tcl flow/final.tcl
+final_config := COMMON|FINAL
+
+# Sections of flow/config.tcl start at a comment in capitals
+section_program := BEGIN { n = split(want, w, "|"); for (i = 1; i <= n; i++) keep["\# " w[i]] = 1 } \
+  /^\# [A-Z][A-Z ]*$$/ { on = ($$0 in keep) } on
+
+$(BUILD)/%/inputs.md5: $$($$*_inputs) flow/config.tcl FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
+	  awk -v want='$($*_config)' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
+	  echo '$(PNR)' | md5sum | sed 's/-$$/command/'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+$(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.md5
+	@echo "$*: running"
+	@start=$$(date +%s); \
+	BUILD=$(BUILD) STAGE=$* THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) \
+	  $(PNR) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/$*.log; echo "$*: failed, see $(BUILD)/$*/$*.log"; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(BUILD)/$*/elapsed_s; \
+	echo "$*: done in $$(cat $(BUILD)/$*/elapsed_s) s"
+
+$(STAGES): %: $(BUILD)/%/$(DESIGN).odb
+
+.PRECIOUS: $(BUILD)/%/inputs.md5 $(BUILD)/%/$(DESIGN).odb
+
+# FLOORPLAN CHECK
+PLACED_DEF := $(BUILD)/place/$(DESIGN).def
+CHAINS := $(BUILD)/place/chains.txt
+
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	DEF=$(PLACED_DEF) CHAINS=$(CHAINS) SDC_FILE=$(SDC) $(OPENROAD) checks/check_floorplan.tcl
+
+# A placed layout with one macro turned the wrong way must fail the check
+BAD_DEF := $(BUILD)/check/wrong_orientation.def
+check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb tests/cases/floorplan_wrong_orientation.sed
+	@mkdir -p $(dir $(BAD_DEF))
+	sed -f tests/cases/floorplan_wrong_orientation.sed $(PLACED_DEF) > $(BAD_DEF)
+	@if cmp -s $(PLACED_DEF) $(BAD_DEF); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if DEF=$(BAD_DEF) CHAINS=$(CHAINS) SDC_FILE=$(SDC) $(OPENROAD) checks/check_floorplan.tcl \
+	    > $(BUILD)/check/wrong_orientation.log 2>&1; then \
+	  echo "bad input passed the floorplan check"; exit 1; fi
+	@grep "MISS.*orientation" $(BUILD)/check/wrong_orientation.log \
+	  || { echo "the check failed, but not on the orientation"; tail $(BUILD)/check/wrong_orientation.log; exit 1; }
+
+# EARLY SIGN-OFF
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
+
+# PICTURE
+picture: $(BUILD)/place/$(DESIGN).odb
+	DEF=$(PLACED_DEF) PNG=doc/layout_placed.png WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/picture.tcl

@@ -1,0 +1,477 @@
+set passed 0
+set missed 0
+
+proc pass {what} {
+  incr ::passed
+  puts "PASS $what"
+}
+
+proc miss {what detail} {
+  incr ::missed
+  puts "MISS $what: $detail"
+}
+
+proc expect {condition what detail} {
+  if {[uplevel 1 [list expr $condition]]} {
+    pass $what
+  } else {
+    miss $what [uplevel 1 [list subst $detail]]
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc overlaps {a b} {
+  return [expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2]
+    && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}]
+}
+
+proc box_list {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc find_unit {unit} {
+  set found {}
+  foreach macro $::macros {
+    if {[lsearch -exact [split [$macro getName] "./"] $unit] >= 0} {
+      lappend found $macro
+    }
+  }
+  return $found
+}
+
+# Buffers, inverters and delay cells that repair puts on a net: {input output inverts}
+proc repeater {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match "sg13g2_inv_*" $master]} {
+    return {A Y 1}
+  }
+  if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]} {
+    return {A X 0}
+  }
+  return {}
+}
+
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc tagged {inverted found} {
+  return [expr {$inverted ? [linsert $found 0 inverted] : $found}]
+}
+
+# Driver of a net, back through repeaters: {port NAME} or {pin INSTANCE PIN}, with
+# "inverted" in front when an odd number of inverters lies between
+proc source_of {net} {
+  set inverted 0
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return [tagged $inverted [list port [plain_name [$port getName]]]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set kind [repeater $inst]
+    if {$kind eq ""} {
+      return [tagged $inverted [list pin [$inst getName] [[$driver getMTerm] getName]]]
+    }
+    set inverted [expr {$inverted ^ [lindex $kind 2]}]
+    set net [[$inst findITerm [lindex $kind 0]] getNet]
+  }
+  return {}
+}
+
+# Whether a net reaches an output port, forward through repeaters and without inversion
+proc reaches_port {net name} {
+  set front [list [list $net 0]]
+  for {set depth 0} {[llength $front] > 0 && $depth < 100} {incr depth} {
+    set next {}
+    foreach item $front {
+      lassign $item net inverted
+      foreach port [$net getBTerms] {
+        if {[plain_name [$port getName]] eq $name && !$inverted} {
+          return 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set kind [repeater [$iterm getInst]]
+        if {[$iterm isInputSignal] && $kind ne ""} {
+          set out [[[$iterm getInst] findITerm [lindex $kind 1]] getNet]
+          if {$out ne "NULL"} {
+            lappend next [list $out [expr {$inverted ^ [lindex $kind 2]}]]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return 0
+}
+
+proc run_checks {} {
+  global tech_lef cell_lef macro_lefs libs corners sdc_file
+
+  # DESIGN
+  source flow/config.tcl
+  if {[info exists ::env(SDC_FILE)]} {
+    set sdc_file $::env(SDC_FILE)
+  }
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  foreach lib $libs(slow) {
+    read_liberty $lib
+  }
+  read_def $::env(DEF)
+  read_sdc $sdc_file
+
+  set block [ord::get_db_block]
+  set ::dbu [$block getDbUnitsPerMicron]
+  set die [box_list [$block getDieArea]]
+  # The core is the die less the flow's margins, since a DEF carries no core outline
+  set core_x0 [expr {[lindex $die 0] + round($core_margin_x * $::dbu)}]
+  set core_y0 [expr {[lindex $die 1] + round($core_margin_y * $::dbu)}]
+  set core_x1 [expr {[lindex $die 2] - round($core_margin_x * $::dbu)}]
+  set core_y1 [expr {[lindex $die 3] - round($core_margin_y * $::dbu)}]
+  set core_width [um [expr {$core_x1 - $core_x0}]]
+  set core_height [um [expr {$core_y1 - $core_y0}]]
+
+  # SETTINGS
+  set layers {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend layers [$layer getName]
+    }
+  }
+  set top [lindex $allowed_signal_layers end]
+  foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+    lassign $range low high
+    expect {[lsearch -exact $allowed_signal_layers $low] >= 0 && $high eq $top} \
+      "$kind routing layers $low-$high" {must lie within [join $allowed_signal_layers ,] and end on $top}
+  }
+  lassign $utilization_band low high
+  expect {$utilization >= $low && $utilization <= $high} "utilization target $utilization" \
+    {outside $low to $high}
+
+  # OUTLINE
+  set ratio [expr {$core_width / $core_height}]
+  expect {abs($ratio - $aspect_ratio) <= 0.02 * $aspect_ratio} \
+    [format "core %.1f x %.1f um, ratio %.3f" $core_width $core_height $ratio] \
+    {differs from $aspect_ratio with the long side north}
+
+  set ::macros {}
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      lappend ::macros $inst
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE"} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  expect {$used >= $low && $used <= $high} [format "utilization %.1f%%" [expr {100 * $used}]] \
+    {outside [expr {100 * $low}]% to [expr {100 * $high}]%}
+
+  # MACROS
+  expect {[llength $::macros] == [llength $north_row] + [llength $south_row]} \
+    "[llength $::macros] macros" {expected [expr {[llength $north_row] + [llength $south_row]}]}
+  foreach {side units orient} [list north $north_row $north_orient south $south_row $south_orient] {
+    set west $core_x0
+    set previous ""
+    foreach unit $units {
+      set found [find_unit $unit]
+      if {[llength $found] != 1} {
+        miss "macro $unit" "[llength $found] instances match"
+        continue
+      }
+      set macro [lindex $found 0]
+      set box [box_list [$macro getBBox]]
+      lassign $box x0 y0 x1 y1
+      expect {[$macro getOrient] eq $orient} "macro $unit orientation" {[$macro getOrient], expected $orient}
+      if {$side eq "north"} {
+        expect {$y1 == $core_y1} "macro $unit flush with the north edge" {top at [um $y1], core at [um $core_y1]}
+      } else {
+        expect {$y0 == $core_y0} "macro $unit flush with the south edge" {bottom at [um $y0], core at [um $core_y0]}
+      }
+      expect {$x0 >= $west} "macro $unit in row order" {starts at [um $x0], west of $previous}
+      set west $x1
+      set previous $unit
+    }
+  }
+  set low_box [find_unit u_rob_lo]
+  set high_box [find_unit u_rob_hi]
+  if {[llength $low_box] == 1 && [llength $high_box] == 1} {
+    expect {[[$low_box getBBox] xMax] == [[$high_box getBBox] xMin]} "reorder SRAMs abutted" \
+      {gap of [um [expr {[[$high_box getBBox] xMin] - [[$low_box getBBox] xMax]}]] um}
+  }
+
+  # KEEP-OUTS
+  set halo [expr {round($macro_halo * $::dbu)}]
+  set keepouts {}
+  foreach macro $::macros {
+    lassign [box_list [$macro getBBox]] x0 y0 x1 y1
+    lappend keepouts [list [expr {$x0 - $halo + 1}] [expr {$y0 - $halo + 1}] \
+      [expr {$x1 + $halo - 1}] [expr {$y1 + $halo - 1}]]
+    set box [$macro getHalo]
+    set ok [expr {$box ne "NULL"}]
+    if {$ok} {
+      foreach side [box_list $box] {
+        set ok [expr {$ok && $side >= $halo}]
+      }
+    }
+    expect {$ok} "halo of [$macro getName]" {missing or under $macro_halo um}
+  }
+  set rows_inside 0
+  foreach row [$block getRows] {
+    foreach keepout $keepouts {
+      if {[overlaps [box_list [$row getBBox]] $keepout]} {
+        incr rows_inside
+      }
+    }
+  }
+  expect {$rows_inside == 0} "no rows in macro keep-outs" {$rows_inside rows reach into them}
+  set cells_inside 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach keepout $keepouts {
+      if {[overlaps [box_list [$inst getBBox]] $keepout]} {
+        incr cells_inside
+      }
+    }
+  }
+  expect {$cells_inside == 0} "no cells in macro keep-outs" {$cells_inside cells inside}
+
+  # PINS
+  set gaps {}
+  foreach {row pin_gaps} [list $north_row $north_pin_gaps $south_row $south_pin_gaps] {
+    foreach gap $pin_gaps {
+      lassign $gap index patterns
+      set west [expr {$index == 0 ? $core_x0 : [[[lindex [find_unit [lindex $row $index-1]] 0] getBBox] xMax]}]
+      set east [expr {$index == [llength $row] ? $core_x1 : [[[lindex [find_unit [lindex $row $index]] 0] getBBox] xMin]}]
+      lappend gaps [list $patterns $west $east [expr {$row eq $north_row ? "north" : "south"}]]
+    }
+  }
+  set pin_layers [list $pin_layer_horizontal $pin_layer_vertical]
+  set faults {}
+  set count 0
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getNet] ne "NULL" && [[$port getNet] getSigType] in {POWER GROUND}} {
+      foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+            lappend faults "$name has a supply pin on [[$box getTechLayer] getName]"
+          }
+        }
+      }
+      continue
+    }
+    incr count
+    set side [expr {[string match hit* $name] ? "north" : "south"}]
+    set where ""
+    foreach gap $gaps {
+      lassign $gap patterns west east gap_side
+      foreach pattern $patterns {
+        if {$where eq "" && [string match $pattern $name]} {
+          set where $gap
+        }
+      }
+    }
+    if {$where eq "" || [lindex $where 3] ne $side} {
+      lappend faults "$name has no gap on the $side edge"
+      continue
+    }
+    lassign $where patterns west east
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        lassign [box_list $box] x0 y0 x1 y1
+        set edge_ok [expr {$side eq "north" ? $y1 == [lindex $die 3] : $y0 == [lindex $die 1]}]
+        if {!$edge_ok} {
+          lappend faults "$name is not on the $side edge"
+        } elseif {$x0 < $west || $x1 > $east} {
+          lappend faults "$name at [um $x0] um lies outside its gap [um $west] to [um $east] um"
+        } elseif {[lsearch -exact $pin_layers $layer] < 0} {
+          lappend faults "$name is on $layer"
+        }
+      }
+    }
+  }
+  expect {[llength $faults] == 0} "$count signal pins on their edges and gaps, supply pins on TopMetal1" \
+    {[join [lrange $faults 0 9] {; }]}
+
+  # ROUTING LAYERS
+  set high_wires 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial]} {
+      foreach shape [$wire getShapes] {
+        if {[$shape isVia]} {
+          continue
+        }
+        if {[lsearch -exact $allowed_signal_layers [[$shape getTechLayer] getName]] < 0} {
+          incr high_wires
+        }
+      }
+    }
+  }
+  expect {$high_wires == 0} "signal wires on [join $allowed_signal_layers ,] only" {$high_wires shapes above}
+  set top_supply 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+          incr top_supply
+        }
+      }
+    }
+  }
+  expect {$top_supply == 0} "nothing on TopMetal2" {$top_supply supply shapes there}
+
+  # SCAN FLOPS
+  set scan_masters [dict values $scan_twins]
+  set plain 0
+  set flops {}
+  foreach cell [all_registers -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set name [$master getName]
+    if {[lsearch -exact $scan_masters $name] >= 0} {
+      dict set flops [$inst getName] $inst
+    } elseif {[lsearch -exact $scan_sequential_ok $name] < 0} {
+      incr plain
+    }
+  }
+  expect {$plain == 0} "[dict size $flops] flops are scan flops" {$plain sequential cells without scan}
+
+  # SCAN CHAINS
+  set owner {}
+  foreach {clock count} $scan_chains {
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+      dict set owner [get_full_name $cell] $clock
+    }
+  }
+  set file [open $::env(CHAINS)]
+  set chains {}
+  set chain ""
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[lindex $line 0] eq "chain"} {
+      set chain [lindex $line 1]
+      dict set chains $chain [dict create clock [lindex $line 2] in [lindex $line 3] \
+        out [lindex $line 4] length [lindex $line 5]]
+      set members($chain) {}
+    } elseif {$chain eq ""} {
+      error "$::env(CHAINS): a flop before the first chain line"
+    } else {
+      lappend members($chain) [string trim $line]
+    }
+  }
+  close $file
+
+  set expected 0
+  foreach {clock count} $scan_chains {
+    incr expected $count
+    set found 0
+    dict for {number chain} $chains {
+      if {[dict get $chain clock] eq $clock} {
+        incr found
+      }
+    }
+    expect {$found == $count} "$count chains on $clock" {found $found}
+  }
+  expect {[dict size $chains] == $expected} "[dict size $chains] chains" {expected $expected}
+
+  set seen {}
+  dict for {number chain} $chains {
+    set clock [dict get $chain clock]
+    set order $members($number)
+    set faults {}
+    if {[llength $order] != [dict get $chain length] || [llength $order] == 0} {
+      lappend faults "[llength $order] flops listed for [dict get $chain length]"
+    }
+    set previous [list port [dict get $chain in]]
+    foreach name $order {
+      if {![dict exists $flops $name]} {
+        lappend faults "$name is no scan flop"
+        continue
+      }
+      if {[dict exists $seen $name]} {
+        lappend faults "$name is in two chains"
+      }
+      dict set seen $name 1
+      if {![dict exists $owner $name] || [dict get $owner $name] ne $clock} {
+        lappend faults "$name is not clocked by $clock"
+      }
+      set inst [dict get $flops $name]
+      set feed [source_of [[$inst findITerm SCD] getNet]]
+      if {$feed ne $previous} {
+        lappend faults "$name scan input comes from {$feed}, not {$previous}"
+      }
+      if {[source_of [[$inst findITerm SCE] getNet]] ne [list port $scan_enable_port]} {
+        lappend faults "$name scan enable does not come from $scan_enable_port"
+      }
+      set previous [list pin $name Q]
+    }
+    set last [lindex $order end]
+    if {[string match $sync_first_stage $last]} {
+      lappend faults "ends on the synchronizer stage $last"
+    }
+    if {[dict exists $flops $last]
+        && ![reaches_port [[[dict get $flops $last] findITerm Q] getNet] [dict get $chain out]]} {
+      lappend faults "$last does not drive [dict get $chain out]"
+    }
+    foreach name $order next [lrange $order 1 end] {
+      if {[string match $sync_first_stage $name] && [dict exists $flops $name]} {
+        set follower [dict get $flops $name]
+        set loads {}
+        foreach iterm [[[$follower findITerm Q] getNet] getITerms] {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend loads [[$iterm getInst] getName]
+          }
+        }
+        if {$loads ne [list $next]} {
+          lappend faults "synchronizer stage $name is followed by $next, not by its second stage {$loads}"
+        }
+      }
+    }
+    expect {[llength $faults] == 0} "chain $number on $clock, [llength $order] flops" \
+      {[join [lrange $faults 0 5] {; }]}
+  }
+  set unchained [expr {[dict size $flops] - [dict size $seen]}]
+  expect {$unchained == 0} "every scan flop is in a chain" {$unchained are not}
+}
+
+if {[catch run_checks message]} {
+  puts "ERROR floorplan check could not run: $message"
+  exit 2
+}
+puts "check_floorplan: $passed passed, $missed failed"
+exit [expr {$missed > 0 ? 1 : 0}]

@@ -1,0 +1,102 @@
+# COMMON
+set design argun_evc
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$design"}]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_1p RM_IHPSG13_1P_1024x64_c2_bm_bist
+set sram_2p RM_IHPSG13_2P_1024x32_c2_bm_bist
+set macro_lefs [list $sram_dir/lef/$sram_1p.lef $sram_dir/lef/$sram_2p.lef]
+
+set corners {slow fast}
+set libs(slow) [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${sram_1p}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${sram_2p}_slow_1p08V_125C.lib]
+set libs(fast) [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${sram_1p}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${sram_2p}_fast_1p32V_m55C.lib]
+set rc_script $platform_dir/setRC.tcl
+
+set sdc_file constraints/argun_evc.func.sdc
+set derate 0.05
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set site CoreSite
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal2 Metal5}
+set allowed_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# FLOORPLAN
+set utilization 0.56
+set utilization_band {0.52 0.62}
+set aspect_ratio 3.0
+set core_margin_x 10.08
+set core_margin_y 7.56
+set macro_halo 10.0
+# Rows shorter than a TopMetal1 pitch may miss every strap, so they are dropped
+set row_min_width 82.0
+
+# Each row lists its macros west to east. A gap weight stands before, between and after
+# them, and shares out the width that the macros leave free.
+set north_row {u_cal0 u_cal1 u_rob_lo u_rob_hi u_cal2}
+set north_gaps {0 1 1 0 1 1}
+set north_orient R0
+set south_row {u_cal3 u_cal4 u_cal5 u_cal6 u_cal7}
+set south_gaps {0 0.5 1 1 0.5 0}
+set south_orient MX
+
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_margin 15.0
+
+# North gaps, west to east, and the hit port over each
+set north_pin_gaps {{1 hit0_*} {2 hit1_*} {4 hit2_*} {5 hit3_*}}
+# South gaps: the serializer beside the centre, the rest next to it
+set south_pin_gaps {{3 {evt_*}} {2 {cfg_* clk_* rst_n test_mode scan_*}}}
+
+# SCAN
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_sequential_ok {sg13g2_slgcp_1}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+# Chains by clock, numbered in this order from scan_in[0]
+set scan_chains {clk_core 4 clk_ro 2 clk_tx 1 clk_cfg 1}
+set scan_strip_width 60.0
+# First stages of the two-flop synchronizers, by instance name
+set sync_first_stage {*.stage1$*}
+
+# POWER GRID
+set rail_width 0.44
+set topmetal_width 6.0
+set topmetal_pitch 75.6
+set topmetal_offset 20.0
+set sram_strap_width 5.0
+set sram_strap_pitch 40.0
+set sram_strap_offset 10.0
+
+# PLACEMENT
+set place_density 0.62
+set timing_driven 1
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set hold_margin 0.1
+
+# ROUTING
+set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# FINAL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,130 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+# NETLIST
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN FLOPS
+# Swapped before the outline is sized, so that the scan flops' area counts, and before
+# the power grid, after which the swap is known to crash.
+scan_replace_flops
+
+# OUTLINE
+proc micron {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set site_object [$lib findSite $site]
+  if {$site_object ne "NULL"} {
+    break
+  }
+}
+set site_width [micron [$site_object getWidth]]
+set row_height [micron [$site_object getHeight]]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
+set core_width [snap [expr {$core_height * $aspect_ratio}] $site_width]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+# TRACKS
+# Metal1 to Metal5 on the cells' own grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_layers
+
+# MACROS
+proc find_macro {unit} {
+  global sram_1p sram_2p
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {($master eq $sram_1p || $master eq $sram_2p)
+        && [lsearch -exact [split [$inst getName] "./"] $unit] >= 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $unit"
+  }
+  return [lindex $found 0]
+}
+
+# Widths that the macros leave free go to the gaps by weight. North macros hang from the
+# core's north edge, south ones stand on its south edge.
+proc place_row {units weights orient edge} {
+  global core_margin_x core_margin_y core_width core_height site_width
+  set used 0.0
+  foreach unit $units {
+    set used [expr {$used + [micron [[[find_macro $unit] getMaster] getWidth]]}]
+  }
+  set free [expr {$core_width - $used}]
+  set unit_gap [expr {$free / [tcl::mathop::+ {*}$weights]}]
+  if {$free < 0} {
+    error "floorplan: row $units is [format %.1f $used] um wide, core only $core_width"
+  }
+  set x $core_margin_x
+  foreach unit $units weight [lrange $weights 0 end-1] {
+    set x [expr {$x + floor($weight * $unit_gap / $site_width) * $site_width}]
+    set inst [find_macro $unit]
+    set master [$inst getMaster]
+    set height [micron [$master getHeight]]
+    if {$edge eq "north"} {
+      set y [expr {$core_margin_y + $core_height - $height}]
+    } else {
+      set y $core_margin_y
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [micron [$master getWidth]]}]
+  }
+}
+
+place_row $north_row $north_gaps $north_orient north
+place_row $south_row $south_gaps $south_orient south
+
+# KEEP-OUTS
+# Rows are cut back around each macro, which keeps cells out of its halo.
+set halo [expr {round($macro_halo * $dbu)}]
+foreach unit [concat $north_row $south_row] {
+  odb::dbBox_create [find_macro $unit] $halo $halo $halo $halo
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# PINS
+source flow/pins.tcl
+
+save_stage

@@ -1,0 +1,41 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+read_stage pdn
+read_constraints
+set_layers
+
+# GLOBAL PLACEMENT
+set options [list -density $place_density]
+if {$timing_driven} {
+  lappend options -timing_driven
+}
+global_placement {*}$options
+
+# SCAN CHAINS
+scan_stitch $stage_dir/chains.txt
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_macros
+check_unconstrained
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_slack $stage_dir/clock_slack.rpt
+report_checks -path_delay max -group_path_count 5 -scenes slow -fields {slew capacitance fanout} \
+  > $stage_dir/setup.rpt
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+
+save_stage
