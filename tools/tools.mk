@@ -25,7 +25,7 @@ synth: $(SYNTH_NETLIST)
 # against the RTL. The checker refuses paths through links, so it runs in the real build folder.
 EQ_ROOT = $(abspath $(shell realpath -m $(BUILD)))/eqcheck
 
-.PHONY: eqcheck eqcheck-synth eqcheck-place
+.PHONY: eqcheck
 eqcheck: eqcheck-place
 
 eqcheck-%: $(BUILD)/%/$(DESIGN_TOP).v $(SYNTH_NETLIST) tools/eqcheck.tcl tools/eqcheck.yaml
