@@ -1,0 +1,180 @@
+Argun-EVC design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had no part in it and worked from the
+requirements and the plan alone. Each finding is a case worked through the plan that fails. A second
+review then worked through the plan as fixed. The fixes are part of *Argun-EVC specification* and
+*Argun-EVC interface*. Bench runs are named as in the specification, section "Verification", and
+results of the implementation runs are recorded in runs/.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Window of 4 bins, hits in bins 0, 2, 4, then 1. After bin 0 the drain jumped to bin 2, and
+       the on-time bin-1 hit was counted late. A hit written in the cycle that the drain left its
+       bin was filed behind it and came out about 64 bins later.
+     - serious
+     - The drain passes an empty bin only when the newest coarse time is a window ahead, and moves
+       to the nearest of the next non-empty bin and the window start. A write into the drain's bin
+       keeps the drain there, and lateness is judged against the bin held after the cycle.
+     - reorder: empty bins inside the window, a write in the cycle of a bin change, no late hit
+   * - R2
+     - Hits A (column 31, port 0), C (33) and B (32) on one row in one bin. Order A, B, C gives one
+       record, order A, C, B gives {A, B} and {C}, and the energy window then makes one event into
+       none or two. Because the order follows the clock phases, the stop runs could not compare
+       records.
+     - serious
+     - The specification states the order-dependent cases. The time test uses the entry's ToA span
+       grown by the window, and the earliest pixel breaks ties on {toa, row, column}. Records are
+       compared with the model only for order-free traffic, and other traffic by conservation.
+     - order, and stop_ro, stop_tx, stop_core on order-free traffic
+   * - R3
+     - Fixed bins of 16 slots, 2-hit clusters at about 8 hits a bin. One bin in 47 overflows, the
+       write side stalls all ports for about 256 cycles, and the rate falls to about 60 Mhit/s.
+       Keeping overflow rare left room for only 256 hits.
+     - serious
+     - 128 pages of 8 slots, with page links, free list and bin heads and tails in flip-flops. The
+       write side stalls only when no page is free or a hit lies 64 bins ahead.
+     - workload (``hit_rate_mhits`` at least 100), reorder (full buffer)
+   * - R4
+     - Port 0 at 40% of a 150 Mhit/s illumination, the others at 30 Mhit/s each. Round robin serves
+       each at 25 Mhit/s, port 0 falls 0.42 us behind each microsecond, and after about 6 us every
+       port-0 hit is late.
+     - serious
+     - The merge takes the FIFO head with the oldest coarse time, round robin on ties.
+     - workload with unequal port loads, no late hit
+   * - R5
+     - With the FIFO reset by either domain's reset, an ro soft reset cleared the FIFO's core side
+       at an arbitrary point of a core cycle. The merge could take a torn or stale word,
+       ``hitk_ready`` could fall mid-cycle, and ``evt_valid`` could drop between a record's words.
+     - serious
+     - A reset asserts asynchronously only in its own domain. The read side discards by a request
+       that reaches the write side through its synchronizer, and the write side waits for it. The
+       serializer finishes a started record unless its own domain resets. See S3 and S4.
+     - reset_ro, reset_tx, reset_core
+   * - R6
+     - All bins drained at coarse time 1,000, and the next frame's first hit at 2,000 lies more
+       than 63 bins ahead. The write side stalls, the drain has no bin to move to, and every
+       ``ready`` stays low. A ToA wrap made a whole frame late.
+     - serious
+     - When every bin is empty the next hit starts a new window (see S1), and the idle flush closes
+       every open cluster.
+     - reorder: frame gap and ToA wrap under traffic
+   * - R7
+     - Between frames the core is gated while calibration is loaded. The core side of the handshake
+       had no clock, and each new write replaced the pending one. Of 8,192 writes at most one
+       landed, and read-back returned stale data.
+     - serious
+     - The ring's busy bit is synchronized on the ungated branch and ORed into the gate enable
+       until the handshake has returned to zero. A dropped access sets STATUS.overrun.
+     - ring: load and read-back with the gate closed
+   * - R8
+     - A cfg soft reset cleared request, address and data while the core side had half-sampled the
+       request. Zeros or a torn word were written, and the core clock enable and thresholds
+       changed at an arbitrary core cycle.
+     - moderate
+     - The ring side of each handshake and CTRL are reset by ``rst_n`` alone. Thresholds are core
+       registers.
+     - ring: cfg soft reset during a load, then read-back
+   * - R9
+     - A single hit with T <= c3 has E = 0, passes with E_LOW = 0, and the centroid divides by
+       zero. A negative c0 or c2 wrapped E to about 65,000. Size wrapped at 64 hits.
+     - moderate
+     - Energy clamped to [0, 65535]. A cluster with zero energy skips the division, takes the
+       earliest pixel's centre and the ``zero_sum`` flag. Size saturates at 63.
+     - energy
+   * - R10
+     - The SRAMs need about 1.0 ns of hold on data and 0.85 ns on address at the slow corner,
+       against a clock-to-output of about 0.4 ns. That leaves about 0.6 ns missing on each of some
+       700 driven pins. The 2P read margin is 1.45 ns, not 1.8.
+     - moderate
+     - SRAM clock pins planned 0.3 to 0.5 ns early inside the 0.7 ns skew, bit masks tied high, one
+       delay cell budgeted for each remaining pin.
+     - hold at the slow and fast corners in the first full flow run (see runs/)
+   * - R11
+     - The unit table added to 28,700 cells, while the cluster table alone needs about 5,100 cells
+       of flops and enables. With about 8,500 scan flops the cells need about 0.85 mm2, not 0.66.
+     - moderate
+     - 34,000 cells at 16 entries and 0.85 mm2, core about 4,320 x 1,440 um. The number of entries
+       is set at the first synthesis to come nearest 31,000 cells.
+     - first synthesis and floorplan (see runs/)
+   * - R12
+     - A full calibration load of 8,192 frames of 80 bits takes 65 ms of simulated time, and each
+       gate-level run starts with random memories.
+     - moderate
+     - Each run loads through the ring only the pixels that its traffic uses.
+     - every run, ring
+   * - R13
+     - In ``shift`` a 40 ns ring output delay within a 40 ns period leaves -1.2 ns.
+     - moderate
+     - Port budgets bind in ``func``. The shift constraints give each port a quarter of the
+       period outside the block.
+     - shift-mode timing at sign-off (see runs/)
+   * - R14
+     - A track from (10, 70) to (13, 73) has a grown box of 9..14 x 69..74, so a second electron
+       at (13, 70), two pixels from the track, joins it.
+     - moderate
+     - Not adopted. Exact adjacency needs an occupancy map of about 64 flops an entry, some 1,000
+       flops at 16 entries. The specification states the bounding-box rule and this case.
+     - order
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - An empty buffer started at the first hit's time, which made older hits inside the window
+       late. Window of 8 bins, every bin empty. Hit A (coarse 105) is written and the drain takes
+       105. Hits B1 and B2 (coarse 103) follow, go into bin 105 as late hits and are read after A.
+       One electron gives two records, or none.
+     - serious
+     - An empty buffer starts the drain ``REORDER_WINDOW`` - 1 bins behind the first hit (98 here),
+       so B1 and B2 go into bin 103 on time and are read before A.
+     - reorder: first hit of an empty buffer followed by older hits, no late hit, one record
+   * - S2
+     - ``soft_rst_core`` changes on ``clk_cfg``, so a core soft reset can assert at any point of the
+       core cycle. If it clears a bank's address register 0.4 ns after the SRAM clock edge, inside
+       the 0.85 ns address hold, the access is disturbed, and a core reset alone corrupts the
+       calibration.
+     - serious
+     - A sequence on the ungated clock closes the root gate, asserts the core reset two cycles
+       later while no gated edge occurs, and releases it before the gate reopens. The calibration
+       is reloaded after each chip reset.
+     - reset_core: records and calibration read-back unchanged across core resets in mid-traffic;
+       reset_chip: reload
+   * - S3
+     - Clearing a FIFO write pointer on a soft reset could send an old record again. The pointer can
+       cross its synchronizer one cycle before the flush request, so the read side sees 0 against 5
+       and reads an old record.
+     - serious
+     - Pointers are reset by the chip reset only. A discard moves the read pointer to the
+       synchronized write pointer.
+     - reset_tx, reset_ro, reset_core: no duplicate hit or record
+   * - S4
+     - After a core reset with the shutter closed, the flush request waited at the stopped
+       ``clk_ro`` synchronizer. After the restart, hits taken while ``ready`` was still high were
+       discarded by the late flush. The first hits of the next frame were lost.
+     - serious
+     - Only the words shown by the synchronized write pointer at the end of the read-side reset are
+       discarded, and the write side holds ``ready`` low until that discard is done. A ``clk_ro``
+       that restarts while the core is still in reset can let two words in before ``ready`` falls,
+       so the chip top ends the core reset and opens the gate before the shutter opens.
+     - reset_core: core reset with ``clk_ro`` stopped, first hits of the next frame delivered

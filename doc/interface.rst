@@ -1,0 +1,623 @@
+Argun-EVC interface
+===================
+
+Argun-EVC meets the chip through four hit ports on ``clk_ro``, one serializer port on ``clk_tx``,
+the register ring on ``clk_cfg``, four clock inputs, the chip reset and the scan ports. Each
+handshake output is formed from flops of its clock domain and does not depend combinationally on
+the partner's valid or ready. Behaviour behind the ports is specified in *Argun-EVC specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 12 57
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 100 MHz, from the chip clock pad
+   * - ``clk_ro``
+     - in
+     - 1
+     -
+     - column bus clock, 80 MHz, stops when the shutter closes
+   * - ``clk_tx``
+     - in
+     - 1
+     -
+     - serializer clock, 125 MHz, stops in serializer standby
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - ring clock, 10 MHz, runs during configuration
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - chip reset, active low, asynchronous assertion
+   * - ``hitk_data`` (k = 0..3)
+     - in
+     - 40
+     - ``clk_ro``
+     - hit word of port k, columns 32k to 32k + 31
+   * - ``hitk_valid``
+     - in
+     - 1
+     - ``clk_ro``
+     - port k offers a hit
+   * - ``hitk_ready``
+     - out
+     - 1
+     - ``clk_ro``
+     - port k takes a hit
+   * - ``evt_data``
+     - out
+     - 32
+     - ``clk_tx``
+     - one half of an event record
+   * - ``evt_valid``
+     - out
+     - 1
+     - ``clk_tx``
+     - a word is offered
+   * - ``evt_last``
+     - out
+     - 1
+     - ``clk_tx``
+     - the word is the second half of its record
+   * - ``evt_ready``
+     - in
+     - 1
+     - ``clk_tx``
+     - the serializer takes the word
+   * - ``cfg_sdi``
+     - in
+     - 1
+     - ``clk_cfg``
+     - ring serial data in
+   * - ``cfg_stb``
+     - in
+     - 1
+     - ``clk_cfg``
+     - ring strobe, executes the frame held
+   * - ``cfg_sdo``
+     - out
+     - 1
+     - ``clk_cfg``
+     - ring serial data out, bit 79 of the segment
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in operation, 1 for scan
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 while the chains shift
+   * - ``scan_in``
+     - in
+     - 8
+     - chain clock
+     - chain inputs (chains 0 to 3 ``clk_core``, 4 and 5 ``clk_ro``, 6 ``clk_tx``, 7 ``clk_cfg``)
+   * - ``scan_out``
+     - out
+     - 8
+     - chain clock
+     - chain outputs
+
+Inputs are sampled on the rising edge of their clock, and outputs change only after a
+rising edge of its clock, except where a reset asserts. The timing budgets of the ports are given in
+*Argun-EVC specification*, section "Budgets".
+
+Hit ports
+---------
+
+A hit transfers at a rising ``clk_ro`` edge at which ``hitk_valid`` and ``hitk_ready`` are both
+high. The block reads ``hitk_data`` only at such an edge. ``hitk_ready`` does not depend on
+``hitk_valid`` and can fall without a transfer. It is low while the port's FIFO is full, while the
+``clk_ro`` domain is in reset and while a discard of the core side is pending. The block sorts
+hits by coarse time, and hits of one port that fall into one bin keep their order. The port that a
+hit arrives on is not checked against its column.
+
+.. list-table:: Hit word
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - bits
+     - field
+     - meaning
+   * - [39:33]
+     - column
+     - chip column, 0 to 127
+   * - [32:26]
+     - row
+     - chip row, 0 to 127, bit 6 tells the half
+   * - [25:16]
+     - tot
+     - time over threshold, ToT counts
+   * - [15:0]
+     - toa
+     - time of arrival, ToA counts, modular
+
+The calibration index of a hit is ``{row[5:0], column[6:0]}``.
+
+Serializer port
+---------------
+
+A word transfers at a rising ``clk_tx`` edge at which ``evt_valid`` and ``evt_ready`` are both
+high. While ``evt_valid`` is high and ``evt_ready`` low, ``evt_data`` and ``evt_last`` hold. Each
+record goes out as two words, bits [63:32] first with ``evt_last`` low, then bits [31:0] with
+``evt_last`` high.
+The two words can be separated by any number of cycles.
+
+A record is cut only by a reset of the ``clk_tx`` domain (the tx soft reset or the chip reset). The
+receiver then sees a first word that is followed by another first word, and drops it. A second word
+is not sent without its first.
+
+Event record
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - bits
+     - field
+     - meaning
+   * - [63]
+     - evicted
+     - the cluster was closed by eviction
+   * - [62]
+     - late
+     - some hit of the cluster was late
+   * - [61]
+     - zero_den
+     - some hit had ToT - c3 <= 0 and energy 0
+   * - [60]
+     - zero_sum
+     - the cluster's energy is 0, and the entry point is the earliest pixel's centre
+   * - [59:54]
+     - size
+     - hits in the cluster, saturating at 63
+   * - [53:38]
+     - energy
+     - sum of the hits' energies, saturated to 65535
+   * - [37:22]
+     - toa
+     - ToA of the earliest pixel
+   * - [21:11]
+     - entry_y
+     - entry row in pixels, 4 fractional bits
+   * - [10:0]
+     - entry_x
+     - entry column in pixels, 4 fractional bits
+
+Register ring
+-------------
+
+Frame
+~~~~~
+
+The ring segment is an 80-bit shift register on ``clk_cfg``. On each rising edge with ``cfg_stb``
+low it shifts by one, taking ``cfg_sdi`` into bit 0, and ``cfg_sdo`` shows bit 79. On a rising edge
+with ``cfg_stb`` high it does not shift and executes the frame that it holds. The host shifts a
+frame in bit 79 first, in 80 cycles, and then gives one cycle with ``cfg_stb`` high. While the next
+frame shifts in, the old contents of the segment leave on ``cfg_sdo``, bit 79 first. In a chain of
+blocks each segment holds its own frame, and all execute on the same strobe. A strobe held high for
+several cycles executes the frame once per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - bits
+     - field
+     - meaning
+   * - [79:77]
+     - op
+     - operation
+   * - [76:64]
+     - addr
+     - register address or calibration index
+   * - [63:0]
+     - data
+     - write data, or read data after READ_REG
+
+.. list-table:: Operations
+   :header-rows: 1
+   :widths: 6 16 78
+
+   * - op
+     - name
+     - action at the strobe
+   * - 0
+     - NOP
+     - none
+   * - 1
+     - WRITE_REG
+     - ring register ``addr`` takes ``data[31:0]``
+   * - 2
+     - READ_REG
+     - ``data`` of the segment takes ring register ``addr``, zero-extended, and ``op`` and ``addr``
+       stay, so that the next frame shifts the value out
+   * - 3
+     - WRITE_CORE
+     - core register ``addr`` takes ``data[15:0]``
+   * - 4
+     - READ_CORE
+     - RDATA takes core register or counter ``addr``, zero-extended
+   * - 5
+     - WRITE_CAL
+     - calibration word ``addr`` takes ``data[63:0]``
+   * - 6
+     - READ_CAL
+     - RDATA takes calibration word ``addr``
+   * - 7
+     - reserved
+     - none
+
+Core operations
+~~~~~~~~~~~~~~~
+
+Ops 3 to 6 are carried into the core by one four-phase handshake. The request, its payload and
+STATUS.busy are set at the strobe. Busy stays high until the handshake has returned to zero, and
+while it is high the root gate is held open. A core op strobed while busy is high is dropped, and
+STATUS.overrun is set. A READ_CORE or READ_CAL loads RDATA and sets STATUS.rdata_valid when it
+completes, and the next core op clears rdata_valid at its strobe.
+
+With ``clk_core`` running and the lookup pipeline free, RDATA is loaded about 4 ``clk_cfg`` cycles
+after the strobe, and busy falls about 7 cycles after it. Frames sent back to back, 81 cycles
+apart, therefore do not overrun. A READ_CORE returns the value of the register or counter in the
+core cycle in which the access runs. A READ_CAL reads the bank as it is after all earlier WRITE_CAL
+ops.
+
+Ring registers
+~~~~~~~~~~~~~~
+
+The ring registers are in the ``clk_cfg`` domain and are read with READ_REG.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 36 10 10 24
+
+   * - addr
+     - name
+     - bits
+     - access
+     - reset
+     - cleared by
+   * - 0x00
+     - CTRL
+     - [0] core_clk_en, [1] soft_rst_core, [2] soft_rst_ro, [3] soft_rst_tx, [4] soft_rst_cfg
+     - RW
+     - 0
+     - chip reset
+   * - 0x01
+     - STATUS
+     - [0] busy
+     - RO
+     - 0
+     - chip reset
+   * -
+     -
+     - [1] overrun, sticky, cleared by a WRITE_REG to STATUS with any data
+     - RO
+     - 0
+     - chip reset, cfg soft reset
+   * -
+     -
+     - [2] rdata_valid
+     - RO
+     - 0
+     - chip reset, cfg soft reset
+   * - 0x02
+     - RDATA_LO
+     - RDATA[31:0]
+     - RO
+     - 0
+     - chip reset, cfg soft reset
+   * - 0x03
+     - RDATA_HI
+     - RDATA[63:32]
+     - RO
+     - 0
+     - chip reset, cfg soft reset
+   * - 0x04
+     - ID
+     - 0x45564301 ("EVC", version 1)
+     - RO
+     - constant
+     -
+
+A WRITE_REG to CTRL writes all five bits. A soft reset bit holds its domain in reset while it is 1.
+Unknown addresses read 0, and writes to them or to read-only registers are ignored.
+
+Core registers and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core registers and counters are in the core domain and are reached with WRITE_CORE and
+READ_CORE. Reads are zero-extended to 64 bits in RDATA.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 8 12 46
+
+   * - addr
+     - name
+     - bits
+     - access
+     - reset
+     - cleared by
+   * - 0x00
+     - E_LOW
+     - 16
+     - RW
+     - 0
+     - chip reset
+   * - 0x01
+     - E_HIGH
+     - 16
+     - RW
+     - 0xFFFF
+     - chip reset
+   * - 0x02
+     - CLUSTER_WINDOW
+     - 16
+     - RW
+     - 32
+     - chip reset
+   * - 0x10
+     - HITS_IN
+     - 32
+     - RO
+     - 0
+     - chip reset, core soft reset
+   * - 0x11
+     - HITS_LATE
+     - 32
+     - RO
+     - 0
+     - chip reset, core soft reset
+   * - 0x12
+     - RECORDS
+     - 32
+     - RO
+     - 0
+     - chip reset, core soft reset
+   * - 0x13
+     - REJECTED
+     - 32
+     - RO
+     - 0
+     - chip reset, core soft reset
+   * - 0x14
+     - REJECTED_HITS
+     - 32
+     - RO
+     - 0
+     - chip reset, core soft reset
+   * - 0x15
+     - EVICTIONS
+     - 32
+     - RO
+     - 0
+     - chip reset, core soft reset
+   * - 0x16
+     - FLUSHES
+     - 32
+     - RO
+     - 0
+     - chip reset, core soft reset
+
+.. list-table:: Counter events
+   :header-rows: 1
+   :widths: 22 78
+
+   * - counter
+     - counts
+   * - HITS_IN
+     - hits taken from the hit FIFOs by the merge
+   * - HITS_LATE
+     - hits written late into the reorder buffer
+   * - RECORDS
+     - records written into the event FIFO
+   * - REJECTED
+     - clusters rejected by the energy window
+   * - REJECTED_HITS
+     - hits of rejected clusters (their count, not their saturated size)
+   * - EVICTIONS
+     - entries closed by eviction
+   * - FLUSHES
+     - FLUSH beats sent by the reorder buffer after the idle time
+
+Counters wrap at 2\ :sup:`32`. Unknown core addresses read 0, and writes to them and to the counters
+are ignored.
+
+Where requests meet
+-------------------
+
+The table gives, for each address or resource that two requests can reach in one cycle, which one
+wins, or that the order is free and what can differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - place
+     - requests
+     - outcome
+   * - reorder SRAM slot
+     - drain read and hit write
+     - They do not address one slot in one cycle, because a slot is read only after the write that
+       filled it.
+   * - reorder drain bin
+     - write of a hit for bin D (on time or late) and the drain reading the last entry of D
+     - The hit goes into D, the drain stays on D and reads the hit next. No hit is written behind
+       the drain.
+   * - reorder free list
+     - page freed by the drain and page taken by a write
+     - The freed page can be taken from the next cycle. Only a full buffer notices, by a stall of
+       one cycle.
+   * - merge
+     - FIFO heads of equal coarse time
+     - Round robin. Among different times the oldest wins.
+   * - calibration banks
+     - ring access and lookup in one cycle
+     - The ring access goes first and the lookup waits one cycle. A lookup that meets a WRITE_CAL
+       of its pixel thus gets the new word. Lookups that reached the banks earlier used
+       the old word.
+   * - calibration banks
+     - ring access and a pipeline held by backpressure
+     - The ring access waits until the pipeline moves, with busy high. Core register and counter
+       accesses do not wait.
+   * - core handshake
+     - a core op and another still in flight
+     - The second is dropped and overrun is set. The first completes.
+   * - core handshake
+     - a core op and a gated core
+     - The access opens the gate for its duration. The datapath runs in those cycles as well.
+   * - core handshake
+     - a core op and a core soft reset
+     - The gate is held closed, and the access waits with busy high. It runs after the reset ends
+       and the gate reopens. A second op in that time is dropped with overrun.
+   * - core handshake
+     - a core op and a stopped ``clk_core``
+     - The access waits with busy high and runs when the clock returns.
+   * - core handshake
+     - a core op in flight and a cfg soft reset
+     - The access completes in the core. If it is a read that returns during the reset, its result
+       is lost and rdata_valid stays 0. Core ops strobed during the reset are ignored without
+       overrun.
+   * - core handshake
+     - a core op and the chip reset
+     - The access is lost, and a calibration write may be incomplete.
+   * - root gate
+     - WRITE_REG clearing core_clk_en while a core op is in flight
+     - The gate stays open until the handshake has returned to zero.
+   * - counters
+     - READ_CORE and an increment in the same core cycle
+     - The read returns the value before that cycle's increment.
+   * - core registers
+     - WRITE_CORE and clusters in flight
+     - Order free. A cluster that is open or queued when E_LOW, E_HIGH or CLUSTER_WINDOW changes
+       may see the old value, the new one, or both. Change them between frames.
+   * - cluster table
+     - a hit matching several entries
+     - The lowest index takes the hit. Entries are never merged.
+   * - cluster table
+     - a hit and an entry closing on the same beat
+     - The closing entry takes no hit of that beat. A late hit that would have joined it opens a
+       new entry.
+   * - cluster table
+     - a hit needing an entry, a full table and entries closing on the same beat
+     - Nothing is evicted. The hit waits until a closed entry has been taken by the classifier.
+   * - cluster table
+     - eviction candidates with equal ``tmin``
+     - The lowest index is evicted.
+   * - cluster output
+     - several closed entries waiting
+     - The lowest index goes first. The order of records is free.
+
+Resets at the ports
+-------------------
+
+A port takes or offers no transfer while the logic behind it is in reset, apart from the restart
+case at the end of this section. Because the ro and tx soft resets and the chip reset assert at an
+arbitrary point of the port's cycle, a transfer offered in the cycle in which one of them asserts
+is undefined. The hit word may or may not be taken, and the serializer word may be cut. The chip
+top asserts the ro soft reset while the hit ports are idle or ``clk_ro`` is stopped, and the tx
+soft reset while ``evt_ready`` is low or ``clk_tx`` is stopped. The core soft reset acts only
+between gated core edges and does not meet a transfer in the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - reset
+     - hit ports
+     - serializer
+     - ring
+   * - chip
+     - ``hitk_ready`` low at once. FIFO contents lost. Ready again three ``clk_ro`` edges after
+       the core's first discard, which needs the root gate open.
+     - ``evt_valid`` low at once, record in progress cut, event FIFO emptied.
+     - Shift register, CTRL and handshake cleared, ``cfg_sdo`` 0, frame in progress lost.
+   * - ro soft
+     - ``hitk_ready`` low at once. Hits already taken are kept and delivered. Ready again at the
+       third ``clk_ro`` edge after the bit clears.
+     - Not affected.
+     - Not affected.
+   * - core soft
+     - ``hitk_ready`` low from at most two ``clk_ro`` edges after the core reset asserts. Every hit
+       taken until then is discarded at the end of the reset. Ready again three ``clk_ro`` edges
+       after the discard, which comes at the fourth gated edge after the gate reopens.
+     - Records already in the event FIFO are sent. Records still in the core are lost. No new
+       record until the core runs again.
+     - Core ops wait until the reset ends. Core registers and calibration are kept.
+   * - tx soft
+     - Not affected, apart from backpressure.
+     - ``evt_valid`` low at once, record in progress cut. Records in the event FIFO and those that
+       the core writes before it sees the discard request are dropped at the end of the reset.
+       Records still in the core are sent afterwards.
+     - Not affected.
+   * - cfg soft
+     - Not affected.
+     - Not affected.
+     - STATUS overrun, rdata_valid and RDATA cleared and held. WRITE_REG to CTRL works, other ops
+       are ignored. Frames shift. Ops are taken again from the fourth ``clk_cfg`` edge after the
+       bit clears, long before the next frame can be strobed.
+
+The ro and tx soft resets take effect even while their clock is stopped (the outputs above fall at
+once). The core soft reset runs its sequence on ``clk_core`` and acts only while that clock runs.
+Each domain leaves reset only on its own clock after its bit has cleared. After a chip reset
+``core_clk_en`` is 0. The core stays in reset, and the hit ports refuse hits, until the root gate
+first opens for ``core_clk_en`` or a ring access.
+
+A ``clk_ro`` that restarts while the core is still held in reset sees the discard request only
+through its synchronizer. The hit ports can then take up to two words after the restart, and
+those words are discarded with the rest. The core soft reset must therefore end, and the gate must
+open, before the shutter opens. Likewise, when the root gate opens while the tx soft reset is
+still held, the core can write up to two records before it sees the discard request, and those are
+dropped.
+
+Clock stops at the ports
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - clock stopped
+     - hit ports
+     - serializer
+     - ring and core
+   * - ``clk_ro``
+     - Frozen, no transfers. Hits already in the FIFOs flow on. After the restart the port takes
+       a hit by the third ``clk_ro`` edge when its FIFO has room.
+     - Records keep coming, and the frame's last clusters are closed by the idle flush.
+     - Not affected.
+   * - ``clk_tx``
+     - Taken until backpressure fills the buffers, then ``hitk_ready`` low.
+     - Frozen, also between the two words of a record, which resumes after the restart.
+     - Calibration accesses can wait on the held pipeline.
+   * - ``clk_core`` or root gate closed
+     - FIFOs fill, then ``hitk_ready`` low.
+     - Event FIFO drains, then ``evt_valid`` low.
+     - With the gate closed, a core op opens it. With ``clk_core`` stopped, a core op waits.
+   * - ``clk_cfg``
+     - Not affected.
+     - Not affected.
+     - Frozen. A core op in flight completes in the core and holds the root gate open until
+       ``clk_cfg`` returns and the handshake finishes.
+
+No clock stop loses or duplicates a hit or a record. The chip top stops ``clk_core`` only between
+whole pulses.

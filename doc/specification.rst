@@ -1,0 +1,794 @@
+Argun-EVC specification
+=======================
+
+Argun-EVC is the electron event classifier for one half of the 128 x 128 pixel matrix of our
+hybrid-pixel readout chip. It takes pixel hits from four column-group ports, sorts them by coarse
+time of arrival (ToA), converts each hit's time over threshold (ToT) into energy with that pixel's
+own calibration, joins neighbouring hits into clusters, rejects clusters outside an energy window
+and sends one 64-bit record for each accepted cluster to the chip serializer. The block is built
+flat in IHP SG13G2 with ten SRAMs, and its datapath runs at 100 MHz.
+
+Ports, record layouts and registers are specified in *Argun-EVC interface*. The chip-level
+sequences are in *Argun-EVC integration notes*.
+
+Data flow
+---------
+
+A hit passes the units below in order. Each unit accepts one beat a cycle with a valid/ready
+handshake and stalls only on backpressure from the unit after it, which runs back to the hit
+ports' ``ready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - unit
+     - clock
+     - job
+   * - ``evc_hit_fifo`` (four)
+     - ``clk_ro`` to core
+     - 8 x 40-bit asynchronous FIFO behind each hit port
+   * - ``evc_merge``
+     - core
+     - takes the FIFO head with the oldest coarse time, one hit a cycle
+   * - ``evc_reorder``
+     - core
+     - paged time-bin buffer over two 1024 x 32 two-port SRAMs
+   * - ``evc_calib``
+     - core
+     - eight 1024 x 64 single-port banks, bank output registers, eight-bank mux, ring access
+   * - ``evc_energy``
+     - core
+     - energy from ToT and four coefficients, energy times column and row
+   * - ``evc_cluster``
+     - core
+     - open-cluster table of ``CLUSTER_ENTRIES`` entries
+   * - ``evc_classify``
+     - core
+     - energy window, entry point, event record
+   * - ``evc_event_fifo``
+     - core to ``clk_tx``
+     - 8 x 64-bit asynchronous FIFO of records
+   * - ``evc_tx``
+     - ``clk_tx``
+     - two 32-bit words per record, registered at the south edge
+   * - ``evc_ring``, ``evc_cfg_cross``
+     - ``clk_cfg`` to core
+     - ring segment, ring registers, handshake into the core, core registers and counters
+   * - ``evc_clock_reset``
+     - all
+     - root clock gate, core soft-reset sequence, reset synchronizers
+
+The sustained rate is one hit per core cycle (100 Mhit/s) at the input and one record per two
+``clk_tx`` cycles (62.5 Mrecord/s) at the output. Because clusters average two or more hits, the
+serializer is not the limit in steady state.
+
+From the reorder buffer onwards the datapath carries beats of three kinds. A HIT beat carries one
+hit, a MARK beat only tells that the drain has moved to a new bin, and a FLUSH beat closes every
+open cluster. Each beat carries the drain bin that it belongs to and a late flag.
+
+Numbers and units
+-----------------
+
+* ToA is a 16-bit count of the matrix's ToA clock. The coarse time is ``toa[15:4]``
+  (``BIN_SHIFT`` = 4). One bin is 16 counts, and the bin index is the coarse time modulo 64.
+* All comparisons of ToA or coarse time are modular. Value a is before value b when a - b, taken as
+  a signed number of the same width, is negative. The result is right while the two values lie
+  less than half the range apart (32,768 counts, or 2,048 bins).
+* Column and row are 7-bit chip coordinates. Bit 6 of the row tells the half and is the same for
+  all hits of one instance.
+* Energy is a 16-bit unsigned number in the unit that the calibration coefficients define.
+* Entry coordinates are 11-bit numbers in pixels with 4 fractional bits. The centre of pixel n is
+  16n.
+
+Merge
+-----
+
+The merge holds the head of each hit FIFO and takes the one with the oldest coarse time. Age is
+measured on the circle of 12-bit coarse times that starts 2,048 bins behind the reorder buffer's
+drain bin. This keeps the order total across a ToA wrap. Heads of equal coarse time are served round
+robin. Hits of one port leave in the order in which they arrived.
+
+Reorder buffer
+--------------
+
+Storage
+~~~~~~~
+
+The two 1024 x 32 two-port SRAMs ``u_rob_lo`` and ``u_rob_hi`` act as one 1024 x 64 memory, written
+on port A and read on port B. A word holds the hit in bits [39:0] and the late flag in bit 40. The
+memory is managed as 128 pages of 8 slots, and the SRAM address is ``{page[6:0], slot[2:0]}``. Each
+of the 64 bins is a linked list of pages. Page links, the free-page list and the head, tail and
+fill of each bin are flip-flops, and allocation, linking and freeing take one cycle.
+
+Write side
+~~~~~~~~~~
+
+The write side takes one hit a cycle from the merge. Let c be the hit's coarse time, D the drain
+bin and N the newest coarse time written so far.
+
+* When every bin is empty, the hit starts a new window. N becomes c, D becomes
+  c - (``REORDER_WINDOW`` - 1), and the hit is written into bin c. The drain starts seven bins
+  behind the first hit so that older hits of the same window that follow it are on time.
+* Otherwise d = c - D is taken as a signed 12-bit number.
+
+  - With d < 0 the hit is late. It is written into bin D with its late flag set, and
+    ``HITS_LATE`` counts it.
+  - With d = 0 the hit is written into bin D.
+  - With 0 < d < 64 the hit is written into bin c modulo 64, and N becomes c if c is after N.
+  - With d >= 64 the write side stalls until the drain has come within 63 bins of the hit.
+
+* A hit that needs a new page while all 128 pages are in use stalls the write side. Only the tail
+  page of a bin can be part-filled. The buffer therefore holds 1,024 hits when the hits fill their
+  pages, and fewer when many bins hold a part-filled page.
+
+A hit written into bin D in a cycle keeps the drain on D for that cycle. Lateness is therefore
+judged against the bin that the drain holds after the cycle, and no hit is written behind the
+drain.
+
+Drain
+~~~~~
+
+The drain reads bin D, one entry a cycle in the order written, and sends each hit on as a HIT
+beat. It leaves D only when D is empty (an entry read in this cycle counts as gone), no hit is
+written into D in the same cycle, and one of these holds:
+
+* N - D >= ``REORDER_WINDOW`` (8),
+* the write side was stalled in the previous cycle,
+* ``IDLE_CYCLES`` (64) core cycles have passed without a hit written.
+
+It then moves, in the same cycle and without a bubble, to the nearest bin ahead of D among the
+non-empty bins, the bin of a hit waiting at the write side and, when the first condition holds,
+the window start N - 7. It does not move backwards. Only the restart of an empty buffer sets D
+anew, and that can put D behind its old value.
+
+A MARK beat is sent when D has changed since the last beat and no entry is read in that cycle, so
+that the cluster table sees time move. A mark does not take the place of a hit. A FLUSH beat is sent
+once when the idle time has expired with every bin empty and no hit waiting, and not again until
+a hit has been written. ``FLUSHES`` counts them.
+
+The read and the write do not address the same slot in one cycle, because a slot is read only
+after the write that filled it. A page is freed in the cycle that its last slot is read and can be
+allocated from the next cycle on.
+
+Parameters
+~~~~~~~~~~
+
+The window, the bin width and the idle time follow from four design assumptions. They are
+assumptions about the matrix and its column readout, not measurements, and the figures of the
+matrix replace them when they are known.
+
+#. One ToA count is 10 ns.
+#. The column readout delivers every hit at most 1.0 us (100 counts) after the newest hit that
+   its half has already delivered.
+#. A column bus that has nothing else to send delivers a new hit within one scan of its 32
+   columns, 32 ``clk_ro`` cycles (400 ns).
+#. The sustained input stays within the core rate of 100 Mhit/s. Faster bursts wait in the hit
+   FIFOs and in the matrix behind ``ready``.
+
+``BIN_SHIFT`` = 4. The bins' state is kept in flip-flops, which limits them to 64. Spread over
+64 bins, the 1,024 slots hold 16 hits a bin, and a 16-count bin (160 ns) receives 16 hits at
+100 Mhit/s. The 64-bin horizon (10.24 us) then spans the whole buffer at full rate. A narrower bin
+would stall the write side on the horizon with the buffer partly used, and a wider one would put
+more hits into each bin, inside which they keep their arrival order.
+
+``REORDER_WINDOW`` = 8. A hit of coarse time c is on time as long as N has not reached c + 8,
+because until then the drain cannot pass bin c. The window therefore tolerates
+(8 - 1) x 16 = 112 counts of disorder against the 100 assumed. It keeps about nine bins of traffic
+in the buffer, 144 hits or 14% of it at full rate. The other 880 slots cover 8.8 us in which the
+drain is held by backpressure before the hit ports see it.
+
+``IDLE_CYCLES`` = 64. The idle pass and the flush must not come while a hit of the current window
+is still on its way with the buses otherwise silent. By the third assumption such a hit reaches
+its port within 400 ns, and it reaches the reorder buffer about 100 ns later through the FIFO
+synchronizers and the merge. 64 core cycles (640 ns) cover these 500 ns with margin, and the last
+clusters of a frame are closed within about 0.7 us of its last hit when the buffer holds little.
+
+If the ToA count turns out different from 10 ns, ``BIN_SHIFT`` changes by one for each factor of
+two so that a bin stays near 160 ns, and the window and idle time stay as they are.
+
+Frame gaps and wraps
+~~~~~~~~~~~~~~~~~~~~
+
+At the end of a frame the hits stop, the idle time expires, the drain passes the remaining bins
+and the FLUSH beat closes all clusters. The first hit of the next frame finds the buffer empty
+and starts a new window, however far its ToA lies from the last one. A ToA wrap inside a frame
+needs nothing special, because all comparisons are modular.
+
+When the buffer runs empty inside a frame, the next hit also starts a new window. If that hit is
+older than the drain, D moves back, and the hit is taken in order instead of being marked late.
+
+Calibration lookup
+------------------
+
+The calibration index of a hit is ``{row[5:0], column[6:0]}`` (13 bits). Bank ``index[12:10]`` of
+``u_cal0`` .. ``u_cal7`` holds the pixel at word ``index[9:0]``. A word holds four 16-bit
+coefficients, c0 in bits [15:0], c1 in [31:16], c2 in [47:32] and c3 in [63:48].
+
+A lookup enables only the addressed bank. The bank's ``A_DOUT`` goes straight into that bank's
+64-bit output register, which is placed at the macro's pins, and the eight-bank mux fills the next
+register. The lookup thus takes one input stage, the SRAM access, the bank register and the mux
+register. MARK and FLUSH beats pass through without a bank access.
+
+A ring access (calibration write or read) takes one cycle of the banks and has priority over the
+lookup, which waits that cycle. Because the ring access moves with the pipeline, it also waits
+while the pipeline is held by backpressure. Read data of a ring access returns through the bank
+register and the mux.
+
+The banks have their bit masks tied high, ``A_DLY`` tied to 1 and the BIST pins tied low.
+
+Energy
+------
+
+The energy of a hit with ToT T is
+
+    E = c0 + ((c1 x T) >> 8) + c2 / (T - c3)
+
+with the formats below. The quotient is truncated toward zero. When T - c3 <= 0, E is 0 and the hit
+carries the ``zero_den`` flag. Otherwise the sum is formed in 20 signed bits and clamped to
+[0, 65535].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - quantity
+     - format
+     - unit
+   * - T
+     - unsigned 10 bits
+     - ToT count
+   * - c0
+     - signed 16 bits
+     - energy LSB
+   * - c1
+     - unsigned 16 bits, 8 fractional (Q8.8)
+     - energy LSB per ToT count
+   * - c2
+     - signed 16 bits
+     - energy LSB x ToT count
+   * - c3
+     - unsigned 16 bits
+     - ToT count
+   * - T - c3
+     - signed 17 bits
+     - ToT count
+   * - E
+     - unsigned 16 bits, clamped
+     - energy LSB
+   * - E x column, E x row
+     - unsigned 23 bits
+     - energy LSB x pixel
+
+The unit is pipelined with a multiplier and a restoring divider of two quotient bits a stage. Since
+T - c3 <= 1023 when it is positive, the divisor has 10 bits. The moments E x column and E x row are
+formed here so that the cluster table only adds.
+
+Clustering
+----------
+
+Entries
+~~~~~~~
+
+Each entry of the table holds the fields read by the match (open, column range
+``cmin``..``cmax``, row range ``rmin``..``rmax``, ToA span ``tmin``..``tmax``) and the sums added
+one stage later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - field
+     - width
+     - content
+   * - sum_e
+     - 22
+     - sum of the hits' energies
+   * - sum_ex, sum_ey
+     - 29
+     - sums of E x column and E x row
+   * - size
+     - 6
+     - hits, saturating at 63
+   * - count
+     - 16
+     - hits, not saturating, for the conservation counters
+   * - earliest pixel
+     - 16 + 7 + 7
+     - the hit with the lowest {toa, row, column}, toa compared modularly
+   * - flags
+     - 3
+     - some hit late, some hit with ``zero_den``, closed by eviction
+
+The sums are exact for up to 64 hits of full-scale energy and wrap beyond that.
+
+Join, open and close
+~~~~~~~~~~~~~~~~~~~~
+
+Let TW be the ``CLUSTER_WINDOW`` register in ToA counts. Apart from an eviction, a HIT beat with
+hit (column, row, toa) and drain bin D is handled in one core cycle:
+
+#. Each open entry whose window has passed, that is (16D - TW) - tmax > 0, closes. A FLUSH beat
+   closes all open entries, and on a MARK beat only this step runs.
+#. An entry that stays open matches when column lies in [cmin - 1, cmax + 1], row in
+   [rmin - 1, rmax + 1] and toa in [tmin - TW, tmax + TW]. The column and row ranges are not
+   wrapped at 0 or 127. The ToA test is modular.
+#. Of several matching entries the one with the lowest index takes the hit. Entries are never
+   merged.
+#. A hit that matches no entry opens the lowest entry that is free, that is neither open nor
+   waiting for the classifier. When every entry is open and none closes on this beat, the open
+   entry with the oldest ``tmin`` is closed with the evicted flag, and the hit opens an entry once
+   one is free. The oldest entry is found by a scan of one entry a cycle, in which a higher index
+   wins only with a strictly earlier ``tmin``. ``EVICTIONS`` counts these closes.
+
+Match, priority select and the update of the matched fields happen in one cycle, because the next
+hit may join the same entry. An entry that closes on a beat takes no hit of that beat. An on-time
+hit could not have matched it anyway, because its toa is at least 16D. A late hit that would have
+matched it opens a new entry instead.
+
+A closed entry waits in the table until the classifier takes it, lowest index first, and it is
+free again from the cycle in which it is taken. A hit that needs an entry while all entries that
+are not open still wait for the classifier also waits. A stalled classifier thus stalls the table.
+
+An entry stays open for about TW plus one bin of drain time after its first hit, and the number
+of entries open at once is about the cluster rate times that time. Under the design assumptions of
+the reorder buffer, 50 Mcluster/s with the reset value of TW (32 counts, 320 ns) keeps about 24
+entries open. A table of 16 entries then evicts at the full rate unless TW is lowered toward 16
+counts. The table size is set at the first synthesis (see runs/).
+
+Order-dependent cases
+~~~~~~~~~~~~~~~~~~~~~
+
+The reorder buffer sorts hits by bin only. Inside a bin, hits of one port keep the order of the
+column readout, and hits of different ports come in the order in which the merge took them, which
+the clock phases decide. Late hits come at a time that depends on the clocks as well. Because
+entries are never merged and the bounding box stands for adjacency, the clusters that a set of
+hits forms can depend on this order. These are the cases, with pixels given as (column, row):
+
+* **Hits on both sides of a column-group boundary.** Hits A (column 31, port 0), B (column 32,
+  port 1) and C (column 33, port 1) on one row in one bin. In the order A, B, C they form one
+  cluster. In the order A, C, B, hit C is two columns from A and opens its own entry. B matches
+  both entries, joins A's (the lower index), and the result is {A, B} and {C}. With the energy
+  window this can turn one event into none or two.
+* **Chains that reach an entry from two sides.** Any two hits of one bin that are not adjacent to
+  each other but are joined through a third hit form two entries when both arrive before the
+  third, for example columns 10 and 12 before column 11 on one row. The linking hit joins the
+  lower entry. Within one port the readout order fixes the result, and across ports or with late
+  hits it varies from run to run.
+* **A hit diagonal to a thin cluster.** A one-pixel-wide cluster along column 20, rows 10 and 11,
+  grows to row 12. A hit at (21, 13) is diagonal to (20, 12) and joins when (20, 12) came first,
+  because the box then reaches row 13. When it comes first it opens an entry of its own, and
+  (20, 12) then matches both entries and joins the lower one.
+* **A hit near a wide bounding box.** A track from (10, 70) to (13, 73) has a grown box of columns
+  9 to 14 and rows 69 to 74, so a second electron at (13, 70), two pixels from the nearest track
+  pixel, joins it whenever it arrives after (12, 72). When it arrives after (11, 71) but before
+  (12, 72), the grown box ends at column 12, and the second electron opens an entry of its own.
+  We keep the bounding box, because exact adjacency needs an occupancy map of about 64 flops
+  an entry.
+
+Traffic whose clusters are compact, stay clear of the column-group boundaries and are separated in
+space or time is free of these cases, and its records do not depend on port timing.
+
+Classifier
+----------
+
+A closed cluster is rejected when ``sum_e`` < ``E_LOW`` or ``sum_e`` > ``E_HIGH``, with the full
+22 bits of ``sum_e`` compared. ``REJECTED`` counts rejected clusters and ``REJECTED_HITS`` adds
+their ``count``.
+
+For an accepted cluster the centroid is cx = (sum_ex << 4) / sum_e and cy = (sum_ey << 4) / sum_e,
+by a pipelined unsigned division truncated toward zero, in 11 bits. The entry point is the earliest
+pixel's centre moved toward the centroid by at most half a pixel on each axis:
+
+    entry_x = clamp(cx, 16 x e_column - 8, 16 x e_column + 8), and never below 0
+
+and ``entry_y`` likewise with the earliest pixel's row. A cluster with ``sum_e`` = 0 gets no
+division, its entry point is (16 x e_column, 16 x e_row), and it carries the ``zero_sum`` flag.
+
+The record carries ``sum_e`` saturated to 65535 as its energy. Since ``E_HIGH`` has 16 bits, an
+accepted cluster does not reach the saturation. ``RECORDS`` counts each record written to the event
+FIFO. The record layout is in *Argun-EVC interface*, section "Event record".
+
+Output
+------
+
+The event FIFO carries whole records into the ``clk_tx`` domain. ``evc_tx`` sends bits [63:32] of a
+record first, with ``evt_last`` low, then bits [31:0] with ``evt_last`` high. Its output registers
+sit at the south edge, and ``evt_ready`` reaches only a skid register and the output register's
+load, to fit its short input budget. A record that has started is finished unless the ``clk_tx``
+domain itself is reset.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 30 10 8
+
+   * - clock
+     - period
+     - source
+     - reaches
+     - insertion
+     - skew
+   * - ``clk_core``
+     - 10.0 ns
+     - chip clock pad
+     - datapath and all ten SRAMs, through one root gate
+     - 3.0 ns
+     - 0.7 ns
+   * - ``clk_ro``
+     - 12.5 ns
+     - matrix column bus, stops with the shutter
+     - write side of the four hit FIFOs
+     - 2.7 ns
+     - 0.7 ns
+   * - ``clk_tx``
+     - 8.0 ns
+     - serializer, stops in standby
+     - read side of the event FIFO, ``evc_tx``
+     - 2.7 ns
+     - 0.7 ns
+   * - ``clk_cfg``
+     - 100 ns
+     - ring clock, runs during configuration
+     - ring segment and ring registers
+     - 2.7 ns
+     - 0.7 ns
+
+The four clocks are asynchronous to one another in both modes. Setup uncertainty is 3% of each
+period and hold uncertainty 50 ps. In the ``func`` mode ``test_mode`` and ``scan_en`` are 0. In the
+``shift`` mode both are 1, all clocks run at 40 ns, the scan flops shift, the synchronized resets
+follow ``rst_n`` and the root gate is held open by its test enable.
+
+Root gate and wake-up
+---------------------
+
+``clk_core`` passes one integrated clock gate (``sg13g2_slgcp_1`` in ``evc_clock_gate``) at its
+root. The gated clock drives the whole datapath and all ten SRAMs. The ungated branch drives only
+the enable synchronizers, the core soft-reset sequence and the reset synchronizer of that logic. The
+gate cell latches its enable while the clock is low and therefore opens and closes only between
+whole pulses. Its test enable is ``test_mode``.
+
+The gate enable is a flop on the ungated clock. In normal operation it follows the synchronized
+``CTRL.core_clk_en`` ORed with the synchronized ring busy bit. The busy bit is high from the
+strobe of a core access until its four-phase handshake has returned to zero, which keeps the gate
+open for the whole access even when ``core_clk_en`` is 0. A ring access to a gated core therefore
+opens the gate about three ungated cycles after its strobe and lets it close about three cycles
+after the ring has seen the handshake finish. While the gate is open for an access the whole
+datapath runs, and a datapath that still holds hits moves on by those cycles.
+
+Core soft reset
+~~~~~~~~~~~~~~~
+
+``CTRL.soft_rst_core`` changes on ``clk_cfg`` and could reach the core at any point of a core cycle.
+If it cleared a bank's address register 0.4 ns after an SRAM clock edge, inside the 0.85 ns address
+hold, the access would be disturbed. The core soft reset therefore runs as a sequence on the
+ungated clock:
+
+#. The soft reset bit is synchronized by two ungated flops.
+#. The gate enable is forced low, overriding ``core_clk_en`` and a pending access.
+#. Two ungated cycles later, when no gated edge can occur, the core reset request is asserted into
+   the gated domain's reset synchronizer.
+#. When the synchronized bit falls, the request is released, and one cycle later the gate follows
+   its enable again.
+#. The gated domain's reset synchronizer releases on the second gated edge.
+
+A core soft reset thus leaves the calibration banks intact. If the gate stays closed after the bit
+falls (``core_clk_en`` = 0 and no access pending), the core stays in reset until the gate next
+opens. Because the chip reset asserts asynchronously and can disturb an SRAM access in progress,
+the calibration must be reloaded after each chip reset.
+
+Resets
+------
+
+There is one chip reset, ``rst_n``, and one soft reset per domain, each a bit of the ``CTRL`` ring
+register. Each domain has a two-stage reset synchronizer for the chip reset alone and one for the
+chip reset or its own soft reset. Both assert asynchronously and release on the domain's own
+clock. A domain whose clock is stopped stays in reset until its clock returns. No reset asserts
+asynchronously in another domain. In ``test_mode`` each synchronized reset is ``rst_n`` itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - domain
+     - clock
+     - chip reset only
+     - domain reset (chip reset or soft reset)
+   * - core
+     - gated ``clk_core``
+     - core-side pointers, synchronizers and head data of both FIFOs, event FIFO storage, core
+       registers, core side of the ring handshake
+     - datapath, counters, hit FIFO head valid and discard request, event FIFO write enable
+   * - core, ungated
+     - ``clk_core``
+     - gate enable, soft-reset sequence
+     - (no soft reset)
+   * - ro
+     - ``clk_ro``
+     - write pointers, storage and synchronizers of the hit FIFOs
+     - write enable of each hit port
+   * - tx
+     - ``clk_tx``
+     - read pointer, synchronizers and head data of the event FIFO
+     - event FIFO head valid and discard request, ``evc_tx``
+   * - cfg
+     - ``clk_cfg``
+     - shift register, ``CTRL``, STATUS busy, ring side of the handshake
+     - STATUS overrun and rdata_valid, RDATA, register file enable
+
+Asynchronous FIFOs
+~~~~~~~~~~~~~~~~~~
+
+Both FIFO types use one module with Gray pointers through two-stage synchronizers and storage on
+the write side. A reset of one side alone behaves as follows.
+
+* **Write side.** Its ``ready`` is low while the side is in reset. Its pointer and storage are
+  kept, and words already written are delivered by the read side.
+* **Read side.** Its ``valid`` is low while the side is in reset, and the reset sets a discard
+  request. On the second read edge after the reset ends, the read pointer is set to the
+  synchronized write pointer, and the request falls. The words discarded are exactly those shown by
+  the synchronized write pointer at that edge. The write side holds ``ready`` low from the time its
+  own synchronizer shows the request until one cycle after it shows it fall.
+
+The words discarded are therefore those held in the FIFO when the read-side reset began and those
+written before the write side saw the request, two write edges at most. Because the pointers are
+reset only by the chip reset, they always agree, and no pointer can reach the other side before the
+request that explains it. After a chip reset the write side starts as if a discard were
+pending and accepts nothing until the read side has run its first discard.
+
+What each reset does alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **ro soft reset.** The hit ports hold ``ready`` low. Hits already in the FIFOs are kept and flow
+  on. After the bit clears, ``ready`` rises at the third ``clk_ro`` edge.
+* **core soft reset.** After the sequence above, the whole datapath is reset. Hits in the merge,
+  the reorder buffer and the pipeline and all open clusters are lost, and the counters are
+  cleared. The core registers, the calibration banks and the core side of a ring access are kept.
+  The hit FIFOs' read sides discard their words. The hit ports refuse new hits from at most two
+  ``clk_ro`` edges after the core reset asserts until three ``clk_ro`` edges after the discard.
+  The event FIFO's write side only stops, and records already written are still sent.
+* **tx soft reset.** ``evt_valid`` is low, and a record that has started is cut after its first
+  word. The event FIFO's read side discards its records, and the core's record writes wait until
+  the discard is done. Records still inside the core are kept and sent afterwards.
+* **cfg soft reset.** STATUS overrun, STATUS rdata_valid and RDATA are held cleared. Frames still
+  shift, and a WRITE_REG to ``CTRL`` still works, but all other ops are ignored. A core access in
+  flight completes in the core, and its read result is lost if it returns during the reset.
+* **chip reset.** Everything above at once, with the FIFO pointers, the shift register, ``CTRL``,
+  the core registers and the handshakes as well. The gate closes (``core_clk_en`` = 0), and the
+  core stays in reset, with the hit ports refusing hits, until the gate first opens. The
+  calibration must be reloaded.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows from the area of cells and macros at 56% utilization, counted as cells and
+macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - plan
+     - after synthesis
+   * - 2P macros, 2 x 685.49 x 385.37 um
+     - 0.528 mm2
+     - same
+   * - 1P macros, 8 x 784.48 x 336.46 um
+     - 2.112 mm2
+     - same
+   * - standard cells with scan (34,000 cells at 16 entries)
+     - 0.85 mm2
+     - (see runs/)
+   * - core area, (2.640 + 0.85) / 0.56
+     - 6.23 mm2
+     - (see runs/)
+   * - core outline at 3:1
+     - 4,320 x 1,440 um
+     - (see runs/)
+
+The floorplan script computes the outline from the synthesized netlist in the same way, and we
+freeze it at RTL freeze. The figures below use the planned outline.
+
+Macro rows
+~~~~~~~~~~
+
+The SRAMs stand in two rows flush with the north and south core edges, with their pins facing the
+central channel. The north row is in orientation R0 and the south row in MX.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - row
+     - macros, west to east
+     - gaps
+   * - north
+     - ``u_cal0``, ``u_cal1``, ``u_rob_lo`` abutting ``u_rob_hi``, ``u_cal2``
+     - four of about 149 um, after ``u_cal0``, ``u_cal1``, ``u_rob_hi`` and ``u_cal2``
+   * - south
+     - ``u_cal3`` .. ``u_cal7``
+     - about 66, 133, 133 and 66 um between the macros
+
+The north row is 3,724 um wide and leaves 596 um for its gaps, and the south row is 3,922 um wide
+and leaves 398 um. The reorder SRAMs sit about 390 um east of the centre, above the merge and the
+reorder control. Each macro has a 10 um keep-out halo.
+
+The channel between the rows is 718 um high under the reorder SRAMs and 767 um elsewhere. The logic
+sits in it, centred on the calibration mux and the cluster table. The bank output registers stand
+at each bank's pins. The hit FIFOs sit under their gaps, and the event FIFO and ``evc_tx`` near the
+serializer pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - edge
+     - gap
+     - pins
+   * - north
+     - after ``u_cal0``, ``u_cal1``, ``u_rob_hi``, ``u_cal2``
+     - ``hit0_*``, ``hit1_*``, ``hit2_*``, ``hit3_*``, one port over each gap, west to east
+   * - south
+     - between ``u_cal5`` and ``u_cal6``
+     - ``evt_*``
+   * - south
+     - between ``u_cal4`` and ``u_cal5``
+     - ``cfg_*``, clocks, ``rst_n``, ``test_mode``, ``scan_*``
+
+Pins are on Metal3 (horizontal) and Metal4 (vertical), 15 um clear of the macro edges. Each hit
+port has 42 pins in about 119 um. Signals route on Metal1 to Metal5 only.
+
+Power grid
+----------
+
+Metal1 rails feed the standard-cell rows. Stripes on Metal5 and TopMetal1 form the grid, and the
+supply pins of the block are on TopMetal1. Over each SRAM a macro grid of Metal5 straps crosses the
+macro's Metal4 supply pins. TopMetal2 is left to the chip. Rows narrower than one TopMetal1 pitch
+are dropped, because such a row could miss all straps.
+
+The static drop allowed is 3% on each rail, which is 32 mV at the slow corner's 1.08 V. The drop
+of the chip's grid comes on top of this and is budgeted by the chip top. Widths and pitches are
+set in the flow settings, and the drop found is recorded with the runs (see runs/).
+
+Budgets
+-------
+
+* **SRAM read.** 10.0 ns - 0.30 ns uncertainty - 7.9 ns (2P access of 7.5 ns with 5% derate) -
+  0.35 ns (scan flop setup) leaves about 1.45 ns for wire and skew. The SRAM clock pins are planned
+  0.3 to 0.5 ns ahead of the registers around them, inside the 0.7 ns skew, which adds that much.
+  Nothing but a short wire lies between ``A_DOUT`` or ``B_DOUT`` and its register.
+* **SRAM hold.** At the slow corner the macros need about 1.0 ns of hold on data and 0.85 ns on
+  address, against a flop clock-to-output of about 0.4 ns. That leaves about 0.6 ns missing on
+  each driven pin at zero skew. The early SRAM clock covers most of it, and one delay cell is
+  budgeted for each remaining pin.
+* **Eight-bank mux.** From the farthest bank register at the west or east end to the mux in the
+  channel centre is about 2.1 mm across and 0.4 mm up. The mux path thus carries up to about
+  2.5 mm of wire in a full cycle, repeated on Metal4 and Metal5.
+* **Cluster match and update.** (10.0 - 0.30) / 1.05 leaves about 9.2 ns of logic and wire at
+  nominal delay for the compare against all entries, the priority select and the write back.
+* **Ports.** Budgets count from the mean clock arrival at the port registers, after uncertainty.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 34 22 22 22
+
+     * - port
+       - period
+       - outside
+       - inside the block
+     * - ``hitk_data``, ``hitk_valid`` (in)
+       - 12.5 ns
+       - 5.6 ns
+       - 6.5 ns
+     * - ``hitk_ready`` (out)
+       - 12.5 ns
+       - 5.0 ns
+       - 7.1 ns
+     * - ``evt_data``, ``evt_valid``, ``evt_last`` (out)
+       - 8.0 ns
+       - 4.0 ns
+       - 3.76 ns
+     * - ``evt_ready`` (in)
+       - 8.0 ns
+       - 3.6 ns
+       - 4.16 ns
+     * - ``cfg_sdi``, ``cfg_stb`` (in), ``cfg_sdo`` (out)
+       - 100 ns
+       - 40 ns
+       - 57 ns
+
+  Because the ``evt_`` outputs leave no room for logic, they come straight from registers at the
+  south edge, and ``evt_ready`` meets a skid register. These budgets bind in ``func``. A 40 ns ring
+  budget cannot hold within a 40 ns period, and in ``shift`` each port, scan ports included,
+  therefore gets a quarter of the period (10 ns) outside the block. In ``func`` the scan ports
+  get a quarter of their chain's clock period.
+* **Crossings.** Each path between two clocks is bounded by ``set_max_delay -ignore_clock_latency``
+  of the smaller of the two periods and has ``set_false_path -hold``. Clock groups are not used.
+* **Margin.** Long paths found at the first placement are fixed in the RTL until the slow corner,
+  with scan, the root gate, 5% derates and uncertainty, is within 5% of each period.
+
+Scan and test
+-------------
+
+The flops become ``sg13g2_sdfrbp`` scan flops. There are eight chains, each inside one clock
+domain and balanced by flop count within it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chains
+     - clock
+     - ports
+   * - 0 to 3
+     - ``clk_core``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - 4, 5
+     - ``clk_ro``
+     - ``scan_in[5:4]``, ``scan_out[5:4]``
+   * - 6
+     - ``clk_tx``
+     - ``scan_in[6]``, ``scan_out[6]``
+   * - 7
+     - ``clk_cfg``
+     - ``scan_in[7]``, ``scan_out[7]``
+
+The chains are stitched by location after the first global placement. A synchronizer's first stage
+is always followed in its chain by its second stage, and no chain ends on a first stage. In the
+RTL ``scan_out`` is tied low. A shift simulation passes a pattern through each chain, and a
+four-state simulation shows that no control output is unknown after reset.
+
+Verification
+------------
+
+The self-checking testbench is written from this specification and *Argun-EVC interface*, and
+checks against a reference model. Its runs take under 40 seconds together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - covers
+   * - workload
+     - every hit port saturated, then the serializer, with unequal port loads, printing
+       ``FIGURE hit_rate_mhits`` and ``FIGURE event_rate_mevents``
+   * - stop_ro
+     - ``clk_ro`` stopped and restarted at least 100 times under traffic, restart within 8 cycles
+   * - stop_tx
+     - ``clk_tx`` stopped and restarted at least 100 times under traffic
+   * - stop_core
+     - ``clk_core`` stopped and restarted at least 100 times under traffic, and the root gate
+   * - reset_ro, reset_tx, reset_core
+     - each soft reset alone in mid-traffic, with an access in the first cycle after it ends, no
+       duplicate hit or record, and for the core reset the calibration read back afterwards and a
+       reset with ``clk_ro`` stopped followed by a new frame
+   * - reset_chip
+     - the chip reset in mid-traffic, then a calibration reload
+   * - ring
+     - every op and register, calibration load and read-back with the gate open and closed,
+       overrun, the cfg soft reset during a load
+   * - reorder
+     - bin overflow, late hits, empty bins inside the window, a write in the cycle of a bin
+       change, the first hit of an empty buffer followed by older hits, frame gaps, a ToA wrap, a
+       full buffer, table eviction
+   * - energy
+     - the energy window, zero and negative energy, ``zero_den``, the entry point at its clamps
+   * - order
+     - the order-dependent cases above, and the same hits sent with other port timing
+
+Records are compared with the model, as a multiset, only for traffic free of the order-dependent
+cases. All other traffic is checked by conservation: the hits accepted at the ports equal the sizes
+of the records sent plus ``REJECTED_HITS``, with clusters kept below 64 hits so that sizes do not
+saturate. No hit or record may be lost or duplicated in the stop runs. Because memories start at
+random in gate simulation, each run loads through the ring the calibration of the few hundred
+pixels that its traffic uses.
