@@ -650,9 +650,9 @@ port has 42 pins in about 119 um. Signals route on Metal1 to Metal5 only.
 Power grid
 ----------
 
-Metal1 rails feed the standard-cell rows. Stripes on Metal5 and TopMetal1 form the grid, and the
-supply pins of the block are on TopMetal1. Over each SRAM a macro grid of Metal5 straps crosses the
-macro's Metal4 supply pins. TopMetal2 is left to the chip. Rows narrower than one TopMetal1 pitch
+Metal1 rails feed the standard-cell rows and reach TopMetal1 stripes through via stacks. The
+TopMetal1 stripes carry the block's supply pins. Over each SRAM a macro grid of Metal5 straps
+crosses the macro's Metal4 supply pins and meets TopMetal1 above. TopMetal2 is left to the chip. Rows narrower than one TopMetal1 pitch
 are dropped, because such a row could miss all straps.
 
 The static drop allowed is 3% on each rail, which is 32 mV at the slow corner's 1.08 V. The drop
