@@ -2,6 +2,7 @@
 lassign $argv out_dir threads top sdc
 set rtl_files [lrange $argv 4 end]
 file mkdir $out_dir
+file delete $out_dir/clocks.txt
 set_thread_count $threads
 
 # LIBRARIES
@@ -59,6 +60,9 @@ report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_estimate > $out_dir/estimate.txt
+foreach clock [all_clocks] {
+  report_checks -to $clock -format end >> $out_dir/clocks.txt
+}
 write_register_record -flat $out_dir/registers.tsv
 
 # NETLIST
