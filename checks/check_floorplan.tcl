@@ -352,17 +352,21 @@ proc run_checks {} {
 
   # SCAN FLOPS
   set scan_masters [dict values $scan_twins]
+  set by_name {}
+  foreach inst [$block getInsts] {
+    dict set by_name [plain_name [$inst getName]] $inst
+  }
   set plain 0
   set flops {}
   foreach cell [all_registers -cells] {
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [dict get $by_name [plain_name [get_full_name $cell]]]
     set master [$inst getMaster]
     if {[$master isBlock]} {
       continue
     }
     set name [$master getName]
     if {[lsearch -exact $scan_masters $name] >= 0} {
-      dict set flops [$inst getName] $inst
+      dict set flops [plain_name [$inst getName]] $inst
     } elseif {[lsearch -exact $scan_sequential_ok $name] < 0} {
       incr plain
     }
@@ -373,7 +377,7 @@ proc run_checks {} {
   set owner {}
   foreach {clock count} $scan_chains {
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
-      dict set owner [get_full_name $cell] $clock
+      dict set owner [plain_name [get_full_name $cell]] $clock
     }
   }
   set file [open $::env(CHAINS)]
@@ -438,7 +442,7 @@ proc run_checks {} {
       if {[source_of [[$inst findITerm SCE] getNet]] ne [list port $scan_enable_port]} {
         lappend faults "$name scan enable does not come from $scan_enable_port"
       }
-      set previous [list pin $name Q]
+      set previous [list pin [$inst getName] Q]
     }
     set last [lindex $order end]
     if {[string match $sync_first_stage $last]} {
@@ -454,7 +458,7 @@ proc run_checks {} {
         set loads {}
         foreach iterm [[[$follower findITerm Q] getNet] getITerms] {
           if {[[$iterm getMTerm] getName] eq "D"} {
-            lappend loads [[$iterm getInst] getName]
+            lappend loads [plain_name [[$iterm getInst] getName]]
           }
         }
         if {$loads ne [list $next]} {
@@ -471,6 +475,7 @@ proc run_checks {} {
 
 if {[catch run_checks message]} {
   puts "ERROR floorplan check could not run: $message"
+  puts $::errorInfo
   exit 2
 }
 puts "check_floorplan: $passed passed, $missed failed"

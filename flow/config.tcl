@@ -91,8 +91,11 @@ set timing_driven 1
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer sg13g2_buf_16
+# The kit's fanout limit of 8 binds the tree's leaves too
 set cts_cluster_size 8
-set cts_max_skew 0.3
+set cts_cluster_diameter 60
+set setup_margin 0.0
+# Hold into the SRAMs needs this much more than the registers
 set hold_margin 0.1
 
 # ROUTING

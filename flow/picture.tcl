@@ -7,9 +7,11 @@ foreach lef $macro_lefs {
 }
 read_def $::env(DEF)
 
-# Supply nets hide the cells, so they are left out
+# At this scale single cells vanish, so the placement density map stands for them, and
+# the supply nets are left out.
 save_image -width $::env(WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Misc/Scale bar true} \
+  -display_option {{Heat Maps/Placement Density} true} \
+  -display_option {{Misc/Scale bar} true} \
   [file normalize $::env(PNG)]

@@ -16,6 +16,11 @@ proc scan_port_net {name} {
   return $net
 }
 
+# The netlist and the timer spell escaped names apart
+proc scan_key {name} {
+  return [string map {\\ ""} $name]
+}
+
 proc scan_flops {} {
   global scan_twins
   set scan_masters [dict values $scan_twins]
@@ -273,7 +278,7 @@ proc scan_stitch {chain_file} {
   set all [scan_flops]
   foreach {clock count} $scan_chains {
     foreach flop [all_registers -clock $clock -edge_triggered -cells] {
-      set name [get_full_name $flop]
+      set name [scan_key [get_full_name $flop]]
       if {[dict exists $owner $name]} {
         error "scan: $name is clocked by [dict get $owner $name] and $clock"
       }
@@ -281,18 +286,19 @@ proc scan_stitch {chain_file} {
     }
   }
   foreach flop $all {
-    if {![dict exists $owner [$flop getName]]} {
+    if {![dict exists $owner [scan_key [$flop getName]]]} {
       error "scan: [$flop getName] belongs to no chain clock"
     }
   }
 
   set out [open $chain_file w]
-  puts $out "# chain clock scan_in scan_out length, then one flop a line from scan_in to scan_out"
+  puts $out "# chain clock scan_in scan_out length, then one flop a line from scan_in to scan_out,"
+  puts $out "# named as in the netlist without escapes"
   set chain 0
   foreach {clock count} $scan_chains {
     set flops {}
     foreach flop $all {
-      if {[dict get $owner [$flop getName]] eq $clock} {
+      if {[dict get $owner [scan_key [$flop getName]]] eq $clock} {
         lappend flops $flop
       }
     }
@@ -314,7 +320,7 @@ proc scan_stitch {chain_file} {
       scan_take_output $out_name $previous
       puts $out "chain $chain $clock $in_name $out_name [llength $order]"
       foreach flop $order {
-        puts $out [$flop getName]
+        puts $out [scan_key [$flop getName]]
       }
       puts "scan: chain $chain on $clock, [llength $order] flops"
       incr chain

@@ -44,6 +44,12 @@ proc read_constraints {} {
   set_dont_use $dont_use
 }
 
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
 proc set_layers {} {
   global signal_layers clock_layers
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

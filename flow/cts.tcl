@@ -1,0 +1,36 @@
+source flow/setup.tcl
+
+read_stage place
+read_constraints
+set_layers
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
+
+# The port budgets count from the mean clock arrival at the port registers, which the
+# constraints find only once the tree stands.
+read_tree_constraints
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_slack $stage_dir/clock_slack.rpt
+report_clock_skew > $stage_dir/skew.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $stage_dir/setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $stage_dir/hold.rpt
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+save_stage

@@ -1,0 +1,36 @@
+source flow/setup.tcl
+
+read_stage cts
+read_tree_constraints
+set_layers
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $stage_dir/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_antennas
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/drc.rpt
+check_antennas
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -global_routing
+report_clock_slack $stage_dir/clock_slack.rpt
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+save_stage
