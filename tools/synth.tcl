@@ -50,7 +50,7 @@ set_keep_registers
 read_sdc -read_dir /opt/signoff $sdc
 
 # The root clock gate stays as instantiated.
-set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+set_dont_touch [get_cells u_clock_reset.u_root_gate.u_cell]
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
