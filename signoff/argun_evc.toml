@@ -28,8 +28,11 @@ output_pct = [0.0, 25.0]
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
+# The flow platform's copy of this Liberty gives A_DOUT a maximum capacitance of "6.4e-14" in pF, so the
+# kit's own views are named.
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # SCAN
 [[inserted]]
