@@ -414,6 +414,7 @@ module argun_evc
 
   evc_tx u_tx (
     .clk_tx(clk_tx),
+    .tx_chip_rst_n(tx_chip_rst_n),
     .tx_rst_n(tx_rst_n),
     .record_data(tx_record_data),
     .record_valid(tx_record_valid),
