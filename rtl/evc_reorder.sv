@@ -338,18 +338,18 @@ module evc_reorder
     .read_data(read_word[WORD_WIDTH-1:HALF_WIDTH])
   );
 
-  // BEAT ISSUE AND IDLE STATE
-  logic mark_issue;
-  logic flush_issue;
-  logic issue_valid;
-  logic [1:0] issue_kind;
+  // BEAT LAUNCH AND IDLE STATE
+  logic mark_launch;
+  logic flush_launch;
+  logic launch_valid;
+  logic [1:0] launch_kind;
   logic output_pop;
 
-  assign mark_issue = !read_fire && credit && drain_bin != announced_bin;
-  assign flush_issue = !read_fire && credit && drain_bin == announced_bin && !flushed && !input_valid
+  assign mark_launch = !read_fire && credit && drain_bin != announced_bin;
+  assign flush_launch = !read_fire && credit && drain_bin == announced_bin && !flushed && !input_valid
                     && buffer_empty && idle_count == IDLE_WIDTH'(IDLE_CYCLES);
-  assign issue_valid = read_fire || mark_issue || flush_issue;
-  assign issue_kind = read_fire ? KIND_HIT : (mark_issue ? KIND_MARK : KIND_FLUSH);
+  assign launch_valid = read_fire || mark_launch || flush_launch;
+  assign launch_kind = read_fire ? KIND_HIT : (mark_launch ? KIND_MARK : KIND_FLUSH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -370,25 +370,25 @@ module evc_reorder
 
       if (write_fire) begin
         flushed <= 1'b0;
-      end else if (flush_issue) begin
+      end else if (flush_launch) begin
         flushed <= 1'b1;
       end
 
-      if (issue_valid) begin
+      if (launch_valid) begin
         announced_bin <= drain_bin;
       end
 
       late_pulse <= write_fire && to_drain_bin && hit_late;
-      flush_pulse <= flush_issue;
+      flush_pulse <= flush_launch;
     end
   end
 
   // BEAT PIPELINE
   // Stage one waits for the read access, stage two holds the SRAM data. The
   // read data register takes B_DOUT with no logic in front of it.
-  logic                 issued_valid;
-  logic [1:0]           issued_kind;
-  coarse_t              issued_drain;
+  logic                 launched_valid;
+  logic [1:0]           launched_kind;
+  coarse_t              launched_drain;
   logic                 fetched_valid;
   logic [1:0]           fetched_kind;
   coarse_t              fetched_drain;
@@ -399,26 +399,26 @@ module evc_reorder
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issued_valid <= 1'b0;
-      issued_kind <= KIND_HIT;
-      issued_drain <= '0;
+      launched_valid <= 1'b0;
+      launched_kind <= KIND_HIT;
+      launched_drain <= '0;
       fetched_valid <= 1'b0;
       fetched_kind <= KIND_HIT;
       fetched_drain <= '0;
       fetched_word <= '0;
     end else begin
-      issued_valid <= issue_valid;
-      issued_kind <= issue_kind;
-      issued_drain <= drain_bin;
-      fetched_valid <= issued_valid;
-      fetched_kind <= issued_kind;
-      fetched_drain <= issued_drain;
+      launched_valid <= launch_valid;
+      launched_kind <= launch_kind;
+      launched_drain <= drain_bin;
+      fetched_valid <= launched_valid;
+      fetched_kind <= launched_kind;
+      fetched_drain <= launched_drain;
       fetched_word <= read_word[HIT_WIDTH:0];
     end
   end
 
   // OUTPUT QUEUE
-  // Four entries cover the three beats in flight, so the drain issues against
+  // Four entries cover the three beats in flight, so the drain launches against
   // registered credit and still runs at one beat a cycle.
   logic [OUTPUT_DEPTH-1:0][1:0]           queue_kind;
   logic [OUTPUT_DEPTH-1:0]                queue_late;
@@ -461,9 +461,9 @@ module evc_reorder
         queue_count <= queue_count - 1'b1;
       end
 
-      if (issue_valid && !output_pop) begin
+      if (launch_valid && !output_pop) begin
         outstanding <= outstanding + 1'b1;
-      end else if (output_pop && !issue_valid) begin
+      end else if (output_pop && !launch_valid) begin
         outstanding <= outstanding - 1'b1;
       end
     end
