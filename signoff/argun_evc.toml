@@ -15,6 +15,15 @@ sdc = ["constraints/argun_evc.func.sdc"]
 name = "shift"
 sdc = ["constraints/argun_evc.shift.sdc"]
 
+# SCAN PORT BUDGETS
+# The chain ends are timed in func too, since the scan flops check their scan data pin whatever scan_en
+# holds. They keep a quarter of their chain's clock period outside the block.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
 # SHIFT PORT BUDGETS
 # The specification's port budgets bind in func. In shift every port keeps a quarter of the 40 ns period
 # outside the block, because a 40 ns ring budget cannot hold in a 40 ns period.
