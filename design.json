@@ -37,7 +37,19 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=unequal",
+      "+test=ro_stop",
+      "+test=tx_stop",
+      "+test=core_stop",
+      "+test=soft_reset",
+      "+test=chip_reset",
+      "+test=ring",
+      "+test=reorder",
+      "+test=energy",
+      "+test=order"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/evc_model_pkg.sv",
