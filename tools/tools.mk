@@ -28,6 +28,9 @@ EQ_ROOT = $(abspath $(shell realpath -m $(BUILD)))/eqcheck
 .PHONY: eqcheck
 eqcheck: eqcheck-place
 
+# A layout stage writes its netlist with its database, so a stale netlist is rebuilt through the stage.
+$(BUILD)/%/$(DESIGN_TOP).v: $(BUILD)/%/$(DESIGN_TOP).odb ;
+
 eqcheck-%: $(BUILD)/%/$(DESIGN_TOP).v $(SYNTH_NETLIST) tools/eqcheck.tcl tools/eqcheck.yaml
 	@mkdir -p $(EQ_ROOT)
 	gatesyn tools/eqcheck.tcl $(EQ_ROOT)/$* $< $(SYNTH_DIR)/stages $(DESIGN_TOP) $(SYNTH_RTL) \
