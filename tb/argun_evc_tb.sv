@@ -606,12 +606,14 @@ module argun_evc_tb;
   int feed_weight [4] = '{1, 1, 1, 1};
   int feed_window = 4;
   int feed_size_high = 4;
+  int feed_gap_low = 1;
+  int feed_gap_high = 4;
 
   initial begin : feeder
     forever begin
       wait (feeding);
       while (feeding) begin
-        if (queued_hits() < 160) do_make_clusters(40, 1, feed_size_high, 6, 10, feed_weight, 30, feed_window);
+        if (queued_hits() < 160) do_make_clusters(40, 1, feed_size_high, feed_gap_low, feed_gap_high, feed_weight, 30, feed_window);
         #(200.0);
       end
     end
@@ -693,8 +695,9 @@ module argun_evc_tb;
         shown++;
       end
     end
-    $display("%s: %0d records received, %0d expected, %0d optional, %0d missing, %0d hits, %0d late, %0d rejected clusters",
-             label, received.size(), model.records.size(), optional.size(), missing, model.hits, model.late_hits, model.rejected);
+    $display("%s: %0d records received, %0d expected, %0d optional, %0d missing, %0d hits, %0d late, %0d rejected clusters, at most %0d entries open",
+             label, received.size(), model.records.size(), optional.size(), missing, model.hits, model.late_hits, model.rejected,
+             model.most_open);
     if (model.missing_calibration != 0) fail($sformatf("%s: the stimulus used %0d hits of pixels without calibration", label, model.missing_calibration));
     if (model.overflows != 0) fail($sformatf("%s: the stimulus overflowed a cluster sum", label));
     model.records.delete();
@@ -1123,9 +1126,9 @@ module argun_evc_tb;
       end
     configure(150, 12000, 4);
     set_ctrl(CTRL_CORE_CLK_EN);
-    make_clusters(3600, 1, 4, 6, 10, weight, 30, 4);
+    make_clusters(3600, 1, 4, 1, 4, weight, 30, 4);
     phase_two = hit_word_of.size();
-    make_clusters(3000, 1, 1, 6, 10, weight, 30, 4);
+    make_clusters(3000, 1, 1, 1, 4, weight, 30, 4);
     wait (accepted_total >= 1500);
     measure_hit_rate();
     wait (max_accepted_id >= phase_two);
@@ -1153,7 +1156,7 @@ module argun_evc_tb;
     for (int i = 0; i < 3; i++) add_site(4 + 10 * i, 90);
     configure(0, 65535, 4);
     set_ctrl(CTRL_CORE_CLK_EN);
-    make_clusters(2400, 1, 4, 6, 10, weight, 30, 4);
+    make_clusters(2400, 1, 4, 1, 4, weight, 30, 4);
     wait_quiet("unequal");
     model_segment(1);
     $display("unequal: %0d %0d %0d %0d hits taken at the ports", port_accepts[0], port_accepts[1], port_accepts[2], port_accepts[3]);
@@ -1213,7 +1216,8 @@ module argun_evc_tb;
     wait_quiet(label);
     foreach (boundary[i]) model_segment(1, boundary[i]);
     model_segment(1);
-    $display("%s: %0d stops and restarts, %0d of them between the two words of a record", label, stops, inside_record);
+    $display("%s: %0d stops and restarts", label, stops);
+    if (which == 2) $display("%s: %0d stops between the two words of a record", label, inside_record);
     compare_records_now(label, 0, none);
     if (model.evictions != 0) fail({label, ": the stimulus is not order-free, the model evicted"});
     check_counters(label);
@@ -1246,6 +1250,7 @@ module argun_evc_tb;
     wait_presented_none();
     set_ctrl(ctrl_shadow | CTRL_RST_RO);
     set_time = strobe_time;
+    #(50.0);
     boundary = accepted_ids.size();
     for (int k = 0; k < 4; k++) force_until[k] = 1 << 30;
     ports_open = 1'b1;
@@ -1259,7 +1264,8 @@ module argun_evc_tb;
     #(2500.0);
     feeding = 1'b0;
     wait_quiet("ro reset");
-    check_no_accepts("ro reset", set_time, clear_time);
+    // hitk_ready falls within two clk_ro edges of the soft reset
+    check_no_accepts("ro reset", set_time + 2.0 * 2.0 * ro_half, clear_time);
     check_ports_accept_after("ro reset", clear_time, mask);
     model_segment(1, boundary);
     model_segment(1);
@@ -1285,8 +1291,8 @@ module argun_evc_tb;
     #(3000.0);
     feeding = 1'b0;
     wait_quiet("tx reset");
-    // a word offered in the cycle in which the reset asserts is undefined
-    check_no_words("tx reset", set_time + 2.0 * tx_half, clear_time);
+    // evt_valid falls within three clk_tx edges of the soft reset, so up to two more words go out
+    check_no_words("tx reset", set_time + 3.0 * 2.0 * tx_half, clear_time);
     model_segment(1);
     compare_records_now("tx reset", EVENT_FIFO_DEPTH + 4, none);
     check_counters("tx reset");
@@ -1427,7 +1433,10 @@ module argun_evc_tb;
     foreach (loaded_index[i]) cal_write(loaded_index[i], loaded_coef[i]);
     set_ctrl(CTRL_CORE_CLK_EN);
     for (int k = 0; k < 4; k++) force_until[k] = 0;
+    // the reset value of CLUSTER_WINDOW keeps entries open longer, so clusters come further apart
     feed_window = 32;
+    feed_gap_low = 6;
+    feed_gap_high = 10;
     start_feeder(25);
     #(4000.0);
     feeding = 1'b0;
