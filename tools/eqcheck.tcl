@@ -1,5 +1,3 @@
-# gatesyn tools/eqcheck.tcl WORK_DIR NETLIST STAGES TOP RTL_FILES..
-# Lays out an equivalence job in WORK_DIR: the job beside the inputs, the inputs one folder below.
 lassign $argv work netlist stages top
 set rtl_files [lrange $argv 4 end]
 file delete -force $work
@@ -43,5 +41,6 @@ puts -nonewline $copy $text
 close $copy
 
 # GUIDES AND JOB
+# The checker takes its inputs from one folder below the job.
 file copy $stages $work/in/stages
 file copy tools/eqcheck.yaml $work/job.yaml

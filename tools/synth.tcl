@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl OUT_DIR THREADS TOP SDC RTL_FILES..
 lassign $argv out_dir threads top sdc
 set rtl_files [lrange $argv 4 end]
 file mkdir $out_dir
