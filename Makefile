@@ -81,5 +81,5 @@ early: $(BUILD)/place/$(DESIGN).odb
 
 # PICTURE
 picture: $(BUILD)/place/$(DESIGN).odb
-	DEF=$(PLACED_DEF) PNG=doc/layout_placed.png WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	DEF=$(PLACED_DEF) PNG=doc/layout_placed.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl
