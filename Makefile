@@ -19,24 +19,25 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 # its scripts, its part of flow/config.tcl and the database before it, renewed only when
 # that list differs.
 STAGES := floorplan pdn place cts route final
-floorplan_inputs = $(SYNTH_NETLIST) $(SDC) flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pins.tcl
+common_inputs = flow/config.tcl flow/setup.tcl $(PNR_SETUP)
+floorplan_inputs = $(SYNTH_NETLIST) $(SDC) $(common_inputs) flow/scan.tcl flow/floorplan.tcl flow/pins.tcl
 floorplan_config := COMMON|FLOORPLAN|SCAN
-pdn_inputs = $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/pdn.tcl
+pdn_inputs = $(BUILD)/floorplan/$(DESIGN).odb $(common_inputs) flow/pdn.tcl
 pdn_config := COMMON|POWER GRID
-place_inputs = $(BUILD)/pdn/$(DESIGN).odb $(SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl
+place_inputs = $(BUILD)/pdn/$(DESIGN).odb $(SDC) $(common_inputs) flow/scan.tcl flow/place.tcl
 place_config := COMMON|SCAN|PLACEMENT
-cts_inputs = $(BUILD)/place/$(DESIGN).odb $(SDC) flow/setup.tcl flow/cts.tcl
+cts_inputs = $(BUILD)/place/$(DESIGN).odb $(SDC) $(common_inputs) flow/cts.tcl
 cts_config := COMMON|CLOCK TREE
-route_inputs = $(BUILD)/cts/$(DESIGN).odb $(SDC) flow/setup.tcl flow/route.tcl
+route_inputs = $(BUILD)/cts/$(DESIGN).odb $(SDC) $(common_inputs) flow/route.tcl
 route_config := COMMON|ROUTING
-final_inputs = $(BUILD)/route/$(DESIGN).odb $(SDC) flow/setup.tcl flow/final.tcl
+final_inputs = $(BUILD)/route/$(DESIGN).odb $(SDC) $(common_inputs) flow/final.tcl
 final_config := COMMON|FINAL
 
 # Sections of flow/config.tcl start at a comment in capitals
 section_program := BEGIN { n = split(want, w, "|"); for (i = 1; i <= n; i++) keep["\# " w[i]] = 1 } \
   /^\# [A-Z][A-Z ]*$$/ { on = ($$0 in keep) } on
 
-$(BUILD)/%/inputs.md5: $$($$*_inputs) flow/config.tcl FORCE
+$(BUILD)/%/inputs.md5: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
 	  awk -v want='$($*_config)' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
@@ -46,7 +47,7 @@ $(BUILD)/%/inputs.md5: $$($$*_inputs) flow/config.tcl FORCE
 $(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.md5
 	@echo "$*: running"
 	@start=$$(date +%s); \
-	BUILD=$(BUILD) STAGE=$* THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) \
+	BUILD=$(BUILD) STAGE=$* THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) PNR_SETUP=$(PNR_SETUP) \
 	  $(PNR) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/$*.log; echo "$*: failed, see $(BUILD)/$*/$*.log"; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(BUILD)/$*/elapsed_s; \

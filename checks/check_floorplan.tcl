@@ -260,6 +260,32 @@ proc run_checks {} {
   }
   expect {$cells_inside == 0} "no cells in macro keep-outs" {$cells_inside cells inside}
 
+  # REGIONS
+  # Hit FIFOs under their ports' gaps, SRAM output registers along the pins
+  set wanted [expr {[llength $hit_fifo_gaps] / 2 + [llength $north_row] + [llength $south_row]}]
+  set regions [$block getRegions]
+  expect {[llength $regions] == $wanted} "[llength $regions] placement regions" {expected $wanted}
+  foreach region $regions {
+    set boxes [lmap box [$region getBoundaries] {box_list $box}]
+    set region_cells [$region getRegionInsts]
+    set outside 0
+    foreach inst $region_cells {
+      set inside 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lassign [box_list [$inst getBBox]] a0 b0 a1 b1
+        if {$a0 >= $x0 && $b0 >= $y0 && $a1 <= $x1 && $b1 <= $y1} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        incr outside
+      }
+    }
+    expect {[llength $region_cells] > 0 && $outside == 0} \
+      "region [$region getName], [llength $region_cells] cells inside" {$outside of [llength $region_cells] cells outside}
+  }
+
   # PINS
   set gaps {}
   foreach {row pin_gaps} [list $north_row $north_pin_gaps $south_row $south_pin_gaps] {

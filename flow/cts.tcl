@@ -5,9 +5,11 @@ read_constraints
 set_layers
 
 # CLOCK TREE
+# The router's own setup file may add options of its tree builder here
+set tool_options [expr {[info exists ::cts_tool_options] ? $::cts_tool_options : {}}]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
+  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels {*}$tool_options
 
 # The port budgets count from the mean clock arrival at the port registers, which the
 # constraints find only once the tree stands.

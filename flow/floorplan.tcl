@@ -127,4 +127,84 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row
 # PINS
 source flow/pins.tcl
 
+# REGIONS
+# Cells listed for a region are placed inside it, and other cells may join them there.
+proc make_region {name box insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts [format "region %s: %d cells in %.1f %.1f %.1f %.1f" $name [llength $insts] {*}$box]
+}
+
+# Each hit FIFO stands in the gap over which its port's pins lie, and below it in the channel
+foreach {gap prefix} $hit_fifo_gaps {
+  lassign [gap_span $north_row $gap] west east
+  set bottom [micron [tcl::mathfunc::min {*}[lmap unit $north_row {[[find_macro $unit] getBBox] yMin}]]]
+  set top [micron [[$block getCoreArea] yMax]]
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [string map {\\ ""} [$inst getName]]] == 0} {
+      lappend insts $inst
+    }
+  }
+  make_region "fifo_$gap" [list [expr {$west - $fifo_overhang}] [expr {$bottom - $fifo_depth}] \
+    [expr {$east + $fifo_overhang}] $top] $insts
+}
+
+# SRAM outputs are registered in a strip along the macro's pin edge, past its halo. Each
+# register goes there with the gates between it and the pin (its enable multiplexer).
+proc cells_to_registers {net depth} {
+  set cells {}
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {![$load isInputSignal] || [$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend cells $inst
+    } elseif {$depth > 1} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [cells_to_registers [$output getNet] [expr {$depth - 1}]]
+          if {[llength $found] > 0} {
+            lappend cells $inst {*}$found
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc output_cells {macro} {
+  set cells {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend cells {*}[cells_to_registers [$iterm getNet] 3]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+foreach unit [concat $north_row $south_row] {
+  set macro [find_macro $unit]
+  set box [$macro getBBox]
+  set x0 [micron [$box xMin]]
+  set x1 [micron [$box xMax]]
+  if {[lsearch -exact $north_row $unit] >= 0} {
+    set y1 [expr {[micron [$box yMin]] - $macro_halo}]
+    set y0 [expr {$y1 - $output_strip}]
+  } else {
+    set y0 [expr {[micron [$box yMax]] + $macro_halo}]
+    set y1 [expr {$y0 + $output_strip}]
+  }
+  make_region "out_$unit" [list $x0 $y0 $x1 $y1] [output_cells $macro]
+}
+
 save_stage
