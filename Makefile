@@ -32,6 +32,8 @@ route_inputs = $(BUILD)/cts/$(DESIGN).odb $(SDC) $(common_inputs) flow/route.tcl
 route_config := COMMON|ROUTING
 final_inputs = $(BUILD)/route/$(DESIGN).odb $(SDC) $(common_inputs) flow/final.tcl
 final_config := COMMON|FINAL
+stream_inputs = $(BUILD)/final/$(DESIGN).odb flow/stream.py
+stream_config := COMMON|FINAL
 
 # Sections of flow/config.tcl start at a comment in capitals
 section_program := BEGIN { n = split(want, w, "|"); for (i = 1; i <= n; i++) keep["\# " w[i]] = 1 } \
@@ -49,13 +51,23 @@ $(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.md5
 	@start=$$(date +%s); \
 	BUILD=$(BUILD) STAGE=$* THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) PNR_SETUP=$(PNR_SETUP) \
 	  $(PNR) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/$*.log; echo "$*: failed, see $(BUILD)/$*/$*.log"; exit 1; }; \
+	  || { rm -f $@; tail -20 $(BUILD)/$*/$*.log; echo "$*: failed, see $(BUILD)/$*/$*.log"; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(BUILD)/$*/elapsed_s; \
 	echo "$*: done in $$(cat $(BUILD)/$*/elapsed_s) s"
 
 $(STAGES): %: $(BUILD)/%/$(DESIGN).odb
 
-.PRECIOUS: $(BUILD)/%/inputs.md5 $(BUILD)/%/$(DESIGN).odb
+# GDS
+# The cells and macros come from the kit's GDS, merged into the routed DEF
+final: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/stream/inputs.md5
+	klayout -zz -r flow/stream.py -rd manifest=$(BUILD)/final/stream.txt \
+	  -rd def_file=$(BUILD)/final/$(DESIGN).def -rd gds_file=$@ > $(BUILD)/stream/stream.log 2>&1 \
+	  || { rm -f $@; tail -20 $(BUILD)/stream/stream.log; exit 1; }
+	@tail -1 $(BUILD)/stream/stream.log
+
+.PRECIOUS: $(BUILD)/%/inputs.md5 $(BUILD)/%/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 
 # FLOORPLAN CHECK
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def

@@ -109,4 +109,8 @@ set hold_margin 0.1
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # FINAL
+# Decap cells break the Metal1 rules of the kit, so only plain fill goes in
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cell_gds [list $platform_dir/gds/sg13g2_stdcell.gds $sram_dir/gds/$sram_1p.gds $sram_dir/gds/$sram_2p.gds]
+set layer_map $platform_dir/sg13g2.map
