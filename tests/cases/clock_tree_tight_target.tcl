@@ -1,0 +1,1 @@
+dict set insertion_limit clk_cfg 0.1
