@@ -5,6 +5,10 @@ read_stage pdn
 read_constraints
 set_layers
 
+# PORT BUFFERS
+# An input port feeds one buffer, so that its fanout stays within the kit's limit of 8
+buffer_ports -inputs
+
 # GLOBAL PLACEMENT
 set options [list -density $place_density]
 if {$timing_driven} {
