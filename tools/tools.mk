@@ -3,6 +3,7 @@ THREADS ?= 2
 SYNTH_THREADS ?= 8
 BUILD ?= build/argun_evc
 PNR = laypnr -exit -no_splash -threads $(THREADS)
+PNR_SETUP = tools/pnr_setup.tcl
 
 # SYNTHESIS
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')

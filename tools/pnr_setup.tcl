@@ -1,0 +1,6 @@
+# Options of the place-and-route tool that OpenROAD lacks, read by flow/setup.tcl through PNR_SETUP.
+
+# CLOCK TREE
+# The tree builder spends skew on timing unless bounded. The specification allows 0.7 ns within a
+# domain, and the SRAM clock pins are planned up to 0.5 ns early inside it, so the registers get 0.4 ns.
+set ::cts_tool_options {-max_skew 0.4}
