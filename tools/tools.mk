@@ -12,7 +12,15 @@ SYNTH_SDC := constraints/argun_evc.func.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(SYNTH_RTL) design.json
+# Synthesis runs again when the content of its inputs changes, not their dates.
+$(SYNTH_DIR)/inputs.md5: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_RTL) design.json FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+
+.PRECIOUS: $(SYNTH_DIR)/inputs.md5
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	@mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(DESIGN_TOP) $(SYNTH_SDC) $(SYNTH_RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
