@@ -96,3 +96,30 @@ early: $(BUILD)/place/$(DESIGN).odb
 picture: $(BUILD)/place/$(DESIGN).odb
 	DEF=$(PLACED_DEF) PNG=doc/layout_placed.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl
+
+# OWN CHECKS
+include checks/checks.mk
+
+# LANDING CHECKS
+# make test runs every check that a landing must pass and ends on a line of passed and failed counts.
+TEST_STEPS := tools-check function synth place eqcheck early check-floorplan check-floorplan-bad \
+  check-xprop check-xprop-bad
+.PHONY: test function $(TEST_STEPS)
+
+function:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/function
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
