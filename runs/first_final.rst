@@ -43,7 +43,7 @@ Figures of the final stage
 - Power at the slow corner with default activities: 88.9 mW, of which 11.0 mW in the clock
   network and 5.1 mW in the SRAMs.
 - Static drop at that power with the TopMetal1 pins as sources: 0.39% on VDD, 0.31% on VSS.
-- The stream gave build/argun_evc/final/argun_evc.gds with 98 cell masters.
+- The stream merged 98 cell masters from the kit's GDS into the final DEF.
 
 Not run
 -------
