@@ -528,6 +528,8 @@ module argun_evc_tb;
   int site_column [$];
   int site_row [$];
   longint site_free [$];
+  int loaded_index [$];
+  logic [63:0] loaded_coef [$];
 
   function automatic logic [63:0] typical_coef();
     return make_coef(pick(-200, 200), pick(128, 768), pick(-2000, 2000), pick(0, 60));
@@ -538,6 +540,8 @@ module argun_evc_tb;
     index = int'({row[5:0], column[6:0]});
     do_cal_write(index, coef);
     model.set_calibration(index, coef);
+    loaded_index.push_back(index);
+    loaded_coef.push_back(coef);
   endtask
 
   task automatic do_add_site(int column, int row);
@@ -1049,8 +1053,6 @@ module argun_evc_tb;
   endtask
 
   // TEST HELPERS
-  int loaded_index [$];
-  logic [63:0] loaded_coef [$];
 
   task automatic wait_taken(realtime limit = 300000.0);
     realtime start;
@@ -1087,6 +1089,26 @@ module argun_evc_tb;
     lockstep_slack = 32;
     for (int k = 0; k < 4; k++) port_load[k] = load;
     feeding = 1'b1;
+  endtask
+
+  // A READ_CAL waits while the pipeline is held, so STATUS is polled before RDATA is read.
+  task automatic check_calibration_word(string label, int entry);
+    logic [31:0] value;
+    logic [63:0] coef;
+    int polls;
+    queue_frame(OP_READ_CAL, 13'(loaded_index[entry]), 64'd0);
+    ring_send();
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      polls++;
+    end while (value[STATUS_BUSY] && polls < 20);
+    expect_equal({label, ": STATUS after a calibration read"}, value, 32'h4);
+    reg_read(REG_RDATA_LO, value);
+    coef[31:0] = value;
+    reg_read(REG_RDATA_HI, value);
+    coef[63:32] = value;
+    expect_equal($sformatf("%s: calibration word 0x%0h read during traffic", label, loaded_index[entry]), coef, loaded_coef[entry]);
   endtask
 
   task automatic check_restarts(string label, realtime restart_time [$], int restart_mask [$]);
@@ -1207,6 +1229,7 @@ module argun_evc_tb;
       end else if (which == 2) begin
         if (have_first) inside_record++;
         stop_clock(2, real'(pick_timing(1, 300)) * 2.0 * tx_half);
+        if (n % 11 == 5) check_calibration_word(label, pick_timing(0, loaded_index.size() - 1));
       end else begin
         stop_clock(0, real'(pick_timing(1, 200)) * 2.0 * core_half);
       end
@@ -1306,14 +1329,19 @@ module argun_evc_tb;
     set_time = strobe_time;
     queue_frame(OP_READ_CORE, CORE_E_LOW, 64'd0);
     ring_send();
+    queue_frame(OP_WRITE_CORE, CORE_E_HIGH, 64'h0777);
+    ring_send();
     reg_read(REG_STATUS, value);
-    if (!value[STATUS_BUSY]) fail("core reset: a core access completed while the core was held in reset");
+    expect_equal("core reset: STATUS with an access waiting and one dropped", value, 32'h3);
     set_ctrl(ctrl_shadow & ~CTRL_RST_CORE);
     clear_time = strobe_time;
     reg_read(REG_STATUS, value);
-    expect_equal("core reset: STATUS after the reset", value, 32'h4);
+    expect_equal("core reset: STATUS after the reset", value, 32'h6);
     reg_read(REG_RDATA_LO, value);
     expect_equal("core reset: E_LOW kept", value, model.e_low);
+    core_read(CORE_E_HIGH, value);
+    expect_equal("core reset: E_HIGH kept, the dropped write", value, model.e_high);
+    reg_write(REG_STATUS, 32'd0);
     for (int k = 0; k < 4; k++) force_until[k] = 0;
     check_no_accepts("core reset", set_time + 200.0, clear_time);
     boundary = first_accept_after(clear_time);
@@ -1394,6 +1422,10 @@ module argun_evc_tb;
     make_clusters(200, 1, 1, 6, 10, weight, 30, 32);
     wait (max_accepted_id >= singles + 20);
     for (int k = 0; k < 4; k++) force_until[k] = 1 << 30;
+
+    // the segment holds a read result when the reset comes
+    queue_frame(OP_READ_REG, REG_ID, 64'd0);
+    ring_send();
     #(real'(pick_timing(0, 13)) + 0.37);
     low_time = $realtime;
     rst_n = 1'b0;
@@ -1420,12 +1452,16 @@ module argun_evc_tb;
     // reset values
     reg_read(REG_CTRL, value);
     expect_equal("chip reset: CTRL", value, 0);
+    if (ring_result[0] !== 80'd0) fail($sformatf("chip reset: the ring segment held %h after the reset", ring_result[0]));
     reg_read(REG_STATUS, value);
     expect_equal("chip reset: STATUS", value, 0);
     reg_read(REG_ID, value);
     expect_equal("chip reset: ID", value, ID_VALUE);
     core_read(CORE_E_LOW, value);
     expect_equal("chip reset: E_LOW", value, 0);
+
+    // the gate stays closed until that first core access, and the hit ports refuse hits until then
+    check_no_accepts("chip reset, gate closed", high_time + 2.0 * 2.0 * ro_half, ring_result_time[0]);
     core_read(CORE_E_HIGH, value);
     expect_equal("chip reset: E_HIGH", value, 65535);
     core_read(CORE_WINDOW, value);
@@ -1473,9 +1509,11 @@ module argun_evc_tb;
     int read_index [$];
     start_run(100.0, 6_000_000.0);
 
-    // REGISTERS AFTER RESET
+    // REGISTERS AFTER RESET, and a cleared segment
+    if (cfg_sdo !== 1'b0) fail("cfg_sdo is not 0 after the chip reset");
     addresses = '{REG_ID, REG_CTRL, REG_STATUS, REG_RDATA_LO, REG_RDATA_HI, 13'h05, 13'h1fff};
     reg_read_many(addresses, values);
+    if (ring_result[0] !== 80'd0) fail($sformatf("the ring segment held %h after the chip reset", ring_result[0]));
     expect_equal("ID", values[0], ID_VALUE);
     expect_equal("CTRL after reset", values[1], 0);
     expect_equal("STATUS after reset", values[2], 0);
@@ -1567,7 +1605,7 @@ module argun_evc_tb;
     core_write(CORE_E_LOW, 32'h0111);
     reg_read(REG_STATUS, value);
     expect_equal("STATUS with an access in flight", value, 32'h1);
-    core_write(CORE_E_LOW, 32'h0222);
+    core_write(CORE_E_HIGH, 32'h0222);
     reg_read(REG_STATUS, value);
     expect_equal("STATUS after an overrun", value, 32'h3);
     core_running = 1'b1;
@@ -1576,6 +1614,8 @@ module argun_evc_tb;
     expect_equal("STATUS once the core clock runs", value, 32'h2);
     core_read(CORE_E_LOW, value);
     expect_equal("E_LOW after an overrun keeps the first write", value, 32'h0111);
+    core_read(CORE_E_HIGH, value);
+    expect_equal("E_HIGH after an overrun, the dropped write", value, 32'habcd);
     reg_write(REG_STATUS, 32'h0);
     reg_read(REG_STATUS, value);
     expect_equal("STATUS after it was written", value, 32'h4);
@@ -1687,7 +1727,7 @@ module argun_evc_tb;
     end_ordered();
     checkpoint("empty buffer", 0);
 
-    // EMPTY BINS INSIDE THE WINDOW: bin_list 0, 3, 7 and then 1 and 2 are all on time; later a hit of
+    // EMPTY BINS INSIDE THE WINDOW: bins 0, 3, 7 and then 1 and 2 are all on time; later a hit of
     // the drain's own bin, after its last entry was read, is on time too
     base = 300;
     begin_ordered();
@@ -1700,7 +1740,7 @@ module argun_evc_tb;
     end_ordered();
     checkpoint("empty bins in the window", 0);
 
-    // LATE HITS: the drain has passed bin_list 5 and 12; bin 13 is the drain's own
+    // LATE HITS: the drain has passed bins 5 and 12; bin 13 is the drain's own
     base = 600;
     begin_ordered();
     /* verilator unroll_disable */
@@ -1714,7 +1754,7 @@ module argun_evc_tb;
     checkpoint("late hits", 0);
 
     // BIN CHANGES AT FULL RATE: the hit FIFOs fill while the gate is closed, then the merge writes
-    // a hit every cycle while the drain moves over empty bin_list
+    // a hit every cycle while the drain moves over empty bins
     /* verilator unroll_disable */
     for (int round = 0; round < 2; round++) begin
       set_ctrl(32'd0);
@@ -1733,7 +1773,19 @@ module argun_evc_tb;
       checkpoint("bin changes at full rate", 1);
     end
 
-    // FRAME GAP: the coarse time jumps by 1,000 bin_list with no pause
+    // IDLE PASSES: after the idle time the drain passes empty bins to the next non-empty one.
+    // A cluster across a bin boundary stays whole only if both of its bins are read in order.
+    for (int gap = 1; gap <= 6; gap++) begin
+      base = 1300 + 40 * gap;
+      begin_ordered();
+      void'(grid_hit(40 + gap, 300, base * 16 + 8));
+      void'(new_hit(24, 50, 300, (base + gap) * 16 + 14));
+      void'(new_hit(25, 50, 300, (base + gap + 1) * 16 + 1));
+      end_ordered();
+      checkpoint("idle pass over empty bins", 0);
+    end
+
+    // FRAME GAP: the coarse time jumps by 1,000 bins with no pause
     begin_ordered();
     /* verilator unroll_disable */
     for (int b = 0; b <= 10; b++) void'(grid_hit(b, 300, (1000 + b) * 16 + 1));
