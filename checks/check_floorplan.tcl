@@ -261,8 +261,8 @@ proc run_checks {} {
   expect {$cells_inside == 0} "no cells in macro keep-outs" {$cells_inside cells inside}
 
   # REGIONS
-  # Hit FIFOs under their ports' gaps, SRAM output registers along the pins
-  set wanted [expr {[llength $hit_fifo_gaps] / 2 + [llength $north_row] + [llength $south_row]}]
+  # Units at their ports' gaps, SRAM output registers along the pins
+  set wanted [expr {[llength $port_units] / 3 + [llength $north_row] + [llength $south_row]}]
   set regions [$block getRegions]
   expect {[llength $regions] == $wanted} "[llength $regions] placement regions" {expected $wanted}
   foreach region $regions {

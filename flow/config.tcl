@@ -58,10 +58,17 @@ set north_pin_gaps {{1 hit0_*} {2 hit1_*} {4 hit2_*} {5 hit3_*}}
 # South gaps: the serializer beside the centre, the rest next to it
 set south_pin_gaps {{3 {evt_*}} {2 {cfg_* clk_* rst_n test_mode scan_*}}}
 
-# Hit FIFOs by north gap, found by instance name
-set hit_fifo_gaps {1 g_hit[0]. 2 g_hit[1]. 4 g_hit[2]. 5 g_hit[3].}
-set fifo_depth 150.0
-set fifo_overhang 100.0
+# Units that stand at their ports: the hit FIFOs under the north gaps, the serializer over
+# the south gap of its pins, found by instance name
+set port_units {
+  north 1 g_hit[0].
+  north 2 g_hit[1].
+  north 4 g_hit[2].
+  north 5 g_hit[3].
+  south 3 u_tx.
+}
+set unit_depth 150.0
+set unit_overhang 100.0
 # Depth of the strip along each SRAM's pins that holds its output registers
 set output_strip 30.0
 

@@ -141,19 +141,24 @@ proc make_region {name box insts} {
   puts [format "region %s: %d cells in %.1f %.1f %.1f %.1f" $name [llength $insts] {*}$box]
 }
 
-# Each hit FIFO stands in the gap over which its port's pins lie, and below it in the channel
-foreach {gap prefix} $hit_fifo_gaps {
-  lassign [gap_span $north_row $gap] west east
-  set bottom [micron [tcl::mathfunc::min {*}[lmap unit $north_row {[[find_macro $unit] getBBox] yMin}]]]
-  set top [micron [[$block getCoreArea] yMax]]
+# Each unit stands in the gap over which its port's pins lie, and next to it in the channel
+foreach {side gap prefix} $port_units {
+  if {$side eq "north"} {
+    lassign [gap_span $north_row $gap] west east
+    set y0 [expr {[micron [tcl::mathfunc::min {*}[lmap unit $north_row {[[find_macro $unit] getBBox] yMin}]]] - $unit_depth}]
+    set y1 [micron [[$block getCoreArea] yMax]]
+  } else {
+    lassign [gap_span $south_row $gap] west east
+    set y0 [micron [[$block getCoreArea] yMin]]
+    set y1 [expr {[micron [tcl::mathfunc::max {*}[lmap unit $south_row {[[find_macro $unit] getBBox] yMax}]]] + $unit_depth}]
+  }
   set insts {}
   foreach inst [$block getInsts] {
     if {[string first $prefix [string map {\\ ""} [$inst getName]]] == 0} {
       lappend insts $inst
     }
   }
-  make_region "fifo_$gap" [list [expr {$west - $fifo_overhang}] [expr {$bottom - $fifo_depth}] \
-    [expr {$east + $fifo_overhang}] $top] $insts
+  make_region "${side}_$gap" [list [expr {$west - $unit_overhang}] $y0 [expr {$east + $unit_overhang}] $y1] $insts
 }
 
 # SRAM outputs are registered in a strip along the macro's pin edge, past its halo. Each
