@@ -52,6 +52,7 @@ the read paths more.
 
 A later run (commit e1e1fcd) added a fifth region of the same kind for the word serializer,
 over the south gap of the evt_ pins and 150 um of the channel above it, since its last
-registers belong at the south edge. On a new synthesis (core 4,536 x 1,512 um) it reached the
-final stage with clk_tx at +2.54 ns (+2.68 ns before on the older netlist), clk_core at
+registers belong at the south edge. The netlist came from the RTL of the working tree, which
+held edits to the cluster table, classifier, energy pipeline and ring crossing that were not
+committed yet (core 4,536 x 1,512 um). It reached the final stage with clk_tx at +2.54 ns (+2.68 ns before on the older netlist), clk_core at
 +1.16 ns, hold at +0.065 ns and no router violation.
