@@ -39,8 +39,6 @@ module argun_evc_tb;
   localparam logic [31:0] CTRL_RST_CFG = 32'h10;
 
   localparam int STATUS_BUSY = 0;
-  localparam int STATUS_OVERRUN = 1;
-  localparam int STATUS_RDATA_VALID = 2;
 
   // the design's default table size
   localparam int CLUSTER_ENTRIES = 16;
@@ -246,8 +244,6 @@ module argun_evc_tb;
   int port_accepts [4];
   realtime last_accept_time = 0.0;
   int max_accepted_id = -1;
-  bit restart_watch = 1'b0;
-  bit restart_seen [4];
 
   initial begin
     for (int k = 0; k < 4; k++) begin
@@ -258,7 +254,6 @@ module argun_evc_tb;
       force_until[k] = 0;
       hold_until[k] = 0;
       port_accepts[k] = 0;
-      restart_seen[k] = 1'b0;
     end
   end
 
@@ -278,7 +273,6 @@ module argun_evc_tb;
       if (id == next_in_order) next_in_order++;
       ordered_edge = ro_edges;
     end
-    if (restart_watch) restart_seen[k] = 1'b1;
   endtask
 
   // The column readout keeps its ports close in time. With lockstep_slack set, a port offers a hit
@@ -395,7 +389,6 @@ module argun_evc_tb;
   // back, and waits for the batch to finish. ring_result then holds the 80 bits that left the ring
   // while each frame shifted in, and ring_result_time the time of each strobe.
   realtime strobe_time = 0.0;
-  int frames = 0;
   logic [31:0] ctrl_shadow = 32'd0;
   logic [80:0] ring_batch [$];
   logic [80:0] ring_jobs [$];
@@ -433,7 +426,6 @@ module argun_evc_tb;
         cfg_sdi <= 1'b0;
         ring_previous.push_back(previous);
         ring_strobes.push_back(strobe_time);
-        frames++;
         ring_finished++;
       end
     end
@@ -1254,7 +1246,6 @@ module argun_evc_tb;
     logic [31:0] value;
     logic [63:0] none [$];
     logic [63:0] optional [$];
-    logic [79:0] previous;
     realtime set_time;
     realtime clear_time;
     int boundary;
@@ -1500,7 +1491,6 @@ module argun_evc_tb;
     logic [31:0] values [$];
     logic [12:0] addresses [$];
     logic [63:0] coef;
-    logic [79:0] previous;
     logic [79:0] frame;
     logic [63:0] none [$];
     int index [$];
@@ -1704,11 +1694,13 @@ module argun_evc_tb;
     int before_first;
     int evicted_seen;
     int evictions_before;
+    realtime longest_stall;
     int n;
     start_run(20.0, 3_000_000.0);
     /* verilator unroll_disable */
     for (int i = 0; i < 64; i++) load_pixel(grid_column(i), grid_row(i), typical_coef());
     load_pixel(1, 40, typical_coef());
+    load_pixel(20, 60, make_coef(0, 256, 0, 0));
     /* verilator unroll_disable */
     for (int k = 1; k < 4; k++) begin
       load_pixel(32 * k + 2, 40, typical_coef());
@@ -1785,6 +1777,24 @@ module argun_evc_tb;
       checkpoint("idle pass over empty bins", 0);
     end
 
+    // SPARSE BINS: pairs across bin boundaries in sparse bins, then a hit that lets the drain walk
+    // them by the window (40 bins ahead), by the write stall (1,000 bins ahead) or, with no such
+    // hit, by the idle time. Each step goes to the nearest non-empty bin.
+    for (int variant = 0; variant < 3; variant++) begin
+      int offsets [8];
+      offsets = '{2, 5, 9, 12, 16, 19, 23, 26};
+      base = 1700 + 1200 * variant;
+      begin_ordered();
+      foreach (offsets[i]) begin
+        void'(new_hit(24, 50, 300, (base + offsets[i]) * 16 + 14));
+        void'(new_hit(25, 50, 300, (base + offsets[i] + 1) * 16 + 1));
+      end
+      if (variant == 0) void'(grid_hit(50, 300, (base + 40) * 16 + 3));
+      if (variant == 1) void'(grid_hit(50, 300, (base + 1000) * 16 + 3));
+      end_ordered();
+      checkpoint("sparse bins", 0);
+    end
+
     // FRAME GAP: the coarse time jumps by 1,000 bins with no pause
     begin_ordered();
     /* verilator unroll_disable */
@@ -1831,6 +1841,23 @@ module argun_evc_tb;
     void'(new_hit(1, 40, 300, base + 20));
     end_ordered();
     checkpoint("table eviction", 0);
+
+    // WRITE STALL: 1,124 hits of one pixel in one bin and the next form one cluster, so the drain
+    // reads a hit a cycle. The full buffer stalls the write side, and the stall lets the drain
+    // move at once, so the hit port waits far less than the idle time.
+    core_write(CORE_WINDOW, 4);
+    fill_first = accepted_ids.size();
+    for (int i = 0; i < 1124; i++) void'(new_hit(20, 60, 1, 2300 * 16 + i / 64));
+    // the cluster closes only after the drain has read the whole buffer, about 11 us on
+    wait_quiet("write stall", 15000.0);
+    longest_stall = 0.0;
+    for (int i = fill_first + 1; i < accepted_time.size(); i++)
+      if (accepted_time[i] - accepted_time[i - 1] > longest_stall) longest_stall = accepted_time[i] - accepted_time[i - 1];
+    $display("write stall: the hit port waited at most %0.1f ns between two hits", longest_stall);
+    if (longest_stall >= 64.0 * 2.0 * core_half)
+      fail($sformatf("write stall: the hit port waited %0.1f ns, as long as the idle time", longest_stall));
+    model_segment(0);
+    compare_records_now("write stall", 0, none);
 
     // FILL TO 1,024: every hit of one bin is stored before the drain may read, then the write
     // side stalls and the drain moves on. The table evicts at every hit, lowest index first among
