@@ -347,19 +347,21 @@ module argun_evc_tb;
   int measure_words = 0;
   int measure_cycles = 0;
   bit evt_waiting = 1'b0;
+  bit judging = 1'b0;
   logic [32:0] evt_waiting_word = 33'd0;
 
   always @(posedge clk_tx) begin
     if (measure_events) measure_cycles++;
 
     // a word offered and not taken stays until it is taken
-    if (evt_waiting && rst_n === 1'b1 && !cut_allowed && (evt_valid !== 1'b1 || {evt_last, evt_data} !== evt_waiting_word))
+    if (judging && evt_waiting && rst_n === 1'b1 && !cut_allowed &&
+        (evt_valid !== 1'b1 || {evt_last, evt_data} !== evt_waiting_word))
       fail("evt_valid, evt_data or evt_last changed before evt_ready took the word");
     evt_waiting = (evt_valid === 1'b1 && evt_ready !== 1'b1);
     evt_waiting_word = {evt_last, evt_data};
 
     if (trace) $display("%0.1f ns: evt_valid %b evt_ready %b evt_last %b evt_data %h", $realtime, evt_valid, evt_ready, evt_last, evt_data);
-    if (evt_valid === 1'b1 && evt_ready === 1'b1) begin
+    if (judging && evt_valid === 1'b1 && evt_ready === 1'b1) begin
       evt_words++;
       if (measure_events) measure_words++;
       evt_word_time.push_back($realtime);
@@ -754,11 +756,28 @@ module argun_evc_tb;
     cfg_half = cfg_period / 2.0;
     check_model_arithmetic();
 
-    // rst_n falls before the first clock edge, so the design starts from its reset state
+    // rst_n falls before the first clock edge
     #(1.0);
     rst_n = 1'b0;
     #(400.0);
     rst_n = 1'b1;
+    repeat (4) @(posedge clk_cfg);
+
+    // The gated core clock does not run in reset. A simulation that starts from random flops sees
+    // a reset synchronizer output that starts low make no edge, so the gated domain would keep its
+    // random state until its first edge. The gate is opened once and rst_n applied again, after
+    // which every domain has seen its reset fall, and only then are outputs judged.
+    set_ctrl(CTRL_CORE_CLK_EN);
+    #(500.0);
+    rst_n = 1'b0;
+    #(400.0);
+    rst_n = 1'b1;
+    ctrl_shadow = 32'd0;
+    have_first = 1'b0;
+    received.delete();
+    received_time.delete();
+    evt_word_time.delete();
+    judging = 1'b1;
     repeat (4) @(posedge clk_cfg);
   endtask
 
