@@ -123,3 +123,16 @@ test:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# SIGN-OFF
+# make signoff builds every stage to GDS from the committed files, runs the whole sign-off and then
+# the project's own checks on the routed design.
+SIGNOFF_OWN := check-floorplan check-xprop check-scan check-clocks
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final CLOCK_STAGE=final THREADS=$(THREADS) || status=1; \
+	done; \
+	exit $$status
