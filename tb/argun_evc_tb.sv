@@ -1317,11 +1317,11 @@ module argun_evc_tb;
     evt_load = 100;
     set_ctrl(ctrl_shadow & ~CTRL_RST_TX);
     clear_time = strobe_time;
-    #(100.0);
-    if (have_first) cut_records++;
-    have_first = 1'b0;
+
+    // the receiver sees the cut record when the first word of the next one follows its first word
+    #(2000.0);
     cut_allowed = 1'b0;
-    #(3000.0);
+    #(1000.0);
     feeding = 1'b0;
     wait_quiet("tx reset");
     // evt_valid falls within three clk_tx edges of the soft reset, so up to two more words go out
