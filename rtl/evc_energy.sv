@@ -31,6 +31,11 @@ module evc_energy
   localparam int DIVIDEND_WIDTH = 16;
   localparam int DIVISOR_WIDTH = TOT_WIDTH;
   localparam int BASE_WIDTH = 20;
+  localparam int SCALE_SHIFT = 8;
+  localparam int PARTIAL_BITS = TOT_WIDTH / 2;          // ToT bits per partial product
+  localparam int PARTIAL_WIDTH = 16 + PARTIAL_BITS;
+  localparam int SCALED_WIDTH = BASE_WIDTH + SCALE_SHIFT;
+  localparam int TRIAL_WIDTH = DIVISOR_WIDTH + 3;
 
   typedef struct packed {
     logic [1:0]              kind;
@@ -41,20 +46,30 @@ module evc_energy
     logic [TOA_WIDTH-1:0]    toa;
   } beat_t;
 
-  // One restoring step on magnitudes, returning {quotient bit, remainder}
-  function automatic logic [DIVISOR_WIDTH:0] divide_step(
+  // Two restoring steps on magnitudes, returning {quotient bits, remainder}. The three
+  // multiples of the divisor are tried side by side and the largest that fits is taken,
+  // which equals two chained steps while the remainder is below the divisor.
+  function automatic logic [DIVISOR_WIDTH+1:0] divide_pair(
     input logic [DIVISOR_WIDTH-1:0] remainder,
-    input logic                     dividend_bit,
+    input logic [1:0]               dividend_bits,
     input logic [DIVISOR_WIDTH-1:0] divisor
   );
-    logic [DIVISOR_WIDTH:0]   shifted;
-    logic [DIVISOR_WIDTH+1:0] difference;
-    shifted = {remainder, dividend_bit};
-    difference = {1'b0, shifted} - {2'b00, divisor};
-    if (difference[DIVISOR_WIDTH+1]) begin
-      return {1'b0, shifted[DIVISOR_WIDTH-1:0]};
+    logic [TRIAL_WIDTH-1:0] partial;
+    logic [TRIAL_WIDTH-1:0] single;
+    logic [TRIAL_WIDTH-1:0] double;
+    logic [TRIAL_WIDTH-1:0] triple;
+    partial = {1'b0, remainder, dividend_bits};
+    single = partial - TRIAL_WIDTH'(divisor);
+    double = partial - TRIAL_WIDTH'({divisor, 1'b0});
+    triple = partial - TRIAL_WIDTH'({divisor, 1'b0}) - TRIAL_WIDTH'(divisor);
+    if (!triple[TRIAL_WIDTH-1]) begin
+      return {2'd3, triple[DIVISOR_WIDTH-1:0]};
+    end else if (!double[TRIAL_WIDTH-1]) begin
+      return {2'd2, double[DIVISOR_WIDTH-1:0]};
+    end else if (!single[TRIAL_WIDTH-1]) begin
+      return {2'd1, single[DIVISOR_WIDTH-1:0]};
     end
-    return {1'b1, difference[DIVISOR_WIDTH-1:0]};
+    return {2'd0, partial[DIVISOR_WIDTH-1:0]};
   endfunction
 
   logic advance;
@@ -66,7 +81,6 @@ module evc_energy
   logic [15:0]               coef_c2;
   logic [15:0]               coef_c3;
   logic                      den_positive;
-  logic [25:0]               product;
 
   logic                      front_valid;
   beat_t                     front_beat;
@@ -76,7 +90,8 @@ module evc_energy
   logic [DIVIDEND_WIDTH-1:0] front_dividend;
   logic [DIVISOR_WIDTH-1:0]  front_divisor;
   logic [15:0]               front_offset;       // c0
-  logic [17:0]               front_scaled;       // (c1 * T) >> 8
+  logic [PARTIAL_WIDTH-1:0]  front_low_product;  // c1 * T[4:0]
+  logic [PARTIAL_WIDTH-1:0]  front_high_product; // c1 * T[9:5]
 
   // DIVIDER STAGES
   logic                      divide_valid [DIVIDE_STAGES];
@@ -90,7 +105,9 @@ module evc_energy
   logic [DIVISOR_WIDTH-1:0]  divide_divisor [DIVIDE_STAGES-1];
 
   // SUM STAGE
-  logic [DIVIDEND_WIDTH:0]   quotient;
+  logic [BASE_WIDTH-1:0]     base;
+  logic [SCALE_SHIFT-1:0]    unused_fraction;
+  logic [BASE_WIDTH-1:0]     quotient;           // ones' complement when negative
   logic [BASE_WIDTH-1:0]     total;
   logic [ENERGY_WIDTH-1:0]   clamped;
 
@@ -100,8 +117,12 @@ module evc_energy
   logic                      sum_zero_den;
 
   // MOMENT STAGE AND SKID
+  logic                      moment_valid;
+  beat_t                     moment_beat;
+  logic [ENERGY_WIDTH-1:0]   moment_energy;
   logic [MOMENT_WIDTH-1:0]   moment_x;
   logic [MOMENT_WIDTH-1:0]   moment_y;
+  logic                      moment_zero_den;
   logic                      output_load;
   logic                      skid_load;
 
@@ -124,7 +145,6 @@ module evc_energy
   assign coef_c2 = calib_coef[47:32];
   assign coef_c3 = calib_coef[63:48];
   assign den_positive = coef_c3 < 16'(tot);
-  assign product = coef_c1 * tot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,7 +156,8 @@ module evc_energy
       front_dividend <= '0;
       front_divisor <= '0;
       front_offset <= '0;
-      front_scaled <= '0;
+      front_low_product <= '0;
+      front_high_product <= '0;
     end else if (advance) begin
       front_valid <= calib_valid;
       front_beat.kind <= calib_kind;
@@ -151,9 +172,16 @@ module evc_energy
       front_dividend <= coef_c2[15] ? -coef_c2 : coef_c2;
       front_divisor <= tot - coef_c3[DIVISOR_WIDTH-1:0];
       front_offset <= coef_c0;
-      front_scaled <= 18'(product >> 8);
+      front_low_product <= coef_c1 * tot[PARTIAL_BITS-1:0];
+      front_high_product <= coef_c1 * tot[TOT_WIDTH-1:PARTIAL_BITS];
     end
   end
+
+  // The base c0 + ((c1 * T) >> 8) is summed whole and shifted once, which gives the
+  // same floor as shifting the product alone, because c0 takes no fraction bits.
+  assign {base, unused_fraction} = {BASE_WIDTH'(signed'(front_offset)), SCALE_SHIFT'(0)}
+                                 + SCALED_WIDTH'(front_low_product)
+                                 + SCALED_WIDTH'({front_high_product, PARTIAL_BITS'(0)});
 
   // DIVIDER STAGES
   // Two quotient bits per stage. When den <= 0 the divisor is meaningless and the result is
@@ -168,8 +196,7 @@ module evc_energy
     logic [DIVIDEND_WIDTH-1:0] source_shift;
     logic [DIVISOR_WIDTH-1:0]  source_remainder;
     logic [DIVISOR_WIDTH-1:0]  source_divisor;
-    logic [DIVISOR_WIDTH:0]    first_step;
-    logic [DIVISOR_WIDTH:0]    second_step;
+    logic [DIVISOR_WIDTH+1:0]  step;
 
     if (stage == 0) begin : from_front
       assign source_valid = front_valid;
@@ -177,7 +204,7 @@ module evc_energy
       assign source_force_zero = front_force_zero;
       assign source_zero_den = front_zero_den;
       assign source_negative = front_negative;
-      assign source_base = BASE_WIDTH'(signed'(front_offset)) + BASE_WIDTH'(front_scaled);
+      assign source_base = base;
       assign source_shift = front_dividend;
       assign source_remainder = '0;
       assign source_divisor = front_divisor;
@@ -193,8 +220,7 @@ module evc_energy
       assign source_divisor = divide_divisor[stage-1];
     end
 
-    assign first_step = divide_step(source_remainder, source_shift[DIVIDEND_WIDTH-1], source_divisor);
-    assign second_step = divide_step(first_step[DIVISOR_WIDTH-1:0], source_shift[DIVIDEND_WIDTH-2], source_divisor);
+    assign step = divide_pair(source_remainder, source_shift[DIVIDEND_WIDTH-1:DIVIDEND_WIDTH-2], source_divisor);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -212,7 +238,7 @@ module evc_energy
         divide_zero_den[stage] <= source_zero_den;
         divide_negative[stage] <= source_negative;
         divide_base[stage] <= source_base;
-        divide_shift[stage] <= {source_shift[DIVIDEND_WIDTH-3:0], first_step[DIVISOR_WIDTH], second_step[DIVISOR_WIDTH]};
+        divide_shift[stage] <= {source_shift[DIVIDEND_WIDTH-3:0], step[DIVISOR_WIDTH+1:DIVISOR_WIDTH]};
       end
     end
 
@@ -223,18 +249,20 @@ module evc_energy
           divide_remainder[stage] <= '0;
           divide_divisor[stage] <= '0;
         end else if (advance) begin
-          divide_remainder[stage] <= second_step[DIVISOR_WIDTH-1:0];
+          divide_remainder[stage] <= step[DIVISOR_WIDTH-1:0];
           divide_divisor[stage] <= source_divisor;
         end
       end
+    end else begin : last
+      logic [DIVISOR_WIDTH-1:0] unused_remainder;
+      assign unused_remainder = step[DIVISOR_WIDTH-1:0];
     end
   end
 
   // SUM AND CLAMP
-  assign quotient = divide_negative[DIVIDE_STAGES-1]
-                  ? -{1'b0, divide_shift[DIVIDE_STAGES-1]}
-                  : {1'b0, divide_shift[DIVIDE_STAGES-1]};
-  assign total = divide_base[DIVIDE_STAGES-1] + BASE_WIDTH'(signed'(quotient));
+  // A negative quotient is added as its complement plus one, so the sign costs no carry of its own
+  assign quotient = {BASE_WIDTH{divide_negative[DIVIDE_STAGES-1]}} ^ BASE_WIDTH'(divide_shift[DIVIDE_STAGES-1]);
+  assign total = divide_base[DIVIDE_STAGES-1] + quotient + BASE_WIDTH'(divide_negative[DIVIDE_STAGES-1]);
 
   always_comb begin
     if (divide_force_zero[DIVIDE_STAGES-1] || total[BASE_WIDTH-1]) begin
@@ -260,11 +288,27 @@ module evc_energy
     end
   end
 
-  // MOMENTS AND OUTPUT
-  assign moment_x = sum_energy * sum_beat.column;
-  assign moment_y = sum_energy * sum_beat.row;
+  // MOMENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      moment_valid <= 1'b0;
+      moment_beat <= '0;
+      moment_energy <= '0;
+      moment_x <= '0;
+      moment_y <= '0;
+      moment_zero_den <= 1'b0;
+    end else if (advance) begin
+      moment_valid <= sum_valid;
+      moment_beat <= sum_beat;
+      moment_energy <= sum_energy;
+      moment_x <= sum_energy * sum_beat.column;
+      moment_y <= sum_energy * sum_beat.row;
+      moment_zero_den <= sum_zero_den;
+    end
+  end
 
-  // The output takes the sum stage while it moves, or the skid once the output drains
+  // OUTPUT
+  // The output takes the moment stage while it moves, or the skid once the output drains
   assign output_load = advance ? !energy_valid || energy_ready : energy_ready;
   assign skid_load = advance && energy_valid && !energy_ready;
 
@@ -283,17 +327,17 @@ module evc_energy
       energy_zero_den <= 1'b0;
     end else if (output_load) begin
       if (advance) begin
-        energy_valid <= sum_valid;
-        energy_kind <= sum_beat.kind;
-        energy_late <= sum_beat.late;
-        energy_drain <= sum_beat.drain;
-        energy_column <= sum_beat.column;
-        energy_row <= sum_beat.row;
-        energy_toa <= sum_beat.toa;
-        energy_value <= sum_energy;
+        energy_valid <= moment_valid;
+        energy_kind <= moment_beat.kind;
+        energy_late <= moment_beat.late;
+        energy_drain <= moment_beat.drain;
+        energy_column <= moment_beat.column;
+        energy_row <= moment_beat.row;
+        energy_toa <= moment_beat.toa;
+        energy_value <= moment_energy;
         energy_ex <= moment_x;
         energy_ey <= moment_y;
-        energy_zero_den <= sum_zero_den;
+        energy_zero_den <= moment_zero_den;
       end else begin
         energy_valid <= 1'b1;
         energy_kind <= skid_beat.kind;
@@ -314,7 +358,7 @@ module evc_energy
     if (!rst_n) begin
       skid_valid <= 1'b0;
     end else if (skid_load) begin
-      skid_valid <= sum_valid;
+      skid_valid <= moment_valid;
     end else if (energy_ready) begin
       skid_valid <= 1'b0;
     end
@@ -328,11 +372,11 @@ module evc_energy
       skid_ey <= '0;
       skid_zero_den <= 1'b0;
     end else if (skid_load) begin
-      skid_beat <= sum_beat;
-      skid_energy <= sum_energy;
+      skid_beat <= moment_beat;
+      skid_energy <= moment_energy;
       skid_ex <= moment_x;
       skid_ey <= moment_y;
-      skid_zero_den <= sum_zero_den;
+      skid_zero_den <= moment_zero_den;
     end
   end
 
