@@ -65,17 +65,6 @@ module evc_cluster
     return set & ~below;
   endfunction
 
-  function automatic logic [INDEX_WIDTH-1:0] encode(input entry_set_t select);
-    logic [INDEX_WIDTH-1:0] index;
-    index = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (select[i]) begin
-        index = index | INDEX_WIDTH'(i);
-      end
-    end
-    return index;
-  endfunction
-
   // modular time order
   function automatic logic earlier(input logic [TOA_WIDTH-1:0] a, input logic [TOA_WIDTH-1:0] b);
     logic [TOA_WIDTH-1:0] difference;
@@ -118,6 +107,10 @@ module evc_cluster
   logic [TOA_WIDTH-1:0]    toa_low;       // toa - window
   logic [TOA_WIDTH-1:0]    toa_high;      // toa + window
   logic [TOA_WIDTH-1:0]    drain_limit;   // drain start - window
+  logic [COORD_WIDTH-1:0]  column_low;
+  logic [COORD_WIDTH-1:0]  column_high;
+  logic [COORD_WIDTH-1:0]  row_low;
+  logic [COORD_WIDTH-1:0]  row_high;
   logic                    consume;
   logic                    beat_load;
 
@@ -135,6 +128,10 @@ module evc_cluster
       toa_low <= '0;
       toa_high <= '0;
       drain_limit <= '0;
+      column_low <= '0;
+      column_high <= '0;
+      row_low <= '0;
+      row_high <= '0;
     end else begin
       if (!skid_valid) begin
         skid_kind <= energy_kind;
@@ -150,6 +147,10 @@ module evc_cluster
         toa_low <= source_hit.toa - cluster_window;
         toa_high <= source_hit.toa + cluster_window;
         drain_limit <= {source_drain, {BIN_SHIFT{1'b0}}} - cluster_window;
+        column_low <= (source_hit.column == '0) ? '0 : source_hit.column - 1'b1;
+        column_high <= (&source_hit.column) ? source_hit.column : source_hit.column + 1'b1;
+        row_low <= (source_hit.row == '0) ? '0 : source_hit.row - 1'b1;
+        row_high <= (&source_hit.row) ? source_hit.row : source_hit.row + 1'b1;
       end
     end
   end
@@ -178,23 +179,15 @@ module evc_cluster
   logic                        update_valid;
   logic                        update_open;    // new cluster, not a join
   entry_set_t                  update_select;
-  logic [INDEX_WIDTH-1:0]      update_index;
+  entry_set_t                  fold_select;    // the joined entry, none for a new cluster
   hit_t                        update_hit;
 
   // NEIGHBOURHOOD OF THE HIT
   logic                        is_hit;
   logic                        is_flush;
-  logic [COORD_WIDTH-1:0]      column_low;
-  logic [COORD_WIDTH-1:0]      column_high;
-  logic [COORD_WIDTH-1:0]      row_low;
-  logic [COORD_WIDTH-1:0]      row_high;
 
   assign is_hit = beat_valid & (beat_kind == KIND_HIT);
   assign is_flush = beat_valid & (beat_kind == KIND_FLUSH);
-  assign column_low = (beat_hit.column == '0) ? '0 : beat_hit.column - 1'b1;
-  assign column_high = (&beat_hit.column) ? beat_hit.column : beat_hit.column + 1'b1;
-  assign row_low = (beat_hit.row == '0) ? '0 : beat_hit.row - 1'b1;
-  assign row_high = (&beat_hit.row) ? beat_hit.row : beat_hit.row + 1'b1;
 
   // The update stage writes box and span one cycle after the match, so the
   // match also tests the hit held in the update stage. Per axis the grown
@@ -283,27 +276,30 @@ module evc_cluster
   assign consume = beat_valid & ~scan_active & (~need_entry | any_free);
   assign need_evict = need_entry & (&entry_open) & ~any_closing & ~scan_active;
 
-  assign open_select = (consume & need_entry) ? target : '0;
-  assign write_select = consume ? (open_select | join_winner) : '0;
+  // Selects are formed without consume, which waits for the whole match: a
+  // join always goes ahead outside a scan, and target is empty without a free entry.
+  assign open_select = (need_entry & ~scan_active) ? target : '0;
+  assign write_select = scan_active ? '0 : (open_select | join_winner);
 
   // EVICTION SCAN
-  // Entries are compared one a cycle through the update stage's read port,
-  // whose index counts during the scan, from entry 0 upward. A later entry
-  // wins only with a strictly earlier tmin.
+  // Entries are compared one a cycle, from entry 0 upward. A later entry wins
+  // only with a strictly earlier tmin.
+  logic [INDEX_WIDTH-1:0]      scan_index;
   logic [INDEX_WIDTH-1:0]      oldest_index;
   logic [TOA_WIDTH-1:0]        oldest_toa;
   logic                        scan_replace;
   logic                        scan_last;
-  logic [TOA_WIDTH-1:0]        read_toa_min;
+  logic [TOA_WIDTH-1:0]        scan_toa_min;
 
-  assign scan_replace = (update_index == '0) | earlier(read_toa_min, oldest_toa);
-  assign scan_last = scan_active & (update_index == LAST_INDEX);
+  assign scan_toa_min = toa_min[scan_index];
+  assign scan_replace = (scan_index == '0) | earlier(scan_toa_min, oldest_toa);
+  assign scan_last = scan_active & (scan_index == LAST_INDEX);
 
   always_comb begin
     evict_select = '0;
     if (scan_last) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (INDEX_WIDTH'(i) == (scan_replace ? update_index : oldest_index)) begin
+        if (INDEX_WIDTH'(i) == (scan_replace ? scan_index : oldest_index)) begin
           evict_select[i] = 1'b1;
         end
       end
@@ -313,6 +309,7 @@ module evc_cluster
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_active <= 1'b0;
+      scan_index <= '0;
       oldest_index <= '0;
       oldest_toa <= '0;
       eviction <= 1'b0;
@@ -320,11 +317,13 @@ module evc_cluster
       eviction <= scan_last;
       if (need_evict) begin
         scan_active <= 1'b1;
+        scan_index <= '0;
       end else if (scan_active) begin
         scan_active <= ~scan_last;
+        scan_index <= scan_index + 1'b1;
         if (scan_replace) begin
-          oldest_index <= update_index;
-          oldest_toa <= read_toa_min;
+          oldest_index <= scan_index;
+          oldest_toa <= scan_toa_min;
         end
       end
     end
@@ -335,11 +334,9 @@ module evc_cluster
   // entry may close meanwhile.
   logic                        hold_valid;
   entry_set_t                  hold_select;
-  logic [INDEX_WIDTH-1:0]      readout_index;
 
   assign closed_valid = |entry_waiting;
   assign readout_select = hold_valid ? hold_select : lowest(entry_waiting);
-  assign readout_index = encode(readout_select);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -351,17 +348,32 @@ module evc_cluster
     end
   end
 
-  assign closed_sum_e = sum_e[readout_index];
-  assign closed_sum_ex = sum_ex[readout_index];
-  assign closed_sum_ey = sum_ey[readout_index];
-  assign closed_count = hit_count[readout_index];
-  assign closed_size = size_full[readout_index] ? 6'd63 : hit_count[readout_index][5:0];
-  assign closed_toa = toa_min[readout_index];
-  assign closed_row = earliest_row[readout_index];
-  assign closed_column = earliest_column[readout_index];
-  assign closed_late = any_late[readout_index];
-  assign closed_zero_den = any_zero_den[readout_index];
-  assign closed_evicted = entry_evicted[readout_index];
+  always_comb begin
+    closed_sum_e = '0;
+    closed_sum_ex = '0;
+    closed_sum_ey = '0;
+    closed_count = '0;
+    closed_size = '0;
+    closed_toa = '0;
+    closed_row = '0;
+    closed_column = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (readout_select[i]) begin
+        closed_sum_e |= sum_e[i];
+        closed_sum_ex |= sum_ex[i];
+        closed_sum_ey |= sum_ey[i];
+        closed_count |= hit_count[i];
+        closed_size |= size_full[i] ? 6'd63 : hit_count[i][5:0];
+        closed_toa |= toa_min[i];
+        closed_row |= earliest_row[i];
+        closed_column |= earliest_column[i];
+      end
+    end
+  end
+
+  assign closed_late = |(readout_select & any_late);
+  assign closed_zero_den = |(readout_select & any_zero_den);
+  assign closed_evicted = |(readout_select & entry_evicted);
 
   // ENTRY FLAGS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -382,28 +394,25 @@ module evc_cluster
       update_valid <= 1'b0;
       update_open <= 1'b0;
       update_select <= '0;
-      update_index <= '0;
+      fold_select <= '0;
       update_hit <= '0;
     end else begin
       update_valid <= consume & is_hit;
       update_open <= need_entry;
       update_select <= write_select;
-      if (need_evict) begin
-        update_index <= '0;
-      end else if (scan_active) begin
-        update_index <= update_index + 1'b1;
-      end else begin
-        update_index <= encode(write_select);
-      end
+      fold_select <= scan_active ? '0 : join_winner;
       update_hit <= beat_hit;
     end
   end
 
   // read port
+  // The joined entry is read by its one-hot select, which reads zero for a
+  // new cluster, so no index is decoded in front of the sums.
   logic [COORD_WIDTH-1:0]      read_column_min;
   logic [COORD_WIDTH-1:0]      read_column_max;
   logic [COORD_WIDTH-1:0]      read_row_min;
   logic [COORD_WIDTH-1:0]      read_row_max;
+  logic [TOA_WIDTH-1:0]        read_toa_min;
   logic [TOA_WIDTH-1:0]        read_toa_max;
   logic [SUM_E_WIDTH-1:0]      read_sum_e;
   logic [SUM_MOMENT_WIDTH-1:0] read_sum_ex;
@@ -415,21 +424,40 @@ module evc_cluster
   logic                        read_late;
   logic                        read_zero_den;
 
-  assign read_column_min = column_min[update_index];
-  assign read_column_max = column_max[update_index];
-  assign read_row_min = row_min[update_index];
-  assign read_row_max = row_max[update_index];
-  assign read_toa_min = toa_min[update_index];
-  assign read_toa_max = toa_max[update_index];
-  assign read_sum_e = sum_e[update_index];
-  assign read_sum_ex = sum_ex[update_index];
-  assign read_sum_ey = sum_ey[update_index];
-  assign read_count = hit_count[update_index];
-  assign read_size_full = size_full[update_index];
-  assign read_earliest_row = earliest_row[update_index];
-  assign read_earliest_column = earliest_column[update_index];
-  assign read_late = any_late[update_index];
-  assign read_zero_den = any_zero_den[update_index];
+  always_comb begin
+    read_column_min = '0;
+    read_column_max = '0;
+    read_row_min = '0;
+    read_row_max = '0;
+    read_toa_min = '0;
+    read_toa_max = '0;
+    read_sum_e = '0;
+    read_sum_ex = '0;
+    read_sum_ey = '0;
+    read_count = '0;
+    read_earliest_row = '0;
+    read_earliest_column = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (fold_select[i]) begin
+        read_column_min |= column_min[i];
+        read_column_max |= column_max[i];
+        read_row_min |= row_min[i];
+        read_row_max |= row_max[i];
+        read_toa_min |= toa_min[i];
+        read_toa_max |= toa_max[i];
+        read_sum_e |= sum_e[i];
+        read_sum_ex |= sum_ex[i];
+        read_sum_ey |= sum_ey[i];
+        read_count |= hit_count[i];
+        read_earliest_row |= earliest_row[i];
+        read_earliest_column |= earliest_column[i];
+      end
+    end
+  end
+
+  assign read_size_full = |(fold_select & size_full);
+  assign read_late = |(fold_select & any_late);
+  assign read_zero_den = |(fold_select & any_zero_den);
 
   // new field values
   logic                        keep;           // join: fold into the fields read
@@ -455,11 +483,11 @@ module evc_cluster
   assign next_toa_min = (keep & ~earlier(update_hit.toa, read_toa_min)) ? read_toa_min : update_hit.toa;
   assign next_toa_max = (keep & ~earlier(read_toa_max, update_hit.toa)) ? read_toa_max : update_hit.toa;
 
-  assign next_sum_e = (keep ? read_sum_e : '0) + SUM_E_WIDTH'(update_hit.energy);
-  assign next_sum_ex = (keep ? read_sum_ex : '0) + SUM_MOMENT_WIDTH'(update_hit.ex);
-  assign next_sum_ey = (keep ? read_sum_ey : '0) + SUM_MOMENT_WIDTH'(update_hit.ey);
-  assign next_count = (keep ? read_count : '0) + 16'd1;
-  assign next_size_full = (keep & read_size_full) | (next_count[15:6] != '0);
+  assign next_sum_e = read_sum_e + SUM_E_WIDTH'(update_hit.energy);
+  assign next_sum_ex = read_sum_ex + SUM_MOMENT_WIDTH'(update_hit.ex);
+  assign next_sum_ey = read_sum_ey + SUM_MOMENT_WIDTH'(update_hit.ey);
+  assign next_count = read_count + 16'd1;
+  assign next_size_full = read_size_full | (next_count[15:6] != '0);
 
   // earliest pixel, ties broken on row then column
   assign hit_earliest = ~keep
@@ -500,8 +528,8 @@ module evc_cluster
           sum_ey[i] <= next_sum_ey;
           hit_count[i] <= next_count;
           size_full[i] <= next_size_full;
-          any_late[i] <= (keep & read_late) | update_hit.late;
-          any_zero_den[i] <= (keep & read_zero_den) | update_hit.zero_den;
+          any_late[i] <= read_late | update_hit.late;
+          any_zero_den[i] <= read_zero_den | update_hit.zero_den;
           if (hit_earliest) begin
             earliest_row[i] <= update_hit.row;
             earliest_column[i] <= update_hit.column;
