@@ -178,12 +178,22 @@ module evc_reorder
   logic            drain_clear;
   logic            drain_move;
 
+  // A search written as a loop of ifs is built as a chain through all bins,
+  // so the lowest bit is isolated by a prefix OR and encoded by OR trees.
   function automatic bin_t lowest_bin(input logic [BINS-1:0] bits);
-    lowest_bin = '0;
-    for (int index = BINS - 1; index >= 0; index--) begin
-      if (bits[index]) begin
-        lowest_bin = bin_t'(index);
+    logic [BINS-1:0] below;
+    logic [BINS-1:0] first;
+    logic [BINS-1:0] has_bit;
+    below = {bits[BINS-2:0], 1'b0};
+    for (int step = 1; step < BINS; step = step * 2) begin
+      below = below | (below << step);
+    end
+    first = bits & ~below;
+    for (int position = 0; position < BIN_WIDTH; position++) begin
+      for (int index = 0; index < BINS; index++) begin
+        has_bit[index] = index[position];
       end
+      lowest_bin[position] = |(first & has_bit);
     end
   endfunction
 
