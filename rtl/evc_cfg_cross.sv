@@ -56,6 +56,13 @@ module evc_cfg_cross
   logic [31:0]   rejected_hit_sum;
   logic [31:0]   evictions;
   logic [31:0]   flushes;
+  logic          hits_in_pulse;
+  logic          hits_late_pulse;
+  logic          records_pulse;
+  logic          rejected_pulse;
+  logic [15:0]   rejected_hits_addend;
+  logic          evictions_pulse;
+  logic          flushes_pulse;
 
   // HANDSHAKE
   // The payload is held by the ring while its request is high, and is taken into core flops
@@ -143,6 +150,28 @@ module evc_cfg_cross
   end
 
   // COUNTERS
+  // The count pulses are taken into flops first, so that no 32-bit carry sits
+  // behind the logic that makes them. A count shows one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hits_in_pulse <= 1'b0;
+      hits_late_pulse <= 1'b0;
+      records_pulse <= 1'b0;
+      rejected_pulse <= 1'b0;
+      rejected_hits_addend <= '0;
+      evictions_pulse <= 1'b0;
+      flushes_pulse <= 1'b0;
+    end else begin
+      hits_in_pulse <= count_hits_in;
+      hits_late_pulse <= count_hits_late;
+      records_pulse <= count_records;
+      rejected_pulse <= count_rejected;
+      rejected_hits_addend <= count_rejected ? rejected_hits : 16'd0;
+      evictions_pulse <= count_evictions;
+      flushes_pulse <= count_flushes;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hits_in <= '0;
@@ -153,13 +182,13 @@ module evc_cfg_cross
       evictions <= '0;
       flushes <= '0;
     end else begin
-      hits_in <= hits_in + {31'd0, count_hits_in};
-      hits_late <= hits_late + {31'd0, count_hits_late};
-      records <= records + {31'd0, count_records};
-      rejected <= rejected + {31'd0, count_rejected};
-      rejected_hit_sum <= rejected_hit_sum + (count_rejected ? {16'd0, rejected_hits} : 32'd0);
-      evictions <= evictions + {31'd0, count_evictions};
-      flushes <= flushes + {31'd0, count_flushes};
+      hits_in <= hits_in + {31'd0, hits_in_pulse};
+      hits_late <= hits_late + {31'd0, hits_late_pulse};
+      records <= records + {31'd0, records_pulse};
+      rejected <= rejected + {31'd0, rejected_pulse};
+      rejected_hit_sum <= rejected_hit_sum + {16'd0, rejected_hits_addend};
+      evictions <= evictions + {31'd0, evictions_pulse};
+      flushes <= flushes + {31'd0, flushes_pulse};
     end
   end
 
