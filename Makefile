@@ -136,3 +136,46 @@ signoff: final
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final CLOCK_STAGE=final THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
+
+# HAND-OFF
+# The views for chip integration, from the final database. Each corner's timing view is written in
+# a session of its own, because with several corners loaded a view takes the slow clock-to-output.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SDC := $(wildcard constraints/$(DESIGN).*.sdc)
+handoff_inputs = $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v \
+  $(HANDOFF_SDC) $(common_inputs) flow/handoff.tcl flow/abstract.tcl
+handoff_config := COMMON|FINAL
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+  $(patsubst constraints/%,$(HANDOFF)/%,$(HANDOFF_SDC))
+.PHONY: handoff
+
+handoff: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
+
+$(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v: $(HANDOFF)/$(DESIGN).%: $(HANDOFF)/inputs.md5
+	cp $(BUILD)/final/$(DESIGN).$* $@
+
+$(HANDOFF)/%.sdc: $(HANDOFF)/inputs.md5
+	cp constraints/$*.sdc $@
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/inputs.md5
+	@echo "handoff: abstract"
+	@BUILD=$(BUILD) STAGE=handoff THREADS=$(THREADS) PNR_SETUP=$(PNR_SETUP) \
+	  $(PNR) flow/abstract.tcl > $(HANDOFF)/abstract.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF)/abstract.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/inputs.md5
+	@echo "handoff: $* corner"
+	@start=$$(date +%s); \
+	BUILD=$(BUILD) STAGE=handoff CORNER=$* THREADS=$(THREADS) SDC_FILE=$(SDC) PNR_SETUP=$(PNR_SETUP) \
+	  $(PNR) flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 \
+	  || { rm -f $(HANDOFF)/$(DESIGN)_$*.lib $(HANDOFF)/$(DESIGN)_$*.spef; tail -20 $(HANDOFF)/$*.log; exit 1; }; \
+	echo "handoff: $* corner done in $$(( $$(date +%s) - start )) s"
+
+# ROUTED PICTURE
+.PHONY: picture-routed
+picture-routed: $(BUILD)/final/$(DESIGN).odb
+	DEF=$(BUILD)/final/$(DESIGN).def PNG=doc/layout_routed.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads $(THREADS) flow/picture_routed.tcl
