@@ -1861,22 +1861,32 @@ module argun_evc_tb;
     end_ordered();
     checkpoint("table eviction", 0);
 
-    // WRITE STALL: 1,124 hits of one pixel in one bin and the next form one cluster, so the drain
-    // reads a hit a cycle. The full buffer stalls the write side, and the stall lets the drain
-    // move at once, so the hit port waits far less than the idle time.
+    // WRITE STALL: 1,124 hits of one pixel, taken in turn over one, two or seven bins inside the
+    // window, form one cluster, so the drain reads a hit a cycle. The pages of the bins interleave
+    // in the buffer. The full buffer stalls the write side, and the stall lets the drain move at
+    // once, so the hit port waits far less than the idle time.
     core_write(CORE_WINDOW, 4);
-    fill_first = accepted_ids.size();
-    for (int i = 0; i < 1124; i++) void'(new_hit(20, 60, 1, 2300 * 16 + i / 64));
-    // the cluster closes only after the drain has read the whole buffer, about 11 us on
-    wait_quiet("write stall", 15000.0);
-    longest_stall = 0.0;
-    for (int i = fill_first + 1; i < accepted_time.size(); i++)
-      if (accepted_time[i] - accepted_time[i - 1] > longest_stall) longest_stall = accepted_time[i] - accepted_time[i - 1];
-    $display("write stall: the hit port waited at most %0.1f ns between two hits", longest_stall);
-    if (longest_stall >= 64.0 * 2.0 * core_half)
-      fail($sformatf("write stall: the hit port waited %0.1f ns, as long as the idle time", longest_stall));
-    model_segment(0);
-    compare_records_now("write stall", 0, none);
+    bin_list = '{1, 2, 7};
+    foreach (bin_list[variant]) begin
+      int spread;
+      int per_bin;
+      spread = bin_list[variant];
+      per_bin = (1124 + spread - 1) / spread;
+      base = 2200 + 20 * variant;
+      fill_first = accepted_ids.size();
+      for (int i = 0; i < 1124; i++)
+        void'(new_hit(20, 60, 1, (base + i % spread) * 16 + (i / spread) * 16 / per_bin));
+      // the cluster closes only after the drain has read the whole buffer, about 11 us on
+      wait_quiet("write stall", 15000.0);
+      longest_stall = 0.0;
+      for (int i = fill_first + 1; i < accepted_time.size(); i++)
+        if (accepted_time[i] - accepted_time[i - 1] > longest_stall) longest_stall = accepted_time[i] - accepted_time[i - 1];
+      $display("write stall over %0d bins: the hit port waited at most %0.1f ns between two hits", spread, longest_stall);
+      if (longest_stall >= 64.0 * 2.0 * core_half)
+        fail($sformatf("write stall over %0d bins: the hit port waited %0.1f ns, as long as the idle time", spread, longest_stall));
+      model_segment(0);
+      compare_records_now("write stall", 0, none);
+    end
 
     // FILL TO 1,024: every hit of one bin is stored before the drain may read, then the write
     // side stalls and the drain moves on. The table evicts at every hit, lowest index first among
@@ -1951,6 +1961,10 @@ module argun_evc_tb;
     load_pixel(22, 4, make_coef(1000, 0, -32768, 100));
     load_pixel(26, 4, make_coef(0, 0, 32767, 1000));
     foreach (tracks[i]) load_pixel(tracks[i][0], tracks[i][1], identity);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 128; i++) load_pixel(i, 100, identity);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 64; i++) if (i != 36) load_pixel(70, i, identity);
     configure(0, 65535, 4);
     set_ctrl(CTRL_CORE_CLK_EN);
 
@@ -2006,8 +2020,22 @@ module argun_evc_tb;
     end_ordered();
     checkpoint("energy, narrow window", 0);
 
-    // SUMS ABOVE THE REGISTER RANGE are compared in full
+    // SWEEPS: lines of adjacent hits across every column and every row, each one cluster, so every
+    // bound of the grown box is tested at every coordinate
     configure(0, 65535, 4);
+    begin_ordered();
+    for (int i = 0; i < 128; i++) void'(new_hit(i, 100, 10, slot_time + i));
+    slot_time += 200;
+    for (int i = 0; i < 128; i++) void'(new_hit(127 - i, 100, 11, slot_time + i));
+    slot_time += 200;
+    for (int i = 0; i < 128; i++) void'(new_hit(70, i, 12, slot_time + i));
+    slot_time += 200;
+    for (int i = 0; i < 128; i++) void'(new_hit(70, 127 - i, 13, slot_time + i));
+    slot_time += 200;
+    end_ordered();
+    checkpoint("energy, sweeps", 0);
+
+    // SUMS ABOVE THE REGISTER RANGE are compared in full
     begin_ordered();
     pair(18, 4, 1023, 18, 4, 1023);
     single(18, 4, 1023);
