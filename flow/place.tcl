@@ -19,6 +19,11 @@ global_placement {*}$options
 # SCAN CHAINS
 scan_stitch $stage_dir/chains.txt
 
+# OUTPUT BUFFERS
+# Every output port, scan outputs included, is driven by a buffer of its own and not straight by
+# a register or the chain's last flop. Stitching connects the scan outputs, so this comes after it.
+buffer_ports -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
