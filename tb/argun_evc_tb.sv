@@ -752,6 +752,12 @@ module argun_evc_tb;
 
   // START
   task automatic start_run(realtime cfg_period, realtime watchdog);
+    realtime forced_cfg;
+    // +cfg_ns gives the ring its real period in a run that power analysis replays
+    if ($value$plusargs("cfg_ns=%f", forced_cfg) && forced_cfg > cfg_period) begin
+      watchdog = watchdog * forced_cfg / cfg_period;
+      cfg_period = forced_cfg;
+    end
     watchdog_ns = watchdog;
     cfg_half = cfg_period / 2.0;
     check_model_arithmetic();
