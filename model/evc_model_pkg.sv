@@ -386,10 +386,12 @@ package evc_model_pkg;
     logic [11:0] drain;
     logic [11:0] newest;
     int stored;
+    bit flush_due;
 
     function new(evc_model sink_in);
       sink = sink_in;
       stored = 0;
+      flush_due = 0;
       drain = 0;
       newest = 0;
     endfunction
@@ -400,6 +402,7 @@ package evc_model_pkg;
         bin_late[b].delete();
       end
       stored = 0;
+      flush_due = 0;
     endfunction
 
     function void read_bin();
@@ -456,14 +459,18 @@ package evc_model_pkg;
         if (diff12(coarse, newest) > 0) newest = coarse;
       end
       stored++;
+      flush_due = 1;
       advance();
     endfunction
 
-    // idle expiry: the drain passes every bin, then flushes
+    // idle expiry: the drain passes every bin, then flushes once after hits were written
     function void idle();
       drain_all();
-      sink.flush_beat();
-      sink.flushes++;
+      if (flush_due) begin
+        sink.flush_beat();
+        sink.flushes++;
+      end
+      flush_due = 0;
     endfunction
 
   endclass

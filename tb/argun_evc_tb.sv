@@ -2041,6 +2041,35 @@ module argun_evc_tb;
     end_ordered();
     checkpoint("energy, sweeps", 0);
 
+    // the same lines from one port at a time at the port's full rate, after its FIFO has filled
+    // behind the closed gate, so that a hit often joins the entry that the hit before it has
+    // updated in the cycle before
+    for (int k = 0; k < 4; k++) begin
+      set_ctrl(32'd0);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 32; i++) void'(new_hit(32 * k + i, 100, 10, slot_time + i));
+      slot_time += 100;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 32; i++) void'(new_hit(32 * k + 31 - i, 100, 11, slot_time + i));
+      slot_time += 100;
+      if (k == 2) begin
+        /* verilator unroll_disable */
+        for (int i = 0; i < 128; i++) void'(new_hit(70, i, 12, slot_time + i));
+        slot_time += 200;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 128; i++) void'(new_hit(70, 127 - i, 13, slot_time + i));
+        slot_time += 200;
+      end
+      #(500.0);
+      set_ctrl(CTRL_CORE_CLK_EN);
+      wait_taken();
+
+      // the idle flush comes before the gate closes again
+      #(2000.0);
+      model_segment(0);
+    end
+    checkpoint("energy, sweeps at the port rate", 0);
+
     // SUMS ABOVE THE REGISTER RANGE are compared in full
     begin_ordered();
     pair(18, 4, 1023, 18, 4, 1023);
