@@ -211,7 +211,7 @@ module evc_classify
   // DIVISION PIPELINE
   // Stage 1 takes one quotient bit and forms three times the divisor for the
   // stages after it, which then take two bits each.
-  logic                    stage_valid [STAGES];
+  logic [STAGES-1:0]       stage_valid;
   logic [ENERGY_WIDTH-1:0] stage_divisor [STAGES];
   logic [ENERGY_WIDTH+1:0] stage_triple [1:STAGES-2];
   division_t               stage_x [STAGES];

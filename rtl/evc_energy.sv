@@ -94,11 +94,11 @@ module evc_energy
   logic [PARTIAL_WIDTH-1:0]  front_high_product; // c1 * T[9:5]
 
   // DIVIDER STAGES
-  logic                      divide_valid [DIVIDE_STAGES];
+  logic [DIVIDE_STAGES-1:0]  divide_valid;
   beat_t                     divide_beat [DIVIDE_STAGES];
-  logic                      divide_force_zero [DIVIDE_STAGES];
-  logic                      divide_zero_den [DIVIDE_STAGES];
-  logic                      divide_negative [DIVIDE_STAGES];
+  logic [DIVIDE_STAGES-1:0]  divide_force_zero;
+  logic [DIVIDE_STAGES-1:0]  divide_zero_den;
+  logic [DIVIDE_STAGES-1:0]  divide_negative;
   logic [BASE_WIDTH-1:0]     divide_base [DIVIDE_STAGES];
   logic [DIVIDEND_WIDTH-1:0] divide_shift [DIVIDE_STAGES];        // dividend bits left, quotient bits below
   logic [DIVISOR_WIDTH-1:0]  divide_remainder [DIVIDE_STAGES-1];
