@@ -316,25 +316,48 @@ hit (column, row, toa) and drain bin D is handled in one core cycle:
 #. Of several matching entries the one with the lowest index takes the hit. Entries are never
    merged.
 #. A hit that matches no entry opens the lowest entry that is free, that is neither open nor
-   waiting for the classifier. When every entry is open and none closes on this beat, the open
-   entry with the oldest ``tmin`` is closed with the evicted flag, and the hit opens an entry once
-   one is free. The oldest entry is found by a scan of one entry a cycle, in which a higher index
-   wins only with a strictly earlier ``tmin``. ``EVICTIONS`` counts these closes.
+   waiting for the classifier. An entry that the classifier takes in this cycle counts as free.
+   ``EVICTIONS`` counts the closes of the next paragraph.
 
-Match, priority select and the update of the matched fields happen in one cycle, because the next
-hit may join the same entry. An entry that closes on a beat takes no hit of that beat. An on-time
-hit could not have matched it anyway, because its toa is at least 16D. A late hit that would have
-matched it opens a new entry instead.
+When every entry is open and none closes on the beat, the table evicts. It scans the entries one a
+cycle from entry 0 upward for the oldest ``tmin``, and a higher index wins only with a strictly
+earlier ``tmin``. The entry found is closed with the evicted flag, and the hit then opens the lowest
+free entry. The table takes nothing during the scan, so a hit that causes an eviction holds the
+table for ``CLUSTER_ENTRIES`` + 2 cycles (18 at 16 entries) when the classifier takes the evicted
+entry at once.
 
-A closed entry waits in the table until the classifier takes it, lowest index first, and it is
-free again from the cycle in which it is taken. A hit that needs an entry while all entries that
-are not open still wait for the classifier also waits. A stalled classifier thus stalls the table.
+An entry that closes on a beat takes no hit of that beat. An on-time hit could not have matched it
+anyway, because its toa is at least 16D. A late hit that would have matched it opens a new entry
+instead.
 
-An entry stays open for about TW plus one bin of drain time after its first hit, and the number
-of entries open at once is about the cluster rate times that time. Under the design assumptions of
-the reorder buffer, 50 Mcluster/s with the reset value of TW (32 counts, 320 ns) keeps about 24
-entries open. A table of 16 entries then evicts at the full rate unless TW is lowered toward 16
-counts. The table size is set at the first synthesis (see runs/).
+Match, priority select and the update of the fields that the match reads act as one core cycle,
+because the next hit may join the same entry. In the RTL the box and ToA span are written one stage
+after the match, together with the sums. The match therefore also tests the hit held in that stage
+against the entry that it updates, using per axis the union of the entry's stored range and the
+held hit's grown point, and the close test uses the held hit's toa for that entry. This gives the
+same result as an update in the match cycle while a cluster's ToA span stays below half the ToA
+range.
+
+A closed entry waits in the table until the classifier takes it. There is no separate queue. The
+classifier is offered the waiting entry with the lowest index, and an entry offered to a stalled
+classifier stays offered even when a lower one closes meanwhile. A hit that needs an entry while
+all entries that are not open still wait for the classifier also waits, so a stalled classifier
+stalls the table.
+
+Table size
+~~~~~~~~~~
+
+An entry stays open from its first hit until the drain passes its latest ToA plus TW, which takes
+TW rounded up to whole bins plus one bin of drain time. The number of entries open at once is about
+the cluster rate times that time. Under the design assumptions of the reorder buffer, 50
+Mcluster/s (100 Mhit/s in clusters of two) keeps about 24 entries open at the reset value of TW
+(32 counts, three bins or 480 ns), and 8 to 16 entries at TW = 4 (one or two bins). A table of 16
+entries thus evicts at the full rate unless TW is lowered well below its reset value.
+
+``CLUSTER_ENTRIES`` is 16. The workload run (clusters of one to four hits at the full input rate,
+TW = 4) passes at 16 entries and loses clusters to eviction at 8 and 12, where the record rate
+falls to 43 and 62.25 Mevent/s (run record "Cluster table size"). The table costs about 1,150
+cells an entry.
 
 Order-dependent cases
 ~~~~~~~~~~~~~~~~~~~~~
