@@ -828,18 +828,22 @@ module argun_evc_tb;
     int second_ports;
     real cycles;
     real rate;
+    int gap;
     first_ports = accepted_total;
     queue_frame(OP_READ_CORE, CORE_HITS_IN, 64'd0);
     queue_frame(OP_READ_REG, REG_RDATA_LO, 64'd0);
-    repeat (21) queue_frame(OP_NOP, 13'd0, 64'd0);
+    // a window of at least 36 us at any ring period
+    gap = int'(21.0 * 20.0 / (2.0 * cfg_half));
+    if (gap < 1) gap = 1;
+    repeat (gap) queue_frame(OP_NOP, 13'd0, 64'd0);
     queue_frame(OP_READ_CORE, CORE_HITS_IN, 64'd0);
     queue_frame(OP_READ_REG, REG_RDATA_LO, 64'd0);
     queue_frame(OP_NOP, 13'd0, 64'd0);
     ring_send();
     second_ports = accepted_total;
     first_count = ring_result[2][31:0];
-    second_count = ring_result[25][31:0];
-    cycles = (ring_result_time[23] - ring_result_time[0]) / (2.0 * core_half);
+    second_count = ring_result[gap + 4][31:0];
+    cycles = (ring_result_time[gap + 2] - ring_result_time[0]) / (2.0 * core_half);
     rate = real'(second_count - first_count) / cycles * 100.0;
     $display("hit rate: %0d hits taken in %0.1f core cycles, about %0d accepted at the ports", second_count - first_count,
              cycles, second_ports - first_ports);
