@@ -19,9 +19,11 @@ global_placement {*}$options
 # SCAN CHAINS
 scan_stitch $stage_dir/chains.txt
 
-# OUTPUT BUFFERS
-# Every output port, scan outputs included, is driven by a buffer of its own and not straight by
-# a register or the chain's last flop. Stitching connects the scan outputs, so this comes after it.
+# SCAN AND OUTPUT PORT BUFFERS
+# Stitching connects the scan inputs and outputs, so their buffers come after it. Input ports that
+# already have a buffer are left alone. Every output port is driven by a buffer of its own and not
+# straight by a register or the chain's last flop.
+buffer_ports -inputs
 buffer_ports -outputs
 
 # REPAIR
