@@ -24,8 +24,9 @@ Plan review
        the on-time bin-1 hit was counted late. A hit written in the cycle that the drain left its
        bin was filed behind it and came out about 64 bins later.
      - serious
-     - The drain passes an empty bin only when the newest coarse time is a window ahead, and moves
-       to the nearest of the next non-empty bin and the window start. A write into the drain's bin
+     - Apart from a stall or the idle time, the drain passes an empty bin only when the newest
+       coarse time is a window ahead, and moves to the nearest of the next non-empty bin and the
+       window start. A write into the drain's bin
        keeps the drain there, and lateness is judged against the bin held after the cycle.
      - reorder: empty bins inside the window, a write in the cycle of a bin change, no late hit
    * - R2
@@ -60,7 +61,9 @@ Plan review
      - serious
      - A reset asserts asynchronously only in its own domain. The read side discards by a request
        that reaches the write side through its synchronizer, and the write side waits for it. The
-       serializer finishes a started record unless its own domain resets. See S3 and S4.
+       ro and tx soft resets reach the port logic through a synchronizer on the port's clock, so
+       ``hitk_ready`` and ``evt_valid`` change only at clock edges. The serializer finishes a
+       started record unless its own domain resets. See S3 and S4.
      - reset_ro, reset_tx, reset_core
    * - R6
      - All bins drained at coarse time 1,000, and the next frame's first hit at 2,000 lies more
@@ -178,3 +181,14 @@ Second review
        that restarts while the core is still in reset can let two words in before ``ready`` falls,
        so the chip top ends the core reset and opens the gate before the shutter opens.
      - reset_core: core reset with ``clk_ro`` stopped, first hits of the next frame delivered
+   * - S5
+     - The plan takes the earliest pixel as the lowest {toa, row, column}, which fails across the
+       ToA wrap. Three hits of equal energy on one row, column 20 at ToA 65534, column 21 at 1 and
+       column 22 at 2, form one cluster. The lowest {toa, row, column} is column 21, so the entry
+       point and the record's ToA are wrong. Eviction of the oldest first ToA fails the same way.
+     - moderate
+     - Already so in the design. Every ToA comparison of the cluster table (earliest pixel, span,
+       close, eviction, match) is a signed difference modulo 65,536, and row and column decide
+       only between equal ToA. Column 20 is the earliest pixel. The specification states the rule,
+       which holds while a cluster's ToA span stays below half the range.
+     - order: one cluster across the wrap, column 20 at 65534, 21 at 1, 22 at 2
