@@ -295,7 +295,7 @@ one stage later.
      - hits, not saturating, for the conservation counters
    * - earliest pixel
      - 16 + 7 + 7
-     - the hit with the lowest {toa, row, column}, toa compared modularly
+     - the hit with the earliest toa, then the lowest row, then the lowest column
    * - flags
      - 3
      - some hit late, some hit with ``zero_den``, closed by eviction
@@ -337,6 +337,21 @@ against the entry that it updates, using per axis the union of the entry's store
 held hit's grown point, and the close test uses the held hit's toa for that entry. This gives the
 same result as an update in the match cycle while a cluster's ToA span stays below half the ToA
 range.
+
+ToA order
+~~~~~~~~~
+
+Every ToA comparison of the table is a signed difference modulo 65,536, as defined in section
+"Numbers and units". This holds for the match window, the growth of ``tmin`` and ``tmax``, the close
+test, the eviction scan and the earliest pixel. Row and then column decide the earliest pixel only
+between hits of equal toa. The order is right while a cluster's ToA span stays below half the range
+(32,768 counts).
+
+Take three hits of equal energy on one row, column 20 at toa 65534, column 21 at toa 1 and column
+22 at toa 2. They form one cluster with ``tmin`` = 65534 and ``tmax`` = 2, its earliest pixel is
+column 20, and the record carries toa 65534. An unsigned order of {toa, row, column} would pick
+column 21 and give a wrong entry point and record time, and the eviction scan would take a young
+entry for the oldest.
 
 A closed entry waits in the table until the classifier takes it. There is no separate queue. The
 classifier is offered the waiting entry with the lowest index, and an entry offered to a stalled
@@ -807,7 +822,9 @@ checks against a reference model. Its runs take under 40 seconds together.
    * - energy
      - the energy window, zero and negative energy, ``zero_den``, the entry point at its clamps
    * - order
-     - the order-dependent cases above, and the same hits sent with other port timing
+     - the order-dependent cases above, the same hits sent with other port timing, and one cluster
+       across the ToA wrap (column 20 at toa 65534, 21 at 1, 22 at 2 on one row) whose earliest
+       pixel is column 20
 
 Records are compared with the model, as a multiset, only for traffic free of the order-dependent
 cases. All other traffic is checked by conservation: the hits accepted at the ports equal the sizes
