@@ -496,27 +496,6 @@ opens the gate about three ungated cycles after its strobe and lets it close abo
 after the ring has seen the handshake finish. While the gate is open for an access the whole
 datapath runs, and a datapath that still holds hits moves on by those cycles.
 
-Core soft reset
-~~~~~~~~~~~~~~~
-
-``CTRL.soft_rst_core`` changes on ``clk_cfg`` and could reach the core at any point of a core cycle.
-If it cleared a bank's address register 0.4 ns after an SRAM clock edge, inside the 0.85 ns address
-hold, the access would be disturbed. The core soft reset therefore runs as a sequence on the
-ungated clock:
-
-#. The soft reset bit is synchronized by two ungated flops.
-#. The gate enable is forced low, overriding ``core_clk_en`` and a pending access.
-#. Two ungated cycles later, when no gated edge can occur, the core reset request is asserted into
-   the gated domain's reset synchronizer.
-#. When the synchronized bit falls, the request is released, and one cycle later the gate follows
-   its enable again.
-#. The gated domain's reset synchronizer releases on the second gated edge.
-
-A core soft reset thus leaves the calibration banks intact. If the gate stays closed after the bit
-falls (``core_clk_en`` = 0 and no access pending), the core stays in reset until the gate next
-opens. Because the chip reset asserts asynchronously and can disturb an SRAM access in progress,
-the calibration must be reloaded after each chip reset.
-
 Resets
 ------
 
@@ -525,6 +504,12 @@ register. Each domain has a two-stage reset synchronizer for the chip reset alon
 chip reset or its own soft reset. Both assert asynchronously and release on the domain's own
 clock. A domain whose clock is stopped stays in reset until its clock returns. No reset asserts
 asynchronously in another domain. In ``test_mode`` each synchronized reset is ``rst_n`` itself.
+
+The ro and tx soft resets come from ``clk_cfg`` flops and can assert at any point of their
+domain's cycle. The hit FIFOs' write sides and the serializer therefore take them through one more
+two-stage synchronizer on their own clock, so that ``hitk_ready``, ``evt_valid`` and the FIFO
+pointers change only at clock edges. The core soft reset asserts only between gated edges and is
+used directly. Only the chip reset changes a port output between clock edges.
 
 .. list-table::
    :header-rows: 1
@@ -546,57 +531,97 @@ asynchronously in another domain. In ``test_mode`` each synchronized reset is ``
    * - ro
      - ``clk_ro``
      - write pointers, storage and synchronizers of the hit FIFOs
-     - write enable of each hit port
+     - write enable of each hit port, through the synchronizer
    * - tx
      - ``clk_tx``
      - read pointer, synchronizers and head data of the event FIFO
-     - event FIFO head valid and discard request, ``evc_tx``
+     - event FIFO head valid and discard request, ``evc_tx``, both through the synchronizer
    * - cfg
      - ``clk_cfg``
      - shift register, ``CTRL``, STATUS busy, ring side of the handshake
      - STATUS overrun and rdata_valid, RDATA, register file enable
 
+Core soft reset
+~~~~~~~~~~~~~~~
+
+``CTRL.soft_rst_core`` changes on ``clk_cfg`` and could reach the core at any point of a core cycle.
+If it cleared a bank's address register 0.4 ns after an SRAM clock edge, inside the 0.85 ns address
+hold, the access would be disturbed. The core soft reset therefore runs as a sequence on the
+ungated clock:
+
+#. The soft reset bit is synchronized by two ungated flops.
+#. The gate enable is forced low, overriding ``core_clk_en`` and a pending access.
+#. Two ungated cycles later, when no gated edge can occur, the core reset request is asserted into
+   the gated domain's reset synchronizer.
+#. When the synchronized bit falls, the request is released, and one cycle later the gate follows
+   its enable again.
+#. The gated domain's reset synchronizer releases on the second gated edge.
+
+The gate is thus closed before the reset asserts, and the reset is released before the gate
+reopens, so no gated edge meets either change. A core soft reset leaves the calibration banks
+intact. If the gate stays closed after the bit falls (``core_clk_en`` = 0 and no access pending),
+the core stays in reset until the gate next opens. Because the chip reset asserts asynchronously
+and can disturb an SRAM access in progress, the calibration must be reloaded after each chip
+reset.
+
 Asynchronous FIFOs
 ~~~~~~~~~~~~~~~~~~
 
 Both FIFO types use one module with Gray pointers through two-stage synchronizers and storage on
-the write side. A reset of one side alone behaves as follows.
+the write side. The pointers are reset by the chip reset only. A pointer cleared by one side's
+reset could cross its synchronizer ahead of the request that explains it, and the other side would
+then read old words again. A reset of one side alone behaves as follows.
 
-* **Write side.** Its ``ready`` is low while the side is in reset. Its pointer and storage are
-  kept, and words already written are delivered by the read side.
-* **Read side.** Its ``valid`` is low while the side is in reset, and the reset sets a discard
-  request. On the second read edge after the reset ends, the read pointer is set to the
-  synchronized write pointer, and the request falls. The words discarded are exactly those shown by
-  the synchronized write pointer at that edge. The write side holds ``ready`` low from the time its
-  own synchronizer shows the request until one cycle after it shows it fall.
+* **Write side.** The side stops taking words when its reset reaches the write enable, at once in
+  the event FIFO and at the second ``clk_ro`` edge in the hit FIFO. Its pointer and storage are
+  kept, and every word written is delivered by the read side.
+* **Read side.** The reset sets a discard request at once, and the side stops delivering words
+  when the reset reaches the read logic, at once in the hit FIFO and at the second ``clk_tx``
+  edge in the event FIFO. The discard runs at the first read edge at which the side is open again. That
+  is the second edge after the core reset ends in the hit FIFO, and the third edge after the tx
+  reset ends in the event FIFO, whose read side has the extra synchronizer. At that edge the read
+  pointer is set to the synchronized write pointer, and the request falls. The words discarded
+  are exactly those shown by the synchronized write pointer at that edge. The write side holds
+  ``ready`` low from the time its own synchronizer shows the request until one cycle after it
+  shows it fall.
 
 The words discarded are therefore those held in the FIFO when the read-side reset began and those
-written before the write side saw the request, two write edges at most. Because the pointers are
-reset only by the chip reset, they always agree, and no pointer can reach the other side before the
-request that explains it. After a chip reset the write side starts as if a discard were
+written before the write side saw the request, two write edges at most. A write side whose clock
+is stopped sees the request only after its clock returns. If the clock returns after the discard,
+the write side never sees the request and loses nothing. If it returns before, the words taken at
+its first two edges are discarded. After a chip reset the write side starts as if a discard were
 pending and accepts nothing until the read side has run its first discard.
 
 What each reset does alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* **ro soft reset.** The hit ports hold ``ready`` low. Hits already in the FIFOs are kept and flow
-  on. After the bit clears, ``ready`` rises at the third ``clk_ro`` edge.
+* **ro soft reset.** ``hitk_ready`` falls at the second ``clk_ro`` edge after the reset asserts.
+  Hits taken until then and hits already in the FIFOs are kept and flow on. After the bit clears,
+  ``ready`` rises at the fourth ``clk_ro`` edge (two for the reset synchronizer, two for the write
+  side's own), and the port takes a hit at the fifth. Nothing outside the write sides sees the
+  reset. While ``clk_ro`` is stopped, ``hitk_ready`` holds its value.
 * **core soft reset.** After the sequence above, the whole datapath is reset. Hits in the merge,
   the reorder buffer and the pipeline and all open clusters are lost, and the counters are
   cleared. The core registers, the calibration banks and the core side of a ring access are kept.
-  The hit FIFOs' read sides discard their words. The hit ports refuse new hits from at most two
-  ``clk_ro`` edges after the core reset asserts until three ``clk_ro`` edges after the discard.
-  The event FIFO's write side only stops, and records already written are still sent.
-* **tx soft reset.** ``evt_valid`` is low, and a record that has started is cut after its first
-  word. The event FIFO's read side discards its records, and the core's record writes wait until
-  the discard is done. Records still inside the core are kept and sent afterwards.
+  A calibration access that the reset meets in the bank pipeline is run again after the reset.
+  The hit FIFOs' read sides discard their words at the fourth gated edge after the gate reopens.
+  The hit ports refuse new hits from at most two ``clk_ro`` edges after the core reset asserts
+  until the third ``clk_ro`` edge after the discard. The event FIFO's write side only stops, and
+  records already written are still sent.
+* **tx soft reset.** ``evt_valid`` falls at the third ``clk_tx`` edge after the reset asserts, and
+  the serializer can still take a word at each of those three edges. A record that is not complete
+  by then is cut after its first word. The event FIFO's read side discards its records at the
+  fifth ``clk_tx`` edge after the bit clears, and the core's record writes wait until the discard
+  is done. Records still inside the core are kept and sent afterwards. While ``clk_tx`` is
+  stopped, the serializer outputs hold their values.
 * **cfg soft reset.** STATUS overrun, STATUS rdata_valid and RDATA are held cleared. Frames still
   shift, and a WRITE_REG to ``CTRL`` still works, but all other ops are ignored. A core access in
-  flight completes in the core, and its read result is lost if it returns during the reset.
+  flight completes in the core, and its read result is lost if it returns during the reset. Ops
+  are taken again from the second ``clk_cfg`` edge after the strobe that clears the bit.
 * **chip reset.** Everything above at once, with the FIFO pointers, the shift register, ``CTRL``,
-  the core registers and the handshakes as well. The gate closes (``core_clk_en`` = 0), and the
-  core stays in reset, with the hit ports refusing hits, until the gate first opens. The
-  calibration must be reloaded.
+  the core registers and the handshakes as well. The port outputs fall at once. The gate closes
+  (``core_clk_en`` = 0), and the core stays in reset, with the hit ports refusing hits, until the
+  gate first opens. The calibration must be reloaded.
 
 Floorplan
 ---------
@@ -613,25 +638,26 @@ macros over the core area.
 
    * - item
      - plan
-     - after synthesis
+     - first layout
    * - 2P macros, 2 x 685.49 x 385.37 um
      - 0.528 mm2
      - same
    * - 1P macros, 8 x 784.48 x 336.46 um
      - 2.112 mm2
      - same
-   * - standard cells with scan (34,000 cells at 16 entries)
+   * - standard cells with scan (34,000 cells planned at 16 entries, 60,954 synthesized)
      - 0.85 mm2
-     - (see runs/)
-   * - core area, (2.640 + 0.85) / 0.56
+     - 1.173 mm2
+   * - core area, (2.640 + cells) / 0.56
      - 6.23 mm2
-     - (see runs/)
+     - 6.82 mm2
    * - core outline at 3:1
      - 4,320 x 1,440 um
-     - (see runs/)
+     - 4,524.48 x 1,508.22 um
 
-The floorplan script computes the outline from the synthesized netlist in the same way, and we
-freeze it at RTL freeze. The figures below use the planned outline.
+The first layout's figures are those of the run record "First pass to detailed routing". The
+floorplan script computes the outline from the synthesized netlist in the same way, and we freeze
+it at RTL freeze. The figures below use the planned outline.
 
 Macro rows
 ~~~~~~~~~~
@@ -695,7 +721,8 @@ are dropped, because such a row could miss all straps.
 
 The static drop allowed is 3% on each rail, which is 32 mV at the slow corner's 1.08 V. The drop
 of the chip's grid comes on top of this and is budgeted by the chip top. Widths and pitches are
-set in the flow settings, and the drop found is recorded with the runs (see runs/).
+set in the flow settings. The run record "First pass to GDS" gives a drop of 0.39% on VDD and
+0.31% on VSS.
 
 Budgets
 -------
