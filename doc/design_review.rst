@@ -103,14 +103,14 @@ Plan review
      - moderate
      - SRAM clock pins planned 0.3 to 0.5 ns early inside the 0.7 ns skew, bit masks tied high, one
        delay cell budgeted for each remaining pin.
-     - hold at the slow and fast corners in the first full flow run (see runs/)
+     - hold at the slow and fast corners, run record "First pass to GDS"
    * - R11
      - The unit table added to 28,700 cells, while the cluster table alone needs about 5,100 cells
        of flops and enables. With about 8,500 scan flops the cells need about 0.85 mm2, not 0.66.
      - moderate
      - 34,000 cells at 16 entries and 0.85 mm2, core about 4,320 x 1,440 um. The number of entries
        is set at the first synthesis to come nearest 31,000 cells.
-     - first synthesis and floorplan (see runs/)
+     - run records "Cluster table size" and "First pass to detailed routing"
    * - R12
      - A full calibration load of 8,192 frames of 80 bits takes 65 ms of simulated time, and each
        gate-level run starts with random memories.
@@ -122,7 +122,7 @@ Plan review
      - moderate
      - Port budgets bind in ``func``. The shift constraints give each port a quarter of the
        period outside the block.
-     - shift-mode timing at sign-off (see runs/)
+     - shift-mode timing at sign-off, not run yet
    * - R14
      - A track from (10, 70) to (13, 73) has a grown box of 9..14 x 69..74, so a second electron
        at (13, 70), two pixels from the track, joins it.
