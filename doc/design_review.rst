@@ -108,8 +108,9 @@ Plan review
      - The unit table added to 28,700 cells, while the cluster table alone needs about 5,100 cells
        of flops and enables. With about 8,500 scan flops the cells need about 0.85 mm2, not 0.66.
      - moderate
-     - 34,000 cells at 16 entries and 0.85 mm2, core about 4,320 x 1,440 um. The number of entries
-       is set at the first synthesis to come nearest 31,000 cells.
+     - 34,000 cells at 16 entries and 0.85 mm2, core about 4,320 x 1,440 um, with the number of
+       entries set at the first synthesis. That gave 60,954 cells at 16 entries, and 8 or 12
+       entries evict at the workload's rate, so the table keeps 16.
      - run records "Cluster table size" and "First pass to detailed routing"
    * - R12
      - A full calibration load of 8,192 frames of 80 bits takes 65 ms of simulated time, and each
