@@ -16,18 +16,11 @@ Block view
 
    * - item
      - value
-   * - outline
-     - planned 4,320 x 1,440 um core, final (see runs/)
-   * - standard cells
-     - planned about 34,000 at 16 cluster entries, final (see runs/)
+   * - core outline
+     - 4,524.48 x 1,508.22 um in the run record "First pass to GDS", recomputed from the
+       synthesized netlist until RTL freeze. The LEF abstract gives the die outline.
    * - macros
      - two RM_IHPSG13_2P_1024x32_c2_bm_bist, eight RM_IHPSG13_1P_1024x64_c2_bm_bist
-   * - worst setup slack, ``func``, slow corner
-     - (see runs/)
-   * - worst hold slack, fast corner
-     - (see runs/)
-   * - static IR drop
-     - at most 3% per rail inside the block, found (see runs/)
    * - signal layers
      - Metal1 to Metal5
    * - power
@@ -35,9 +28,27 @@ Block view
    * - left to the chip
      - TopMetal2, over the whole block
 
-The hand-off views are the GDS, the LEF abstract, Liberty timing at the slow and fast corners, the
-netlist, the SPEF and the SDC of both modes, all built by the project's Makefile. Figures that rest
-on an abstract or typical-only SRAM model are marked as estimates where they appear.
+Measured timing, area and drop are listed in the README with the runs that gave them.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final database into ``build/argun_evc/handoff/``:
+
+* the GDS, with the kit's cells merged in (``argun_evc.gds``),
+* the netlist of the final database (``argun_evc.v``),
+* the LEF abstract (``argun_evc.lef``),
+* Liberty timing models at the slow, typical and fast corners (``argun_evc_slow.lib``,
+  ``argun_evc_typical.lib``, ``argun_evc_fast.lib``),
+* the SPEF of each corner (``argun_evc_slow.spef``, ``argun_evc_typical.spef``,
+  ``argun_evc_fast.spef``),
+* the SDC of both modes (``argun_evc.func.sdc``, ``argun_evc.shift.sdc``).
+
+Each corner's Liberty and SPEF are written in a session of their own, because with several corners
+loaded a timing model takes the slow corner's clock-to-output. The models are written from the
+``func`` constraints without the input driving cell, so that the chip's own driver is counted once.
+The slow and fast SPEF scale the nominal extraction's capacitance by 1.12 and 0.88. The hand-off
+has no run record yet.
 
 Clocks, ports and power
 -----------------------
@@ -45,8 +56,8 @@ Clocks, ports and power
 Each clock pin drives the block's tree, with an insertion delay of 3.0 ns on ``clk_core`` and
 2.7 ns on the other three, and a skew of 0.7 ns. The chip top balances its clock distribution
 against these insertion delays. Port budgets count from the mean clock arrival at the port
-registers, and the Liberty view gives each port's timing relative to the clock pin. Until the chip
-top gives figures, each port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF.
+registers, and the Liberty models give each port's timing relative to the clock pin. Until the
+chip top gives figures, each port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF.
 
 ``clk_core`` must stop and start only between whole pulses. The block's root gate handles the
 stops between frames, and the chip clock needs to stop only for chip standby. ``clk_ro`` and
@@ -68,8 +79,8 @@ Power-up and chip reset
 #. Run ``clk_cfg`` and ``clk_core``. ``CTRL`` is 0. The root gate is closed, and the core stays in
    reset and the hit ports refuse hits until the gate first opens.
 
-Configuration
-~~~~~~~~~~~~~
+Calibration load
+~~~~~~~~~~~~~~~~
 
 4. Check the ring with READ_REG ``ID`` and expect 0x45564301.
 #. Load the calibration with one WRITE_CAL per pixel in use, at index ``{row[5:0], column}``. Each
@@ -80,22 +91,29 @@ Configuration
 #. Write ``E_LOW``, ``E_HIGH`` and ``CLUSTER_WINDOW`` with WRITE_CORE. They keep their values
    through core soft resets.
 
-Frame operation
-~~~~~~~~~~~~~~~
+Frames
+~~~~~~
 
-7. Open the root gate with WRITE_REG ``CTRL`` = 0x01. The hit ports take hits a few cycles later.
-#. Take the serializer out of standby (``clk_tx`` runs) and open the shutter (``clk_ro`` runs).
-   Records arrive on ``evt_``.
-#. When the shutter closes, keep ``clk_core`` and ``clk_tx`` running for 20 us. The idle time
-   (640 ns) closes the frame's last clusters, and ``FLUSHES`` advances when the buffer is empty.
-   The 20 us cover the worst case of a full buffer, 1,056 hits drained at one a core cycle and
-   sent as single-hit records at 62.5 Mrecord/s.
-#. Gate the core with WRITE_REG ``CTRL`` = 0x00, then let the serializer enter standby. The
-   calibration and the core registers are kept.
+7. Open the root gate with WRITE_REG ``CTRL`` = 0x01. The core leaves reset at the second gated
+   edge, and the hit ports take hits a few cycles later.
+#. Take the serializer out of standby (``clk_tx`` starts), then open the shutter (``clk_ro``
+   starts). Records arrive on ``evt_``.
+#. When the shutter closes (``clk_ro`` stops), keep ``clk_core`` and ``clk_tx`` running for
+   20 us. The idle time (640 ns) closes the frame's last clusters, and ``FLUSHES`` advances when
+   the buffer is empty. The 20 us cover the worst case of a full buffer, 1,056 hits drained at one
+   a core cycle and sent as single-hit records at 62.5 Mrecord/s.
+#. If the datapath is to be cleared, run the core soft reset now, with the shutter still closed:
+   write ``CTRL`` = 0x03, then ``CTRL`` = 0x01. The hit FIFOs run their discard about nine core
+   cycles after the strobe of the second write, and ``clk_ro`` must not start before it, so leave
+   at least 200 ns between that strobe and the shutter opening.
+#. Gate the core with WRITE_REG ``CTRL`` = 0x00, then let the serializer enter standby
+   (``clk_tx`` stops). The calibration, the core registers and any records still in the event FIFO
+   are kept.
 #. For the next frame, continue from step 7.
 
 Gating the core before the idle flush leaves the frame's last clusters open until the next frame,
-where a large ToA jump can keep them from closing in time. Do not gate earlier.
+where a large ToA jump can keep them from closing in time. Do not gate earlier. A core soft reset
+that ends after the shutter opens can discard the frame's first hits.
 
 Stopping and restarting clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,8 +130,8 @@ Stopping and restarting clocks
      - Hits already taken flow on. After the restart the ports take hits by the third edge.
    * - ``clk_tx``
      - at any time (standby)
-     - Records wait in the block, and backpressure reaches the hit ports. A record cut by the
-       stop between its two words resumes.
+     - Records wait in the block, and backpressure reaches the hit ports. A record stopped between
+       its two words resumes.
    * - ``clk_core``
      - between whole pulses, preferably through ``CTRL.core_clk_en``
      - Everything in the core waits. Ring core ops wait with STATUS.busy high.
@@ -135,18 +153,20 @@ is written whole, the host keeps a copy of it and writes all five bits each time
      - when
      - effect
    * - core
-     - With the shutter closed and ``clk_core`` running. Write 0x03, then 0x01 before the shutter
-       opens again.
+     - As in step 10, bit 1.
      - Datapath, open clusters, hits in the hit FIFOs and counters are cleared. Calibration, core
        registers and records already in the event FIFO are kept. The core restarts when the gate
        opens, and the hit ports follow a few ``clk_ro`` cycles later.
    * - ro
      - With the shutter closed or the hit ports idle. Bit 2.
-     - The hit ports refuse hits. Hits already taken are kept and delivered.
+     - The hit ports stop taking hits at the second ``clk_ro`` edge. Hits taken until then are
+       kept and delivered. The ports take hits again at the fifth ``clk_ro`` edge after the bit
+       clears.
    * - tx
      - With ``evt_ready`` low or the serializer in standby. Bit 3.
-     - The record in progress is cut, and the records in the event FIFO are dropped. The
-       serializer drops a first word that is not followed by its second.
+     - ``evt_valid`` falls at the third ``clk_tx`` edge, and a record not finished by then is cut.
+       The records in the event FIFO are dropped. The serializer drops a first word that is not
+       followed by its second.
    * - cfg
      - At any time. Bit 4, cleared by the next WRITE_REG to ``CTRL``.
      - STATUS ``overrun``, ``rdata_valid`` and RDATA are cleared. An access in flight completes.
@@ -154,8 +174,9 @@ is written whole, the host keeps a copy of it and writes all five bits each time
      - As in the power-up steps.
      - Everything is reset. Continue from step 3 and reload the calibration.
 
-The conditions in the second column keep a reset from meeting a transfer at a port, and keep the
-first hits of a frame from being discarded by a core reset that ends after the shutter opens.
+The ro and tx resets take effect at clock edges, but a port that is busy can still pass words in
+the cycles before it closes. The conditions in the second column keep those ports idle, so that
+what a reset keeps or drops is known.
 
 Ring use
 --------
