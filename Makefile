@@ -133,7 +133,8 @@ signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
-	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final CLOCK_STAGE=final THREADS=$(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final CLOCK_STAGE=final \
+	    CLOCK_SPEF_DIR=build/signoff/$(DESIGN)/parasitics THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
 

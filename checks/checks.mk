@@ -57,14 +57,21 @@ check-xprop-bad: $(XCHECK_RTL) tests/cases/xcheck_valid_without_reset.sed tests/
 # One session a corner, since a second corner in the same session mixes the latencies
 CLOCK_STAGE ?= cts
 CLOCK_DEF = $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def
-CLOCK_SPEF ?=
-clock_tree_run = DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) CORNER=$(1) SDC_FILE=$(SDC) $(2) $(OPENROAD) checks/clock_tree.tcl \
+# CLOCK_SPEF_DIR holds one extracted SPEF a corner (slow_*.spef, fast_*.spef), such as sign-off's
+# parasitics folder; without it the wires are estimated from placement, which reads about 0.5 ns long.
+CLOCK_SPEF_DIR ?=
+clock_tree_run = DEF=$(CLOCK_DEF) SPEF=$(4) CORNER=$(1) SDC_FILE=$(SDC) $(2) $(OPENROAD) checks/clock_tree.tcl \
   > $(CHECKS_DIR)/clocks/$(1)$(3).log 2>&1
 
 check-clocks: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb
 	@mkdir -p $(CHECKS_DIR)/clocks
 	@status=0; for corner in slow fast; do \
-	  $(call clock_tree_run,$$corner) || status=1; \
+	  spef=""; \
+	  if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
+	    spef=$$(ls $(CLOCK_SPEF_DIR)/$${corner}_*.spef 2>/dev/null | head -1); \
+	    [ -n "$$spef" ] || { echo "clock_tree: no $$corner SPEF in $(CLOCK_SPEF_DIR)"; exit 1; }; \
+	  fi; \
+	  $(call clock_tree_run,$$corner,,,$$spef) || status=1; \
 	  grep -E "^(clock |clk_|  |clock_tree|ERROR)" $(CHECKS_DIR)/clocks/$$corner.log; \
 	done; exit $$status
 
