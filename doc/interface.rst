@@ -114,17 +114,18 @@ Ports
      - chain clock
      - chain outputs
 
-Inputs are sampled on the rising edge of their clock, and outputs change only after a
-rising edge of its clock, except where a reset asserts. The timing budgets of the ports are given in
-*Argun-EVC specification*, section "Budgets".
+Inputs are sampled on the rising edge of their clock, and outputs change only after a rising
+edge of their clock, except when the chip reset asserts. The timing budgets of the ports are given
+in *Argun-EVC specification*, section "Budgets".
 
 Hit ports
 ---------
 
 A hit transfers at a rising ``clk_ro`` edge at which ``hitk_valid`` and ``hitk_ready`` are both
 high. The block reads ``hitk_data`` only at such an edge. ``hitk_ready`` does not depend on
-``hitk_valid`` and can fall without a transfer. It is low while the port's FIFO is full, while the
-``clk_ro`` domain is in reset and while a discard of the core side is pending. The block sorts
+``hitk_valid`` and can fall without a transfer. It is low while the port's FIFO is full, while a
+discard of the core side is pending, and while the ``clk_ro`` domain is in reset, from the second
+``clk_ro`` edge after that reset asserts (section "Resets at the ports"). The block sorts
 hits by coarse time, and hits of one port that fall into one bin keep their order. The port that a
 hit arrives on is not checked against its column.
 
@@ -425,7 +426,7 @@ READ_CORE. Reads are zero-extended to 64 bits in RDATA.
    * - counter
      - counts
    * - HITS_IN
-     - hits taken from the hit FIFOs by the merge
+     - hits passed by the merge to the reorder buffer
    * - HITS_LATE
      - hits written late into the reorder buffer
    * - RECORDS
@@ -463,6 +464,10 @@ wins, or that the order is free and what can differ.
      - write of a hit for bin D (on time or late) and the drain reading the last entry of D
      - The hit goes into D, the drain stays on D and reads the hit next. No hit is written behind
        the drain.
+   * - reorder write side
+     - hit written in the cycle in which the drain reads the buffer's last entry
+     - The buffer still counts as filled in that cycle, so the hit is judged against the drain bin
+       and does not start a new window.
    * - reorder free list
      - page freed by the drain and page taken by a write
      - The freed page can be taken from the next cycle. Only a full buffer notices, by a stall of
@@ -488,7 +493,9 @@ wins, or that the order is free and what can differ.
    * - core handshake
      - a core op and a core soft reset
      - The gate is held closed, and the access waits with busy high. It runs after the reset ends
-       and the gate reopens. A second op in that time is dropped with overrun.
+       and the gate reopens. A calibration access that the reset meets in the bank pipeline is run
+       again then, so a WRITE_CAL may write its word twice. A second op in that time is dropped with
+       overrun.
    * - core handshake
      - a core op and a stopped ``clk_core``
      - The access waits with busy high and runs when the clock returns.
@@ -504,8 +511,10 @@ wins, or that the order is free and what can differ.
      - WRITE_REG clearing core_clk_en while a core op is in flight
      - The gate stays open until the handshake has returned to zero.
    * - counters
-     - READ_CORE and an increment in the same core cycle
-     - The read returns the value before that cycle's increment.
+     - READ_CORE and a counted event close together
+     - An event reaches its counter at the second core edge after it. A READ_CORE returns the
+       counter as it stood before the edge at which the access runs, so an event of the two cycles
+       before may be missing.
    * - core registers
      - WRITE_CORE and clusters in flight
      - Order free. A cluster that is open or queued when E_LOW, E_HIGH or CLUSTER_WINDOW changes
@@ -513,6 +522,9 @@ wins, or that the order is free and what can differ.
    * - cluster table
      - a hit matching several entries
      - The lowest index takes the hit. Entries are never merged.
+   * - cluster table
+     - a hit and the previous hit's update of the entry that it joined or opened
+     - The hit is matched against the entry as updated by the previous hit.
    * - cluster table
      - a hit and an entry closing on the same beat
      - The closing entry takes no hit of that beat. A late hit that would have joined it opens a
@@ -525,18 +537,21 @@ wins, or that the order is free and what can differ.
      - The lowest index is evicted.
    * - cluster output
      - several closed entries waiting
-     - The lowest index goes first. The order of records is free.
+     - The lowest index is offered first. An entry offered to a stalled classifier stays offered
+       when a lower one closes meanwhile. The order of records is free.
 
 Resets at the ports
 -------------------
 
-A port takes or offers no transfer while the logic behind it is in reset, apart from the restart
-case at the end of this section. Because the ro and tx soft resets and the chip reset assert at an
-arbitrary point of the port's cycle, a transfer offered in the cycle in which one of them asserts
-is undefined. The hit word may or may not be taken, and the serializer word may be cut. The chip
-top asserts the ro soft reset while the hit ports are idle or ``clk_ro`` is stopped, and the tx
-soft reset while ``evt_ready`` is low or ``clk_tx`` is stopped. The core soft reset acts only
-between gated core edges and does not meet a transfer in the core.
+The ro and tx soft resets reach the port logic through a two-stage synchronizer on the port's own
+clock, and the core soft reset acts only between gated core edges, so none of them meets a
+transfer in mid-cycle. A port closes at a fixed edge after its reset asserts, as the table gives,
+and transfers at the edges before it are ordinary transfers. Hits taken then are kept, and words
+taken by the serializer are gone. Only the chip reset asserts at an arbitrary point of the port's
+cycle, and a transfer offered in the cycle in which ``rst_n`` falls is undefined. The chip top
+asserts the ro soft reset while the hit ports are idle or ``clk_ro`` is stopped, and the tx soft
+reset while ``evt_ready`` is low or ``clk_tx`` is stopped, so that no word passes in those
+edges.
 
 .. list-table::
    :header-rows: 1
@@ -552,8 +567,9 @@ between gated core edges and does not meet a transfer in the core.
      - ``evt_valid`` low at once, record in progress cut, event FIFO emptied.
      - Shift register, CTRL and handshake cleared, ``cfg_sdo`` 0, frame in progress lost.
    * - ro soft
-     - ``hitk_ready`` low at once. Hits already taken are kept and delivered. Ready again at the
-       third ``clk_ro`` edge after the bit clears.
+     - ``hitk_ready`` low from the second ``clk_ro`` edge after the reset asserts. Hits taken
+       until then are kept and delivered. Ready again at the fourth ``clk_ro`` edge after the bit
+       clears, so a hit is taken at the fifth.
      - Not affected.
      - Not affected.
    * - core soft
@@ -565,19 +581,22 @@ between gated core edges and does not meet a transfer in the core.
      - Core ops wait until the reset ends. Core registers and calibration are kept.
    * - tx soft
      - Not affected, apart from backpressure.
-     - ``evt_valid`` low at once, record in progress cut. Records in the event FIFO and those that
-       the core writes before it sees the discard request are dropped at the end of the reset.
-       Records still in the core are sent afterwards.
+     - ``evt_valid`` low from the third ``clk_tx`` edge after the reset asserts, and a word can be
+       taken at each of those three edges. A record not finished by then is cut. Records in the
+       event FIFO and those that the core writes before it sees the discard request are dropped at
+       the fifth ``clk_tx`` edge after the bit clears. Records still in the core are sent
+       afterwards.
      - Not affected.
    * - cfg soft
      - Not affected.
      - Not affected.
      - STATUS overrun, rdata_valid and RDATA cleared and held. WRITE_REG to CTRL works, other ops
-       are ignored. Frames shift. Ops are taken again from the fourth ``clk_cfg`` edge after the
-       bit clears, long before the next frame can be strobed.
+       are ignored. Frames shift. Ops are taken again from the second ``clk_cfg`` edge after the
+       strobe that clears the bit, long before the next frame can be strobed.
 
-The ro and tx soft resets take effect even while their clock is stopped (the outputs above fall at
-once). The core soft reset runs its sequence on ``clk_core`` and acts only while that clock runs.
+While ``clk_ro`` or ``clk_tx`` is stopped, the port outputs hold their values through a soft reset
+of that domain, and the edges above are counted from the restart. The core soft reset runs its
+sequence on ``clk_core`` and acts only while that clock runs.
 Each domain leaves reset only on its own clock after its bit has cleared. After a chip reset
 ``core_clk_en`` is 0. The core stays in reset, and the hit ports refuse hits, until the root gate
 first opens for ``core_clk_en`` or a ring access.
