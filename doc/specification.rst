@@ -577,13 +577,13 @@ then read old words again. A reset of one side alone behaves as follows.
   kept, and every word written is delivered by the read side.
 * **Read side.** The reset sets a discard request at once, and the side stops delivering words
   when the reset reaches the read logic, at once in the hit FIFO and at the second ``clk_tx``
-  edge in the event FIFO. The discard runs at the first read edge at which the side is open again. That
-  is the second edge after the core reset ends in the hit FIFO, and the third edge after the tx
-  reset ends in the event FIFO, whose read side has the extra synchronizer. At that edge the read
-  pointer is set to the synchronized write pointer, and the request falls. The words discarded
-  are exactly those shown by the synchronized write pointer at that edge. The write side holds
-  ``ready`` low from the time its own synchronizer shows the request until one cycle after it
-  shows it fall.
+  edge in the event FIFO. The discard runs at the first read edge at which the side is open
+  again. That is the second edge after the core reset ends in the hit FIFO, and the third edge
+  after the tx reset ends in the event FIFO, whose read side has the extra synchronizer. At that
+  edge the read pointer is set to the synchronized write pointer, and the request falls. The
+  words discarded are exactly those shown by the synchronized write pointer at that edge. The
+  write side holds ``ready`` low from the time its own synchronizer shows the request until one
+  cycle after it shows it fall.
 
 The words discarded are therefore those held in the FIFO when the read-side reset began and those
 written before the write side saw the request, two write edges at most. A write side whose clock
@@ -716,8 +716,8 @@ Power grid
 
 Metal1 rails feed the standard-cell rows and reach TopMetal1 stripes through via stacks. The
 TopMetal1 stripes carry the block's supply pins. Over each SRAM a macro grid of Metal5 straps
-crosses the macro's Metal4 supply pins and meets TopMetal1 above. TopMetal2 is left to the chip. Rows narrower than one TopMetal1 pitch
-are dropped, because such a row could miss all straps.
+crosses the macro's Metal4 supply pins and meets TopMetal1 above. TopMetal2 is left to the chip.
+Rows narrower than one TopMetal1 pitch are dropped, because such a row could miss all straps.
 
 The static drop allowed is 3% on each rail, which is 32 mV at the slow corner's 1.08 V. The drop
 of the chip's grid comes on top of this and is budgeted by the chip top. Widths and pitches are
