@@ -123,7 +123,7 @@ Plan review
      - moderate
      - Port budgets bind in ``func``. The shift constraints give each port a quarter of the
        period outside the block.
-     - shift-mode timing at sign-off, not run yet
+     - shift-mode timing at sign-off, run record "First whole sign-off"
    * - R14
      - A track from (10, 70) to (13, 73) has a grown box of 9..14 x 69..74, so a second electron
        at (13, 70), two pixels from the track, joins it.

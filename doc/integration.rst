@@ -16,9 +16,10 @@ Block view
 
    * - item
      - value
-   * - core outline
-     - 4,524.48 x 1,508.22 um in the run record "First pass to GDS", recomputed from the
-       synthesized netlist until RTL freeze. The LEF abstract gives the die outline.
+   * - outline
+     - die 4,578.72 x 1,534.68 um, core 4,558.56 x 1,519.56 um, in the run record "First whole
+       sign-off". The outline is recomputed from the synthesized netlist until RTL freeze, and
+       the LEF abstract gives the die outline of the build at hand.
    * - macros
      - two RM_IHPSG13_2P_1024x32_c2_bm_bist, eight RM_IHPSG13_1P_1024x64_c2_bm_bist
    * - signal layers
