@@ -38,7 +38,7 @@ Plan review
      - The specification states the order-dependent cases. The time test uses the entry's ToA span
        grown by the window, and the earliest pixel breaks ties on {toa, row, column}. Records are
        compared with the model only for order-free traffic, and other traffic by conservation.
-     - order, and stop_ro, stop_tx, stop_core on order-free traffic
+     - order, and ro_stop, tx_stop, core_stop on order-free traffic
    * - R3
      - Fixed bins of 16 slots, 2-hit clusters at about 8 hits a bin. One bin in 47 overflows, the
        write side stalls all ports for about 256 cycles, and the rate falls to about 60 Mhit/s.
@@ -53,7 +53,7 @@ Plan review
        port-0 hit is late.
      - serious
      - The merge takes the FIFO head with the oldest coarse time, round robin on ties.
-     - workload with unequal port loads, no late hit
+     - unequal: unequal port loads, no late hit
    * - R5
      - With the FIFO reset by either domain's reset, an ro soft reset cleared the FIFO's core side
        at an arbitrary point of a core cycle. The merge could take a torn or stale word,
@@ -64,7 +64,7 @@ Plan review
        ro and tx soft resets reach the port logic through a synchronizer on the port's clock, so
        ``hitk_ready`` and ``evt_valid`` change only at clock edges. The serializer finishes a
        started record unless its own domain resets. See S3 and S4.
-     - reset_ro, reset_tx, reset_core
+     - soft_reset
    * - R6
      - All bins drained at coarse time 1,000, and the next frame's first hit at 2,000 lies more
        than 63 bins ahead. The write side stalls, the drain has no bin to move to, and every
@@ -162,8 +162,8 @@ Second review
      - A sequence on the ungated clock closes the root gate, asserts the core reset two cycles
        later while no gated edge occurs, and releases it before the gate reopens. The calibration
        is reloaded after each chip reset.
-     - reset_core: records and calibration read-back unchanged across core resets in mid-traffic;
-       reset_chip: reload
+     - soft_reset: records after a core reset in mid-traffic match the model with the calibration
+       loaded before it. chip_reset: reload
    * - S3
      - Clearing a FIFO write pointer on a soft reset could send an old record again. The pointer can
        cross its synchronizer one cycle before the flush request, so the read side sees 0 against 5
@@ -171,7 +171,7 @@ Second review
      - serious
      - Pointers are reset by the chip reset only. A discard moves the read pointer to the
        synchronized write pointer.
-     - reset_tx, reset_ro, reset_core: no duplicate hit or record
+     - soft_reset: no duplicate hit or record
    * - S4
      - After a core reset with the shutter closed, the flush request waited at the stopped
        ``clk_ro`` synchronizer. After the restart, hits taken while ``ready`` was still high were
@@ -181,7 +181,8 @@ Second review
        discarded, and the write side holds ``ready`` low until that discard is done. A ``clk_ro``
        that restarts while the core is still in reset can let two words in before ``ready`` falls,
        so the chip top ends the core reset and opens the gate before the shutter opens.
-     - reset_core: core reset with ``clk_ro`` stopped, first hits of the next frame delivered
+     - Not in the bench yet: a core reset with ``clk_ro`` stopped, first hits of the next frame
+       delivered
    * - S5
      - The plan takes the earliest pixel as the lowest {toa, row, column}, which fails across the
        ToA wrap. Three hits of equal energy on one row, column 20 at ToA 65534, column 21 at 1 and

@@ -825,19 +825,23 @@ checks against a reference model. Its runs take under 40 seconds together.
    * - run
      - covers
    * - workload
-     - every hit port saturated, then the serializer, with unequal port loads, printing
-       ``FIGURE hit_rate_mhits`` and ``FIGURE event_rate_mevents``
-   * - stop_ro
+     - every hit port saturated, then the serializer, printing ``FIGURE hit_rate_mhits`` and
+       ``FIGURE event_rate_mevents``
+   * - unequal
+     - every hit port saturated, port 0 with 40% of the clusters, no late hit
+   * - ro_stop
      - ``clk_ro`` stopped and restarted at least 100 times under traffic, restart within 8 cycles
-   * - stop_tx
+   * - tx_stop
      - ``clk_tx`` stopped and restarted at least 100 times under traffic
-   * - stop_core
+   * - core_stop
      - ``clk_core`` stopped and restarted at least 100 times under traffic, and the root gate
-   * - reset_ro, reset_tx, reset_core
-     - each soft reset alone in mid-traffic, with an access in the first cycle after it ends, no
-       duplicate hit or record, and for the core reset the calibration read back afterwards and a
-       reset with ``clk_ro`` stopped followed by a new frame
-   * - reset_chip
+   * - soft_reset
+     - each soft reset alone (ro, tx, core, cfg) in mid-traffic, with the hit ports offering
+       through the reset and its end, an access in the first cycle after it, no duplicate hit or
+       record, and for the core reset the core registers kept and a ring access held until the
+       gate reopens. A core reset with ``clk_ro`` stopped followed by a new frame, and a
+       calibration read-back after a core reset, are not in the bench yet.
+   * - chip_reset
      - the chip reset in mid-traffic, then a calibration reload
    * - ring
      - every op and register, calibration load and read-back with the gate open and closed,
