@@ -27,7 +27,21 @@ RTL freeze: the RTL is frozen at commit 77dd863. After the freeze an RTL change 
 from a report, a review or a failing test. The frozen outline at 56% utilization of the counted
 cells is a die of 4,578.72 x 1,534.68 um (7.03 mm2) with a core of 4,558.56 x 1,519.56 um.
 
+Open weaknesses, found by reading the RTL against the specification and not yet fixed:
+
+- A hit port's ready output falls only at the second `clk_ro` edge after its soft reset asserts,
+  and not at all while `clk_ro` is stopped, so a port can take up to two hits while its domain is
+  in reset. Nothing is lost, because the FIFO pointers are not reset, but the rule that no port
+  accepts a transfer while the logic behind it is in reset is not met to the letter.
+- The serializer can send up to three more words after the serializer soft reset asserts.
+- The bench has no directed run yet for a core reset with `clk_ro` stopped followed by a new frame,
+  nor for a calibration read-back after a core reset in mid-traffic.
+- A pixel that fires more often than the cluster window keeps its entry open, and its ToA span can
+  pass half the range, where the modular time order no longer holds. The RTL has no guard.
+
 The design is flat, so flat timing across a hierarchy has nothing to judge.
+
+Figures below are from commit e965627 and, where the run column names it, 15afd75.
 
 ## Targets and results
 
