@@ -54,6 +54,7 @@ module argun_evc_tb;
   realtime tx_half = 4.0;
   realtime cfg_half = 10.0;
   bit core_running = 1'b1;
+  int core_steps = -1;  // clk_core toggles left, -1 while it runs free
   bit ro_running = 1'b1;
   bit tx_running = 1'b1;
   int ro_edges = 0;
@@ -65,6 +66,8 @@ module argun_evc_tb;
     forever begin
       #(core_half);
       if (!core_running) wait (core_running);
+      if (core_steps == 0) wait (core_steps != 0);
+      if (core_steps > 0) core_steps--;
       clk_core = ~clk_core;
     end
   end
@@ -108,6 +111,7 @@ module argun_evc_tb;
   logic cfg_stb = 1'b0;
   logic cfg_sdo;
   logic [7:0] scan_out;
+  logic test_mode = 1'b0;
 
   argun_evc dut (
     .clk_core(clk_core),
@@ -134,7 +138,7 @@ module argun_evc_tb;
     .cfg_sdi(cfg_sdi),
     .cfg_stb(cfg_stb),
     .cfg_sdo(cfg_sdo),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(8'd0),
     .scan_out(scan_out)
@@ -1418,6 +1422,97 @@ module argun_evc_tb;
     check_counters("cfg reset");
   endtask
 
+  // WAKE-UP ONE CORE EDGE AT A TIME
+  // clk_core is stopped low through a chip reset, and core_clk_en is set before it returns. The
+  // ungated reset synchronizer, the enable synchronizer and the gate enable flop take five rising
+  // edges, the core's reset synchronizer and the hit FIFOs' first discard four gated ones, so the
+  // hit ports open after the ninth rising edge. Nothing moves at a falling edge.
+  localparam int WAKE_EDGES = 9;
+
+  function automatic logic [3:0] ready_bits();
+    return {hit_ready[3], hit_ready[2], hit_ready[1], hit_ready[0]};
+  endfunction
+
+  task automatic step_core();
+    core_steps = 1;
+    wait (core_steps == 0);
+  endtask
+
+  task automatic check_stepped_wakeup();
+    logic [3:0] after_rise;
+    logic [3:0] after_fall;
+    int opened;
+    core_steps = 0;
+    #(4.0 * core_half);
+    if (clk_core) step_core();
+    rst_n = 1'b0;
+    #(400.0);
+    rst_n = 1'b1;
+    ctrl_shadow = 32'd0;
+    #(200.0);
+    set_ctrl(CTRL_CORE_CLK_EN);
+    #(200.0);
+    if (ready_bits() !== 4'd0) fail($sformatf("wake-up: hit ports ready %b before clk_core returned", ready_bits()));
+    opened = 0;
+    after_fall = 4'd0;
+    for (int n = 1; n <= 2 * WAKE_EDGES && opened == 0; n++) begin
+      step_core();
+      #(16.0 * ro_half);
+      after_rise = ready_bits();
+      step_core();
+      #(16.0 * ro_half);
+      after_fall = ready_bits();
+      if (after_fall !== after_rise)
+        fail($sformatf("wake-up: hit ports ready went from %b to %b at the falling clk_core edge after rising edge %0d",
+                       after_rise, after_fall, n));
+      if (after_rise !== 4'd0 || after_fall !== 4'd0) opened = n;
+    end
+    $display("wake-up: the hit ports opened after rising clk_core edge %0d, %0d expected", opened, WAKE_EDGES);
+    expect_equal("wake-up: rising clk_core edges until the hit ports open", opened, WAKE_EDGES);
+    if (after_fall !== 4'hf) fail($sformatf("wake-up: hit ports ready %b, not all four opened", after_fall));
+    core_steps = -1;
+  endtask
+
+  // TEST MODE
+  // Every synchronized reset is rst_n itself. The ring shifts from its first edge after rst_n rises,
+  // and a hit port whose clk_ro returns after the core's first discard opens at its third edge, two
+  // for the write side's own synchronizers and one more after the discard request is seen to fall.
+  localparam int TEST_MODE_RO_EDGES = 3;
+
+  task automatic check_test_mode_reset();
+    int opened;
+    test_mode = 1'b1;
+    #(200.0);
+    ro_running = 1'b0;
+    #(4.0 * ro_half);
+    rst_n = 1'b0;
+    #(400.0);
+    @(posedge clk_cfg);
+    #(1.0);
+    rst_n = 1'b1;
+    ctrl_shadow = 32'd0;
+    queue_frame(OP_READ_REG, REG_ID, 64'd0);
+    queue_frame(OP_NOP, 13'd0, 64'd0);
+    ring_send();
+    if (ring_result[0] !== 80'd0) fail($sformatf("test mode: the ring segment held %h after the chip reset", ring_result[0]));
+    if (ring_result[1] !== {OP_READ_REG, REG_ID, 32'd0, ID_VALUE})
+      fail($sformatf("test mode: a READ_REG of ID sent from the first clk_cfg edge after rst_n rose came back as %h", ring_result[1]));
+    else $display("test mode: the ring took a frame from its first clk_cfg edge after rst_n rose");
+    if (ready_bits() !== 4'd0) fail($sformatf("test mode: hit ports ready %b before clk_ro returned", ready_bits()));
+    ro_running = 1'b1;
+    opened = 0;
+    for (int n = 1; n <= 4 * TEST_MODE_RO_EDGES && opened == 0; n++) begin
+      @(posedge clk_ro);
+      #(1.0);
+      if (ready_bits() !== 4'd0) opened = n;
+    end
+    $display("test mode: the hit ports opened at clk_ro edge %0d after it returned, %0d expected", opened, TEST_MODE_RO_EDGES);
+    expect_equal("test mode: clk_ro edges until the hit ports open", opened, TEST_MODE_RO_EDGES);
+    if (ready_bits() !== 4'hf) fail($sformatf("test mode: hit ports ready %b, not all four opened", ready_bits()));
+    test_mode = 1'b0;
+    #(500.0);
+  endtask
+
   // CHIP RESET
   // rst_n falls at a random point while single-hit clusters flow, with the ports offering through
   // it. Afterwards the registers hold their reset values and the run goes on with them.
@@ -1500,6 +1595,8 @@ module argun_evc_tb;
     model_segment(1);
     compare_records_now("chip reset", 0, optional);
     check_counters("chip reset", 1'b1, 1000);
+    check_stepped_wakeup();
+    check_test_mode_reset();
   endtask
 
   // RING
