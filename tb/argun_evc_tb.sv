@@ -2263,6 +2263,8 @@ module argun_evc_tb;
       load_pixel(c, 10, identity);
       load_pixel(c, 14, identity);
     end
+    /* verilator unroll_disable */
+    for (int c = 20; c <= 22; c++) load_pixel(c, 30, identity);
     configure(0, 65535, 4);
     set_ctrl(CTRL_CORE_CLK_EN);
 
@@ -2292,6 +2294,33 @@ module argun_evc_tb;
       compare_records_now("order, every order", 0, none);
     end
     check_counters("order, every order");
+
+    // EARLIEST PIXEL ACROSS THE TOA WRAP
+    // Column 20 at toa 65534, 21 at 1 and 22 at 2, of equal energy, form one cluster whose earliest
+    // pixel is column 20. The entry point lies half a pixel from its centre towards column 21, and
+    // the record carries toa 65534.
+    begin
+      logic [63:0] wrap_record;
+      logic [63:0] none [$];
+      wrap_record = make_record(0, 3, 900, 16'd65534, 16 * 30, 16 * 20 + 8);
+      begin_ordered();
+      void'(new_hit(20, 30, 300, 65534));
+      void'(new_hit(21, 30, 300, 65536 + 1));
+      void'(new_hit(22, 30, 300, 65536 + 2));
+      end_ordered();
+      wait_quiet("order, ToA wrap");
+      model_segment(0);
+      if (model.records.size() != 1 || model.records[0] !== wrap_record)
+        fail($sformatf("order, ToA wrap: the model made %0d records, not the one %s", model.records.size(), record_text(wrap_record)));
+      if (received.size() == 1 && received[0] === wrap_record) begin
+        $display("order, ToA wrap: pass, one record %s with column 20 as the earliest pixel", record_text(received[0]));
+      end else begin
+        fail($sformatf("order, ToA wrap: %0d records received, expected the one %s", received.size(), record_text(wrap_record)));
+        foreach (received[i]) $display("  received %s", record_text(received[i]));
+      end
+      compare_records_now("order, ToA wrap", 0, none);
+      check_counters("order, ToA wrap");
+    end
     core_read(CORE_RECORDS, records_base);
     core_read(CORE_REJECTED_HITS, rejected_base);
     core_read(CORE_HITS_IN, hits_base);
