@@ -18,7 +18,7 @@ resets on the south edge.
 The design is **not signed off**. The first whole sign-off (run record "First whole sign-off",
 commit e965627) gave SIGNOFF FAIL, with three real items: unbuffered scan inputs (fixed at
 15afd75, and sign-off's electrical and slack checks then passed on that layout), mutants at 24 of
-30 against a bar of 26, and the run record that only a run with `--record` writes. Every other
+30 against a bar of 26 (since raised to 28 of 30 by new bench checks), and the run record that only a run with `--record` writes. Every other
 check passed, DRC with the kit's extra rules and LVS included. No whole run has been made since
 the fix, so the verdict on the current layout is open. The open items are listed in
 `signoff/pending` with their figures.
@@ -34,6 +34,9 @@ Open weaknesses, found by reading the RTL against the specification and not yet 
   in reset. Nothing is lost, because the FIFO pointers are not reset, but the rule that no port
   accepts a transfer while the logic behind it is in reset is not met to the letter.
 - The serializer can send up to three more words after the serializer soft reset asserts.
+- Two mutants survive with no test that could catch them: the access address reload while the
+  request is high rewrites the held value, and a divider stage's coordinate without reset moves
+  only beside a cleared valid bit.
 - The bench has no directed run yet for a core reset with `clk_ro` stopped followed by a new frame,
   nor for a calibration read-back after a core reset in mid-traffic.
 - A pixel that fires more often than the cluster window keeps its entry open, and its ToA span can
@@ -72,7 +75,7 @@ Runs are recorded in `runs/` and listed in `runs/runs.csv`.
 | no control output unknown after reset | none | passes on RTL and netlist | own four-state check |
 | scan shift through every chain | 8 chains | 8 chains, 2,804 shift cycles, routed netlist | own scan shift, 15afd75 |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | first whole sign-off |
-| mutants | 85% | 80% (24 of 30) | first whole sign-off, open |
+| mutants | 85% | 93% (28 of 30); 80% in the first whole sign-off | bench mutant run after the reset, clock-gate, edge and wrap tests |
 | DRC, LVS | clean | 0 markers, clean | first whole sign-off |
 | cells | about 31,000 | 63,947 after synthesis | first whole sign-off |
 
