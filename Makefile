@@ -128,10 +128,13 @@ test:
 # make signoff builds every stage to GDS from the committed files, runs the whole sign-off and then
 # the project's own checks on the routed design.
 SIGNOFF_OWN := check-floorplan check-xprop check-scan check-clocks
+# Sign-off's own parallelism does not touch the layout, so it may differ from THREADS.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final CLOCK_STAGE=final \
 	    CLOCK_SPEF_DIR=build/signoff/$(DESIGN)/parasitics THREADS=$(THREADS) || status=1; \
