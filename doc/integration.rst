@@ -48,8 +48,8 @@ Hand-off views
 Each corner's Liberty and SPEF are written in a session of their own, because with several corners
 loaded a timing model takes the slow corner's clock-to-output. The models are written from the
 ``func`` constraints without the input driving cell, so that the chip's own driver is counted once.
-The slow and fast SPEF scale the nominal extraction's capacitance by 1.12 and 0.88. The hand-off
-has no run record yet.
+The slow and fast SPEF scale the nominal extraction's capacitance by 1.12 and 0.88. The run record
+"Hand-off views" lists the views of the current layout and each corner's slack.
 
 Clocks, ports and power
 -----------------------
