@@ -162,8 +162,9 @@ Second review
      - A sequence on the ungated clock closes the root gate, asserts the core reset two cycles
        later while no gated edge occurs, and releases it before the gate reopens. The calibration
        is reloaded after each chip reset.
-     - soft_reset: records after a core reset in mid-traffic match the model with the calibration
-       loaded before it. chip_reset: reload
+     - soft_reset: a core reset in mid-traffic meets a calibration write, every loaded word reads
+       back as written, and the records after it match the model with the calibration loaded
+       before it. chip_reset: reload
    * - S3
      - Clearing a FIFO write pointer on a soft reset could send an old record again. The pointer can
        cross its synchronizer one cycle before the flush request, so the read side sees 0 against 5

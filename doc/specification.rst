@@ -839,8 +839,9 @@ checks against a reference model. Its runs take under 40 seconds together.
      - each soft reset alone (ro, tx, core, cfg) in mid-traffic, with the hit ports offering
        through the reset and its end, an access in the first cycle after it, no duplicate hit or
        record, and for the core reset the core registers kept and a ring access held until the
-       gate reopens. A core reset with ``clk_ro`` stopped followed by a new frame, and a
-       calibration read-back after a core reset, are not in the bench yet.
+       gate reopens. A second core reset meets a calibration write held in the bank pipeline by
+       a stopped ``clk_tx``, and every loaded calibration word then reads back as written. A core
+       reset with ``clk_ro`` stopped followed by a new frame is not in the bench yet.
    * - chip_reset
      - the chip reset in mid-traffic, then a calibration reload
    * - ring

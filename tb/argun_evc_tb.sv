@@ -1136,6 +1136,30 @@ module argun_evc_tb;
     expect_equal($sformatf("%s: calibration word 0x%0h read during traffic", label, loaded_index[entry]), coef, loaded_coef[entry]);
   endtask
 
+  // every loaded word back to back, each frame shifting out the result of the one before
+  task automatic check_calibration_kept(string label);
+    logic [63:0] expected_word [int];
+    int read_index [$];
+    logic [63:0] coef;
+    logic [31:0] value;
+    foreach (loaded_index[i]) expected_word[loaded_index[i]] = loaded_coef[i];
+    foreach (expected_word[key]) begin
+      read_index.push_back(key);
+      queue_frame(OP_READ_CAL, 13'(key), 64'd0);
+      queue_frame(OP_READ_REG, REG_RDATA_LO, 64'd0);
+      queue_frame(OP_READ_REG, REG_RDATA_HI, 64'd0);
+    end
+    queue_frame(OP_NOP, 13'd0, 64'd0);
+    ring_send();
+    foreach (read_index[i]) begin
+      coef = {ring_result[3 * i + 3][31:0], ring_result[3 * i + 2][31:0]};
+      expect_equal($sformatf("%s: calibration word 0x%0h read back", label, read_index[i]), coef, expected_word[read_index[i]]);
+    end
+    reg_read(REG_STATUS, value);
+    expect_equal({label, ": STATUS after the read-back"}, value, 32'h4);
+    $display("%s: %0d calibration words read back", label, read_index.size());
+  endtask
+
   task automatic check_restarts(string label, realtime restart_time [$], int restart_mask [$]);
     int checked;
     checked = 0;
@@ -1272,6 +1296,10 @@ module argun_evc_tb;
     if (which == 1) check_restarts(label, restart_time, restart_mask);
   endtask
 
+  // a pixel outside every site
+  localparam int SPARE_COLUMN = 60;
+  localparam int SPARE_ROW = 40;
+
   // SOFT RESETS
   // Each domain's soft reset alone in mid-traffic, with every hit port offering a word through the
   // reset, so a word waits in the first cycle after it.
@@ -1284,6 +1312,8 @@ module argun_evc_tb;
     int boundary;
     int records_before;
     int mask;
+    int spare;
+    logic [63:0] spare_coef;
     start_run(20.0, 3_000_000.0);
     add_small_sites();
     configure(100, 20000, 4);
@@ -1420,6 +1450,46 @@ module argun_evc_tb;
     model_segment(1);
     compare_records_now("cfg reset", 0, none);
     check_counters("cfg reset");
+
+    // CORE, CALIBRATION: clk_tx is stopped under traffic until the bank pipeline is held, so that a
+    // calibration write waits there when the core reset comes and must run after it. The spare
+    // pixel carries no hit. No word is reloaded after the reset.
+    load_pixel(SPARE_COLUMN, SPARE_ROW, make_coef(25, 200, -300, 8));
+    spare = loaded_index.size() - 1;
+    spare_coef = make_coef(-40, 320, 700, 12);
+    start_feeder(25);
+    #(3000.0);
+    tx_running = 1'b0;
+    #(3000.0);
+    cal_write(loaded_index[spare], spare_coef);
+    loaded_coef[spare] = spare_coef;
+    model.set_calibration(loaded_index[spare], spare_coef);
+    reg_read(REG_STATUS, value);
+    expect_equal("core reset, calibration: STATUS with a write waiting at the held pipeline", value, 32'h1);
+    feeding = 1'b0;
+    set_ctrl(ctrl_shadow | CTRL_RST_CORE);
+    set_ctrl(ctrl_shadow & ~CTRL_RST_CORE);
+    clear_time = strobe_time;
+    tx_running = 1'b1;
+    reg_read(REG_STATUS, value);
+    expect_equal("core reset, calibration: STATUS after the reset", value, 32'h0);
+    boundary = first_accept_after(clear_time);
+    model_segment(1, boundary);
+    optional = model.records;
+    model.clear();
+    reorder.clear();
+    check_calibration_kept("core reset, calibration");
+
+    // traffic again on the calibration loaded before the reset
+    wait_taken();
+    model_segment(1);
+    start_feeder(25);
+    #(3000.0);
+    feeding = 1'b0;
+    wait_quiet("core reset, calibration");
+    model_segment(1);
+    compare_records_now("core reset, calibration", 0, optional);
+    check_counters("core reset, calibration");
   endtask
 
   // WAKE-UP ONE CORE EDGE AT A TIME
