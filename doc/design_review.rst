@@ -182,8 +182,9 @@ Second review
        discarded, and the write side holds ``ready`` low until that discard is done. A ``clk_ro``
        that restarts while the core is still in reset can let two words in before ``ready`` falls,
        so the chip top ends the core reset and opens the gate before the shutter opens.
-     - Not in the bench yet: a core reset with ``clk_ro`` stopped, first hits of the next frame
-       delivered
+     - soft_reset: a core reset with ``clk_ro`` stopped, every hit of the next frame delivered and
+       each port taking a hit within 8 cycles of the restart, and a restart with the core still in
+       reset, which discards at most two words a port
    * - S5
      - The plan takes the earliest pixel as the lowest {toa, row, column}, which fails across the
        ToA wrap. Three hits of equal energy on one row, column 20 at ToA 65534, column 21 at 1 and

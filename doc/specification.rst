@@ -841,7 +841,10 @@ checks against a reference model. Its runs take under 40 seconds together.
        record, and for the core reset the core registers kept and a ring access held until the
        gate reopens. A second core reset meets a calibration write held in the bank pipeline by
        a stopped ``clk_tx``, and every loaded calibration word then reads back as written. A core
-       reset with ``clk_ro`` stopped followed by a new frame is not in the bench yet.
+       reset run while ``clk_ro`` is stopped, as between frames, is followed by a new frame
+       whose hits are all delivered, and each port takes a hit within 8 cycles of the restart.
+       When ``clk_ro`` restarts with the core still in reset, each port takes at most two words,
+       and these are discarded.
    * - chip_reset
      - the chip reset in mid-traffic, then a calibration reload
    * - ring

@@ -1300,6 +1300,19 @@ module argun_evc_tb;
   localparam int SPARE_COLUMN = 60;
   localparam int SPARE_ROW = 40;
 
+  // With clk_ro stopped, each port is given the first hit of its queue, and the mask shows the ports
+  // that hold one.
+  task automatic offer_everywhere(output int mask);
+    mask = 0;
+    lockstep_slack = -1;
+    for (int k = 0; k < 4; k++) begin
+      force_until[k] = 1 << 30;
+      if (presented[k] < 0) offer_hit(k);
+      if (presented[k] >= 0) mask |= 1 << k;
+    end
+    lockstep_slack = 32;
+  endtask
+
   // SOFT RESETS
   // Each domain's soft reset alone in mid-traffic, with every hit port offering a word through the
   // reset, so a word waits in the first cycle after it.
@@ -1309,6 +1322,7 @@ module argun_evc_tb;
     logic [63:0] optional [$];
     realtime set_time;
     realtime clear_time;
+    realtime restart_time;
     int boundary;
     int records_before;
     int mask;
@@ -1490,6 +1504,73 @@ module argun_evc_tb;
     model_segment(1);
     compare_records_now("core reset, calibration", 0, optional);
     check_counters("core reset, calibration");
+
+    // CORE, SHUTTER CLOSED: the frame ends and clk_ro stops with the ports ready, the core reset
+    // runs and ends, and clk_ro restarts with the next frame offered at every port
+    start_feeder(25);
+    #(3000.0);
+    feeding = 1'b0;
+    wait_taken();
+    #(100.0);
+    if (ready_bits() !== 4'hf) fail($sformatf("core reset, shutter closed: hit ports ready %b when clk_ro stopped", ready_bits()));
+    ro_running = 1'b0;
+    wait_quiet("core reset, shutter closed");
+    model_segment(1);
+    compare_records_now("core reset, shutter closed, last frame", 0, none);
+    set_ctrl(ctrl_shadow | CTRL_RST_CORE);
+    set_ctrl(ctrl_shadow & ~CTRL_RST_CORE);
+    model.clear();
+    reorder.clear();
+
+    // new frame, at least 200 ns after the release strobe
+    start_feeder(25);
+    #(300.0);
+    offer_everywhere(mask);
+    expect_equal("core reset, shutter closed: ports offering a hit of the new frame", mask, 15);
+    restart_time = $realtime;
+    ro_running = 1'b1;
+    #(9.0 * 2.0 * ro_half);
+    for (int k = 0; k < 4; k++) force_until[k] = 0;
+    #(3000.0);
+    feeding = 1'b0;
+    wait_quiet("core reset, shutter closed");
+    model_segment(1);
+    compare_records_now("core reset, shutter closed", 0, none);
+    check_counters("core reset, shutter closed");
+    // the first clk_ro edge can fall at the restart instant itself
+    check_ports_accept_after("core reset, shutter closed", restart_time - 1.0, mask);
+
+    // CORE, SHUTTER OPENED EARLY: clk_ro restarts while the core is still in reset. Each port can
+    // take two words before it sees the discard request, and those are discarded with the rest.
+    wait_taken();
+    ro_running = 1'b0;
+    set_ctrl(ctrl_shadow | CTRL_RST_CORE);
+    start_feeder(25);
+    #(300.0);
+    offer_everywhere(mask);
+    restart_time = $realtime;
+    ro_running = 1'b1;
+    #(1000.0);
+    set_ctrl(ctrl_shadow & ~CTRL_RST_CORE);
+    clear_time = strobe_time;
+    begin
+      int early [4];
+      for (int k = 0; k < 4; k++) early[k] = 0;
+      foreach (accepted_time[i]) if (accepted_time[i] >= restart_time && accepted_time[i] < clear_time) early[accepted_port[i]]++;
+      for (int k = 0; k < 4; k++)
+        if (early[k] > 2) fail($sformatf("core reset, shutter opened early: hit port %0d took %0d words in reset, at most 2 allowed", k, early[k]));
+      $display("core reset, shutter opened early: %0d %0d %0d %0d words taken in reset and discarded", early[0], early[1], early[2], early[3]);
+    end
+    segment_first = first_accept_after(clear_time);
+    model.clear();
+    reorder.clear();
+    for (int k = 0; k < 4; k++) force_until[k] = 0;
+    #(3000.0);
+    feeding = 1'b0;
+    wait_quiet("core reset, shutter opened early");
+    model_segment(1);
+    compare_records_now("core reset, shutter opened early", 0, none);
+    check_counters("core reset, shutter opened early");
   endtask
 
   // WAKE-UP ONE CORE EDGE AT A TIME
