@@ -37,8 +37,6 @@ Open weaknesses, found by reading the RTL against the specification and not yet 
 - Two mutants survive with no test that could catch them: the access address reload while the
   request is high rewrites the held value, and a divider stage's coordinate without reset moves
   only beside a cleared valid bit.
-- The bench has no directed run yet for a core reset with `clk_ro` stopped followed by a new frame,
-  nor for a calibration read-back after a core reset in mid-traffic.
 - A pixel that fires more often than the cluster window keeps its entry open, and its ToA span can
   pass half the range, where the modular time order no longer holds. The RTL has no guard.
 
@@ -99,7 +97,7 @@ pictures and the clock check, and KLayout for the GDS merge.
 |---|---|
 | `make test` | the landing checks that CI runs: tool check, sign-off's lock, design, bench, coverage and mutants, synthesis and placement, equivalence of the placed netlist, early sign-off on the placed design, the floorplan and four-state checks and their bad-input runs |
 | `make final` | every stage to the routed database and the GDS |
-| `make signoff` | the flow to GDS, the whole sign-off, then the project's own checks |
+| `make signoff` | the flow to GDS, the whole sign-off, then the project's own checks; `SIGNOFF_JOBS` sets sign-off's job count apart from `THREADS`, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of both modes |
 | `make check-scan SCAN_STAGE=final`, `make check-clocks CLOCK_STAGE=final` | own scan shift and clock-tree checks |
 
