@@ -10,3 +10,4 @@ serializer_region,2026-12-22,e1e1fcd,final,1.164,0.000,0.065,0,0,1310604
 first_signoff,2026-12-22,e965627,signoff,1.404,0.000,0.047,0,0,1340495
 scan_input_buffers,2026-12-22,15afd75,final,1.405,0.000,0.076,0,,
 handoff,2026-12-22,b292ef8,handoff,1.400,0.000,0.064,,,
+second_signoff,2026-12-22,f29ab34,signoff,1.405,0.000,0.076,0,0,1339689
