@@ -7,7 +7,7 @@ the GDS at 4 threads, then ``signoff run signoff/argun_evc.toml -j 8 --record`` 
 at the slow, typical and fast corners, then the project's own checks. The layout is that of commit
 15afd75, with the scan inputs buffered, and the bench holds the two reset cases of the second plan
 review (calibration read-back after a core reset, a core reset with ``clk_ro`` stopped). The run
-took 1 h 25 min, of which the DRC took 4,653 s.
+took about 1 h 25 min, of which the DRC took 4,653 s.
 
 Verdict
 -------
@@ -73,5 +73,6 @@ Not checked
 
 - The DRC left density out, since fill belongs to the chip top.
 - The SRAMs are black boxes in LVS and DRC, and 27 of 38,638 compare points of the RTL equivalence
-  rest on 20,000 random cycles rather than a proof.
+  rest on 20,000 random cycles rather than a proof. Equivalence is compared with ``scan_en`` = 0,
+  and the scan outputs are left to the project's scan shift check.
 - The record check compared nothing in this run; the next whole run compares with this file.
