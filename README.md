@@ -15,13 +15,16 @@ resets on the south edge.
 
 ## Status
 
-The design is **not signed off**. The first whole sign-off (run record "First whole sign-off",
-commit e965627) gave SIGNOFF FAIL, with three real items: unbuffered scan inputs (fixed at
-15afd75, and sign-off's electrical and slack checks then passed on that layout), mutants at 24 of
-30 against a bar of 26 (since raised to 28 of 30 by new bench checks), and the run record that only a run with `--record` writes. Every other
-check passed, DRC with the kit's extra rules and LVS included. No whole run has been made since
-the fix, so the verdict on the current layout is open. The open items are listed in
-`signoff/pending` with their figures.
+The design gives **SIGNOFF PASS** in the second whole sign-off (run record "Second whole
+sign-off", `make signoff` on a clean clone at commit f29ab34): every check of the sign-off command
+passed in both modes at the slow, typical and fast corners, DRC with the kit's extra rules and LVS
+included, and the project's own floorplan, four-state, scan shift and clock-tree checks passed
+after it. The layout is that of commit 15afd75. Later commits change only documents and run
+records. The first whole sign-off (commit e965627) had failed on unbuffered scan inputs, mutants
+below the bar and the missing run record; all three are closed.
+
+One item stays on the pending list, as a project row: the locked planned size of 62,000 cells is
+twice the requirements' estimate of about 31,000. The design is not cut to fit that estimate.
 
 RTL freeze: the RTL is frozen at commit 77dd863. After the freeze an RTL change needs a reason
 from a report, a review or a failing test. The frozen outline at 56% utilization of the counted
@@ -42,40 +45,38 @@ Open weaknesses, found by reading the RTL against the specification and not yet 
 
 The design is flat, so flat timing across a hierarchy has nothing to judge.
 
-Figures below are from commit e965627 and, where the run column names it, 15afd75.
-
 ## Targets and results
 
-Figures come from the first whole sign-off (commit e965627) unless the run column says otherwise.
+Figures come from the second whole sign-off (commit f29ab34, layout of 15afd75) unless the run
+column says otherwise.
 Runs are recorded in `runs/` and listed in `runs/runs.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func, slow corner | >= 0 | +1.404 ns | first whole sign-off |
-| hold, func, slow corner | >= 0 | +0.181 ns | first whole sign-off |
-| hold, func, fast corner | >= 0 | +0.047 ns | first whole sign-off |
-| setup, shift, slow corner | >= 0 | +20.379 ns | first whole sign-off |
-| hold, shift, slow / fast corner | >= 0 | +0.181 / +0.047 ns | first whole sign-off |
-| setup and hold after the scan input fix | >= 0 | +1.405 / +0.076 ns | scan input buffers (15afd75) |
-| hit port inputs, ready output (clk_ro) | 5.6 ns in, 5.0 ns out | met, no failing port path | first whole sign-off |
-| serializer outputs, ready input (clk_tx) | 4.0 ns out, 3.6 ns in | met, no failing port path | first whole sign-off |
-| ring (clk_cfg) | 40 ns each way | met, no failing port path | first whole sign-off |
-| skew within each domain | 0.7 ns | clk_core 0.487, clk_ro 0.126, clk_tx 0.032, clk_cfg 0.022 ns (slow, extracted) | own clock check, 15afd75 |
-| insertion delay, clk_core | 3.0 ns | 2.497 ns (slow, extracted) | own clock check, 15afd75 |
-| insertion delay, other clocks | 2.7 ns | clk_ro 1.663, clk_tx 0.981, clk_cfg 0.827 ns | own clock check, 15afd75 |
-| utilization at RTL freeze | 56% | 55.9% at the floorplan, 57.0% placed | own floorplan check, 15afd75 |
-| static IR drop per rail | 3% | 0.05% | first whole sign-off |
-| hit throughput | 100 Mhit/s | 100.0 Mhit/s | bench, workload run |
-| event throughput | 62.5 Mevent/s | 62.5 Mevent/s | bench, workload run |
+| setup, func, slow corner | >= 0 | +1.405 ns | second whole sign-off |
+| hold, func, slow / fast corner | >= 0 | +0.291 / +0.076 ns | second whole sign-off |
+| setup, shift, slow corner | >= 0 | +20.447 ns | second whole sign-off |
+| hold, shift, slow / fast corner | >= 0 | +0.291 / +0.076 ns | second whole sign-off |
+| hit port inputs, ready output (clk_ro) | 5.6 ns in, 5.0 ns out | met, no failing port path | second whole sign-off |
+| serializer outputs, ready input (clk_tx) | 4.0 ns out, 3.6 ns in | met, no failing port path | second whole sign-off |
+| ring (clk_cfg) | 40 ns each way | met, no failing port path | second whole sign-off |
+| skew within each domain | 0.7 ns | clk_core 0.487, clk_ro 0.126, clk_tx 0.032, clk_cfg 0.022 ns (slow, extracted) | own clock check after the second whole sign-off |
+| insertion delay, clk_core | 3.0 ns | 2.497 ns (slow, extracted) | own clock check after the second whole sign-off |
+| insertion delay, other clocks | 2.7 ns | clk_ro 1.663, clk_tx 0.981, clk_cfg 0.827 ns | own clock check after the second whole sign-off |
+| utilization at RTL freeze | 56% | 55.9% at the floorplan, 57.0% placed | own floorplan check after the second whole sign-off |
+| static IR drop per rail | 3% | 0.06% (0.73 mV) | second whole sign-off |
+| hit throughput | 100 Mhit/s | 100.0 Mhit/s | second whole sign-off, bench workload run |
+| event throughput | 62.5 Mevent/s | 62.5 Mevent/s | second whole sign-off, bench workload run |
 | stop and restart of clk_ro, clk_tx, clk_core | 100 each, nothing lost | passes | bench, ro_stop, tx_stop, core_stop |
-| restarted hit port ready | within 8 clk_ro cycles | passes | bench, ro_stop |
+| restarted hit port ready | within 8 clk_ro cycles | passes | bench, ro_stop and soft_reset |
 | soft resets and chip reset in mid-traffic | access in the first cycle after | passes | bench, soft_reset, chip_reset |
-| no control output unknown after reset | none | passes on RTL and netlist | own four-state check |
-| scan shift through every chain | 8 chains | 8 chains, 2,804 shift cycles, routed netlist | own scan shift, 15afd75 |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | first whole sign-off |
-| mutants | 85% | 93% (28 of 30); 80% in the first whole sign-off | bench mutant run after the reset, clock-gate, edge and wrap tests |
-| DRC, LVS | clean | 0 markers, clean | first whole sign-off |
-| cells | about 31,000 | 63,947 after synthesis | first whole sign-off |
+| no control output unknown after reset | none | passes on RTL and netlist | own four-state check after the second whole sign-off |
+| scan shift through every chain | 8 chains | 8 chains, 2,804 shift cycles, routed netlist | own scan shift after the second whole sign-off |
+| coverage | 90% lines and branches | 100% lines, 100% branches | second whole sign-off |
+| mutants | 85% | 93% (28 of 30) | second whole sign-off |
+| DRC, LVS | clean | 0 markers, clean | second whole sign-off |
+| workload power, typical corner | none | 30.5 mW, 9.2 mW of it in the clock network | second whole sign-off |
+| cells | about 31,000 | 63,947 after synthesis | second whole sign-off |
 
 The cell count is about twice the requirements' estimate. Fewer cluster entries lose clusters in
 the workload, so the table keeps 16 entries (run record "Cluster table size"). The locked planned
