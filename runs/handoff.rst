@@ -35,8 +35,9 @@ clk_cfg     +48.709     +52.042     +53.912
 hold        +0.272      +0.144      +0.064
 ==========  ==========  ==========  ==========
 
-The hold figures are higher than sign-off's (+0.181, +0.096, +0.047 in the first whole sign-off)
-because the views' constraints leave out the input driving cell.
+The hold figures differ from sign-off's on the same layout (+0.291, +0.153, +0.076 in the second
+whole sign-off), because the views' constraints leave out the input driving cell and the
+parasitics come from the flow's own extraction.
 
 As a check that each model carries its own corner, the first row of the ``evt_valid``
 clock-to-output table reads 1.80 ns in the slow model, 1.10 ns in the typical and 0.72 ns in the
