@@ -1,6 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+# Planned size from the first synthesis at 16 cluster entries. The first estimate of about
+# 31,000 cells left out the reorder buffer's page links and the cluster table's match logic.
+cells = 64000
 
 [limits]
 ir_drop_pct = 3.0
@@ -74,3 +76,9 @@ min = 100.0
 [[goal]]
 figure = "bench_event_rate_mevents"
 min = 62.5
+
+# OUTLINE
+# Frozen at RTL freeze: a die of 4,578.72 x 1,534.68 um at 56% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 7030000
