@@ -115,7 +115,8 @@ Ports
      - chain outputs
 
 Inputs are sampled on the rising edge of their clock, and outputs change only after a rising
-edge of their clock, except when the chip reset asserts. The timing budgets of the ports are given
+edge of their clock. The exception is ``hitk_ready`` and ``evt_valid``, which fall at once when a
+reset behind their port asserts (section "Resets at the ports"). The timing budgets of the ports are given
 in *Argun-EVC specification*, section "Budgets".
 
 Hit ports
@@ -124,8 +125,8 @@ Hit ports
 A hit transfers at a rising ``clk_ro`` edge at which ``hitk_valid`` and ``hitk_ready`` are both
 high. The block reads ``hitk_data`` only at such an edge. ``hitk_ready`` does not depend on
 ``hitk_valid`` and can fall without a transfer. It is low while the port's FIFO is full, while a
-discard of the core side is pending, and while the ``clk_ro`` domain is in reset, from the second
-``clk_ro`` edge after that reset asserts (section "Resets at the ports"). The block sorts
+discard of the core side is pending, and while the ``clk_ro`` domain or the core is in reset
+(section "Resets at the ports"). The block sorts
 hits by coarse time, and hits of one port that fall into one bin keep their order. The port that a
 hit arrives on is not checked against its column.
 
@@ -543,15 +544,13 @@ wins, or that the order is free and what can differ.
 Resets at the ports
 -------------------
 
-The ro and tx soft resets reach the port logic through a two-stage synchronizer on the port's own
-clock, and the core soft reset acts only between gated core edges, so none of them meets a
-transfer in mid-cycle. A port closes at a fixed edge after its reset asserts, as the table gives,
-and transfers at the edges before it are ordinary transfers. Hits taken then are kept, and words
-taken by the serializer are gone. Only the chip reset asserts at an arbitrary point of the port's
-cycle, and a transfer offered in the cycle in which ``rst_n`` falls is undefined. The chip top
-asserts the ro soft reset while the hit ports are idle or ``clk_ro`` is stopped, and the tx soft
-reset while ``evt_ready`` is low or ``clk_tx`` is stopped, so that no word passes in those
-edges.
+Every reset of the logic behind a port closes that port at once, also while the port's clock is
+stopped: the chip, ro soft and core soft resets close the hit ports (``hitk_ready`` low), and the
+chip and tx soft resets close the serializer port (``evt_valid`` low). A soft reset closes its
+ports when its ``CTRL`` bit is set, at the ``clk_cfg`` edge of the strobe. The port stays closed
+while the logic behind it is in reset and reopens by a release through two flops on the port's own
+clock, so it reopens only at a rising edge of that clock. No transfer completes at an edge at which
+the logic behind the port is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -567,25 +566,24 @@ edges.
      - ``evt_valid`` low at once, record in progress cut, event FIFO emptied.
      - Shift register, CTRL and handshake cleared, ``cfg_sdo`` 0, frame in progress lost.
    * - ro soft
-     - ``hitk_ready`` low from the second ``clk_ro`` edge after the reset asserts. Hits taken
-       until then are kept and delivered. Ready again at the fourth ``clk_ro`` edge after the bit
-       clears, so a hit is taken at the fifth.
+     - ``hitk_ready`` low at once. Hits taken before are kept and delivered. Ready again at the
+       second ``clk_ro`` edge after the bit clears, so a hit is taken at the third.
      - Not affected.
      - Not affected.
    * - core soft
-     - ``hitk_ready`` low from at most two ``clk_ro`` edges after the core reset asserts. Every hit
-       taken until then is discarded at the end of the reset. Ready again three ``clk_ro`` edges
-       after the discard, which comes at the fourth gated edge after the gate reopens.
+     - ``hitk_ready`` low at once. Hits taken before that are still in the FIFOs when the core
+       reset asserts are discarded at its end, and those already in the core are lost with the
+       core's state. Ready again three ``clk_ro`` edges after the discard, which comes at the
+       fourth gated edge after the gate reopens.
      - Records already in the event FIFO are sent. Records still in the core are lost. No new
        record until the core runs again.
      - Core ops wait until the reset ends. Core registers and calibration are kept.
    * - tx soft
      - Not affected, apart from backpressure.
-     - ``evt_valid`` low from the third ``clk_tx`` edge after the reset asserts, and a word can be
-       taken at each of those three edges. A record not finished by then is cut. Records in the
-       event FIFO and those that the core writes before it sees the discard request are dropped at
-       the fifth ``clk_tx`` edge after the bit clears. Records still in the core are sent
-       afterwards.
+     - ``evt_valid`` low at once, and a record not finished is cut. Records in the event FIFO and
+       those that the core writes before it sees the discard request are dropped at the fifth
+       ``clk_tx`` edge after the bit clears. ``evt_valid`` can rise again only after that edge.
+       Records still in the core are sent afterwards.
      - Not affected.
    * - cfg soft
      - Not affected.
@@ -594,19 +592,24 @@ edges.
        are ignored. Frames shift. Ops are taken again from the second ``clk_cfg`` edge after the
        strobe that clears the bit, long before the next frame can be strobed.
 
-While ``clk_ro`` or ``clk_tx`` is stopped, the port outputs hold their values through a soft reset
-of that domain, and the edges above are counted from the restart. The core soft reset runs its
-sequence on ``clk_core`` and acts only while that clock runs.
-Each domain leaves reset only on its own clock after its bit has cleared. After a chip reset
-``core_clk_en`` is 0. The core stays in reset, and the hit ports refuse hits, until the root gate
-first opens for ``core_clk_en`` or a ring access.
+While ``clk_ro`` or ``clk_tx`` is stopped, the closed port stays closed, and the edges above are
+counted from the restart. A hit port whose clock restarts while the core is still in reset stays
+closed until the core has left reset and discarded, and one whose clock restarts after that takes
+a hit at the third ``clk_ro`` edge, well within the eight cycles that a restarted port is allowed.
+The core soft reset runs its sequence on ``clk_core`` and acts only while that clock runs, but its
+bit closes the hit ports even while ``clk_core`` is stopped. Each domain leaves reset only on its
+own clock after its bit has cleared. After a chip reset ``core_clk_en`` is 0, and the core stays in
+reset, with the hit ports closed, until the root gate first opens for ``core_clk_en`` or a ring
+access.
 
-A ``clk_ro`` that restarts while the core is still held in reset sees the discard request only
-through its synchronizer. The hit ports can then take up to two words after the restart, and
-those words are discarded with the rest. The core soft reset must therefore end, and the gate must
-open, before the shutter opens. Likewise, when the root gate opens while the tx soft reset is
-still held, the core can write up to two records before it sees the discard request, and those are
-dropped.
+A reset that asserts just ahead of a port edge at which a transfer is offered leaves that one
+transfer undefined. The block either takes the word whole or not at all, because the FIFO pointer
+moves by a single Gray bit and the word is stored whether or not the port is open, but the sender
+can read ``hitk_ready`` (the receiver ``evt_valid``) either way, and the flop that samples it can go
+metastable. A hit can then be lost or offered again, and a serializer word taken or not. The chip
+top avoids this by asserting the chip, ro and core soft resets only while ``clk_ro`` is stopped or
+no hit port offers a hit, and the tx soft reset only while ``clk_tx`` is stopped or ``evt_ready``
+is low. In the sequence of the integration notes, every soft reset meets a stopped or idle port.
 
 Clock stops at the ports
 ------------------------

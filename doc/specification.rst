@@ -505,11 +505,22 @@ chip reset or its own soft reset. Both assert asynchronously and release on the 
 clock. A domain whose clock is stopped stays in reset until its clock returns. No reset asserts
 asynchronously in another domain. In ``test_mode`` each synchronized reset is ``rst_n`` itself.
 
+Every reset of the logic behind a port closes the port at once, also with the port's clock
+stopped. The hit ports share one flag on ``clk_ro``, a reset synchronizer whose asynchronous input
+is the chip reset, the ro soft reset bit, the core soft reset bit and the core's synchronized reset,
+so the ports close when any of them asserts and reopen two ``clk_ro`` edges after the last has
+ended. ``hitk_ready`` is that flag ANDed with the FIFO's own conditions. The serializer port is
+closed by the tx domain's synchronized reset, which asserts asynchronously, and stays closed until
+the serializer's own synchronizer has also released, so that every word held from before the reset
+has been cleared. ``evt_valid`` is the output register ANDed with both.
+
 The ro and tx soft resets come from ``clk_cfg`` flops and can assert at any point of their
-domain's cycle. The hit FIFOs' write sides and the serializer therefore take them through one more
-two-stage synchronizer on their own clock, so that ``hitk_ready``, ``evt_valid`` and the FIFO
-pointers change only at clock edges. The core soft reset asserts only between gated edges and is
-used directly. Only the chip reset changes a port output between clock edges.
+domain's cycle. Inside the domain, the serializer still takes the tx reset through one more
+two-stage synchronizer, so that its registers and the event FIFO's read pointer change only at
+clock edges. The hit FIFO's write side takes the flag directly. Its pointer steps by one Gray bit,
+and its storage is written whether or not the flag is set, so a flag that falls just ahead of an
+edge leaves either the old pointer or the new pointer with its word. The core soft reset asserts
+only between gated edges and is used directly in the core.
 
 .. list-table::
    :header-rows: 1
@@ -531,11 +542,12 @@ used directly. Only the chip reset changes a port output between clock edges.
    * - ro
      - ``clk_ro``
      - write pointers, storage and synchronizers of the hit FIFOs
-     - write enable of each hit port, through the synchronizer
+     - hit port flag (chip, ro soft or core reset)
    * - tx
      - ``clk_tx``
      - read pointer, synchronizers and head data of the event FIFO
-     - event FIFO head valid and discard request, ``evc_tx``, both through the synchronizer
+     - ``evt_valid`` at once, event FIFO head valid and discard request and ``evc_tx`` through the
+       synchronizer
    * - cfg
      - ``clk_cfg``
      - shift register, ``CTRL``, STATUS busy, ring side of the handshake
@@ -572,9 +584,8 @@ the write side. The pointers are reset by the chip reset only. A pointer cleared
 reset could cross its synchronizer ahead of the request that explains it, and the other side would
 then read old words again. A reset of one side alone behaves as follows.
 
-* **Write side.** The side stops taking words when its reset reaches the write enable, at once in
-  the event FIFO and at the second ``clk_ro`` edge in the hit FIFO. Its pointer and storage are
-  kept, and every word written is delivered by the read side.
+* **Write side.** The side stops taking words at once when its reset or port flag asserts. Its
+  pointer and storage are kept, and every word written is delivered by the read side.
 * **Read side.** The reset sets a discard request at once, and the side stops delivering words
   when the reset reaches the read logic, at once in the hit FIFO and at the second ``clk_tx``
   edge in the event FIFO. The discard runs at the first read edge at which the side is open
@@ -585,35 +596,35 @@ then read old words again. A reset of one side alone behaves as follows.
   write side holds ``ready`` low from the time its own synchronizer shows the request until one
   cycle after it shows it fall.
 
-The words discarded are therefore those held in the FIFO when the read-side reset began and those
-written before the write side saw the request, two write edges at most. A write side whose clock
-is stopped sees the request only after its clock returns. If the clock returns after the discard,
-the write side never sees the request and loses nothing. If it returns before, the words taken at
-its first two edges are discarded. After a chip reset the write side starts as if a discard were
-pending and accepts nothing until the read side has run its first discard.
+In the hit FIFO the port flag closes the write side for the whole core reset, so the words
+discarded are exactly those taken before the core soft reset bit was set and not yet read by the
+core. A hit port whose clock is stopped or restarts during the core reset takes nothing until the
+reset and the discard are over. In the event FIFO the words discarded are those held when the tx
+reset began and those that the core wrote before it saw the request, two gated edges at most.
+After a chip reset the write side starts as if a discard were pending and accepts nothing until
+the read side has run its first discard.
 
 What each reset does alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* **ro soft reset.** ``hitk_ready`` falls at the second ``clk_ro`` edge after the reset asserts.
-  Hits taken until then and hits already in the FIFOs are kept and flow on. After the bit clears,
-  ``ready`` rises at the fourth ``clk_ro`` edge (two for the reset synchronizer, two for the write
-  side's own), and the port takes a hit at the fifth. Nothing outside the write sides sees the
-  reset. While ``clk_ro`` is stopped, ``hitk_ready`` holds its value.
-* **core soft reset.** After the sequence above, the whole datapath is reset. Hits in the merge,
-  the reorder buffer and the pipeline and all open clusters are lost, and the counters are
-  cleared. The core registers, the calibration banks and the core side of a ring access are kept.
-  A calibration access that the reset meets in the bank pipeline is run again after the reset.
-  The hit FIFOs' read sides discard their words at the fourth gated edge after the gate reopens.
-  The hit ports refuse new hits from at most two ``clk_ro`` edges after the core reset asserts
-  until the third ``clk_ro`` edge after the discard. The event FIFO's write side only stops, and
-  records already written are still sent.
-* **tx soft reset.** ``evt_valid`` falls at the third ``clk_tx`` edge after the reset asserts, and
-  the serializer can still take a word at each of those three edges. A record that is not complete
-  by then is cut after its first word. The event FIFO's read side discards its records at the
-  fifth ``clk_tx`` edge after the bit clears, and the core's record writes wait until the discard
-  is done. Records still inside the core are kept and sent afterwards. While ``clk_tx`` is
-  stopped, the serializer outputs hold their values.
+* **ro soft reset.** ``hitk_ready`` falls at once when the bit is set, also with ``clk_ro``
+  stopped. Hits taken before and hits already in the FIFOs are kept and flow on. After the bit
+  clears, ``ready`` rises at the second ``clk_ro`` edge, and the port takes a hit at the third.
+  Nothing outside the hit port flag sees the reset.
+* **core soft reset.** ``hitk_ready`` falls at once when the bit is set. After the sequence above,
+  the whole datapath is reset. Hits in the merge, the reorder buffer and the pipeline and all open
+  clusters are lost, and the counters are cleared. The core registers, the calibration banks and
+  the core side of a ring access are kept. A calibration access that the reset meets in the bank
+  pipeline is run again after the reset. The hit FIFOs' read sides discard their words at the
+  fourth gated edge after the gate reopens, and the hit ports reopen at the third ``clk_ro`` edge
+  after the discard. The event FIFO's write side only stops, and records already written are
+  still sent.
+* **tx soft reset.** ``evt_valid`` falls at once when the bit is set, also with ``clk_tx`` stopped,
+  and a record in progress is cut after its first word. The serializer is cleared from the third
+  ``clk_tx`` edge after the reset asserts. The event FIFO's read side discards its records at the
+  fifth ``clk_tx`` edge after the bit clears, and ``evt_valid`` stays low until then. The core's
+  record writes wait until the discard is done. Records still inside the core are kept and sent
+  afterwards.
 * **cfg soft reset.** STATUS overrun, STATUS rdata_valid and RDATA are held cleared. Frames still
   shift, and a WRITE_REG to ``CTRL`` still works, but all other ops are ignored. A core access in
   flight completes in the core, and its read result is lost if it returns during the reset. Ops
