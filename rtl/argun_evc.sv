@@ -48,7 +48,7 @@ module argun_evc
   logic core_chip_rst_n;
   logic core_rst_n;
   logic ro_chip_rst_n;
-  logic ro_rst_n;
+  logic hit_port_open;
   logic tx_chip_rst_n;
   logic tx_rst_n;
   logic cfg_chip_rst_n;
@@ -78,7 +78,7 @@ module argun_evc
     .core_chip_rst_n(core_chip_rst_n),
     .core_rst_n(core_rst_n),
     .ro_chip_rst_n(ro_chip_rst_n),
-    .ro_rst_n(ro_rst_n),
+    .hit_port_open(hit_port_open),
     .tx_chip_rst_n(tx_chip_rst_n),
     .tx_rst_n(tx_rst_n),
     .cfg_chip_rst_n(cfg_chip_rst_n),
@@ -185,7 +185,7 @@ module argun_evc
     evc_hit_fifo u_hit_fifo (
       .clk_ro(clk_ro),
       .ro_chip_rst_n(ro_chip_rst_n),
-      .ro_rst_n(ro_rst_n),
+      .port_open(hit_port_open),
       .hit_data(port_data[port]),
       .hit_valid(port_valid[port]),
       .hit_ready(port_ready[port]),

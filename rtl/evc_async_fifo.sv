@@ -2,7 +2,6 @@
 module evc_async_fifo #(
   parameter int WIDTH = 40,
   parameter int DEPTH = 8,
-  parameter bit WRITE_RESET_SYNC = 1'b1,  // 0 only where the soft reset asserts with the clock held
   parameter bit READ_RESET_SYNC = 1'b1
 ) (
   input  logic             wr_clk,
@@ -59,27 +58,13 @@ module evc_async_fifo #(
   logic discard_seen;
   logic discard_settling;
   logic full;
+  logic accept;
   logic write;
   logic [INDEX_WIDTH-1:0] write_index;
 
-  // A soft reset that can assert in mid-cycle reaches the write logic through a synchronizer,
-  // so that the pointer and storage enables only change on clock edges.
-  if (WRITE_RESET_SYNC) begin : g_write_reset_sync
-    evc_sync u_open_sync (
-      .clk(wr_clk),
-      .rst_n(wr_chip_rst_n),
-      .d(wr_rst_n),
-      .q(write_open)
-    );
-  end else begin : g_write_reset
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
-        write_open <= 1'b0;
-      end else begin
-        write_open <= 1'b1;
-      end
-    end
-  end
+  // wr_rst_n closes the write side asynchronously and opens it on a write edge, either as a
+  // port flag from a reset synchronizer or as a reset that changes only between write edges.
+  assign write_open = wr_rst_n;
 
   // discard request from the read side, held as pending through reset
   evc_sync #(
@@ -110,9 +95,13 @@ module evc_async_fifo #(
 
   assign full = (write_gray == (read_gray_sync ^ FULL_MASK));
   assign wr_ready = write_open & ~discard_seen & ~discard_settling & ~full;
-  assign write = wr_valid & wr_ready;
+  assign accept = wr_valid & ~discard_seen & ~discard_settling & ~full;
+  assign write = accept & write_open;
   assign write_index = gray_to_index(write_gray);
 
+  // A write side that closes just ahead of an edge may or may not step its pointer. The step is a
+  // single Gray bit, and the word is stored whether or not the side is open, so every step that is
+  // taken carries its word.
   always_ff @(posedge wr_clk or negedge wr_chip_rst_n) begin
     if (!wr_chip_rst_n) begin
       write_gray <= '0;
@@ -126,7 +115,7 @@ module evc_async_fifo #(
       for (int i = 0; i < DEPTH; i++) begin
         storage[i] <= '0;
       end
-    end else if (write) begin
+    end else if (accept) begin
       storage[write_index] <= wr_data;
     end
   end

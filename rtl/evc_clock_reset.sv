@@ -19,7 +19,7 @@ module evc_clock_reset (
   output logic core_chip_rst_n,
   output logic core_rst_n,
   output logic ro_chip_rst_n,
-  output logic ro_rst_n,
+  output logic hit_port_open,
   output logic tx_chip_rst_n,
   output logic tx_rst_n,
   output logic cfg_chip_rst_n,
@@ -40,6 +40,7 @@ module evc_clock_reset (
   logic            soft_sync;
   logic            gate_enable;
   logic            core_reset_request;
+  logic            hit_port_hold;
   sequence_state_t state;
 
   // UNGATED BRANCH
@@ -145,12 +146,17 @@ module evc_clock_reset (
     .sync_rst_n(ro_chip_rst_n)
   );
 
-  evc_reset_sync u_ro_reset (
+  // The hit ports close at once when their own domain or the core behind them is put in reset,
+  // also with clk_ro stopped, and reopen on clk_ro only after both have left reset. The core
+  // soft reset bit closes them before the sequence above asserts the core reset.
+  assign hit_port_hold = soft_rst_ro | soft_rst_core | ~core_rst_n;
+
+  evc_reset_sync u_hit_port_reset (
     .clk(clk_ro),
     .rst_n(rst_n),
-    .soft_rst(soft_rst_ro),
+    .soft_rst(hit_port_hold),
     .test_mode(test_mode),
-    .sync_rst_n(ro_rst_n)
+    .sync_rst_n(hit_port_open)
   );
 
   // TX RESETS

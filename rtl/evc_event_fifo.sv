@@ -21,7 +21,6 @@ module evc_event_fifo
   evc_async_fifo #(
     .WIDTH(RECORD_WIDTH),
     .DEPTH(8),
-    .WRITE_RESET_SYNC(1'b0),
     .READ_RESET_SYNC(1'b1)
   ) u_fifo (
     .wr_clk(clk),

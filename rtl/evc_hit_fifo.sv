@@ -4,7 +4,7 @@ module evc_hit_fifo
 (
   input  logic                 clk_ro,
   input  logic                 ro_chip_rst_n,
-  input  logic                 ro_rst_n,
+  input  logic                 port_open,
   input  logic [HIT_WIDTH-1:0] hit_data,
   input  logic                 hit_valid,
   output logic                 hit_ready,
@@ -21,12 +21,11 @@ module evc_hit_fifo
   evc_async_fifo #(
     .WIDTH(HIT_WIDTH),
     .DEPTH(8),
-    .WRITE_RESET_SYNC(1'b1),
     .READ_RESET_SYNC(1'b0)
   ) u_fifo (
     .wr_clk(clk_ro),
     .wr_chip_rst_n(ro_chip_rst_n),
-    .wr_rst_n(ro_rst_n),
+    .wr_rst_n(port_open),
     .wr_data(hit_data),
     .wr_valid(hit_valid),
     .wr_ready(hit_ready),
