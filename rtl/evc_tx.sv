@@ -16,6 +16,8 @@ module evc_tx
 );
 
   logic        tx_open;
+  logic        port_open;
+  logic        word_valid;
   logic        second_half;
   logic [31:0] word_data;
   logic        word_take;
@@ -33,6 +35,12 @@ module evc_tx
     .d(tx_rst_n),
     .q(tx_open)
   );
+
+  // The port closes at once when tx_rst_n asserts, also with clk_tx stopped, and reopens only once
+  // the synchronized reset has cleared the serializer, so a word held from before the reset is
+  // never offered after it.
+  assign port_open = tx_rst_n & tx_open;
+  assign evt_valid = word_valid & port_open;
 
   // WORD SOURCE
   assign word_data = second_half ? record_data[31:0] : record_data[63:32];
@@ -77,15 +85,15 @@ module evc_tx
   // OUTPUT REGISTERS
   always_ff @(posedge clk_tx or negedge tx_chip_rst_n) begin
     if (!tx_chip_rst_n) begin
-      evt_valid <= 1'b0;
+      word_valid <= 1'b0;
       evt_data <= '0;
       evt_last <= 1'b0;
     end else if (!tx_open) begin
-      evt_valid <= 1'b0;
+      word_valid <= 1'b0;
       evt_data <= '0;
       evt_last <= 1'b0;
     end else if (output_load) begin
-      evt_valid <= skid_valid | record_valid;
+      word_valid <= skid_valid | record_valid;
       evt_data <= skid_valid ? skid_data : word_data;
       evt_last <= skid_valid ? skid_last : second_half;
     end

@@ -1,1 +1,1 @@
-0,/evt_valid <= 1'b0;/{//d}
+0,/word_valid <= 1'b0;/{//d}
