@@ -4,6 +4,7 @@ SYNTH_THREADS ?= 8
 BUILD ?= build/argun_evc
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 PNR_SETUP = tools/pnr_setup.tcl
+SCAN_SIM = tools/scan_shift.sh
 
 # SYNTHESIS
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
