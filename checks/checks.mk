@@ -1,8 +1,16 @@
 # PROJECT CHECKS
 CHECKS_DIR := build/checks
-OPENROAD ?= openroad -no_init -no_splash -exit
 SDC ?= constraints/$(DESIGN).func.sdc
+SCAN_SIM ?= $(error SCAN_SIM is not set: tools/tools.mk names the simulator's scan shift run)
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-clocks check-clocks-bad
+
+# KIT MODELS
+KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+  sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+  sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
 # SCAN SHIFT
 # SCAN_STAGE=final shifts the routed netlist through the chains that placement stitched
@@ -13,33 +21,29 @@ SCAN_PLACED = $(BUILD)/place/$(DESIGN).v
 SCAN_BAD := $(CHECKS_DIR)/scan/bad/$(DESIGN).v
 
 check-scan: $(BUILD)/$(SCAN_STAGE)/$(DESIGN).odb
-	checks/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan/$(SCAN_STAGE)
+	SCAN_SIM=$(SCAN_SIM) checks/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan/$(SCAN_STAGE) \
+	  $(KIT_MODELS)
 
 # Two scan data inputs swapped in one chain of a netlist copy must fail the shift
 check-scan-bad: $(BUILD)/place/$(DESIGN).odb tests/cases/scan_swapped_scan_data.awk
 	@mkdir -p $(dir $(SCAN_BAD))
 	awk -f tests/cases/scan_swapped_scan_data.awk $(SCAN_CHAINS) $(SCAN_PLACED) $(SCAN_PLACED) > $(SCAN_BAD)
 	@if cmp -s $(SCAN_PLACED) $(SCAN_BAD); then echo "bad input: the edit changed nothing"; exit 1; fi
-	@if checks/scan_shift.sh $(SCAN_BAD) $(SCAN_CHAINS) $(CHECKS_DIR)/scan/bad > $(CHECKS_DIR)/scan/bad.log 2>&1; then \
+	@if SCAN_SIM=$(SCAN_SIM) checks/scan_shift.sh $(SCAN_BAD) $(SCAN_CHAINS) $(CHECKS_DIR)/scan/bad $(KIT_MODELS) \
+	    > $(CHECKS_DIR)/scan/bad.log 2>&1; then \
 	  echo "a broken chain passed the shift"; exit 1; fi
 	@grep -E "SCAN chain 6: shifts through [0-9]+ flops, expected" $(CHECKS_DIR)/scan/bad.log \
 	  || { echo "the shift failed, but not on the broken chain"; tail $(CHECKS_DIR)/scan/bad.log; exit 1; }
 
 # UNKNOWN OUTPUTS AFTER RESET
 XCHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-XCHECK_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
-  sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
-  sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
-  sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 XCHECK_NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 check-xprop: $(XCHECK_RTL) $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv
 	@echo "xcheck: RTL"
-	@tools/xcheck.sh $(CHECKS_DIR)/xcheck/rtl $(XCHECK_RTL) $(XCHECK_MODELS)
+	@tools/xcheck.sh $(CHECKS_DIR)/xcheck/rtl $(XCHECK_RTL) $(KIT_MODELS)
 	@echo "xcheck: $(XCHECK_NETLIST)"
-	@tools/xcheck.sh $(CHECKS_DIR)/xcheck/synth $(XCHECK_NETLIST) $(XCHECK_MODELS)
+	@tools/xcheck.sh $(CHECKS_DIR)/xcheck/synth $(XCHECK_NETLIST) $(KIT_MODELS)
 
 # The serializer's valid register left without reset must show as unknown
 XCHECK_BAD := $(CHECKS_DIR)/xcheck/bad/evc_tx.sv
@@ -48,7 +52,7 @@ check-xprop-bad: $(XCHECK_RTL) tests/cases/xcheck_valid_without_reset.sed tests/
 	sed -f tests/cases/xcheck_valid_without_reset.sed rtl/evc_tx.sv > $(XCHECK_BAD)
 	@if cmp -s rtl/evc_tx.sv $(XCHECK_BAD); then echo "bad input: the edit changed nothing"; exit 1; fi
 	@if tools/xcheck.sh $(CHECKS_DIR)/xcheck/bad $(filter-out rtl/evc_tx.sv,$(XCHECK_RTL)) $(XCHECK_BAD) \
-	    $(XCHECK_MODELS) > $(CHECKS_DIR)/xcheck/bad.log 2>&1; then \
+	    $(KIT_MODELS) > $(CHECKS_DIR)/xcheck/bad.log 2>&1; then \
 	  echo "a register without reset passed the unknown check"; exit 1; fi
 	@grep -m 3 "unknown evt_valid" $(CHECKS_DIR)/xcheck/bad.log \
 	  || { echo "the check failed, but not on evt_valid"; tail $(CHECKS_DIR)/xcheck/bad.log; exit 1; }
@@ -60,7 +64,7 @@ CLOCK_DEF = $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def
 # CLOCK_SPEF_DIR holds one extracted SPEF a corner (slow_*.spef, fast_*.spef), such as sign-off's
 # parasitics folder; without it the wires are estimated from placement, which reads about 0.5 ns long.
 CLOCK_SPEF_DIR ?=
-clock_tree_run = DEF=$(CLOCK_DEF) SPEF=$(4) CORNER=$(1) SDC_FILE=$(SDC) $(2) $(OPENROAD) checks/clock_tree.tcl \
+clock_tree_run = DEF=$(CLOCK_DEF) SPEF=$(4) CORNER=$(1) SDC_FILE=$(SDC) $(2) $(PNR) checks/clock_tree.tcl \
   > $(CHECKS_DIR)/clocks/$(1)$(3).log 2>&1
 
 check-clocks: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb
