@@ -74,7 +74,7 @@ PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 CHAINS := $(BUILD)/place/chains.txt
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	DEF=$(PLACED_DEF) CHAINS=$(CHAINS) SDC_FILE=$(SDC) $(OPENROAD) checks/check_floorplan.tcl
+	DEF=$(PLACED_DEF) CHAINS=$(CHAINS) SDC_FILE=$(SDC) $(PNR) checks/check_floorplan.tcl
 
 # A placed layout with one macro turned the wrong way must fail the check
 BAD_DEF := $(BUILD)/check/wrong_orientation.def
@@ -82,7 +82,7 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb tests/cases/floorplan_wrong_or
 	@mkdir -p $(dir $(BAD_DEF))
 	sed -f tests/cases/floorplan_wrong_orientation.sed $(PLACED_DEF) > $(BAD_DEF)
 	@if cmp -s $(PLACED_DEF) $(BAD_DEF); then echo "bad input: the edit changed nothing"; exit 1; fi
-	@if DEF=$(BAD_DEF) CHAINS=$(CHAINS) SDC_FILE=$(SDC) $(OPENROAD) checks/check_floorplan.tcl \
+	@if DEF=$(BAD_DEF) CHAINS=$(CHAINS) SDC_FILE=$(SDC) $(PNR) checks/check_floorplan.tcl \
 	    > $(BUILD)/check/wrong_orientation.log 2>&1; then \
 	  echo "bad input passed the floorplan check"; exit 1; fi
 	@grep "MISS.*orientation" $(BUILD)/check/wrong_orientation.log \
