@@ -583,7 +583,9 @@ the logic behind the port is in reset.
      - ``evt_valid`` low at once, and a record not finished is cut. Records in the event FIFO and
        those that the core writes before it sees the discard request are dropped at the fifth
        ``clk_tx`` edge after the bit clears. ``evt_valid`` can rise again only after that edge.
-       Records still in the core are sent afterwards.
+       Records still in the core are sent afterwards. With the core's clock stopped or gated,
+       up to two records written when it returns are dropped or sent by clock phase, never
+       twice.
      - Not affected.
    * - cfg soft
      - Not affected.
@@ -594,8 +596,9 @@ the logic behind the port is in reset.
 
 While ``clk_ro`` or ``clk_tx`` is stopped, the closed port stays closed, and the edges above are
 counted from the restart. A hit port whose clock restarts while the core is still in reset stays
-closed until the core has left reset and discarded, and one whose clock restarts after that takes
-a hit at the third ``clk_ro`` edge, well within the eight cycles that a restarted port is allowed.
+closed until the core has left reset and discarded. One whose clock restarts after that takes a
+hit by the fourth ``clk_ro`` edge after a core soft reset, and by the sixth after a chip reset
+during which ``clk_ro`` never ran, within the eight cycles that a restarted port is allowed.
 The core soft reset runs its sequence on ``clk_core`` and acts only while that clock runs, but its
 bit closes the hit ports even while ``clk_core`` is stopped. Each domain leaves reset only on its
 own clock after its bit has cleared. After a chip reset ``core_clk_en`` is 0, and the core stays in

@@ -507,8 +507,8 @@ asynchronously in another domain. In ``test_mode`` each synchronized reset is ``
 
 Every reset of the logic behind a port closes the port at once, also with the port's clock
 stopped. The hit ports share one flag on ``clk_ro``, a reset synchronizer whose asynchronous input
-is the chip reset, the ro soft reset bit, the core soft reset bit and the core's synchronized reset,
-so the ports close when any of them asserts and reopen two ``clk_ro`` edges after the last has
+is the chip reset, the ro soft reset bit, the core soft reset's request flop (which the bit clears
+at once) and the core's synchronized reset, so the ports close when any of them asserts and reopen two ``clk_ro`` edges after the last has
 ended. ``hitk_ready`` is that flag ANDed with the FIFO's own conditions. The serializer port is
 closed by the tx domain's synchronized reset, which asserts asynchronously, and stays closed until
 the serializer's own synchronizer has also released, so that every word held from before the reset
@@ -561,12 +561,15 @@ If it cleared a bank's address register 0.4 ns after an SRAM clock edge, inside 
 hold, the access would be disturbed. The core soft reset therefore runs as a sequence on the
 ungated clock:
 
-#. The soft reset bit is synchronized by two ungated flops.
+#. The soft reset bit clears an ungated request flop at once, so a bit that is set and cleared
+   while ``clk_core`` is stopped still starts the sequence when the clock returns. The request
+   flop is synchronized by two ungated flops.
 #. The gate enable is forced low, overriding ``core_clk_en`` and a pending access.
 #. Two ungated cycles later, when no gated edge can occur, the core reset request is asserted into
    the gated domain's reset synchronizer.
-#. When the synchronized bit falls, the request is released, and one cycle later the gate follows
-   its enable again.
+#. Once the synchronized bit is 0, the reset request is released and the request flop is set
+   again. When the synchronized request flop shows that, two cycles later, the gate follows its
+   enable again.
 #. The gated domain's reset synchronizer releases on the second gated edge.
 
 The gate is thus closed before the reset asserts, and the reset is released before the gate
@@ -601,6 +604,11 @@ discarded are exactly those taken before the core soft reset bit was set and not
 core. A hit port whose clock is stopped or restarts during the core reset takes nothing until the
 reset and the discard are over. In the event FIFO the words discarded are those held when the tx
 reset began and those that the core wrote before it saw the request, two gated edges at most.
+When the root gate is closed or ``clk_core`` is stopped during the tx reset, the core sees the
+request only once its clock returns. Records that it writes at its first two gated edges then are
+dropped if the read side's synchronized write pointer shows them at the discard edge, and sent
+otherwise, so which of them is dropped depends on the phase of the two clocks. No record is sent
+twice and none is cut.
 After a chip reset the write side starts as if a discard were pending and accepts nothing until
 the read side has run its first discard.
 

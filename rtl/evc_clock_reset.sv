@@ -31,6 +31,7 @@ module evc_clock_reset (
     CLOSE,
     WAIT_EDGELESS,
     HOLD,
+    SETTLE,
     REOPEN
   } sequence_state_t;
 
@@ -38,6 +39,9 @@ module evc_clock_reset (
   logic            clk_en_sync;
   logic            pending_sync;
   logic            soft_sync;
+  logic            request_clear_n;
+  logic            request_idle;      // 0 from the soft reset bit until the sequence has run
+  logic            request_sync;
   logic            gate_enable;
   logic            core_reset_request;
   logic            hit_port_hold;
@@ -73,6 +77,28 @@ module evc_clock_reset (
     .q(soft_sync)
   );
 
+  // The bit clears the request flop at once, so a pulse that comes and goes while clk_core is
+  // stopped still runs the sequence when the clock returns. The flop is set again only once the
+  // core reset is asserted and the bit has cleared, and it keeps the hit ports closed until then.
+  assign request_clear_n = ~(soft_rst_core & ~test_mode);
+
+  always_ff @(posedge clk_core or negedge request_clear_n) begin
+    if (!request_clear_n) begin
+      request_idle <= 1'b0;
+    end else if (!free_rst_n) begin
+      request_idle <= 1'b1;
+    end else if (state == HOLD && !soft_sync) begin
+      request_idle <= 1'b1;
+    end
+  end
+
+  evc_sync u_request_sync (
+    .clk(clk_core),
+    .rst_n(free_rst_n),
+    .d(~request_idle),
+    .q(request_sync)
+  );
+
   // Core soft reset: the gate closes first, overriding a pending access, and the datapath
   // reset is asserted two cycles later, when no gated edge can meet it. On release the
   // request falls one cycle before the gate may open again.
@@ -84,7 +110,7 @@ module evc_clock_reset (
     end else begin
       case (state)
         RUN: begin
-          if (soft_sync) begin
+          if (request_sync) begin
             state <= CLOSE;
             gate_enable <= 1'b0;
           end else begin
@@ -100,8 +126,13 @@ module evc_clock_reset (
         end
         HOLD: begin
           if (!soft_sync) begin
-            state <= REOPEN;
+            state <= SETTLE;
             core_reset_request <= 1'b0;
+          end
+        end
+        SETTLE: begin
+          if (!request_sync) begin
+            state <= REOPEN;
           end
         end
         default: begin
@@ -147,9 +178,9 @@ module evc_clock_reset (
   );
 
   // The hit ports close at once when their own domain or the core behind them is put in reset,
-  // also with clk_ro stopped, and reopen on clk_ro only after both have left reset. The core
-  // soft reset bit closes them before the sequence above asserts the core reset.
-  assign hit_port_hold = soft_rst_ro | soft_rst_core | ~core_rst_n;
+  // also with clk_ro stopped, and reopen on clk_ro only after both have left reset. The request
+  // flop closes them before the sequence above asserts the core reset.
+  assign hit_port_hold = soft_rst_ro | ~request_idle | ~core_rst_n;
 
   evc_reset_sync u_hit_port_reset (
     .clk(clk_ro),

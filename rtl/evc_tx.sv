@@ -60,7 +60,7 @@ module evc_tx
   // SKID BUFFER
   // The skid register loads whenever it is empty, so that evt_ready reaches only its valid
   // flop and the output register select, within the short input budget.
-  assign output_load = ~evt_valid | evt_ready;
+  assign output_load = ~(word_valid & tx_open) | evt_ready;
 
   always_ff @(posedge clk_tx or negedge tx_chip_rst_n) begin
     if (!tx_chip_rst_n) begin
