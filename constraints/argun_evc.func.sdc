@@ -77,7 +77,8 @@ set_output_delay {*}$cfg_edge -min 0.0 [get_ports scan_out[7]]
 # words held under a synchronized handshake, so each direction is bounded by the shorter of the two
 # periods, without clock latency, and hold between unrelated clocks is not checked.
 
-# hit FIFOs: Gray write pointers and stored words into the core, read pointers and the discard request back
+# hit FIFOs: Gray write pointers and stored words into the core, read pointers, the discard request and the
+# core reset, which closes the hit ports, back
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_ro] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ro] -to [get_clocks clk_core]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ro]
@@ -95,7 +96,8 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
-# ring soft resets into the reset synchronizers of the readout and serializer domains
+# ring soft resets into the reset synchronizers of the readout and serializer domains, the core soft reset
+# also into the one that closes the hit ports
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_ro]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_ro]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_tx]
