@@ -31,6 +31,11 @@ set clock_layers {Metal2 Metal5}
 set allowed_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # FLOORPLAN
+# The outline was frozen at RTL freeze, where it held the counted cells and macros at 56%. It is
+# no longer recomputed from the netlist, so later netlists keep it, and the floorplan check
+# reports their utilization against the band.
+set core_width 4558.56
+set core_height 1519.56
 set utilization 0.56
 set utilization_band {0.52 0.62}
 set aspect_ratio 3.0

@@ -19,10 +19,6 @@ proc micron {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -42,10 +38,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set site_width [micron [$site_object getWidth]]
-set row_height [micron [$site_object getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width [snap [expr {$core_height * $aspect_ratio}] $site_width]
+
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
