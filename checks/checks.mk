@@ -45,17 +45,17 @@ check-xprop: $(XCHECK_RTL) $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv
 	@echo "xcheck: $(XCHECK_NETLIST)"
 	@tools/xcheck.sh $(CHECKS_DIR)/xcheck/synth $(XCHECK_NETLIST) $(KIT_MODELS)
 
-# The serializer's valid register left without reset must show as unknown
+# The serializer's last-word register left without reset must show as unknown
 XCHECK_BAD := $(CHECKS_DIR)/xcheck/bad/evc_tx.sv
-check-xprop-bad: $(XCHECK_RTL) tests/cases/xcheck_valid_without_reset.sed tests/xcheck/xcheck_tb.sv
+check-xprop-bad: $(XCHECK_RTL) tests/cases/xcheck_last_without_reset.sed tests/xcheck/xcheck_tb.sv
 	@mkdir -p $(dir $(XCHECK_BAD))
-	sed -f tests/cases/xcheck_valid_without_reset.sed rtl/evc_tx.sv > $(XCHECK_BAD)
+	sed -f tests/cases/xcheck_last_without_reset.sed rtl/evc_tx.sv > $(XCHECK_BAD)
 	@if cmp -s rtl/evc_tx.sv $(XCHECK_BAD); then echo "bad input: the edit changed nothing"; exit 1; fi
 	@if tools/xcheck.sh $(CHECKS_DIR)/xcheck/bad $(filter-out rtl/evc_tx.sv,$(XCHECK_RTL)) $(XCHECK_BAD) \
 	    $(KIT_MODELS) > $(CHECKS_DIR)/xcheck/bad.log 2>&1; then \
 	  echo "a register without reset passed the unknown check"; exit 1; fi
-	@grep -m 3 "unknown evt_valid" $(CHECKS_DIR)/xcheck/bad.log \
-	  || { echo "the check failed, but not on evt_valid"; tail $(CHECKS_DIR)/xcheck/bad.log; exit 1; }
+	@grep -m 3 "unknown evt_last" $(CHECKS_DIR)/xcheck/bad.log \
+	  || { echo "the check failed, but not on evt_last"; tail $(CHECKS_DIR)/xcheck/bad.log; exit 1; }
 
 # CLOCK TREE
 # One session a corner, since a second corner in the same session mixes the latencies
