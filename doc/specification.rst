@@ -507,8 +507,9 @@ asynchronously in another domain. In ``test_mode`` each synchronized reset is ``
 
 Every reset of the logic behind a port closes the port at once, also with the port's clock
 stopped. The hit ports share one flag on ``clk_ro``, a reset synchronizer whose asynchronous input
-is the chip reset, the ro soft reset bit, the core soft reset's request flop (which the bit clears
-at once) and the core's synchronized reset, so the ports close when any of them asserts and reopen two ``clk_ro`` edges after the last has
+is the chip reset, the ro soft reset bit, the core soft reset's ungated synchronizer (which the
+bit asserts at once), the sequence that follows it and the core's synchronized reset, so the ports
+close when any of them asserts and reopen two ``clk_ro`` edges after the last has
 ended. ``hitk_ready`` is that flag ANDed with the FIFO's own conditions. The serializer port is
 closed by the tx domain's synchronized reset, which asserts asynchronously, and stays closed until
 the serializer's own synchronizer has also released, so that every word held from before the reset
@@ -561,15 +562,14 @@ If it cleared a bank's address register 0.4 ns after an SRAM clock edge, inside 
 hold, the access would be disturbed. The core soft reset therefore runs as a sequence on the
 ungated clock:
 
-#. The soft reset bit clears an ungated request flop at once, so a bit that is set and cleared
-   while ``clk_core`` is stopped still starts the sequence when the clock returns. The request
-   flop is synchronized by two ungated flops.
+#. The soft reset bit asserts an ungated reset synchronizer at once, so a bit that is set and
+   cleared while ``clk_core`` is stopped is held until the clock returns and still starts the
+   sequence. The synchronizer's output is taken through two more ungated flops.
 #. The gate enable is forced low, overriding ``core_clk_en`` and a pending access.
 #. Two ungated cycles later, when no gated edge can occur, the core reset request is asserted into
    the gated domain's reset synchronizer.
-#. Once the synchronized bit is 0, the reset request is released and the request flop is set
-   again. When the synchronized request flop shows that, two cycles later, the gate follows its
-   enable again.
+#. When the synchronized request falls, the core reset request is released, and one cycle later
+   the gate follows its enable again.
 #. The gated domain's reset synchronizer releases on the second gated edge.
 
 The gate is thus closed before the reset asserts, and the reset is released before the gate

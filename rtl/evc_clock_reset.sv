@@ -31,17 +31,15 @@ module evc_clock_reset (
     CLOSE,
     WAIT_EDGELESS,
     HOLD,
-    SETTLE,
     REOPEN
   } sequence_state_t;
 
   logic            free_rst_n;
   logic            clk_en_sync;
   logic            pending_sync;
-  logic            soft_sync;
-  logic            request_clear_n;
-  logic            request_idle;      // 0 from the soft reset bit until the sequence has run
+  logic            soft_idle;
   logic            request_sync;
+  logic            sequence_busy;
   logic            gate_enable;
   logic            core_reset_request;
   logic            hit_port_hold;
@@ -70,32 +68,20 @@ module evc_clock_reset (
     .q(pending_sync)
   );
 
-  evc_sync u_soft_core_sync (
+  // The soft reset bit asserts this synchronizer at once, so a bit that comes and goes while
+  // clk_core is stopped is still held until the clock returns, and the sequence below then runs.
+  evc_reset_sync u_soft_core_reset (
     .clk(clk_core),
-    .rst_n(free_rst_n),
-    .d(soft_rst_core),
-    .q(soft_sync)
+    .rst_n(rst_n),
+    .soft_rst(soft_rst_core),
+    .test_mode(test_mode),
+    .sync_rst_n(soft_idle)
   );
-
-  // The bit clears the request flop at once, so a pulse that comes and goes while clk_core is
-  // stopped still runs the sequence when the clock returns. The flop is set again only once the
-  // core reset is asserted and the bit has cleared, and it keeps the hit ports closed until then.
-  assign request_clear_n = ~(soft_rst_core & ~test_mode);
-
-  always_ff @(posedge clk_core or negedge request_clear_n) begin
-    if (!request_clear_n) begin
-      request_idle <= 1'b0;
-    end else if (!free_rst_n) begin
-      request_idle <= 1'b1;
-    end else if (state == HOLD && !soft_sync) begin
-      request_idle <= 1'b1;
-    end
-  end
 
   evc_sync u_request_sync (
     .clk(clk_core),
     .rst_n(free_rst_n),
-    .d(~request_idle),
+    .d(~soft_idle),
     .q(request_sync)
   );
 
@@ -107,12 +93,14 @@ module evc_clock_reset (
       state <= RUN;
       gate_enable <= 1'b0;
       core_reset_request <= 1'b0;
+      sequence_busy <= 1'b0;
     end else begin
       case (state)
         RUN: begin
           if (request_sync) begin
             state <= CLOSE;
             gate_enable <= 1'b0;
+            sequence_busy <= 1'b1;
           end else begin
             gate_enable <= clk_en_sync | pending_sync;
           end
@@ -125,14 +113,10 @@ module evc_clock_reset (
           core_reset_request <= 1'b1;
         end
         HOLD: begin
-          if (!soft_sync) begin
-            state <= SETTLE;
-            core_reset_request <= 1'b0;
-          end
-        end
-        SETTLE: begin
           if (!request_sync) begin
             state <= REOPEN;
+            core_reset_request <= 1'b0;
+            sequence_busy <= 1'b0;
           end
         end
         default: begin
@@ -178,9 +162,9 @@ module evc_clock_reset (
   );
 
   // The hit ports close at once when their own domain or the core behind them is put in reset,
-  // also with clk_ro stopped, and reopen on clk_ro only after both have left reset. The request
-  // flop closes them before the sequence above asserts the core reset.
-  assign hit_port_hold = soft_rst_ro | ~request_idle | ~core_rst_n;
+  // also with clk_ro stopped, and reopen on clk_ro only after both have left reset. From the
+  // core soft reset bit to the core reset, the terms overlap so that the hold has no gap.
+  assign hit_port_hold = soft_rst_ro | ~soft_idle | request_sync | sequence_busy | ~core_rst_n;
 
   evc_reset_sync u_hit_port_reset (
     .clk(clk_ro),

@@ -73,14 +73,19 @@ reason = "the chip reset asserts every domain's reset synchronizers asynchronous
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ring.control[2]", "u_ring.control[3]"]
-reason = "the ring's readout and serializer soft reset bits assert those domains' reset synchronizers, which release on their own clocks"
+from = ["u_ring.control[1]", "u_ring.control[2]", "u_ring.control[3]"]
+reason = "the ring's core, readout and serializer soft reset bits assert those domains' reset synchronizers, the core's on the ungated clock and the readout's in the hit port flag, which release on their own clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_soft_core_reset.stage2", "u_clock_reset.u_request_sync.q", "u_clock_reset.sequence_busy", "u_clock_reset.u_core_reset.stage2"]
+reason = "the core soft reset's synchronizer, its sequence and the core's own reset assert the hit port flag's reset synchronizer, which releases on clk_ro, so the hit ports close while the core is in reset"
 
 # CROSSINGS, RING INTO THE CORE
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.control[0]", "u_ring.control[1]", "u_ring.busy"]
-reason = "core clock enable, core soft reset and pending access, each a level through a two-stage synchronizer on the ungated core clock"
+from = ["u_ring.control[0]", "u_ring.busy"]
+reason = "core clock enable and pending access, each a level through a two-stage synchronizer on the ungated core clock"
 
 [[crossing]]
 scheme = "synchroniser"
