@@ -35,6 +35,9 @@ report_clock_slack $stage_dir/clock_slack.rpt
 report_clock_skew > $stage_dir/skew.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $stage_dir/hold.rpt
+set sram_inputs [get_pins -filter "direction == input" {*u_macro/A_* *u_macro/B_*}]
+report_checks -path_delay max -to $sram_inputs -fields {slew capacitance fanout} > $stage_dir/sram_setup.rpt
+report_checks -path_delay min -to $sram_inputs -fields {slew capacitance fanout} > $stage_dir/sram_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
 report_worst_slack -max -digits 3
 report_tns -digits 3
