@@ -5,31 +5,133 @@ Argun-EVC is placed twice on the chip, once at each readout edge of the matrix, 
 facing the matrix. Each instance is a flat hard block with the hit ports on its north edge and the
 serializer, ring, clocks, reset and test pins on its south edge. These notes cover what the chip
 top has to provide and the order in which it drives the block. Ports and registers are specified
-in *Argun-EVC interface*.
+in *Argun-EVC interface*. Measured timing, area and drop are listed in the README with the runs
+that gave them.
 
 Block view
 ----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - item
      - value
    * - outline
-     - die 4,578.72 x 1,534.68 um, core 4,558.56 x 1,519.56 um, in the run record "First whole
-       sign-off". The outline is recomputed from the synthesized netlist until RTL freeze, and
-       the LEF abstract gives the die outline of the build at hand.
+     - die 4,578.72 x 1,534.68 um, core 4,558.56 x 1,519.56 um, frozen at RTL freeze and set in
+       the flow's configuration
    * - macros
      - two RM_IHPSG13_2P_1024x32_c2_bm_bist, eight RM_IHPSG13_1P_1024x64_c2_bm_bist
    * - signal layers
      - Metal1 to Metal5
-   * - power
-     - grid on Metal5 and TopMetal1, supply pins on TopMetal1
+   * - supply pins
+     - ``VDD`` and ``VSS``, upright TopMetal1 stripes 6 um wide at a 75.6 um pitch over the whole
+       height, about 180 of each, reached from TopMetal2
    * - left to the chip
      - TopMetal2, over the whole block
 
-Measured timing, area and drop are listed in the README with the runs that gave them.
+Pins
+----
+
+Every signal pin is a Metal4 pin on the die edge, at a pitch of 0.96 um. Within a group the pins
+run west to east in the order given, buses from bit 0. The positions are those of the LEF abstract
+of the run record "Hand-off views".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 44 26
+
+   * - interface
+     - edge
+     - order, west to east
+     - x (um)
+   * - hit port 0
+     - north
+     - ``hit0_data[0:39]``, ``hit0_ready``, ``hit0_valid``
+     - 947.9 to 987.4
+   * - hit port 1
+     - north
+     - ``hit1_data[0:39]``, ``hit1_ready``, ``hit1_valid``
+     - 1,940.5 to 1,980.1
+   * - hit port 2
+     - north
+     - ``hit2_data[0:39]``, ``hit2_ready``, ``hit2_valid``
+     - 3,407.4 to 3,447.0
+   * - hit port 3
+     - north
+     - ``hit3_data[0:39]``, ``hit3_ready``, ``hit3_valid``
+     - 4,375.1 to 4,414.7
+   * - ring, clocks, reset, test
+     - south
+     - ``cfg_sdi``, ``cfg_sdo``, ``cfg_stb``, ``clk_cfg``, ``clk_core``, ``clk_ro``, ``clk_tx``,
+       ``rst_n``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``, ``test_mode``
+     - 1,731.3 to 1,755.5
+   * - serializer
+     - south
+     - ``evt_data[0:31]``, ``evt_last``, ``evt_ready``, ``evt_valid``
+     - 2,826.6 to 2,859.5
+
+Clocks and port budgets
+-----------------------
+
+The chip top balances its clock distribution against the block's insertion delay, which is the
+delay from the clock pin to the registers. The block's budget is 3.0 ns on ``clk_core`` and 2.7 ns
+on the other three, with 0.7 ns of skew. The layout of the current run gives the figures below
+(own clock-tree check on sign-off's extracted parasitics, as the README states).
+
+=========  ===============  ==================  ==================
+clock      period           slow, min to max    fast, min to max
+=========  ===============  ==================  ==================
+clk_core   10.0 ns          1.63 to 2.08 ns     0.72 to 0.88 ns
+clk_ro     12.5 ns          1.50 to 1.69 ns     0.65 to 0.78 ns
+clk_tx     8.0 ns           0.89 to 0.92 ns     0.39 to 0.40 ns
+clk_cfg    100.0 ns         0.82 to 0.84 ns     0.36 to 0.37 ns
+=========  ===============  ==================  ==================
+
+Port budgets count from the mean clock arrival at the port registers. The Liberty models give
+each port's timing relative to its clock pin. Until the chip top gives figures, each port is
+driven by an ``sg13g2_buf_4`` and loaded with 20 fF. In ``shift`` every clock runs at 40 ns and
+every port leaves a quarter of the period (10 ns) outside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - ports
+     - clock
+     - ``func``, outside the block
+     - ``shift``, outside the block
+   * - ``hitk_data``, ``hitk_valid``
+     - ``clk_ro``
+     - input delay 5.6 ns
+     - input delay 10 ns
+   * - ``hitk_ready``
+     - ``clk_ro``
+     - output delay 5.0 ns
+     - output delay 10 ns
+   * - ``evt_data``, ``evt_valid``, ``evt_last``
+     - ``clk_tx``
+     - output delay 4.0 ns
+     - output delay 10 ns
+   * - ``evt_ready``
+     - ``clk_tx``
+     - input delay 3.6 ns
+     - input delay 10 ns
+   * - ``cfg_sdi``, ``cfg_stb``, ``cfg_sdo``
+     - ``clk_cfg``
+     - 40 ns each way
+     - 10 ns each way
+   * - ``scan_in``, ``scan_out``
+     - chain clock
+     - 25% of the chain clock's period
+     - 10 ns
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - none
+     - asynchronous or static
+     - held by case analysis
+
+The block takes 3% of the supply for its static drop. The drop of the chip's grid down to the
+TopMetal1 pins adds to it, and the chip top keeps that share within its budget.
 
 Hand-off views
 --------------
@@ -51,138 +153,96 @@ loaded a timing model takes the slow corner's clock-to-output. The models are wr
 The slow and fast SPEF scale the nominal extraction's capacitance by 1.12 and 0.88. The run record
 "Hand-off views" lists the views of the current layout and each corner's slack.
 
-Clocks, ports and power
------------------------
-
-Each clock pin drives the block's tree, with an insertion delay of 3.0 ns on ``clk_core`` and
-2.7 ns on the other three, and a skew of 0.7 ns. The chip top balances its clock distribution
-against these insertion delays. Port budgets count from the mean clock arrival at the port
-registers, and the Liberty models give each port's timing relative to the clock pin. Until the
-chip top gives figures, each port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF.
-
-``clk_core`` must stop and start only between whole pulses. The block's root gate handles the
-stops between frames, and the chip clock needs to stop only for chip standby. ``clk_ro`` and
-``clk_tx`` may stop at any point.
-
-The block takes 3% of the supply for its static drop. The drop of the chip's grid down to the
-TopMetal1 pins adds to it, and the chip top keeps that share within its budget.
-
 Reset and clock-stop sequence
 -----------------------------
 
-Power-up and chip reset
-~~~~~~~~~~~~~~~~~~~~~~~
+Edge counts are of the clock named, from the ``clk_cfg`` strobe edge of the frame that writes
+``CTRL``. ``CTRL`` is written whole, so the host keeps a copy: bit 0 core clock enable, bit 1 core
+soft reset, bit 2 ro soft reset, bit 3 tx soft reset, bit 4 cfg soft reset. A ring frame takes
+81 ``clk_cfg`` cycles (8.1 us).
 
-#. Hold ``rst_n`` low while the supplies come up and for at least 100 ns after. With ``rst_n``
-   low, ``hitk_ready``, ``evt_valid`` and ``cfg_sdo`` are low, with or without clocks.
-#. Release ``rst_n``. Each domain leaves reset at the second edge of its own clock, and a domain
-   whose clock is stopped stays in reset until the clock comes.
-#. Run ``clk_cfg`` and ``clk_core``. ``CTRL`` is 0. The root gate is closed, and the core stays in
-   reset and the hit ports refuse hits until the gate first opens.
+**Power-up and chip reset.** Hold ``rst_n`` low while the supplies come up and for 100 ns after.
+``hitk_ready``, ``evt_valid`` and ``cfg_sdo`` are low from the moment ``rst_n`` falls, with or
+without clocks. After ``rst_n`` rises, each domain leaves reset at the second edge of its own
+clock. Run ``clk_cfg`` and ``clk_core``. The root gate is closed, and the core stays in reset, with
+the hit ports closed, until the gate first opens.
 
-Calibration load
-~~~~~~~~~~~~~~~~
+**Calibration load.** Read ``ID`` (0x45564301), then send one WRITE_CAL per pixel in use, at index
+``{row[5:0], column}``. Each access opens the root gate for itself. 8,192 words take 66 ms. Check
+that STATUS ``overrun`` is 0, then write ``E_LOW``, ``E_HIGH`` and ``CLUSTER_WINDOW``. Reload after
+every chip reset. Calibration and core registers survive core soft resets.
 
-4. Check the ring with READ_REG ``ID`` and expect 0x45564301.
-#. Load the calibration with one WRITE_CAL per pixel in use, at index ``{row[5:0], column}``. Each
-   access opens the root gate for itself, and the core may stay gated. A frame takes 81 ``clk_cfg``
-   cycles, and a full load of 8,192 words takes 66 ms at 10 MHz. Read STATUS at the end and check
-   that ``overrun`` is 0. The calibration must be loaded after each chip reset, and it survives
-   core soft resets.
-#. Write ``E_LOW``, ``E_HIGH`` and ``CLUSTER_WINDOW`` with WRITE_CORE. They keep their values
-   through core soft resets.
+**Frame start.** Write ``CTRL`` = 0x01. The core leaves reset at the second gated edge, and the hit
+ports open about 7 ``clk_core`` plus 3 ``clk_ro`` cycles later. Start ``clk_tx``, then open the
+shutter (``clk_ro`` starts).
 
-Frames
-~~~~~~
+**Frame end.** When the shutter closes, keep ``clk_core`` and ``clk_tx`` running for 20 us, which
+covers the idle flush (640 ns) and the drain of a full buffer. Then write ``CTRL`` = 0x00 and let
+``clk_tx`` stop. Records still in the event FIFO are kept.
 
-7. Open the root gate with WRITE_REG ``CTRL`` = 0x01. The core leaves reset at the second gated
-   edge, and the hit ports take hits a few cycles later.
-#. Take the serializer out of standby (``clk_tx`` starts), then open the shutter (``clk_ro``
-   starts). Records arrive on ``evt_``.
-#. When the shutter closes (``clk_ro`` stops), keep ``clk_core`` and ``clk_tx`` running for
-   20 us. The idle time (640 ns) closes the frame's last clusters, and ``FLUSHES`` advances when
-   the buffer is empty. The 20 us cover the worst case of a full buffer, 1,056 hits drained at one
-   a core cycle and sent as single-hit records at 62.5 Mrecord/s.
-#. If the datapath is to be cleared, run the core soft reset now, with the shutter still closed:
-   write ``CTRL`` = 0x03, then ``CTRL`` = 0x01. The hit FIFOs run their discard about nine core
-   cycles after the strobe of the second write, and ``clk_ro`` must not start before it, so leave
-   at least 200 ns between that strobe and the shutter opening.
-#. Gate the core with WRITE_REG ``CTRL`` = 0x00, then let the serializer enter standby
-   (``clk_tx`` stops). The calibration, the core registers and any records still in the event FIFO
-   are kept.
-#. For the next frame, continue from step 7.
-
-Gating the core before the idle flush leaves the frame's last clusters open until the next frame,
-where a large ToA jump can keep them from closing in time. Do not gate earlier. A core soft reset
-that ends after the shutter opens can discard the frame's first hits.
-
-Stopping and restarting clocks
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+**Soft resets.** Set the bit in one frame and clear it in the next. Each closes its ports at the
+strobe that sets it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 10 34 56
+
+   * - reset
+     - assert only while
+     - what happens
+   * - core
+     - ``clk_ro`` is stopped or no hit port offers a hit
+     - Hit ports closed until the core has left reset and discarded, about 10 ``clk_core`` plus 3
+       ``clk_ro`` cycles after the bit clears with the gate open. Hits in the FIFOs and the core
+       are dropped, records in the event FIFO are sent.
+   * - ro
+     - the same
+     - Hit ports closed. Hits taken before are delivered. A hit is taken at the third ``clk_ro``
+       edge after the bit clears.
+   * - tx
+     - ``clk_tx`` is stopped or ``evt_ready`` is low
+     - ``evt_valid`` low, record in progress cut, event FIFO dropped at the fifth ``clk_tx`` edge
+       after the bit clears.
+   * - cfg
+     - at any time
+     - STATUS ``overrun``, ``rdata_valid`` and RDATA cleared. An access in flight completes.
+
+**Clock stops and restarts.**
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
 
    * - clock
      - may stop
-     - what the block does
+     - after the restart
    * - ``clk_ro``
      - at any time (shutter)
-     - Hits already taken flow on. After the restart the ports take hits by the third edge.
+     - A hit port takes a hit by the third edge, by the fourth after a core soft reset and by the
+       sixth after a chip reset during which the clock never ran.
    * - ``clk_tx``
      - at any time (standby)
-     - Records wait in the block, and backpressure reaches the hit ports. A record stopped between
-       its two words resumes.
+     - A record stopped between its two words resumes.
    * - ``clk_core``
-     - between whole pulses, preferably through ``CTRL.core_clk_en``
-     - Everything in the core waits. Ring core ops wait with STATUS.busy high.
+     - between whole pulses, preferably through ``CTRL`` bit 0
+     - Everything in the core resumes. A core soft reset bit set meanwhile is run then.
    * - ``clk_cfg``
-     - after a READ_REG of STATUS has shown ``busy`` = 0
-     - The ring waits. A core op left in flight would hold the root gate open.
+     - after STATUS has shown ``busy`` = 0
+     - The ring resumes.
 
-Soft resets
-~~~~~~~~~~~
-
-Each soft reset is a bit of ``CTRL`` and holds its domain in reset while it is 1. Because ``CTRL``
-is written whole, the host keeps a copy of it and writes all five bits each time.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 36 54
-
-   * - reset
-     - when
-     - effect
-   * - core
-     - As in step 10, bit 1.
-     - Datapath, open clusters, hits in the hit FIFOs and counters are cleared. Calibration, core
-       registers and records already in the event FIFO are kept. The core restarts when the gate
-       opens, and the hit ports follow a few ``clk_ro`` cycles later.
-   * - ro
-     - With the shutter closed or the hit ports idle. Bit 2.
-     - The hit ports stop taking hits at the second ``clk_ro`` edge. Hits taken until then are
-       kept and delivered. The ports take hits again at the fifth ``clk_ro`` edge after the bit
-       clears.
-   * - tx
-     - With ``evt_ready`` low or the serializer in standby. Bit 3.
-     - ``evt_valid`` falls at the third ``clk_tx`` edge, and a record not finished by then is cut.
-       The records in the event FIFO are dropped. The serializer drops a first word that is not
-       followed by its second.
-   * - cfg
-     - At any time. Bit 4, cleared by the next WRITE_REG to ``CTRL``.
-     - STATUS ``overrun``, ``rdata_valid`` and RDATA are cleared. An access in flight completes.
-   * - chip
-     - As in the power-up steps.
-     - Everything is reset. Continue from step 3 and reload the calibration.
-
-The ro and tx resets take effect at clock edges, but a port that is busy can still pass words in
-the cycles before it closes. The conditions in the second column keep those ports idle, so that
-what a reset keeps or drops is known.
+**Conditions the chip top keeps.** A reset that asserts just ahead of an edge at which a port
+transfers leaves that transfer undefined, because ``hitk_ready`` and ``evt_valid`` fall at once. The
+chip top therefore asserts ``rst_n`` and the core and ro soft resets only while ``clk_ro`` is
+stopped or no hit port offers a hit, and the tx soft reset only while ``clk_tx`` is stopped or
+``evt_ready`` is low. It stops ``clk_core`` only between whole pulses, keeps the 20 us after the
+shutter closes before gating the core, stops ``clk_cfg`` only with no core access in flight, and
+reloads the calibration after every chip reset. The shutter may open at any time after a core
+soft reset, since the hit ports stay closed until the core can take hits.
 
 Ring use
 --------
 
-* A frame is 80 bits shifted bit 79 first, followed by one strobe cycle, 8.1 us at 10 MHz.
+* A frame is 80 bits shifted bit 79 first, followed by one strobe cycle.
 * A READ_REG loads the value into the segment, and the next frame shifts it out. The value is the
   last 32 bits out of the segment's 80.
 * A READ_CORE or READ_CAL loads RDATA about 4 ``clk_cfg`` cycles after its strobe. The next frames
