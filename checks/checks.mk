@@ -2,7 +2,8 @@
 CHECKS_DIR := build/checks
 SDC ?= constraints/$(DESIGN).func.sdc
 SCAN_SIM ?= $(error SCAN_SIM is not set: tools/tools.mk names the simulator's scan shift run)
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-clocks check-clocks-bad
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-clocks check-clocks-bad \
+  check-handoff check-handoff-bad
 
 # KIT MODELS
 KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
@@ -88,3 +89,22 @@ check-clocks-bad: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb tests/cases/clock_tree_t
 	  tail $(CHECKS_DIR)/clocks/slow_bad.log; exit 1; fi
 	@grep "^clk_cfg .*MISS insertion" $(CHECKS_DIR)/clocks/slow_bad.log \
 	  || { echo "the check failed, but not on clk_cfg insertion"; exit 1; }
+
+# HAND-OFF VIEWS
+HANDOFF_VIEWS := $(addprefix $(BUILD)/handoff/$(DESIGN),.lef .gds)
+HANDOFF_BAD := $(CHECKS_DIR)/handoff/pin_moved.lef
+
+check-handoff: $(HANDOFF_VIEWS) flow/config.tcl
+	$(PYTHON_EXE) checks/handoff_views.py $(HANDOFF_VIEWS) flow/config.tcl
+
+# A LEF copy with one hit pin moved by a pitch must fail on that pin
+check-handoff-bad: $(HANDOFF_VIEWS) flow/config.tcl tests/cases/handoff_pin_moved.awk
+	@mkdir -p $(dir $(HANDOFF_BAD))
+	awk -f tests/cases/handoff_pin_moved.awk $(word 1,$(HANDOFF_VIEWS)) > $(HANDOFF_BAD)
+	@if cmp -s $(word 1,$(HANDOFF_VIEWS)) $(HANDOFF_BAD); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/handoff_views.py $(HANDOFF_BAD) $(word 2,$(HANDOFF_VIEWS)) flow/config.tcl \
+	    > $(CHECKS_DIR)/handoff/bad.log 2>&1; then \
+	  echo "a moved pin passed the hand-off check"; exit 1; fi
+	@grep "^MISS signal pins: 228 of 229" $(CHECKS_DIR)/handoff/bad.log \
+	  && grep "^  hit2_valid: no pin box on Metal4" $(CHECKS_DIR)/handoff/bad.log \
+	  || { echo "the check failed, but not on the moved pin"; cat $(CHECKS_DIR)/handoff/bad.log; exit 1; }
