@@ -25,8 +25,8 @@ Block view
    * - signal layers
      - Metal1 to Metal5
    * - supply pins
-     - ``VDD`` and ``VSS``, upright TopMetal1 stripes 6 um wide at a 75.6 um pitch over the whole
-       height, about 180 of each, reached from TopMetal2
+     - ``VDD`` and ``VSS``, upright TopMetal1 stripes 6 um wide over the whole height, 60 of
+       ``VDD`` and 61 of ``VSS``, each net at a 75.6 um pitch, reached from TopMetal2
    * - left to the chip
      - TopMetal2, over the whole block
 
