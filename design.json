@@ -45,6 +45,7 @@
       "+test=core_stop",
       "+test=soft_reset",
       "+test=chip_reset",
+      "+test=port_reset",
       "+test=ring",
       "+test=reorder",
       "+test=energy",

@@ -856,16 +856,31 @@ checks against a reference model. Its runs take under 40 seconds together.
      - ``clk_core`` stopped and restarted at least 100 times under traffic, and the root gate
    * - soft_reset
      - each soft reset alone (ro, tx, core, cfg) in mid-traffic, with the hit ports offering
-       through the reset and its end, an access in the first cycle after it, no duplicate hit or
-       record, and for the core reset the core registers kept and a ring access held until the
-       gate reopens. A second core reset meets a calibration write held in the bank pipeline by
-       a stopped ``clk_tx``, and every loaded calibration word then reads back as written. A core
-       reset run while ``clk_ro`` is stopped, as between frames, is followed by a new frame
-       whose hits are all delivered, and each port takes a hit within 8 cycles of the restart.
-       When ``clk_ro`` restarts with the core still in reset, each port takes at most two words,
-       and these are discarded.
+       through the reset and its end, no duplicate hit or record, and for the core reset the core
+       registers kept and a ring access held until the gate reopens. No hit port takes a word from
+       the strobe that sets the ro or core bit until its reopening edge, and a hit is taken at the
+       third ``clk_ro`` edge after the ro bit clears and at the fourth after the core's discard.
+       The serializer sends nothing from the strobe that sets the tx bit through the fifth
+       ``clk_tx`` edge after it clears, and sends again within 16 cycles. A second core reset
+       meets a calibration write held in the bank pipeline by a stopped ``clk_tx``, and every
+       loaded calibration word then reads back as written. A core reset run while ``clk_ro`` is
+       stopped, as between frames, is followed by a new frame whose hits are all delivered, and
+       each port takes a hit within 8 cycles of the restart. When ``clk_ro`` restarts with the
+       core still in reset, no port takes a word until the core has left reset and discarded.
    * - chip_reset
-     - the chip reset in mid-traffic, then a calibration reload
+     - the chip reset in mid-traffic, with ``hitk_ready`` and ``evt_valid`` low at once, no hit
+       taken until the third ``clk_ro`` edge after the first core access and each offering port
+       taking one soon after the discard, then a calibration reload. The wake-up is stepped one
+       ``clk_core`` edge at a time, and the reset is repeated in test mode.
+   * - port_reset
+     - the ro, core and tx soft resets alone in mid-traffic, each with its port's clock running,
+       stopped when the bit is set and restarted during the reset, and stopped until after it.
+       The core reset is also set with ``clk_core`` stopped, and the chip reset is run with
+       ``clk_ro`` and ``clk_tx`` stopped in the same two ways. The port output falls at once, no
+       transfer completes at any port edge while the logic behind it is in reset, and the port
+       then takes a word in the first cycle specified, or by the fourth ``clk_ro`` edge of a
+       restart after a core reset and the sixth after a chip reset. Hits and records taken before
+       the reset are kept or dropped as the reset's own rules give, and none is delivered twice.
    * - ring
      - every op and register, calibration load and read-back with the gate open and closed,
        overrun, the cfg soft reset during a load

@@ -390,6 +390,45 @@ module argun_evc_tb;
     evt_ready <= timing_chance(evt_load);
   end
 
+  // EDGE TIMES
+  // The bench judges the ports against rising edges of their clocks and of clk_core, counted from
+  // the strobe that sets or clears a reset bit.
+  realtime ro_edge_time [$];
+  realtime tx_edge_time [$];
+  realtime core_edge_time [$];
+
+  always @(posedge clk_ro) ro_edge_time.push_back($realtime);
+  always @(posedge clk_tx) tx_edge_time.push_back($realtime);
+  always @(posedge clk_core) core_edge_time.push_back($realtime);
+
+  // the count-th edge after the moment, or a time far ahead while that edge has not come
+  function automatic realtime nth_edge(const ref realtime edges [$], realtime moment, int count);
+    int low;
+    int high;
+    low = 0;
+    high = edges.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (edges[middle] > moment) high = middle;
+      else low = middle + 1;
+    end
+    if (low + count - 1 >= edges.size()) return 1.0e15;
+    return edges[low + count - 1];
+  endfunction
+
+  function automatic realtime ro_edge(realtime moment, int count);
+    return nth_edge(ro_edge_time, moment, count);
+  endfunction
+
+  function automatic realtime tx_edge(realtime moment, int count);
+    return nth_edge(tx_edge_time, moment, count);
+  endfunction
+
+  function automatic realtime core_edge(realtime moment, int count);
+    return nth_edge(core_edge_time, moment, count);
+  endfunction
+
   // RING
   // A process of its own shifts the frames. A test queues a batch of frames, which go out back to
   // back, and waits for the batch to finish. ring_result then holds the 80 bits that left the ring
@@ -729,29 +768,44 @@ module argun_evc_tb;
       fail($sformatf("%s: FLUSHES is %0d, %0d to %0d idle flushes expected", label, value, model.flushes, model.flushes + flush_slack));
   endtask
 
+  // no transfer over (from, to], the edge at to included
   task automatic do_check_no_accepts(string label, realtime from, realtime to);
     foreach (accepted_time[i])
-      if (accepted_time[i] > from && accepted_time[i] < to)
+      if (accepted_time[i] > from && accepted_time[i] <= to + 0.001)
         fail($sformatf("%s: hit port %0d accepted a word at %0.1f ns, inside the reset (%0.1f to %0.1f ns)",
                        label, accepted_port[i], accepted_time[i], from, to));
   endtask
 
   task automatic do_check_no_words(string label, realtime from, realtime to);
     foreach (evt_word_time[i])
-      if (evt_word_time[i] > from && evt_word_time[i] < to)
+      if (evt_word_time[i] > from && evt_word_time[i] <= to + 0.001)
         fail($sformatf("%s: the serializer sent a word at %0.1f ns, inside the reset (%0.1f to %0.1f ns)",
                        label, evt_word_time[i], from, to));
   endtask
 
-  // every port takes a word within eight of its cycles after the moment
-  task automatic do_check_ports_accept_after(string label, realtime moment, int mask);
-    realtime limit;
-    bit seen [4];
-    limit = moment + 8.0 * 2.0 * ro_half + 0.01;
-    for (int k = 0; k < 4; k++) seen[k] = 1'b0;
-    foreach (accepted_time[i]) if (accepted_time[i] > moment && accepted_time[i] <= limit) seen[accepted_port[i]] = 1'b1;
-    for (int k = 0; k < 4; k++)
-      if (mask[k] && !seen[k]) fail($sformatf("%s: hit port %0d took nothing within 8 of its cycles after %0.1f ns", label, k, moment));
+  // every port of the mask takes a word after the moment and no later than the limit
+  task automatic do_check_ports_open_by(string label, realtime moment, realtime limit, int mask);
+    realtime first [4];
+    for (int k = 0; k < 4; k++) first[k] = -1.0;
+    foreach (accepted_time[i])
+      if (accepted_time[i] > moment && first[accepted_port[i]] < 0.0) first[accepted_port[i]] = accepted_time[i];
+    for (int k = 0; k < 4; k++) begin
+      if (!mask[k]) continue;
+      if (first[k] < 0.0)
+        fail($sformatf("%s: hit port %0d took nothing after %0.1f ns, expected by %0.1f ns", label, k, moment, limit));
+      else if (first[k] > limit + 0.001)
+        fail($sformatf("%s: hit port %0d took its first word at %0.1f ns, expected by %0.1f ns", label, k, first[k], limit));
+    end
+  endtask
+
+  task automatic do_check_word_by(string label, realtime moment, realtime limit);
+    realtime first;
+    first = -1.0;
+    foreach (evt_word_time[i])
+      if (evt_word_time[i] > moment && first < 0.0) first = evt_word_time[i];
+    if (first < 0.0) fail($sformatf("%s: the serializer sent nothing after %0.1f ns, expected by %0.1f ns", label, moment, limit));
+    else if (first > limit + 0.001)
+      fail($sformatf("%s: the serializer sent its first word at %0.1f ns, expected by %0.1f ns", label, first, limit));
   endtask
 
   // START
@@ -900,8 +954,9 @@ module argun_evc_tb;
   localparam int SERVICE_COUNTERS = 14;
   localparam int SERVICE_NO_ACCEPTS = 15;
   localparam int SERVICE_NO_WORDS = 16;
-  localparam int SERVICE_PORTS_ACCEPT = 17;
+  localparam int SERVICE_PORTS_OPEN = 17;
   localparam int SERVICE_CONSERVATION = 18;
+  localparam int SERVICE_WORD_BY = 19;
 
   int service_code = 0;
   int service_posted = 0;
@@ -942,7 +997,8 @@ module argun_evc_tb;
         SERVICE_COUNTERS: do_check_counters(service_label, service_argument[0] != 0, int'(service_argument[1]));
         SERVICE_NO_ACCEPTS: do_check_no_accepts(service_label, service_time[0], service_time[1]);
         SERVICE_NO_WORDS: do_check_no_words(service_label, service_time[0], service_time[1]);
-        SERVICE_PORTS_ACCEPT: do_check_ports_accept_after(service_label, service_time[0], int'(service_argument[0]));
+        SERVICE_PORTS_OPEN: do_check_ports_open_by(service_label, service_time[0], service_time[1], int'(service_argument[0]));
+        SERVICE_WORD_BY: do_check_word_by(service_label, service_time[0], service_time[1]);
         SERVICE_CONSERVATION:
           do_conservation(service_label, int'(service_argument[0]), int'(service_argument[1]), service_argument[2] != 0,
                           32'(service_argument[3]), 32'(service_argument[4]), 32'(service_argument[5]),
@@ -1056,11 +1112,24 @@ module argun_evc_tb;
     call_service(SERVICE_NO_WORDS);
   endtask
 
+  // a restarted port takes a word within eight of its cycles
   task automatic check_ports_accept_after(string label, realtime moment, int mask);
+    check_ports_open_by(label, moment, moment + 8.0 * 2.0 * ro_half, mask);
+  endtask
+
+  task automatic check_ports_open_by(string label, realtime moment, realtime limit, int mask);
     service_label = label;
     service_time[0] = moment;
+    service_time[1] = limit;
     service_argument[0] = longint'(mask);
-    call_service(SERVICE_PORTS_ACCEPT);
+    call_service(SERVICE_PORTS_OPEN);
+  endtask
+
+  task automatic check_word_by(string label, realtime moment, realtime limit);
+    service_label = label;
+    service_time[0] = moment;
+    service_time[1] = limit;
+    call_service(SERVICE_WORD_BY);
   endtask
 
   task automatic conservation(string label, int sent, int energy_sent, bit only_whole,
@@ -1313,6 +1382,55 @@ module argun_evc_tb;
     lockstep_slack = 32;
   endtask
 
+  // PORT WINDOWS
+  // A port is closed from the moment its reset asserts. A transfer at an edge just after that
+  // moment is undefined, so edges within the margin are not judged.
+  localparam realtime ASSERT_MARGIN = 0.5;
+
+  // After the core bit clears, its reset synchronizer and the two flops after it show the request
+  // fall at the fourth clk_core edge, the request is released then or one edge later, and the gate
+  // follows one cycle after that. The hit FIFOs discard at the fourth gated edge, the ninth or
+  // tenth clk_core edge. The ports are ready again at the third clk_ro edge after the discard and
+  // take a hit at the fourth.
+  localparam int CORE_DISCARD_FIRST = 9;
+  localparam int CORE_DISCARD_LAST = 10;
+
+  // After a chip reset the first core access opens the gate about three clk_core cycles after its
+  // strobe, and the discard follows four gated edges later. Ten edges bound both.
+  localparam int CHIP_DISCARD_LAST = 10;
+
+  // The event FIFO discards at the fifth clk_tx edge after the tx bit clears. The core sees the
+  // discard end through its own synchronizer before its next record crosses the event FIFO, so the
+  // first word is allowed 16 serializer cycles after that edge.
+  localparam int TX_DISCARD_EDGES = 5;
+  localparam int TX_FIRST_WORD_CYCLES = 16;
+
+  // a chip reset keeps the tx domain in reset for two clk_tx edges, the serializer for two more
+  localparam int CHIP_TX_EDGES = 4;
+
+  function automatic realtime core_closed_until(realtime cleared);
+    return ro_edge(core_edge(cleared, CORE_DISCARD_FIRST), 3);
+  endfunction
+
+  function automatic realtime core_open_by(realtime cleared);
+    return ro_edge(core_edge(cleared, CORE_DISCARD_LAST), 4);
+  endfunction
+
+  function automatic void expect_ports_closed(string label);
+    if (ready_bits() !== 4'd0) fail($sformatf("%s: hit ports ready %b in reset", label, ready_bits()));
+  endfunction
+
+  function automatic void expect_serializer_closed(string label);
+    if (evt_valid !== 1'b0) fail($sformatf("%s: evt_valid is %b in reset", label, evt_valid));
+  endfunction
+
+  function automatic int offering_mask();
+    int mask;
+    mask = 0;
+    for (int k = 0; k < 4; k++) if (presented[k] >= 0) mask |= 1 << k;
+    return mask;
+  endfunction
+
   // SOFT RESETS
   // Each domain's soft reset alone in mid-traffic, with every hit port offering a word through the
   // reset, so a word waits in the first cycle after it.
@@ -1346,8 +1464,7 @@ module argun_evc_tb;
     for (int k = 0; k < 4; k++) force_until[k] = 1 << 30;
     ports_open = 1'b1;
     #(2000.0);
-    mask = 0;
-    for (int k = 0; k < 4; k++) if (presented[k] >= 0) mask |= 1 << k;
+    mask = offering_mask();
     set_ctrl(ctrl_shadow & ~CTRL_RST_RO);
     clear_time = strobe_time;
     #(500.0);
@@ -1355,9 +1472,9 @@ module argun_evc_tb;
     #(2500.0);
     feeding = 1'b0;
     wait_quiet("ro reset");
-    // hitk_ready falls within two clk_ro edges of the soft reset
-    check_no_accepts("ro reset", set_time + 2.0 * 2.0 * ro_half, clear_time);
-    check_ports_accept_after("ro reset", clear_time, mask);
+    // closed from the strobe, ready at the second clk_ro edge after the bit clears
+    check_no_accepts("ro reset", set_time, ro_edge(clear_time, 2));
+    check_ports_open_by("ro reset", ro_edge(clear_time, 2), ro_edge(clear_time, 3), mask);
     model_segment(1, boundary);
     model_segment(1);
     compare_records_now("ro reset", 0, none);
@@ -1382,8 +1499,8 @@ module argun_evc_tb;
     #(1000.0);
     feeding = 1'b0;
     wait_quiet("tx reset");
-    // evt_valid falls within three clk_tx edges of the soft reset, so up to two more words go out
-    check_no_words("tx reset", set_time + 3.0 * 2.0 * tx_half, clear_time);
+    check_no_words("tx reset", set_time, tx_edge(clear_time, TX_DISCARD_EDGES));
+    check_word_by("tx reset", tx_edge(clear_time, TX_DISCARD_EDGES), tx_edge(clear_time, TX_DISCARD_EDGES + TX_FIRST_WORD_CYCLES));
     model_segment(1);
     compare_records_now("tx reset", EVENT_FIFO_DEPTH + 4, none);
     check_counters("tx reset");
@@ -1401,6 +1518,8 @@ module argun_evc_tb;
     ring_send();
     reg_read(REG_STATUS, value);
     expect_equal("core reset: STATUS with an access waiting and one dropped", value, 32'h3);
+    expect_ports_closed("core reset");
+    mask = offering_mask();
     set_ctrl(ctrl_shadow & ~CTRL_RST_CORE);
     clear_time = strobe_time;
     reg_read(REG_STATUS, value);
@@ -1411,7 +1530,6 @@ module argun_evc_tb;
     expect_equal("core reset: E_HIGH kept, the dropped write", value, model.e_high);
     reg_write(REG_STATUS, 32'd0);
     for (int k = 0; k < 4; k++) force_until[k] = 0;
-    check_no_accepts("core reset", set_time + 200.0, clear_time);
     boundary = first_accept_after(clear_time);
     model_segment(1, boundary);
     optional = model.records;
@@ -1420,6 +1538,8 @@ module argun_evc_tb;
     #(3000.0);
     feeding = 1'b0;
     wait_quiet("core reset");
+    check_no_accepts("core reset", set_time, core_closed_until(clear_time));
+    check_ports_open_by("core reset", core_closed_until(clear_time), core_open_by(clear_time), mask);
     model_segment(1);
     compare_records_now("core reset", 0, optional);
     check_counters("core reset");
@@ -1540,27 +1660,20 @@ module argun_evc_tb;
     // the first clk_ro edge can fall at the restart instant itself
     check_ports_accept_after("core reset, shutter closed", restart_time - 1.0, mask);
 
-    // CORE, SHUTTER OPENED EARLY: clk_ro restarts while the core is still in reset. Each port can
-    // take two words before it sees the discard request, and those are discarded with the rest.
+    // CORE, SHUTTER OPENED EARLY: clk_ro restarts while the core is still in reset. The ports stay
+    // closed until the core has left reset and discarded, and then open as with clk_ro running.
     wait_taken();
     ro_running = 1'b0;
     set_ctrl(ctrl_shadow | CTRL_RST_CORE);
+    set_time = strobe_time;
+    expect_ports_closed("core reset, shutter opened early, clk_ro stopped");
     start_feeder(25);
     #(300.0);
     offer_everywhere(mask);
-    restart_time = $realtime;
     ro_running = 1'b1;
     #(1000.0);
     set_ctrl(ctrl_shadow & ~CTRL_RST_CORE);
     clear_time = strobe_time;
-    begin
-      int early [4];
-      for (int k = 0; k < 4; k++) early[k] = 0;
-      foreach (accepted_time[i]) if (accepted_time[i] >= restart_time && accepted_time[i] < clear_time) early[accepted_port[i]]++;
-      for (int k = 0; k < 4; k++)
-        if (early[k] > 2) fail($sformatf("core reset, shutter opened early: hit port %0d took %0d words in reset, at most 2 allowed", k, early[k]));
-      $display("core reset, shutter opened early: %0d %0d %0d %0d words taken in reset and discarded", early[0], early[1], early[2], early[3]);
-    end
     segment_first = first_accept_after(clear_time);
     model.clear();
     reorder.clear();
@@ -1568,6 +1681,8 @@ module argun_evc_tb;
     #(3000.0);
     feeding = 1'b0;
     wait_quiet("core reset, shutter opened early");
+    check_no_accepts("core reset, shutter opened early", set_time, core_closed_until(clear_time));
+    check_ports_open_by("core reset, shutter opened early", core_closed_until(clear_time), core_open_by(clear_time), mask);
     model_segment(1);
     compare_records_now("core reset, shutter opened early", 0, none);
     check_counters("core reset, shutter opened early");
@@ -1673,8 +1788,10 @@ module argun_evc_tb;
     int weight [4];
     int singles;
     int boundary;
+    int mask;
     realtime low_time;
     realtime high_time;
+    realtime access_time;
     weight = '{1, 1, 1, 1};
     start_run(20.0, 3_000_000.0);
     add_small_sites();
@@ -1696,6 +1813,9 @@ module argun_evc_tb;
     low_time = $realtime;
     rst_n = 1'b0;
     cut_allowed = 1'b1;
+    #(1.0);
+    expect_ports_closed("chip reset");
+    expect_serializer_closed("chip reset");
     #(real'(pick_timing(150, 450)));
     high_time = $realtime;
     rst_n = 1'b1;
@@ -1703,8 +1823,6 @@ module argun_evc_tb;
     have_first = 1'b0;
     #(100.0);
     cut_allowed = 1'b0;
-    check_no_accepts("chip reset", low_time + 2.0 * ro_half, high_time);
-    check_no_words("chip reset", low_time + 2.0 * tx_half, high_time);
     boundary = first_accept_after(low_time);
     model_segment(1, boundary);
     optional = model.records;
@@ -1723,11 +1841,11 @@ module argun_evc_tb;
     expect_equal("chip reset: STATUS", value, 0);
     reg_read(REG_ID, value);
     expect_equal("chip reset: ID", value, ID_VALUE);
+    expect_ports_closed("chip reset, gate closed");
+    mask = offering_mask();
     core_read(CORE_E_LOW, value);
     expect_equal("chip reset: E_LOW", value, 0);
-
-    // the gate stays closed until that first core access, and the hit ports refuse hits until then
-    check_no_accepts("chip reset, gate closed", high_time + 2.0 * 2.0 * ro_half, ring_result_time[0]);
+    access_time = ring_result_time[0];
     core_read(CORE_E_HIGH, value);
     expect_equal("chip reset: E_HIGH", value, 65535);
     core_read(CORE_WINDOW, value);
@@ -1743,11 +1861,289 @@ module argun_evc_tb;
     #(4000.0);
     feeding = 1'b0;
     wait_quiet("chip reset");
+
+    // the gate stays closed until the first core access, and the hit ports refuse hits until the
+    // core has left reset and discarded
+    check_no_accepts("chip reset", low_time + ASSERT_MARGIN, ro_edge(access_time, 3));
+    check_ports_open_by("chip reset", ro_edge(access_time, 3), ro_edge(core_edge(access_time, CHIP_DISCARD_LAST), 4), mask);
+    check_no_words("chip reset", low_time + ASSERT_MARGIN, tx_edge(high_time, CHIP_TX_EDGES));
     model_segment(1);
     compare_records_now("chip reset", 0, optional);
     check_counters("chip reset", 1'b1, 1000);
     check_stepped_wakeup();
     check_test_mode_reset();
+  endtask
+
+  // PORT RESETS
+  // Every reset behind a port alone, in mid-traffic with the port's clock running, with the clock
+  // stopped when the reset asserts and restarted while it lasts, and with the clock stopped until
+  // the reset is over. The core reset also asserts with clk_core stopped. The ports offer words
+  // all the while.
+  localparam int CLOCK_RUNS = 0;
+  localparam int RESTART_DURING = 1;
+  localparam int RESTART_AFTER = 2;
+  localparam int CORE_STOPPED = 3;
+
+  function automatic string mode_text(int mode);
+    if (mode == CLOCK_RUNS) return "clock running";
+    if (mode == RESTART_DURING) return "clock restarted in reset";
+    if (mode == CORE_STOPPED) return "clk_core stopped";
+    return "clock restarted after reset";
+  endfunction
+
+  task automatic hit_port_reset(logic [31:0] reset_bit, int mode);
+    string label;
+    logic [63:0] optional [$];
+    realtime set_time;
+    realtime clear_time;
+    realtime restart_time;
+    realtime closed_until;
+    realtime open_by;
+    int boundary;
+    int mask;
+    bit core;
+    core = reset_bit == CTRL_RST_CORE;
+    label = {core ? "core reset, " : "ro reset, ", mode_text(mode)};
+    start_feeder(25);
+    #(3000.0);
+    for (int k = 0; k < 4; k++) force_until[k] = 1 << 30;
+    if (mode == RESTART_DURING || mode == RESTART_AFTER) ro_running = 1'b0;
+
+    // clk_core stops half a ring cycle before the strobe, so the hit FIFOs still have room
+    if (mode == CORE_STOPPED) begin
+      fork
+        begin
+          wait (cfg_stb === 1'b1);
+          core_running = 1'b0;
+        end
+      join_none
+    end
+    set_ctrl(ctrl_shadow | reset_bit);
+    set_time = strobe_time;
+    expect_ports_closed({label, ", bit set"});
+    if (mode == RESTART_DURING) begin
+      #(400.13);
+      ro_running = 1'b1;
+    end
+    #(600.0);
+    mask = offering_mask();
+    expect_ports_closed({label, ", bit about to clear"});
+    core_running = 1'b1;
+    set_ctrl(ctrl_shadow & ~reset_bit);
+    clear_time = strobe_time;
+
+    // with clk_ro stopped the port stays closed, and the edges count from the restart
+    if (mode == RESTART_AFTER) begin
+      #(400.13);
+      expect_ports_closed({label, ", clk_ro still stopped"});
+      offer_everywhere(mask);
+      restart_time = $realtime - 0.001;
+      ro_running = 1'b1;
+    end
+    #(1000.0);
+    for (int k = 0; k < 4; k++) force_until[k] = 0;
+    #(2000.0);
+    feeding = 1'b0;
+    wait_quiet(label);
+
+    // windows
+    if (mode == RESTART_AFTER) begin
+      closed_until = ro_edge(restart_time, 2);
+      open_by = ro_edge(restart_time, core ? 4 : 3);
+    end else if (core) begin
+      closed_until = core_closed_until(clear_time);
+      open_by = core_open_by(clear_time);
+    end else begin
+      closed_until = ro_edge(clear_time, 2);
+      open_by = ro_edge(clear_time, 3);
+    end
+    check_no_accepts(label, set_time + ASSERT_MARGIN, closed_until);
+    check_ports_open_by(label, closed_until, open_by, mask);
+
+    // hits taken before the ro reset are delivered, those before the core reset can be lost
+    boundary = first_accept_after(set_time);
+    model_segment(1, boundary);
+    optional.delete();
+    if (core) begin
+      optional = model.records;
+      model.clear();
+      reorder.clear();
+    end
+    model_segment(1);
+    compare_records_now(label, 0, optional);
+    check_counters(label);
+  endtask
+
+  task automatic serializer_reset(int mode);
+    string label;
+    logic [63:0] none [$];
+    realtime set_time;
+    realtime clear_time;
+    realtime anchor;
+    label = {"tx reset, ", mode_text(mode)};
+    start_feeder(25);
+    #(3000.0);
+
+    // The receiver holds evt_ready low until the event FIFO is full, so a word waits at the port
+    // when the bit is set. With clk_tx running, evt_ready rises about 100 ns before the strobe and
+    // the words flow through it.
+    cut_allowed = 1'b1;
+    evt_load = 0;
+    #(300.0);
+    for (int n = 0; n < 100 && evt_valid !== 1'b1; n++) #(50.0);
+    if (mode == CLOCK_RUNS) begin
+      fork
+        begin
+          #(80.0 * 2.0 * cfg_half - 100.0);
+          evt_load = 100;
+        end
+      join_none
+    end else begin
+      if (evt_valid !== 1'b1) fail({label, ": no word waiting at the serializer port"});
+      tx_running = 1'b0;
+      evt_load = 100;
+    end
+    set_ctrl(ctrl_shadow | CTRL_RST_TX);
+    set_time = strobe_time;
+    expect_serializer_closed({label, ", bit set"});
+    if (mode == RESTART_DURING) begin
+      #(400.37);
+      tx_running = 1'b1;
+    end
+    #(600.0);
+    expect_serializer_closed({label, ", bit about to clear"});
+    set_ctrl(ctrl_shadow & ~CTRL_RST_TX);
+    clear_time = strobe_time;
+    anchor = clear_time;
+    if (mode == RESTART_AFTER) begin
+      #(400.37);
+      expect_serializer_closed({label, ", clk_tx still stopped"});
+      anchor = $realtime - 0.001;
+      tx_running = 1'b1;
+    end
+
+    // the receiver sees the cut record when the first word of the next one follows its first word
+    #(1000.0);
+    cut_allowed = 1'b0;
+    #(2000.0);
+    feeding = 1'b0;
+    wait_quiet(label);
+    check_no_words(label, set_time + ASSERT_MARGIN, tx_edge(anchor, TX_DISCARD_EDGES));
+    check_word_by(label, tx_edge(anchor, TX_DISCARD_EDGES), tx_edge(anchor, TX_DISCARD_EDGES + TX_FIRST_WORD_CYCLES));
+    model_segment(1);
+    compare_records_now(label, EVENT_FIFO_DEPTH + 4, none);
+    check_counters(label);
+  endtask
+
+  // Both port clocks stop before rst_n falls. The run continues on the registers' reset values, as
+  // the chip reset run does.
+  task automatic chip_port_reset(int mode);
+    string label;
+    logic [31:0] value;
+    logic [63:0] optional [$];
+    realtime low_time;
+    realtime high_time;
+    realtime access_time;
+    realtime restart_time;
+    realtime closed_until;
+    realtime open_by;
+    realtime tx_closed_until;
+    int boundary;
+    int mask;
+    label = {"chip reset, ", mode_text(mode)};
+    start_feeder(25);
+    #(3000.0);
+    for (int k = 0; k < 4; k++) force_until[k] = 1 << 30;
+    ro_running = 1'b0;
+    tx_running = 1'b0;
+    #(real'(pick_timing(0, 13)) + 0.37);
+    low_time = $realtime;
+    rst_n = 1'b0;
+    cut_allowed = 1'b1;
+    #(1.0);
+    expect_ports_closed({label, ", rst_n low"});
+    expect_serializer_closed({label, ", rst_n low"});
+    if (mode == RESTART_DURING) begin
+      #(200.13);
+      ro_running = 1'b1;
+      tx_running = 1'b1;
+    end
+    #(300.0);
+    high_time = $realtime;
+    rst_n = 1'b1;
+    if (have_first) cut_records++;
+    have_first = 1'b0;
+    boundary = first_accept_after(low_time);
+    model_segment(1, boundary);
+    optional = model.records;
+    model.clear();
+    reorder.clear();
+    model.e_low = 0;
+    model.e_high = 65535;
+    model.window = 32;
+    ctrl_shadow = 32'd0;
+    #(200.0);
+    expect_ports_closed({label, ", gate closed"});
+    if (mode == RESTART_AFTER) expect_serializer_closed({label, ", clk_tx still stopped"});
+    mask = offering_mask();
+
+    // the first core access opens the gate
+    core_read(CORE_E_LOW, value);
+    expect_equal({label, ": E_LOW"}, value, 0);
+    access_time = ring_result_time[0];
+    closed_until = ro_edge(access_time, 3);
+    open_by = ro_edge(core_edge(access_time, CHIP_DISCARD_LAST), 4);
+    tx_closed_until = tx_edge(high_time, CHIP_TX_EDGES);
+    if (mode == RESTART_AFTER) begin
+      expect_ports_closed({label, ", clk_ro still stopped"});
+      offer_everywhere(mask);
+      restart_time = $realtime - 0.001;
+      ro_running = 1'b1;
+      tx_running = 1'b1;
+    end
+    foreach (loaded_index[i]) cal_write(loaded_index[i], loaded_coef[i]);
+    set_ctrl(CTRL_CORE_CLK_EN);
+    for (int k = 0; k < 4; k++) force_until[k] = 0;
+    #(1000.0);
+    cut_allowed = 1'b0;
+    #(3000.0);
+    feeding = 1'b0;
+    wait_quiet(label);
+
+    // a port whose clock never ran in the reset takes a hit by the sixth edge of the restart
+    if (mode == RESTART_AFTER) begin
+      closed_until = ro_edge(restart_time, 2);
+      open_by = ro_edge(restart_time, 6);
+      tx_closed_until = tx_edge(restart_time, CHIP_TX_EDGES);
+    end
+    check_no_accepts(label, low_time, closed_until);
+    check_ports_open_by(label, closed_until, open_by, mask);
+    check_no_words(label, low_time, tx_closed_until);
+    model_segment(1);
+    compare_records_now(label, 0, optional);
+    check_counters(label, 1'b1, 1000);
+  endtask
+
+  task automatic test_port_reset();
+    start_run(20.0, 3_000_000.0);
+    add_small_sites();
+    configure(100, 20000, 4);
+    set_ctrl(CTRL_CORE_CLK_EN);
+    /* verilator unroll_disable */
+    for (int mode = CLOCK_RUNS; mode <= RESTART_AFTER; mode++) begin
+      hit_port_reset(CTRL_RST_RO, mode);
+      hit_port_reset(CTRL_RST_CORE, mode);
+      serializer_reset(mode);
+    end
+    hit_port_reset(CTRL_RST_CORE, CORE_STOPPED);
+
+    // the reset value of CLUSTER_WINDOW keeps entries open longer, so clusters come further apart
+    wait_taken();
+    feed_window = 32;
+    feed_gap_low = 6;
+    feed_gap_high = 10;
+    chip_port_reset(RESTART_DURING);
+    chip_port_reset(RESTART_AFTER);
   endtask
 
   // RING
@@ -2527,6 +2923,7 @@ module argun_evc_tb;
       "core_stop": test_clock_stops(0);
       "soft_reset": test_soft_reset();
       "chip_reset": test_chip_reset();
+      "port_reset": test_port_reset();
       "ring": test_ring();
       "reorder": test_reorder();
       "energy": test_energy();
