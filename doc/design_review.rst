@@ -196,3 +196,125 @@ Second review
        only between equal ToA. Column 20 is the earliest pixel. The specification states the rule,
        which holds while a cluster's ToA span stays below half the range.
      - order: one cluster across the wrap, column 20 at 65534, 21 at 1, 22 at 2
+
+Review of the ports under reset
+-------------------------------
+
+After the second whole sign-off, the implementation was read against the requirements as a chip
+integrator would read it (F1 to F7). The reset change that followed was then given to a reviewer
+with no part in it, who read only the requirements, the changed sections of the specification and
+interface, and the reset and FIFO RTL (P1 to P5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - Shutter closed, ``clk_ro`` stopped with ``hitk_ready`` high, and the ro soft reset bit is
+       set. The write side saw the reset only through a synchronizer on the stopped clock, so
+       ``ready`` stayed high, and after the restart each port took up to two hits while its
+       domain was in reset. With ``clk_ro`` running, the same two edges followed an assertion.
+     - serious
+     - One flag on ``clk_ro`` for the four hit ports, a reset synchronizer that the chip, ro and
+       core resets assert at once and that releases on ``clk_ro``. ``hitk_ready`` is the flag
+       ANDed with the FIFO's own conditions.
+     - port_reset, soft_reset: ``hitk_ready`` low at once and no hit taken at an edge while the
+       ro reset is held, with ``clk_ro`` running, stopped at the assertion and restarted during
+       and after the reset, and a hit taken at the third edge after the bit clears
+   * - F2
+     - After the core soft reset asserted, each port kept ``ready`` high for up to two ``clk_ro``
+       edges, and the hits taken then were discarded at the end of the reset. A ``clk_ro``
+       restarted during the reset let two words in, and the integration notes forbade that
+       sequence instead of the design refusing it.
+     - serious
+     - The core soft reset and the core's own reset assert the same flag, so the ports close when
+       the bit is set and stay closed until the core has left reset and discarded. The notes no
+       longer restrict the shutter.
+     - port_reset, soft_reset: no hit taken during the core reset, with ``clk_ro`` stopped at the
+       assertion and restarted during and after it
+   * - F3
+     - ``evt_valid`` fell only at the third ``clk_tx`` edge after the tx soft reset asserted, so
+       up to three words passed from a domain in reset, and with ``clk_tx`` stopped it did not
+       fall at all.
+     - serious
+     - ``evt_valid`` is the output register ANDed with the tx domain's synchronized reset, which
+       asserts at once, and with the serializer's own synchronizer, so the port reopens only
+       after the held words are cleared.
+     - port_reset, soft_reset: ``evt_valid`` low at once and no word taken while the tx reset
+       is held, with ``clk_tx`` running, stopped at the assertion and restarted during and after
+       the reset
+   * - F4
+     - The floorplan recomputed the outline from each netlist, so any change after the freeze
+       moved the frozen outline.
+     - moderate
+     - The core of 4,558.56 x 1,519.56 um is set in the flow's configuration. The floorplan check
+       reports utilization against the band around 56%.
+     - own floorplan check, sign-off goal ``die_area_um2``
+   * - F5
+     - The scan shift ran on Verilator with cell models written by yosys, and the floorplan and
+       clock-tree checks on OpenROAD, although the team's simulator and router serve these steps.
+     - moderate
+     - All three now run on the team's tools, with the same figures as before on one layout
+       (``tools/README.rst``).
+     - own scan shift, floorplan and clock-tree checks, and their bad inputs
+   * - F6
+     - The README had no rows for recovery and removal at the slow and fast corners or for pulse
+       width on the gated core clock.
+     - minor
+     - The targets table quotes sign-off's worst recovery, removal and pulse-width slack.
+     - whole sign-off, slack check
+   * - F7
+     - No run record quoted a worst path.
+     - minor
+     - The sign-off record gives the worst setup path (slow) and hold path (fast) of each mode and
+       the worst paths into an SRAM pin.
+     - run record of the change
+   * - P1
+     - With ``clk_core`` stopped, the core soft reset bit is set and cleared by two ring frames.
+       The raw bit had closed the hit ports only until the core reset asserted, so they reopened
+       when the bit cleared, took hits, and these were dropped when the core reset came after the
+       restart. A bit set and cleared before any ungated edge never reset the core at all.
+     - serious
+     - The bit asserts an ungated reset synchronizer at once, which holds the request until
+       ``clk_core`` returns, so the sequence always runs. The hit port flag is held by that
+       synchronizer, the synchronized request, a sequence-busy flop and the core reset, which
+       overlap, so it has no gap.
+     - port_reset: core soft reset bit set while ``clk_core`` is stopped, ports closed at once
+       and no hit taken until the reopening edge
+   * - P2
+     - Tx soft reset with ``clk_core`` stopped or the root gate closed. The core sees the discard
+       request only when its clock returns, and the read side discards at a fixed ``clk_tx`` edge
+       without waiting for it. Records written at the core's first two gated edges were dropped
+       or sent by the phase of the two clocks, while the specification said they were sent.
+     - moderate
+     - Kept, and stated: those records are dropped or sent by clock phase, never twice and never
+       cut. A handshake with an acknowledge from the write side would remove the dependence, at
+       the cost of a new crossing in a path that sign-off has closed.
+     - soft_reset and port_reset count records by conservation, which this allows
+   * - P3
+     - After a restart, a hit port reopened later than stated: the fourth ``clk_ro`` edge after a
+       core soft reset whose discard came while the clock was stopped, and the sixth after a chip
+       reset during which ``clk_ro`` never ran.
+     - minor
+     - The interface states these worst cases. Both are within 8 cycles.
+     - port_reset: first hit by the fourth edge after a restart that follows a core reset, and
+       by the sixth after a chip reset
+   * - P4
+     - The serializer's output load used ``evt_valid``, which now holds the raw tx reset, so a
+       mid-cycle assertion reached the serializer's registers and the event FIFO's read pointer
+       between edges.
+     - minor
+     - The load uses the output register and the serializer's own synchronized reset.
+     - sign-off crossings and bench
+   * - P5
+     - ``tx_rst_n`` is synchronized twice, in the serializer and in the event FIFO's read side, and
+       the two copies meet again in the record handshake.
+     - minor
+     - Kept. Whichever copy falls first, no record is popped or offered in that cycle, and both
+       clear before the port reopens.
+     - soft_reset and port_reset, tx reset cases
