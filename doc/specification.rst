@@ -875,12 +875,16 @@ checks against a reference model. Its runs take under 40 seconds together.
    * - port_reset
      - the ro, core and tx soft resets alone in mid-traffic, each with its port's clock running,
        stopped when the bit is set and restarted during the reset, and stopped until after it.
-       The core reset is also set with ``clk_core`` stopped, and the chip reset is run with
-       ``clk_ro`` and ``clk_tx`` stopped in the same two ways. The port output falls at once, no
-       transfer completes at any port edge while the logic behind it is in reset, and the port
-       then takes a word in the first cycle specified, or by the fourth ``clk_ro`` edge of a
-       restart after a core reset and the sixth after a chip reset. Hits and records taken before
-       the reset are kept or dropped as the reset's own rules give, and none is delivered twice.
+       The core reset is also set with ``clk_core`` stopped, and set and cleared by two frames
+       while ``clk_core`` stays stopped. The hit ports then stay closed until the clock returns,
+       the sequence runs from the restart with the discard at the eleventh ``clk_core`` edge, the
+       hits still in the FIFOs are dropped and the counters read back cleared. The chip reset is
+       run with ``clk_ro`` and ``clk_tx`` stopped in the same two ways. The port output falls at
+       once, no transfer completes at any port edge while the logic behind it is in reset, and
+       the port then takes a word in the first cycle specified, or by the fourth ``clk_ro`` edge
+       of a restart after a core reset and the sixth after a chip reset. Hits and records taken
+       before the reset are kept or dropped as the reset's own rules give, and none is delivered
+       twice.
    * - ring
      - every op and register, calibration load and read-back with the gate open and closed,
        overrun, the cfg soft reset during a load

@@ -1395,6 +1395,12 @@ module argun_evc_tb;
   localparam int CORE_DISCARD_FIRST = 9;
   localparam int CORE_DISCARD_LAST = 10;
 
+  // A bit set and cleared while clk_core is stopped leaves the whole sequence to run after the
+  // restart, so it takes one edge more. The two flops show the request at the second clk_core
+  // edge, the gate closes at the third, the request asserts at the fifth and is released at the
+  // sixth, and the gate reopens at the seventh. The hit FIFOs discard at the eleventh edge.
+  localparam int CORE_PULSE_DISCARD = 11;
+
   // After a chip reset the first core access opens the gate about three clk_core cycles after its
   // strobe, and the discard follows four gated edges later. Ten edges bound both.
   localparam int CHIP_DISCARD_LAST = 10;
@@ -1877,17 +1883,19 @@ module argun_evc_tb;
   // PORT RESETS
   // Every reset behind a port alone, in mid-traffic with the port's clock running, with the clock
   // stopped when the reset asserts and restarted while it lasts, and with the clock stopped until
-  // the reset is over. The core reset also asserts with clk_core stopped. The ports offer words
-  // all the while.
+  // the reset is over. The core reset also asserts with clk_core stopped, and is set and cleared
+  // with clk_core stopped throughout. The ports offer words all the while.
   localparam int CLOCK_RUNS = 0;
   localparam int RESTART_DURING = 1;
   localparam int RESTART_AFTER = 2;
   localparam int CORE_STOPPED = 3;
+  localparam int CORE_PULSE_STOPPED = 4;
 
   function automatic string mode_text(int mode);
     if (mode == CLOCK_RUNS) return "clock running";
     if (mode == RESTART_DURING) return "clock restarted in reset";
     if (mode == CORE_STOPPED) return "clk_core stopped";
+    if (mode == CORE_PULSE_STOPPED) return "bit pulsed with clk_core stopped";
     return "clock restarted after reset";
   endfunction
 
@@ -1899,15 +1907,30 @@ module argun_evc_tb;
     realtime restart_time;
     realtime closed_until;
     realtime open_by;
+    realtime stop_edge;
     int boundary;
+    int first_held;
     int mask;
     bit core;
     core = reset_bit == CTRL_RST_CORE;
     label = {core ? "core reset, " : "ro reset, ", mode_text(mode)};
     start_feeder(25);
     #(3000.0);
-    for (int k = 0; k < 4; k++) force_until[k] = 1 << 30;
+    if (mode != CORE_PULSE_STOPPED) for (int k = 0; k < 4; k++) force_until[k] = 1 << 30;
     if (mode == RESTART_DURING || mode == RESTART_AFTER) ro_running = 1'b0;
+
+    // The ports offer at every edge only from 50 to 70 ns before the strobe, when clk_core stops,
+    // so the hit FIFOs still have room at the strobe and hold hits that the core cannot have read.
+    if (mode == CORE_PULSE_STOPPED) begin
+      fork
+        begin
+          #(80.0 * 2.0 * cfg_half - 40.0);
+          core_running = 1'b0;
+          stop_edge = core_edge_time[$];
+          for (int k = 0; k < 4; k++) force_until[k] = 1 << 30;
+        end
+      join_none
+    end
 
     // clk_core stops half a ring cycle before the strobe, so the hit FIFOs still have room
     if (mode == CORE_STOPPED) begin
@@ -1928,9 +1951,30 @@ module argun_evc_tb;
     #(600.0);
     mask = offering_mask();
     expect_ports_closed({label, ", bit about to clear"});
-    core_running = 1'b1;
+    if (mode == CORE_PULSE_STOPPED) begin
+      offer_everywhere(mask);
+      expect_equal({label, ": ports offering a hit"}, mask, 15);
+      fork
+        begin
+          wait (cfg_stb === 1'b1);
+          expect_ports_closed({label, ", just before the clear strobe"});
+        end
+      join_none
+    end else begin
+      core_running = 1'b1;
+    end
     set_ctrl(ctrl_shadow & ~reset_bit);
     clear_time = strobe_time;
+
+    // the pulse is held until clk_core returns, and the sequence counts from the restart
+    if (mode == CORE_PULSE_STOPPED) begin
+      expect_ports_closed({label, ", bit cleared"});
+      #(400.0);
+      expect_ports_closed({label, ", clk_core still stopped"});
+      if (core_edge_time[$] != stop_edge) fail({label, ": clk_core ran while stopped"});
+      restart_time = $realtime - 0.001;
+      core_running = 1'b1;
+    end
 
     // with clk_ro stopped the port stays closed, and the edges count from the restart
     if (mode == RESTART_AFTER) begin
@@ -1950,6 +1994,9 @@ module argun_evc_tb;
     if (mode == RESTART_AFTER) begin
       closed_until = ro_edge(restart_time, 2);
       open_by = ro_edge(restart_time, core ? 4 : 3);
+    end else if (mode == CORE_PULSE_STOPPED) begin
+      closed_until = ro_edge(core_edge(restart_time, CORE_PULSE_DISCARD), 3);
+      open_by = ro_edge(core_edge(restart_time, CORE_PULSE_DISCARD), 4);
     end else if (core) begin
       closed_until = core_closed_until(clear_time);
       open_by = core_open_by(clear_time);
@@ -1960,15 +2007,25 @@ module argun_evc_tb;
     check_no_accepts(label, set_time + ASSERT_MARGIN, closed_until);
     check_ports_open_by(label, closed_until, open_by, mask);
 
-    // hits taken before the ro reset are delivered, those before the core reset can be lost
+    // Hits taken before the ro reset are delivered, those before the core reset can be lost. Hits
+    // taken after the last clk_core edge before the stop were still in the FIFOs and must be
+    // dropped, so they are modeled neither way.
     boundary = first_accept_after(set_time);
-    model_segment(1, boundary);
+    first_held = boundary;
+    if (mode == CORE_PULSE_STOPPED) begin
+      first_held = first_accept_after(stop_edge);
+      boundary = first_accept_after(set_time + ASSERT_MARGIN);
+      $display("%s: %0d hits held in the FIFOs at the strobe", label, boundary - first_held);
+      if (boundary == first_held) fail({label, ": no hit waited in the FIFOs at the strobe"});
+    end
+    model_segment(1, first_held);
     optional.delete();
     if (core) begin
       optional = model.records;
       model.clear();
       reorder.clear();
     end
+    segment_first = boundary;
     model_segment(1);
     compare_records_now(label, 0, optional);
     check_counters(label);
@@ -2136,6 +2193,7 @@ module argun_evc_tb;
       serializer_reset(mode);
     end
     hit_port_reset(CTRL_RST_CORE, CORE_STOPPED);
+    hit_port_reset(CTRL_RST_CORE, CORE_PULSE_STOPPED);
 
     // the reset value of CLUSTER_WINDOW keeps entries open longer, so clusters come further apart
     wait_taken();
