@@ -575,7 +575,9 @@ ungated clock:
 The gate is thus closed before the reset asserts, and the reset is released before the gate
 reopens, so no gated edge meets either change. A core soft reset leaves the calibration banks
 intact. If the gate stays closed after the bit falls (``core_clk_en`` = 0 and no access pending),
-the core stays in reset until the gate next opens. Because the chip reset asserts asynchronously
+the core stays in reset until the gate next opens. A bit set and cleared while ``clk_core`` was
+stopped starts the sequence when the clock returns: the request shows at the second ungated edge,
+the gate reopens at the seventh, and the hit FIFOs discard at the eleventh. Because the chip reset asserts asynchronously
 and can disturb an SRAM access in progress, the calibration must be reloaded after each chip
 reset.
 
