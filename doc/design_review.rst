@@ -284,8 +284,9 @@ interface, and the reset and FIFO RTL (P1 to P5).
        ``clk_core`` returns, so the sequence always runs. The hit port flag is held by that
        synchronizer, the synchronized request, a sequence-busy flop and the core reset, which
        overlap, so it has no gap.
-     - port_reset: core soft reset bit set while ``clk_core`` is stopped, ports closed at once
-       and no hit taken until the reopening edge
+     - port_reset: core soft reset bit set while ``clk_core`` is stopped, and set and cleared by
+       two frames while it stays stopped; ports closed throughout, held hits dropped, counters
+       cleared, no hit taken until the reopening edge
    * - P2
      - Tx soft reset with ``clk_core`` stopped or the root gate closed. The core sees the discard
        request only when its clock returns, and the read side discards at a fixed ``clk_tx`` edge
