@@ -179,12 +179,12 @@ Second review
        discarded by the late flush. The first hits of the next frame were lost.
      - serious
      - Only the words shown by the synchronized write pointer at the end of the read-side reset are
-       discarded, and the write side holds ``ready`` low until that discard is done. A ``clk_ro``
-       that restarts while the core is still in reset can let two words in before ``ready`` falls,
-       so the chip top ends the core reset and opens the gate before the shutter opens.
+       discarded, and the write side holds ``ready`` low until that discard is done. Since F2
+       below, the hit ports also stay closed for the whole core reset, so a ``clk_ro`` that
+       restarts during it takes no word.
      - soft_reset: a core reset with ``clk_ro`` stopped, every hit of the next frame delivered and
        each port taking a hit within 8 cycles of the restart, and a restart with the core still in
-       reset, which discards at most two words a port
+       reset, at which no port takes a word
    * - S5
      - The plan takes the earliest pixel as the lowest {toa, row, column}, which fails across the
        ToA wrap. Three hits of equal energy on one row, column 20 at ToA 65534, column 21 at 1 and
