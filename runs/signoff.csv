@@ -1,16 +1,16 @@
 name,figure,value
 argun_evc,bench_event_rate_mevents,62.5
 argun_evc,bench_hit_rate_mhits,100
-argun_evc,cell_area_um2,1.33969e+06
+argun_evc,cell_area_um2,1.34336e+06
 argun_evc,core_area_um2,6.92701e+06
 argun_evc,die_area_um2,7.02687e+06
-argun_evc,excepted_endpoints,25620
+argun_evc,excepted_endpoints,28250
 argun_evc,exceptions,36
-argun_evc,hold_slack_ns,0.075847
+argun_evc,hold_slack_ns,0.049768
 argun_evc,max_delays_ns,70.5
 argun_evc,period_ns,10
-argun_evc,power_mw,30.4725
-argun_evc,setup_slack_ns,1.40498
-argun_evc,synth_cells,63947
-argun_evc,timed_endpoints,73121
-argun_evc,wire_length_um,5.86184e+06
+argun_evc,power_mw,30.1528
+argun_evc,setup_slack_ns,1.29679
+argun_evc,synth_cells,64194
+argun_evc,timed_endpoints,73088
+argun_evc,wire_length_um,5.92449e+06
