@@ -11,3 +11,6 @@ first_signoff,2026-12-22,e965627,signoff,1.404,0.000,0.047,0,0,1340495
 scan_input_buffers,2026-12-22,15afd75,final,1.405,0.000,0.076,0,,
 handoff,2026-12-22,b292ef8,handoff,1.400,0.000,0.064,,,
 second_signoff,2026-12-22,f29ab34,signoff,1.405,0.000,0.076,0,0,1339689
+port_reset_final,2026-12-22,1f97a04,final,1.329,0.000,0.070,0,,1343356
+release_trial,2026-12-22,a31cfd2,signoff,1.297,0.000,0.050,0,0,1343356
+third_signoff,2026-12-22,a31cfd2,signoff,1.297,0.000,0.050,0,0,1343356
