@@ -150,8 +150,8 @@ sign-off's extracted SPEF (clk_core 1.632 to 2.080 ns, skew 0.448 ns, at the slo
 
 A release run (``signoff run --release``) on a second clean clone of the same commit, run beside
 it to see the release bars before the release, took 25 min and failed only on the record:
-``excepted_endpoints: 28250, recorded as 25620``, since the port flag adds endpoints behind the
-crossing exceptions. Every other check passed there, the DRC without the extra rules, which a
+``excepted_endpoints: 28250, recorded as 25620``. The change moved the count of endpoints under
+timing exceptions by 10%, and the cause of that rise was not traced path by path. Every other check passed there, the DRC without the extra rules, which a
 release leaves out above 10,000 cells. This run's record then renewed ``runs/signoff.csv``.
 
 Not run
