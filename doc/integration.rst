@@ -76,8 +76,9 @@ Clocks and port budgets
 
 The chip top balances its clock distribution against the block's insertion delay, which is the
 delay from the clock pin to the registers. The block's budget is 3.0 ns on ``clk_core`` and 2.7 ns
-on the other three, with 0.7 ns of skew. The layout of the current run gives the figures below
-(own clock-tree check on sign-off's extracted parasitics, as the README states).
+on the other three, with 0.7 ns of skew. The figures below are those of the signed-off layout of
+release 1.0, from the own clock-tree check on sign-off's extracted parasitics (run record "Ports
+closed under reset").
 
 =========  ===============  ==================  ==================
 clock      period           slow, min to max    fast, min to max
