@@ -655,30 +655,38 @@ macros over the core area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - item
      - plan
      - first layout
+     - frozen
    * - 2P macros, 2 x 685.49 x 385.37 um
      - 0.528 mm2
+     - same
      - same
    * - 1P macros, 8 x 784.48 x 336.46 um
      - 2.112 mm2
      - same
+     - same
    * - standard cells with scan (34,000 cells planned at 16 entries, 60,954 synthesized)
      - 0.85 mm2
      - 1.173 mm2
+     - 1.239 mm2
    * - core area, (2.640 + cells) / 0.56
      - 6.23 mm2
      - 6.82 mm2
+     - 6.93 mm2
    * - core outline at 3:1
      - 4,320 x 1,440 um
      - 4,524.48 x 1,508.22 um
+     - 4,558.56 x 1,519.56 um
 
 The first layout's figures are those of the run record "First pass to detailed routing". The
-floorplan script computes the outline from the synthesized netlist in the same way, and we freeze
-it at RTL freeze. The figures below use the planned outline.
+outline was computed in the same way from the synthesized netlist until RTL freeze and frozen
+then. The flow's configuration now sets the frozen core, and the die adds 10.08 um at each side
+and 7.56 um at top and bottom (4,578.72 x 1,534.68 um). The figures below use the planned
+outline.
 
 Macro rows
 ~~~~~~~~~~

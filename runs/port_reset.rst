@@ -1,5 +1,5 @@
 Ports closed under reset
-=======================
+========================
 
 The second whole sign-off passed, but reading the design against the requirements showed that the
 ports did not close while the logic behind them was in reset. The requirements ask that each reset
