@@ -15,3 +15,5 @@ port_reset_final,2026-12-22,1f97a04,final,1.329,0.000,0.070,0,,1343356
 release_trial,2026-12-22,a31cfd2,signoff,1.297,0.000,0.050,0,0,1343356
 third_signoff,2026-12-22,a31cfd2,signoff,1.297,0.000,0.050,0,0,1343356
 handoff_release,2026-12-22,acaeac2,handoff,1.310,0.000,0.039,,,
+release_signoff,2026-12-22,acaeac2,signoff,1.297,0.000,0.050,0,0,1343356
+release_bars,2026-12-22,acaeac2,signoff,1.297,0.000,0.050,0,0,1343356
