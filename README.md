@@ -118,7 +118,7 @@ pictures, and KLayout for the GDS merge and the hand-off views check.
 | `make signoff` | the flow to GDS, the whole sign-off, then the project's own checks; `SIGNOFF_JOBS` sets sign-off's job count apart from `THREADS`, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of both modes |
 | `make check-handoff` | the LEF abstract's outline and pins against the GDS and the frozen outline |
-| `make check-scan SCAN_STAGE=final`, `make check-clocks CLOCK_STAGE=final` | own scan shift and clock-tree checks |
+| `make check-scan SCAN_STAGE=final`, `make check-clocks CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/argun_evc/parasitics` | own scan shift and clock-tree checks, the latter on sign-off's extracted SPEF after `make signoff` (without it the wires are estimated and read about 0.5 ns long) |
 | `make picture`, `make picture-routed` | the layout pictures in `doc/` |
 
 Each stage keeps a checksum list of its inputs and runs again only when their content changes.
