@@ -176,8 +176,9 @@ Event record
      - field
      - meaning
    * - [63]
-     - evicted
-     - the cluster was closed by eviction
+     - split
+     - the cluster may continue in another record: it was evicted, or its entry stopped at 63 hits
+       or at the span bound (release 1.0 named the bit ``evicted`` and set it on eviction only)
    * - [62]
      - late
      - some hit of the cluster was late
@@ -189,7 +190,7 @@ Event record
      - the cluster's energy is 0, and the entry point is the earliest pixel's centre
    * - [59:54]
      - size
-     - hits in the cluster, saturating at 63
+     - hits in the cluster (an entry holds at most 63)
    * - [53:38]
      - energy
      - sum of the hits' energies, saturated to 65535
@@ -420,6 +421,9 @@ READ_CORE. Reads are zero-extended to 64 bits in RDATA.
      - 0
      - chip reset, core soft reset
 
+``CLUSTER_WINDOW`` (TW) is in ToA counts. The span and size guard of the cluster table holds only
+for TW up to 2,047 counts, so larger values are outside the specification.
+
 .. list-table:: Counter events
    :header-rows: 1
    :widths: 22 78
@@ -437,7 +441,8 @@ READ_CORE. Reads are zero-extended to 64 bits in RDATA.
    * - REJECTED_HITS
      - hits of rejected clusters (their count, not their saturated size)
    * - EVICTIONS
-     - entries closed by eviction
+     - entries closed by eviction, stopped entries included. A stop by the span and size guard is
+       not counted, and its records are told by the split flag.
    * - FLUSHES
      - FLUSH beats sent by the reorder buffer after the idle time
 
@@ -526,6 +531,10 @@ wins, or that the order is free and what can differ.
    * - cluster table
      - a hit and the previous hit's update of the entry that it joined or opened
      - The hit is matched against the entry as updated by the previous hit.
+   * - cluster table
+     - a hit and an entry that the previous hit has brought to 63 hits or to the span bound
+     - The entry takes no further hit. The hit joins another entry or opens a new one, as if the
+       stopped entry were not there.
    * - cluster table
      - a hit and an entry closing on the same beat
      - The closing entry takes no hit of that beat. A late hit that would have joined it opens a

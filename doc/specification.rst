@@ -289,7 +289,7 @@ one stage later.
      - sums of E x column and E x row
    * - size
      - 6
-     - hits, saturating at 63
+     - hits, saturating at 63 (the guard keeps it at 63 or below)
    * - count
      - 16
      - hits, not saturating, for the conservation counters
@@ -298,9 +298,10 @@ one stage later.
      - the hit with the earliest toa, then the lowest row, then the lowest column
    * - flags
      - 3
-     - some hit late, some hit with ``zero_den``, closed by eviction
+     - some hit late, some hit with ``zero_den``, split (evicted, or stopped by the guard)
 
-The sums are exact for up to 64 hits of full-scale energy and wrap beyond that.
+An entry holds at most 63 hits (section "Span and size guard"), so the sums are exact and the size
+does not saturate.
 
 Join, open and close
 ~~~~~~~~~~~~~~~~~~~~
@@ -321,12 +322,13 @@ hit (column, row, toa) and drain bin D is handled in one core cycle:
 
 When every entry is open and none closes on the beat, the table evicts. It scans the entries one a
 cycle from entry 0 upward for the oldest ``tmin``, and a higher index wins only with a strictly
-earlier ``tmin``. The entry found is closed with the evicted flag, and the hit then opens the lowest
+earlier ``tmin``. The entry found is closed with the ``split`` flag, and the hit then opens the lowest
 free entry. The table takes nothing during the scan, so a hit that causes an eviction holds the
 table for ``CLUSTER_ENTRIES`` + 2 cycles (18 at 16 entries) when the classifier takes the evicted
 entry at once.
 
-An entry that closes on a beat takes no hit of that beat. An on-time hit could not have matched it
+An entry that has stopped at the span and size guard matches no hit. An entry that closes on a
+beat takes no hit of that beat. An on-time hit could not have matched it
 anyway, because its toa is at least 16D. A late hit that would have matched it opens a new entry
 instead.
 
@@ -353,6 +355,64 @@ column 20, and the record carries toa 65534. An unsigned order of {toa, row, col
 column 21 and give a wrong entry point and record time, and the eviction scan would take a young
 entry for the oldest.
 
+Span and size guard
+~~~~~~~~~~~~~~~~~~~
+
+A pixel that fires more often than TW keeps joining its own entry, which then never closes on its
+window. Without a bound its ToA span grows past half the range, where the order above no longer
+holds, and its sums pass the 64 full-scale hits that they hold exactly. An entry therefore stops
+taking hits once it reaches either bound:
+
+* it holds 63 hits, or
+* its ToA span covers four pages of 4,096 counts, that is
+  (``tmax[15:12]`` - ``tmin[15:12]``) modulo 16 >= 4.
+
+Both are tested on the entry as each hit leaves it. The hit that reaches a bound is the last one
+that the entry takes. A later hit that would have matched the stopped entry is handled as if the
+entry were not there, so it joins another entry or opens a new one. The stopped entry closes like
+any other, when the drain passes ``tmax`` + TW, by eviction or on a FLUSH beat, and its record
+carries the ``split`` flag. A pixel that keeps firing at intervals up to TW therefore gives one
+flagged cluster for each 63 of its hits, or, at intervals longer than about 200 counts, for each
+stretch of 12,289 to 16,383 + TW counts. Every hit of such a pixel goes into exactly one cluster,
+which the classifier sends as a record or rejects.
+
+The 63-hit bound also splits a genuine cluster of more than 63 hits. Its parts are classified one by
+one, so an electron that deposits its energy over more than 63 pixels is sent as several flagged
+records, or rejected when no part lies inside the energy window. We accept this, because the sums
+and the size are then exact for every record, and such clusters are far larger than the few pixels
+of an electron in the energy range of the matrix.
+
+The page test reads only the top four bits of ``tmin`` and ``tmax``, so it acts once the span lies
+somewhere between 12,289 and 16,384 counts, depending on where ``tmin`` falls in its page. The bound
+is derived as follows:
+
+* Before its last hit an entry has a page difference of at most 3, so its span is at most 16,383
+  counts. The last hit lies inside the match window and adds at most TW.
+* With TW at most 2,047 counts, a cluster's span stays below 18,431 counts. The match window then
+  covers less than 22,525 counts, the earliest-pixel test compares values less than 20,478 apart,
+  and the eviction scan compares the ``tmin`` of open entries whose ``tmax`` lie no further than
+  TW + 15 counts behind the drain, less than 20,493 apart.
+* This leaves more than 10,000 counts below the half range of 32,768 for the 1,024-count horizon of
+  the reorder buffer, for late hits and for the drain's moves between beats.
+
+TW must stay below 2,048 counts for the guard to hold. Larger values are outside this
+specification: the register takes them, an entry may then take up to two hits after it has stopped,
+and a span can pass half the range, where the results of section "ToA order" no longer hold.
+
+A stopped entry gets an empty column range (``cmin`` = 127, ``cmax`` = 0), which no hit matches.
+The match of a beat overlaps the write of the hit before it, and the empty range is written one
+cycle after the hit that stops the entry. A hit that joins an entry near a bound is therefore
+followed by two empty cycles of the table, so that the next beat meets the entry as stopped. An
+entry is near a bound when it holds 61 hits or more, or when its page difference is 2 or more,
+judged on the entry as stored when the hit is matched. Two hits add at most 2 x 2,047 counts to the
+span and two to the count, so an entry that is not near cannot stop with the next two hits, the one
+held in the update stage and the one being matched. The empty cycles cost two core cycles for each
+such hit, at most six for each 63 hits of a hot pixel, or about 9% of the input rate while such
+hits arrive back to back. Traffic whose clusters have spans far below 4,096 counts and fewer than 61
+hits does not meet them.
+
+Release 1.0 had no guard.
+
 A closed entry waits in the table until the classifier takes it. There is no separate queue. The
 classifier is offered the waiting entry with the lowest index, and an entry offered to a stalled
 classifier stays offered even when a lower one closes meanwhile. A hit that needs an entry while
@@ -363,7 +423,8 @@ Table size
 ~~~~~~~~~~
 
 An entry stays open from its first hit until the drain passes its latest ToA plus TW, which takes
-TW rounded up to whole bins plus one bin of drain time. The number of entries open at once is about
+TW rounded up to whole bins plus one bin of drain time. A stopped entry stays in the table for the
+same time after its last hit. The number of entries open at once is about
 the cluster rate times that time. Under the design assumptions of the reorder buffer, 50
 Mcluster/s (100 Mhit/s in clusters of two) keeps about 24 entries open at the reset value of TW
 (32 counts, three bins or 480 ns), and 8 to 16 entries at TW = 4 (one or two bins). A table of 16
@@ -404,8 +465,13 @@ hits forms can depend on this order. These are the cases, with pixels given as (
   We keep the bounding box, because exact adjacency needs an occupancy map of about 64 flops
   an entry.
 
-Traffic whose clusters are compact, stay clear of the column-group boundaries and are separated in
-space or time is free of these cases, and its records do not depend on port timing.
+* **A cluster of more than 63 hits.** It is split at its 63rd hit in arrival order, so which hits
+  fall into which part depends on the order. With a late hit among them the parts' energy, toa and
+  entry point change from run to run.
+
+Traffic whose clusters are compact, have at most 63 hits, stay clear of the column-group boundaries
+and are separated in space or time is free of these cases, and its records do not depend on port
+timing.
 
 Classifier
 ----------
@@ -907,11 +973,13 @@ checks against a reference model. Its runs take under 40 seconds together.
    * - order
      - the order-dependent cases above, the same hits sent with other port timing, and one cluster
        across the ToA wrap (column 20 at toa 65534, 21 at 1, 22 at 2 on one row) whose earliest
-       pixel is column 20
+       pixel is column 20. Then a hot pixel beside normal traffic: one pixel fires every 20 counts
+       for 40,000 counts at the reset TW of 32, across a ToA wrap, and stops at 63 hits, and a
+       slower one at a wide TW stops at the span bound. Every record is compared with the model,
+       and no hit is lost or counted twice.
 
 Records are compared with the model, as a multiset, only for traffic free of the order-dependent
 cases. All other traffic is checked by conservation: the hits accepted at the ports equal the sizes
-of the records sent plus ``REJECTED_HITS``, with clusters kept below 64 hits so that sizes do not
-saturate. No hit or record may be lost or duplicated in the stop runs. Because memories start at
-random in gate simulation, each run loads through the ring the calibration of the few hundred
-pixels that its traffic uses.
+of the records sent plus ``REJECTED_HITS``. No hit or record may be lost or duplicated in the
+stop runs. Because memories start at random in gate simulation, each run loads through the ring the
+calibration of the few hundred pixels that its traffic uses.
