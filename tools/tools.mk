@@ -7,14 +7,16 @@ PNR_SETUP = tools/pnr_setup.tcl
 SCAN_SIM = tools/scan_shift.sh
 
 # SYNTHESIS
-DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# DESIGN_JSON names another design description, such as the ECO's patched copy
+DESIGN_JSON ?= design.json
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SYNTH_SDC := constraints/argun_evc.func.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 # Synthesis runs again when the content of its inputs changes, not their dates.
-$(SYNTH_DIR)/inputs.md5: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_RTL) design.json FORCE
+$(SYNTH_DIR)/inputs.md5: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_RTL) $(DESIGN_JSON) FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
@@ -31,17 +33,18 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 synth: $(SYNTH_NETLIST)
 
 # EQUIVALENCE
-# eqcheck-synth proves the synthesized netlist, eqcheck-place the placed one with its scan chains, both
-# against the RTL. The checker refuses paths through links, so it runs in the real build folder.
+# equivalence-synth proves the synthesized netlist, equivalence-place the placed one with its scan chains,
+# both against the RTL, with eqcheck. The checker refuses paths through links, so it runs in the real
+# build folder.
 EQ_ROOT = $(abspath $(shell realpath -m $(BUILD)))/eqcheck
 
-.PHONY: eqcheck
-eqcheck: eqcheck-place
+.PHONY: equivalence
+equivalence: equivalence-place
 
 # A layout stage writes its netlist with its database, so a stale netlist is rebuilt through the stage.
 $(BUILD)/%/$(DESIGN_TOP).v: $(BUILD)/%/$(DESIGN_TOP).odb ;
 
-eqcheck-%: $(BUILD)/%/$(DESIGN_TOP).v $(SYNTH_NETLIST) tools/eqcheck.tcl tools/eqcheck.yaml
+equivalence-%: $(BUILD)/%/$(DESIGN_TOP).v $(SYNTH_NETLIST) tools/eqcheck.tcl tools/eqcheck.yaml
 	@mkdir -p $(EQ_ROOT)
 	gatesyn tools/eqcheck.tcl $(EQ_ROOT)/$* $< $(SYNTH_DIR)/stages $(DESIGN_TOP) $(SYNTH_RTL) \
 	  > $(EQ_ROOT)/$*.prepare.log 2>&1 || { tail -20 $(EQ_ROOT)/$*.prepare.log; exit 1; }
