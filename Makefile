@@ -1,6 +1,7 @@
 DESIGN := argun_evc
 BUILD := build/$(DESIGN)
 THREADS ?= 4
+DESIGN_JSON ?= design.json
 
 -include tools/tools.mk
 
@@ -57,6 +58,9 @@ $(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.md5
 
 $(STAGES): %: $(BUILD)/%/$(DESIGN).odb
 
+# A stage writes its DEF with its database
+$(BUILD)/%/$(DESIGN).def: $(BUILD)/%/$(DESIGN).odb ;
+
 # GDS
 # The cells and macros come from the kit's GDS, merged into the routed DEF
 final: $(BUILD)/final/$(DESIGN).gds
@@ -73,7 +77,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/stream/inputs.md5
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 CHAINS := $(BUILD)/place/chains.txt
 
-check-floorplan: $(BUILD)/place/$(DESIGN).odb
+check-floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) CHAINS=$(CHAINS) SDC_FILE=$(SDC) $(PNR) checks/check_floorplan.tcl
 
 # A placed layout with one macro turned the wrong way must fail the check
@@ -102,13 +106,18 @@ include checks/checks.mk
 
 # LANDING CHECKS
 # make test runs every check that a landing must pass and ends on a line of passed and failed counts.
-TEST_STEPS := tools-check function synth place eqcheck early check-floorplan check-floorplan-bad \
-  check-xprop check-xprop-bad
-.PHONY: test function $(TEST_STEPS)
+TEST_STEPS := tools-check function synth place equivalence early check-floorplan check-floorplan-bad \
+  check-xprop check-xprop-bad eco-function
+.PHONY: test function eco-function $(TEST_STEPS)
 
 function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/function
+
+# The function checks of the ECO configuration, on the patched copy of the RTL, model and bench
+eco-function: eco-source
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/eco_function
 
 test:
 	@passed=0; failed=0; \
@@ -124,20 +133,94 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# RELEASE 1.1 ECO
+# Release 1.0's routed database stays as make builds it. The ECO applies the RTL, model and bench
+# patch to a copy of those folders, synthesizes the copy for the equivalence checks, and changes the
+# released database by a scripted stage into build/argun_evc_eco/final.
+RELEASE_BUILD := build/$(DESIGN)
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCH := eco/$(DESIGN)_1.1.patch
+ECO_DESIGN := eco/design.json
+ECO_SDC := $(SDC)
+.PHONY: eco eco-source eco-synth eco-stage
+
+eco-source: $(ECO_SOURCE)/inputs.md5
+$(ECO_SOURCE)/inputs.md5: $(ECO_PATCH) $(wildcard rtl/*.sv model/*.sv tb/*.sv) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; exit 0; fi; \
+	echo "eco: applying $(ECO_PATCH)"; \
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb; \
+	cp -r rtl model tb $(ECO_SOURCE)/; \
+	patch -p1 --quiet --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH) \
+	  || { rm -f $@.new; echo "eco: the patch does not apply"; exit 1; }; \
+	mv $@.new $@
+
+eco-synth: eco-source
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+
+eco_inputs = $(RELEASE_BUILD)/final/$(DESIGN).odb $(ECO_SDC) $(common_inputs) flow/eco.tcl
+eco_config := COMMON|ROUTING|FINAL
+
+$(ECO_BUILD)/final/inputs.md5: $(eco_inputs) FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
+	  awk -v want='$(eco_config)' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
+	  echo '$(PNR)' | md5sum | sed 's/-$$/command/'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+
+$(ECO_BUILD)/final/$(DESIGN).odb: $(ECO_BUILD)/final/inputs.md5
+	@echo "eco: running"
+	@start=$$(date +%s); \
+	BUILD=$(ECO_BUILD) STAGE=final START_DB=$(RELEASE_BUILD)/final/$(DESIGN).odb THREADS=$(THREADS) \
+	  SDC_FILE=$(ECO_SDC) PNR_SETUP=$(PNR_SETUP) $(PNR) flow/eco.tcl > $(ECO_BUILD)/final/eco.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_BUILD)/final/eco.log; echo "eco: failed, see $(ECO_BUILD)/final/eco.log"; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(ECO_BUILD)/final/elapsed_s; \
+	echo "eco: done in $$(cat $(ECO_BUILD)/final/elapsed_s) s"
+
+.PRECIOUS: $(ECO_BUILD)/final/inputs.md5 $(ECO_BUILD)/final/$(DESIGN).odb
+
+# The GDS comes from the stream rule above, run on the ECO's build folder
+eco-stage: $(ECO_BUILD)/final/$(DESIGN).odb
+eco: final eco-source
+	@$(MAKE) --no-print-directory eco-stage BUILD=$(ECO_BUILD)
+	@$(MAKE) --no-print-directory $(ECO_BUILD)/final/$(DESIGN).gds BUILD=$(ECO_BUILD)
+	@md5sum $(RELEASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def
+
 # SIGN-OFF
 # make signoff builds every stage to GDS from the committed files, runs the whole sign-off and then
-# the project's own checks on the routed design.
+# the project's own checks on the routed design. RELEASE=1.1 (the default) signs off the ECO layout
+# with signoff/argun_evc_eco.toml, RELEASE=1.0 the released layout with signoff/argun_evc.toml.
+RELEASE ?= 1.1
 SIGNOFF_OWN := check-floorplan check-xprop check-scan check-clocks
 # Sign-off's own parallelism does not touch the layout, so it may differ from THREADS.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff: final
+.PHONY: signoff signoff-1.0 signoff-1.1
+signoff: signoff-$(RELEASE)
+
+signoff-1.0: final
+	@md5sum $(RELEASE_BUILD)/final/$(DESIGN).def
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final CLOCK_STAGE=final \
 	    CLOCK_SPEF_DIR=build/signoff/$(DESIGN)/parasitics THREADS=$(THREADS) || status=1; \
+	done; \
+	exit $$status
+
+# The own checks read the ECO layout, the patched RTL and the chains that release 1.0 stitched
+ECO_CHECKS := BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) PLACED_DEF=$(ECO_BUILD)/final/$(DESIGN).def \
+  CHAINS=$(RELEASE_BUILD)/place/chains.txt SCAN_CHAINS=$(RELEASE_BUILD)/place/chains.txt \
+  SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/$(DESIGN)_eco/parasitics \
+  XCHECK_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v SDC=$(ECO_SDC)
+
+signoff-1.1: eco eco-synth
+	@status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
 

@@ -37,7 +37,7 @@ check-scan-bad: $(BUILD)/place/$(DESIGN).odb tests/cases/scan_swapped_scan_data.
 	  || { echo "the shift failed, but not on the broken chain"; tail $(CHECKS_DIR)/scan/bad.log; exit 1; }
 
 # UNKNOWN OUTPUTS AFTER RESET
-XCHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 XCHECK_NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 check-xprop: $(XCHECK_RTL) $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv
