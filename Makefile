@@ -261,6 +261,13 @@ $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/inputs.md5
 	  || { rm -f $(HANDOFF)/$(DESIGN)_$*.lib $(HANDOFF)/$(DESIGN)_$*.spef; tail -20 $(HANDOFF)/$*.log; exit 1; }; \
 	echo "handoff: $* corner done in $$(( $$(date +%s) - start )) s"
 
+# ECO PICTURE
+# The routed ECO layout from its GDS, with the cells that the ECO added marked
+.PHONY: picture-eco
+picture-eco: eco
+	klayout -zz -r flow/picture_eco.py -rd gds_file=$(ECO_BUILD)/final/$(DESIGN).gds \
+	  -rd def_file=$(ECO_BUILD)/final/$(DESIGN).def -rd png_file=doc/layout_eco.png -rd width=900 -rd marker_um=6
+
 # ROUTED PICTURE
 .PHONY: picture-routed
 picture-routed: $(BUILD)/final/$(DESIGN).odb
