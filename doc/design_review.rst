@@ -319,3 +319,88 @@ interface, and the reset and FIFO RTL (P1 to P5).
      - Kept. Whichever copy falls first, no record is popped or offered in that cycle, and both
        clear before the port reopens.
      - soft_reset and port_reset, tx reset cases
+
+Review of the span and size guard
+---------------------------------
+
+Release 1.1 adds the span and size guard of the cluster table (specification, section "Span and
+size guard"). A reviewer with no part in it read only the requirements and the changed sections of
+the specification and interface, and worked cases through them (G1 to G8). The specification
+reviewed here still stopped entries at 64 hits with one empty cycle. The guard as released stops
+at 63 hits (G5) with two empty cycles, one more than the reviewed text, because the empty column
+range of a stopped entry is written one cycle after its last hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - A compact cluster of 70 hits of 800 each (sum 56,000) with E_LOW = 52,000 and E_HIGH =
+       60,000 was one accepted record in release 1.0. The guard splits it into 64 hits (51,200)
+       and 6 hits (4,800), both below the window, so the event is lost.
+     - moderate
+     - Kept and stated. The count bound keeps every record's sums and size exact, and an
+       electron in the energy range of the matrix covers a few pixels, far below 63. The
+       specification states the split and its effect on the energy window.
+     - energy: the 100-hit cluster comes out as parts of 63 and 37 hits, compared with the model
+   * - G2
+     - A 65-hit cluster with one late hit H. When H comes before the last on-time hit P the
+       parts are 63 on-time hits with H and {P}, when it comes after, 64 on-time hits and {H}.
+       The parts' energy, toa and entry point follow the clock phases, and the specification still
+       called such traffic free of order-dependent cases.
+     - moderate
+     - The split of a cluster of more than 63 hits is listed as an order-dependent case, and
+       order-free traffic is limited to clusters of at most 63 hits.
+     - bench compares records with the model only for order-free traffic
+   * - G3
+     - A stopped entry with the oldest ``tmin`` in a full table is evicted. One section counted it
+       in ``EVICTIONS``, the counter table said a stopped entry is not counted.
+     - moderate
+     - ``EVICTIONS`` counts every close by eviction, stopped entries included, and never a stop
+       itself. Records of stopped entries carry the split flag. No counter was added, because it
+       would change the register map and add registers to the released layout.
+     - order: hot-pixel phase, split flags compared with the model
+   * - G4
+     - TW of 8,000: a hit joins an entry whose page difference is 1, so the entry is not near,
+       and stops it. The next hit, matched in the same cycle against the held hit, also joins, and
+       the span reaches 32,191 counts. The text called TW of 2,048 and more outside the
+       specification but gave no outcome.
+     - moderate
+     - The outcome is stated: the register takes such values, an entry may take up to two hits
+       after it has stopped, and the ToA order may no longer hold. The register keeps its 16
+       bits, because narrowing it changes the register map of a released block.
+     - none, outside the specification
+   * - G5
+     - A 64-hit entry is sent with size 63, so hits at the ports no longer equal the record sizes
+       plus ``REJECTED_HITS``, and "every hit goes into exactly one record" cannot be checked from
+       the records.
+     - moderate
+     - The entry stops at 63 hits, and near is 61. Size then never saturates and equals the
+       count, and the conservation check holds exactly.
+     - order: hot-pixel phase, conservation and records of 63 hits
+   * - G6
+     - The empty cycle costs throughput, and the text did not say on which state near is judged,
+       so its cycle count could not be predicted.
+     - minor
+     - Near is judged on the entry as stored when the hit is matched, and the cost is stated:
+       two empty cycles for each hit into a near entry, at most six for each 63 hits of a hot
+       pixel. Traffic with small clusters never meets them.
+     - workload: 100 Mhit/s unchanged
+   * - G7
+     - Hits every 2,000 counts from toa 0: the hit at 18,000 stops the entry, a span of 18,000,
+       above the stated 12,289 to 16,384. A part outside the energy window is rejected, so "exactly
+       one record" was wrong for it.
+     - minor
+     - The text gives 12,289 to 16,383 + TW counts, and "exactly one cluster, which the
+       classifier sends as a record or rejects".
+     - order: hot-pixel phase at a wide TW
+   * - G8
+     - The eviction paragraph still named the evicted flag, which the interface now calls split.
+     - minor
+     - Renamed.
+     - none, text
