@@ -126,3 +126,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set cell_gds [list $platform_dir/gds/sg13g2_stdcell.gds $sram_dir/gds/$sram_1p.gds $sram_dir/gds/$sram_2p.gds]
 set layer_map $platform_dir/sg13g2.map
+
+# ECO
+# Release 1.1 adds cells to release 1.0's final database. Its paths through new cells read about
+# 0.35 ns better here than in sign-off, whose slow corner takes the maximum RC, and every start
+# path has more than 1.2 ns of slack.
+set eco_setup_margin 0.9

@@ -81,27 +81,22 @@ proc tap {register pin} {
   return $net
 }
 
-# Bits [15:12] of two ToA values in, the borrow chain of their difference out, one
-# bit at a time: page_difference returns the nets of difference bits low to high.
+# Bits [15:12] of two ToA values in, the bits of their difference out, low to high. Where the two
+# bits differ the borrow out is the early one's bit, else the borrow in.
 proc page_difference {prefix late early} {
   set borrow [new_net ${prefix}_borrow1]
   gate sg13g2_nor2b_1 ${prefix}_borrow1 [list A [lindex $late 0] B_N [lindex $early 0] Y $borrow]
   set bits [list {}]
   for {set bit 1} {$bit < 4} {incr bit} {
-    set a [lindex $late $bit]
-    set b [lindex $early $bit]
     set half [new_net ${prefix}_half$bit]
     set difference [new_net ${prefix}_difference$bit]
-    gate sg13g2_xor2_1 ${prefix}_half$bit [list A $a B $b X $half]
+    gate sg13g2_xor2_1 ${prefix}_half$bit [list A [lindex $late $bit] B [lindex $early $bit] X $half]
     gate sg13g2_xor2_1 ${prefix}_difference$bit [list A $half B $borrow X $difference]
     lappend bits $difference
     if {$bit < 3} {
-      set generate [new_net ${prefix}_generate$bit]
-      set propagate [new_net ${prefix}_propagate$bit]
       set next [new_net ${prefix}_borrow[expr {$bit + 1}]]
-      gate sg13g2_nor2b_1 ${prefix}_generate$bit [list A $a B_N $b Y $generate]
-      gate sg13g2_nand2b_1 ${prefix}_propagate$bit [list A_N $b B $a Y $propagate]
-      gate sg13g2_a21o_1 ${prefix}_borrow[expr {$bit + 1}] [list A1 $borrow A2 $propagate B1 $generate X $next]
+      gate sg13g2_mux2_1 ${prefix}_borrow[expr {$bit + 1}] [list A0 $borrow A1 [lindex $early $bit] S $half \
+        X $next]
       set borrow $next
     }
   }
@@ -121,11 +116,15 @@ remove_fillers
 global_route -start_incremental
 
 # SHARED SIGNALS
+# One copy for each half of the table keeps the fanout within 8
 set update_valid [tap u_cluster.update_valid Q]
-set opening [new_net opening]
-gate sg13g2_and2_1 opening [list A $update_valid B [tap u_cluster.update_open Q] X $opening]
-set after_join [new_net after_join]
-gate sg13g2_nor2b_1 after_join [list A [tap u_cluster.beat_valid Q] B_N $update_valid Y $after_join]
+foreach half {0 1} {
+  set opening($half) [new_net opening$half]
+  gate sg13g2_and2_1 opening$half [list A $update_valid B [tap u_cluster.update_open Q] X $opening($half)]
+  set after_join($half) [new_net after_join$half]
+  gate sg13g2_nor2b_1 after_join$half [list A [tap u_cluster.beat_valid Q] B_N $update_valid \
+    Y $after_join($half)]
+}
 
 # ENTRY GUARDS
 # stopped: the entry holds 63 hits or spans four ToA pages. It empties the column range, unless the
@@ -134,6 +133,7 @@ gate sg13g2_nor2b_1 after_join [list A [tap u_cluster.beat_valid Q] B_N $update_
 set joins {}
 for {set entry 0} {$entry < 16} {incr entry} {
   set prefix guard$entry
+  set half [expr {$entry / 8}]
   set pages [page_difference $prefix [toa_pages $entry toa_max Q] [toa_pages $entry toa_min Q]]
   set full [tap "u_cluster.size_full\[$entry\]" Q]
 
@@ -158,17 +158,19 @@ for {set entry 0} {$entry < 16} {incr entry} {
   gate sg13g2_or4_1 ${prefix}_stopped [list A [lindex $pages 2] B [lindex $pages 3] C $full \
     D $count_stop X $stopped]
   set kept [new_net ${prefix}_kept]
-  gate sg13g2_nand2_1 ${prefix}_kept [list A $opening B [tap "u_cluster.update_select\[$entry\]" Q] \
-    Y $kept]
-  set empty [new_net ${prefix}_empty]
-  gate sg13g2_and2_1 ${prefix}_empty [list A $stopped B $kept X $empty]
+  gate sg13g2_nand2_1 ${prefix}_kept [list A $opening($half) \
+    B [tap "u_cluster.update_select\[$entry\]" Q] Y $kept]
 
-  # empty column range: cmin all ones, cmax all zeros
+  # empty column range: cmin all ones, cmax all zeros, each from its own copy of the enable
+  set empty_min [new_net ${prefix}_column_min_empty]
+  gate sg13g2_and2_1 ${prefix}_column_min_empty [list A $stopped B $kept X $empty_min]
+  set empty_max [new_net ${prefix}_column_max_empty]
+  gate sg13g2_and2_1 ${prefix}_column_max_empty [list A $stopped B $kept X $empty_max]
   for {set bit 0} {$bit < 7} {incr bit} {
     lassign [take_d "u_cluster.column_min\[$entry\]\[$bit\]" ${prefix}_column_min$bit] before after
-    gate sg13g2_or2_1 ${prefix}_column_min$bit [list A $before B $empty X $after]
+    gate sg13g2_or2_1 ${prefix}_column_min$bit [list A $before B $empty_min X $after]
     lassign [take_d "u_cluster.column_max\[$entry\]\[$bit\]" ${prefix}_column_max$bit] before after
-    gate sg13g2_nor2b_1 ${prefix}_column_max$bit [list A $empty B_N $before Y $after]
+    gate sg13g2_nor2b_1 ${prefix}_column_max$bit [list A $empty_max B_N $before Y $after]
   }
 
   # split flag
@@ -185,7 +187,7 @@ for {set entry 0} {$entry < 16} {incr entry} {
   # the entry is joined now (fold_select's D pin), or was joined last cycle and the beat after it
   # was held back
   set join [new_net ${prefix}_join]
-  gate sg13g2_a21o_1 ${prefix}_join [list A1 [tap "u_cluster.fold_select\[$entry\]" Q] A2 $after_join \
+  gate sg13g2_a21o_1 ${prefix}_join [list A1 [tap "u_cluster.fold_select\[$entry\]" Q] A2 $after_join($half) \
     B1 [tap "u_cluster.fold_select\[$entry\]" D] X $join]
   lappend joins $join $near
 }
@@ -208,7 +210,7 @@ foreach half {0 1} {
   lappend halves $net
 }
 set near_join [new_net near_join]
-gate sg13g2_or2_1 near_join [list A [lindex $halves 0] B [lindex $halves 1] X $near_join]
+gate sg13g2_or2_2 near_join [list A [lindex $halves 0] B [lindex $halves 1] X $near_join]
 
 set source_valid [new_net source_valid]
 gate sg13g2_or2_1 source_valid [list A [tap u_cluster.skid_valid Q] B [tap u_energy.energy_valid Q] \
@@ -218,7 +220,35 @@ gate sg13g2_a21o_1 skid_valid [list A1 $near_join A2 $source_valid B1 $before X 
 lassign [take_d u_cluster.beat_valid beat_valid] before after
 gate sg13g2_nor2b_1 beat_valid [list A $near_join B_N $before Y $after]
 
-puts "eco: [llength $new_insts] cells added, [dict size $touched] nets touched"
+# FANOUT
+# A register output that now drives more than the kit's limit of 8 gets a buffer for its new loads
+set tapped 0
+foreach net [dict values $touched] {
+  if {[string match eco1_* [$net getName]]} {
+    continue
+  }
+  set loads {}
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+      if {[string match eco1_* [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {$count > 8 && [llength $loads] > 0} {
+    set buffered [new_net fanout$tapped]
+    gate sg13g2_buf_1 fanout$tapped [list A $net X $buffered]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    incr tapped
+  }
+}
+
+puts "eco: [llength $new_insts] cells added, [dict size $touched] nets touched, $tapped register outputs buffered"
 global_connect
 
 # PLACEMENT
@@ -288,8 +318,8 @@ proc route_touched {} {
 route_touched
 
 # TIMING REPAIR
-# Start cells are not touched, so repair can only size the new cells or add buffers. The margins
-# are zero because the start layout met its own margins and only real misses are to be mended.
+# Start cells are not touched, so repair can only size the new cells or add buffers on their nets.
+# The setup margin reaches only the new paths, because every start path has more slack than it.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/routed.spef
@@ -303,7 +333,7 @@ foreach inst $new_insts {
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells eco1_*]
 set count [llength [$block getInsts]]
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
