@@ -142,7 +142,9 @@ ECO_BUILD := build/$(DESIGN)_eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCH := eco/$(DESIGN)_1.1.patch
 ECO_DESIGN := eco/design.json
-ECO_SDC := $(SDC)
+# Release 1.1's constraints narrow the chip reset's exceptions to the pins that their reasons name
+ECO_SDC := constraints/$(DESIGN)_eco.func.sdc
+ECO_SDC_MODES := $(wildcard constraints/$(DESIGN)_eco.*.sdc)
 .PHONY: eco eco-source eco-synth eco-stage
 
 eco-source: $(ECO_SOURCE)/inputs.md5
@@ -158,10 +160,10 @@ $(ECO_SOURCE)/inputs.md5: $(ECO_PATCH) $(wildcard rtl/*.sv model/*.sv tb/*.sv) F
 	mv $@.new $@
 
 eco-synth: eco-source
-	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN)
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) SYNTH_SDC=$(ECO_SDC)
 
 eco_inputs = $(RELEASE_BUILD)/final/$(DESIGN).odb $(ECO_SDC) $(common_inputs) flow/eco.tcl
-eco_config := COMMON|ROUTING|FINAL
+eco_config := COMMON|ROUTING|FINAL|ECO
 
 $(ECO_BUILD)/final/inputs.md5: $(eco_inputs) FORCE
 	@mkdir -p $(@D)
@@ -229,16 +231,28 @@ signoff-1.1: eco eco-synth
 # a session of its own, because with several corners loaded a view takes the slow clock-to-output.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_SDC := $(wildcard constraints/$(DESIGN).*.sdc)
+HANDOFF_SDC ?= $(wildcard constraints/$(DESIGN).*.sdc)
 handoff_inputs = $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v \
   $(HANDOFF_SDC) $(common_inputs) flow/handoff.tcl flow/abstract.tcl
 handoff_config := COMMON|FINAL
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
   $(patsubst constraints/%,$(HANDOFF)/%,$(HANDOFF_SDC))
-.PHONY: handoff
+.PHONY: handoff handoff-views handoff-1.0 handoff-1.1
 
-handoff: $(HANDOFF_FILES)
+# RELEASE selects the layout as for make signoff
+handoff: handoff-$(RELEASE)
+handoff-1.0: handoff-views
+ECO_HANDOFF = BUILD=$(ECO_BUILD) SDC=$(ECO_SDC) HANDOFF_SDC="$(ECO_SDC_MODES)"
+handoff-1.1: eco
+	@$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF)
+
+# The hand-off views check of the ECO layout's views
+.PHONY: check-handoff-1.1
+check-handoff-1.1: handoff-1.1
+	@$(MAKE) --no-print-directory check-handoff $(ECO_HANDOFF)
+
+handoff-views: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
 
 $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v: $(HANDOFF)/$(DESIGN).%: $(HANDOFF)/inputs.md5

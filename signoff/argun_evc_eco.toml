@@ -7,13 +7,14 @@ def = "build/argun_evc_eco/final/argun_evc.def"
 gds = "build/argun_evc_eco/final/argun_evc.gds"
 
 # MODES
+# The chip reset's exceptions are narrowed to the pins that their reasons name
 [[mode]]
 name = "func"
-sdc = ["constraints/argun_evc.func.sdc"]
+sdc = ["constraints/argun_evc_eco.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/argun_evc.shift.sdc"]
+sdc = ["constraints/argun_evc_eco.shift.sdc"]
 
 # RELEASE 1.0 LAYOUT
 # The ECO adds the cluster table's span and size guard to release 1.0's routed database. Only
@@ -24,13 +25,15 @@ start = "build/argun_evc/final/argun_evc.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # ECO TARGETS
-# Set from the patch before the run. The guard of one entry is 39 cells: a 4-bit borrow chain of 13,
-# 5 for the hit count, 14 for the empty column range, and 7 for stop, near, flag and join. Sixteen
-# entries and 16 shared cells of the empty-cycle logic give 640. Fill is not counted.
+# Set from the patch before the run. The guard of one entry is 36 cells: 9 for the page difference,
+# 5 for the hit count, 16 for the empty column range and its two enables, and 6 for stop, near,
+# flag and join. Sixteen entries and 18 shared cells of the empty-cycle logic give 594. Fill is not
+# counted.
 [[goal]]
 figure = "cells_added"
 max = 700
-# the 640 cells of the patch and up to 60 buffers or delay cells from timing repair
+# the 594 cells of the patch, a buffer for each register output that the new loads take past the
+# fanout limit of 8, and up to 60 buffers or sized cells from timing repair of the new paths
 
 [[goal]]
 figure = "cells_removed"
