@@ -11,7 +11,8 @@ SDC ?= constraints/$(DESIGN).func.sdc
 OPENROAD ?= openroad -no_init -no_splash -exit
 
 .DEFAULT_GOAL := place
-.PHONY: floorplan pdn place cts route final early picture check-floorplan check-floorplan-bad FORCE
+.PHONY: floorplan pdn place cts route final early picture check-floorplan check-floorplan-bad \
+  check-floorplan-wire-bad FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -91,6 +92,19 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb tests/cases/floorplan_wrong_or
 	  echo "bad input passed the floorplan check"; exit 1; fi
 	@grep "MISS.*orientation" $(BUILD)/check/wrong_orientation.log \
 	  || { echo "the check failed, but not on the orientation"; tail $(BUILD)/check/wrong_orientation.log; exit 1; }
+
+# A routed layout with one signal segment moved to TopMetal1 must fail the check
+ROUTED_DEF ?= $(BUILD)/final/$(DESIGN).def
+BAD_WIRE_DEF := $(BUILD)/check/wire_on_topmetal.def
+check-floorplan-wire-bad: $(ROUTED_DEF) tests/cases/floorplan_wire_on_topmetal.awk
+	@mkdir -p $(dir $(BAD_WIRE_DEF))
+	awk -f tests/cases/floorplan_wire_on_topmetal.awk $(ROUTED_DEF) > $(BAD_WIRE_DEF)
+	@if cmp -s $(ROUTED_DEF) $(BAD_WIRE_DEF); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if DEF=$(BAD_WIRE_DEF) CHAINS=$(CHAINS) SDC_FILE=$(SDC) $(PNR) checks/check_floorplan.tcl \
+	    > $(BUILD)/check/wire_on_topmetal.log 2>&1; then \
+	  echo "bad input passed the floorplan check"; exit 1; fi
+	@grep "MISS.*signal wires" $(BUILD)/check/wire_on_topmetal.log \
+	  || { echo "the check failed, but not on the wires"; tail $(BUILD)/check/wire_on_topmetal.log; exit 1; }
 
 # EARLY SIGN-OFF
 early: $(BUILD)/place/$(DESIGN).odb
@@ -212,7 +226,9 @@ signoff-1.0: final
 	done; \
 	exit $$status
 
-# The own checks read the ECO layout, the patched RTL and the chains that release 1.0 stitched
+# The own checks read the ECO layout, the patched RTL and the chains that release 1.0 stitched. The
+# floorplan check reads the routed DEF, so its routing layers check meets real wires, and a bad
+# input shows that it fails on a wire above Metal5.
 ECO_CHECKS := BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) PLACED_DEF=$(ECO_BUILD)/final/$(DESIGN).def \
   CHAINS=$(RELEASE_BUILD)/place/chains.txt SCAN_CHAINS=$(RELEASE_BUILD)/place/chains.txt \
   SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/$(DESIGN)_eco/parasitics \
@@ -221,7 +237,7 @@ ECO_CHECKS := BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) PLACED_DEF=$(ECO_BUIL
 signoff-1.1: eco eco-synth
 	@status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_OWN); do \
+	for check in $(SIGNOFF_OWN) check-floorplan-wire-bad; do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status

@@ -346,17 +346,22 @@ proc run_checks {} {
     {[join [lrange $faults 0 9] {; }]}
 
   # ROUTING LAYERS
+  # A placed DEF has no signal wires. In a routed one every path, junction and via of a signal net is
+  # decoded with the layer that it lies on.
   set high_wires 0
+  set layer_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL" && ![$net isSpecial]} {
-      foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-          continue
-        }
-        if {[lsearch -exact $allowed_signal_layers [[$shape getTechLayer] getName]] < 0} {
-          incr high_wires
-        }
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {[lsearch -exact $layer_codes $code] >= 0
+          && [lsearch -exact $allowed_signal_layers [[$decoder getLayer] getName]] < 0} {
+        incr high_wires
       }
     }
   }
