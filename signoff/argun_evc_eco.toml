@@ -53,6 +53,6 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1800
-# 1,175 nets gain or lose a pin, as the ECO stage counts them: the new cells' own nets, the nets of
+# 1,132 nets gain or lose a pin, as the ECO stage counts them: the new cells' own nets, the nets of
 # the 242 D pins that move to a new cell, and the register outputs and D-pin nets that the new cells
-# read. The router may move up to half as many again around them.
+# read. The router may move up to 60% as many again around them.
