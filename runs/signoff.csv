@@ -14,3 +14,18 @@ argun_evc,setup_slack_ns,1.29679
 argun_evc,synth_cells,64194
 argun_evc,timed_endpoints,73088
 argun_evc,wire_length_um,5.92449e+06
+argun_evc_eco,bench_event_rate_mevents,62.5
+argun_evc_eco,bench_hit_rate_mhits,100
+argun_evc_eco,cell_area_um2,1.35001e+06
+argun_evc_eco,core_area_um2,6.92701e+06
+argun_evc_eco,die_area_um2,7.02687e+06
+argun_evc_eco,excepted_endpoints,25592
+argun_evc_eco,exceptions,36
+argun_evc_eco,hold_slack_ns,0.048802
+argun_evc_eco,max_delays_ns,70.5
+argun_evc_eco,period_ns,10
+argun_evc_eco,power_mw,30.1742
+argun_evc_eco,setup_slack_ns,0.644878
+argun_evc_eco,synth_cells,65424
+argun_evc_eco,timed_endpoints,73076
+argun_evc_eco,wire_length_um,6.04059e+06
