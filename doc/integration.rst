@@ -137,7 +137,9 @@ TopMetal1 pins adds to it, and the chip top keeps that share within its budget.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database into ``build/argun_evc/handoff/``:
+``make handoff`` builds the views of the current release, 1.1, from the ECO's final database into
+``build/argun_evc_eco/handoff/`` (``make handoff RELEASE=1.0`` builds release 1.0's into
+``build/argun_evc/handoff/``):
 
 * the GDS, with the kit's cells merged in (``argun_evc.gds``),
 * the netlist of the final database (``argun_evc.v``),
@@ -146,13 +148,20 @@ Hand-off views
   ``argun_evc_typical.lib``, ``argun_evc_fast.lib``),
 * the SPEF of each corner (``argun_evc_slow.spef``, ``argun_evc_typical.spef``,
   ``argun_evc_fast.spef``),
-* the SDC of both modes (``argun_evc.func.sdc``, ``argun_evc.shift.sdc``).
+* the SDC of both modes (``argun_evc_eco.func.sdc`` and ``argun_evc_eco.shift.sdc`` for release
+  1.1, ``argun_evc.func.sdc`` and ``argun_evc.shift.sdc`` for release 1.0).
 
 Each corner's Liberty and SPEF are written in a session of their own, because with several corners
 loaded a timing model takes the slow corner's clock-to-output. The models are written from the
 ``func`` constraints without the input driving cell, so that the chip's own driver is counted once.
-The slow and fast SPEF scale the nominal extraction's capacitance by 1.12 and 0.88. The run record
-"Hand-off views" lists the views of the current layout and each corner's slack.
+The slow and fast SPEF scale the nominal extraction's capacitance by 1.12 and 0.88. The run records
+"Hand-off views" (release 1.0) and "Release 1.1" list the views and each corner's slack.
+
+Release 1.1 keeps release 1.0's outline, pins, supply pins and clock tree, so the LEF abstract is
+unchanged and only the netlist, GDS, timing models and SPEF are new. The chip top sees two changes.
+Record bit 63 is now named ``split`` and is set also for a cluster that the span and size guard
+stopped. ``CLUSTER_WINDOW`` must stay at or below 2,047 counts for the guard to hold (*Argun-EVC
+interface*, section "Core registers and counters").
 
 Reset and clock-stop sequence
 -----------------------------
@@ -170,8 +179,8 @@ the hit ports closed, until the gate first opens.
 
 **Calibration load.** Read ``ID`` (0x45564301), then send one WRITE_CAL per pixel in use, at index
 ``{row[5:0], column}``. Each access opens the root gate for itself. 8,192 words take 66 ms. Check
-that STATUS ``overrun`` is 0, then write ``E_LOW``, ``E_HIGH`` and ``CLUSTER_WINDOW``. Reload after
-every chip reset. Calibration and core registers survive core soft resets.
+that STATUS ``overrun`` is 0, then write ``E_LOW``, ``E_HIGH`` and ``CLUSTER_WINDOW`` (at most
+2,047). Reload after every chip reset. Calibration and core registers survive core soft resets.
 
 **Frame start.** Write ``CTRL`` = 0x01. The core leaves reset at the second gated edge, and the hit
 ports open about 7 ``clk_core`` plus 3 ``clk_ro`` cycles later. Start ``clk_tx``, then open the
