@@ -179,6 +179,6 @@ on the first version of the patch, which stopped at 64 hits. Coverage 100% of li
 Not run
 -------
 
-The DRC and LVS decks, gate simulation and the whole sign-off ran only in the release runs (run
-record "Release 1.1"). The stage's incremental route was not compared with a full route of the
-same netlist.
+The runs above left out the DRC and LVS decks and gate simulation, which ran in the two release
+runs (run record "Release 1.1", both SIGNOFF PASS). The stage's incremental route was not compared
+with a full route of the same netlist.

@@ -20,3 +20,6 @@ release_bars,2026-12-22,acaeac2,signoff,1.297,0.000,0.050,0,0,1343356
 eco_stop_from_d_pins,2026-12-23,uncommitted,eco,-0.733,-64.064,0.070,,0,
 eco_first_signoff,2026-12-23,c9a0237,eco,0.292,0.000,0.049,0,,1350113
 eco_fanout_repair,2026-12-23,decf6ee,eco,0.645,0.000,0.049,0,,1350006
+release_1.1_signoff,2026-12-23,2631068,signoff,0.645,0.000,0.049,0,0,1350006
+release_1.1_bars,2026-12-23,2631068,signoff,0.645,0.000,0.049,0,0,1350006
+handoff_release_1.1,2026-12-23,2631068,handoff,0.612,0.000,0.039,,,
