@@ -77,14 +77,14 @@ Clocks and port budgets
 The chip top balances its clock distribution against the block's insertion delay, which is the
 delay from the clock pin to the registers. The block's budget is 3.0 ns on ``clk_core`` and 2.7 ns
 on the other three, with 0.7 ns of skew. The figures below are those of the signed-off layout of
-release 1.0, from the own clock-tree check on sign-off's extracted parasitics (run record "Ports
-closed under reset").
+release 1.1, from the own clock-tree check on sign-off's extracted parasitics (run record "Release
+1.1"). The ECO kept release 1.0's tree, whose figures differ by at most 16 ps.
 
 =========  ===============  ==================  ==================
 clock      period           slow, min to max    fast, min to max
 =========  ===============  ==================  ==================
-clk_core   10.0 ns          1.63 to 2.08 ns     0.72 to 0.88 ns
-clk_ro     12.5 ns          1.50 to 1.69 ns     0.65 to 0.78 ns
+clk_core   10.0 ns          1.64 to 2.10 ns     0.72 to 0.89 ns
+clk_ro     12.5 ns          1.51 to 1.69 ns     0.65 to 0.78 ns
 clk_tx     8.0 ns           0.89 to 0.92 ns     0.39 to 0.40 ns
 clk_cfg    100.0 ns         0.82 to 0.84 ns     0.36 to 0.37 ns
 =========  ===============  ==================  ==================

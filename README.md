@@ -7,33 +7,45 @@ sends one 64-bit record for each electron whose energy lies inside the window. I
 in IHP SG13G2 with ten SRAMs, at a 100 MHz core clock and three asynchronous clocks (hit readout,
 serializer and configuration ring).
 
-![Routed layout](doc/layout_routed.png)
+![Routed layout of release 1.1](doc/layout_eco.png)
 
-The routed layout, 4,578.72 x 1,534.68 um. The eight calibration SRAMs and the two reorder SRAMs
-stand in the two macro rows, hit ports on the north edge and the serializer, ring, clocks and
-resets on the south edge.
+The routed layout of release 1.1, 4,578.72 x 1,534.68 um, drawn with Metal2 and Metal3, with the
+610 cells of the ECO marked in red in the cluster table. The eight calibration SRAMs and the two
+reorder SRAMs stand in the two macro rows, hit ports on the north edge and the serializer, ring,
+clocks and resets on the south edge.
 
 ## Status
 
-Release 1.0 is commit acaeac2. On that commit the whole sign-off (`make signoff` on a clean
-clone, with the project's own checks after it) gives **SIGNOFF PASS**, and the release run
-(`signoff run signoff/argun_evc.toml --release`, 25 min) gives **SIGNOFF PASS** as well, with
-nothing on the pending list (run record "Release 1.0"). Every check passed in both modes at the
-slow, typical and fast corners, DRC with the kit's extra rules and LVS included, and the recorded
-figures matched. The hand-off views come from the same layout (run record "Hand-off views").
-Later commits change only documents and run records.
+Release 1.1 is commit 2631068. It adds the cluster table's span and size guard to release
+1.0 as a functional ECO: an entry stops taking hits at 63 hits or when its ToA span covers four
+4,096-count pages, so a hot pixel no longer keeps one cluster open past half the ToA range
+(specification, "Span and size guard"). The RTL, model and bench change is the patch
+`eco/argun_evc_1.1.patch`, which make applies to a copy under `build/`. The layout change is the
+scripted stage `flow/eco.tcl`, which adds 610 cells to release 1.0's routed database and moves
+none (run record "ECO of release 1.1"). On the release commit:
 
-The port reset change is closed: every reset behind a port now closes it at once, also with the
-port's clock stopped, and the port reopens on its own clock (run record "Ports closed under
-reset"). Its recording sign-off at commit a31cfd2 gave SIGNOFF PASS and renewed
-`runs/signoff.csv`. The findings of that change and of its independent review are in the design
-review, section "Review of the ports under reset". Nothing is open apart from the weaknesses
-below.
+- `make signoff THREADS=4 SIGNOFF_JOBS=8` on a clean clone rebuilt release 1.0's layout (routed
+  DEF 8f82caab99daf6175f62147e0851ac44, as released), applied the ECO, and gave **SIGNOFF PASS**
+  for `signoff/argun_evc_eco.toml` in 1 h 26 min, with the project's own checks passing on the
+  ECO layout.
+- `signoff run signoff/argun_evc_eco.toml --release` on a second clean clone gave **SIGNOFF PASS**
+  in 28 min including the flow, with nothing on the pending list.
+
+Both are in the run record "Release 1.1". The same release also narrows the chip reset's timing
+exceptions to the pins that their reasons name, in release 1.1's own constraints (run record
+"Excepted endpoints"), and renames the make target of the equivalence check to `equivalence`.
+
+Release 1.0 is commit acaeac2 and stays buildable: `make final` rebuilds its routed database from
+its unchanged RTL, constraints and scripts, and `make signoff RELEASE=1.0` runs its own sign-off
+(run record "Release 1.0", SIGNOFF PASS in 1 h 20 min).
 
 Known weaknesses, listed and not fixed:
 
-- A pixel that fires more often than the cluster window keeps its entry open, and its ToA span can
-  pass half the range, where the modular time order no longer holds. The RTL has no guard.
+- A cluster of more than 63 hits is split at its 63rd hit in arrival order. Its parts are
+  classified one by one and flagged split, so an electron spread over more than 63 pixels can be
+  sent as several records or rejected (design review G1, G2).
+- `CLUSTER_WINDOW` above 2,047 counts is outside the specification: the register takes it, but the
+  guard may then let two more hits into a stopped entry (design review G4).
 - Two mutants survive with no test that could catch them: the access address reload while the
   request is high rewrites the held value, and a divider stage's coordinate without reset moves
   only beside a cleared valid bit.
@@ -43,47 +55,52 @@ Known weaknesses, listed and not fixed:
   undefined, so the chip top asserts resets only while the ports are idle or their clocks stopped
   (integration notes, "Reset and clock-stop sequence").
 
+The hot pixel's unbounded ToA span, listed for release 1.0, is closed by release 1.1.
+
 The design is flat, so flat timing across a hierarchy has nothing to judge. The outline was frozen
-at RTL freeze and is held by the flow's configuration. After the freeze an RTL change needs a
-reason from a report, a review or a failing test.
+at RTL freeze and is held by the flow's configuration, and the ECO keeps ports, pins, outline,
+clock tree and placement as released.
 
 ## Targets and results
 
-Figures come from the release sign-off at commit acaeac2 (`make signoff`, whose layout is the
-same as that of the recording run at a31cfd2) unless the run column says otherwise. Runs are
-recorded in `runs/` and listed in `runs/runs.csv`.
+Figures come from release 1.1's sign-off at commit 2631068 (`make signoff` on a clean clone, the
+same layout and figures as the release run) unless the run column says otherwise. Runs are recorded
+in `runs/` and listed in `runs/runs.csv`; release 1.0's figures are in the run record "Release 1.0".
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func, slow corner with OCV | >= 0 | +1.297 ns | release sign-off |
-| hold, func, slow / fast corner | >= 0 | +0.271 / +0.050 ns | release sign-off |
-| setup, shift, slow corner | >= 0 | +21.032 ns | release sign-off |
-| hold, shift, slow / fast corner | >= 0 | +0.271 / +0.050 ns | release sign-off |
-| recovery, slow / fast corner | >= 0 | +1.744 / +6.500 ns | release sign-off |
-| removal, slow / fast corner | >= 0 | +0.633 / +0.190 ns | release sign-off |
-| minimum pulse width, every clock pin with the gated core clock, slow / fast | >= 0 | +3.768 / +3.909 ns | release sign-off |
-| hit port inputs, ready output (clk_ro) | 5.6 ns in, 5.0 ns out | met, no failing port path | release sign-off |
-| serializer outputs, ready input (clk_tx) | 4.0 ns out, 3.6 ns in | met, worst `evt_valid` output +1.625 ns | release sign-off |
-| ring (clk_cfg) | 40 ns each way | met, no failing port path | release sign-off |
-| skew within each domain | 0.7 ns | clk_core 0.448, clk_ro 0.183, clk_tx 0.032, clk_cfg 0.022 ns (slow, extracted) | own clock check after the release sign-off |
-| insertion delay, clk_core | 3.0 ns | 2.080 ns (slow, extracted) | own clock check after the release sign-off |
-| insertion delay, other clocks | 2.7 ns | clk_ro 1.687, clk_tx 0.924, clk_cfg 0.837 ns | own clock check after the release sign-off |
-| utilization at RTL freeze | 56% | 56.1% at the floorplan, 57.1% placed | own floorplan check after the release sign-off |
-| static IR drop per rail | 3% | 0.05% (0.64 mV) | release sign-off |
-| hit throughput | 100 Mhit/s | 100.0 Mhit/s | release sign-off, bench workload run |
-| event throughput | 62.5 Mevent/s | 62.5 Mevent/s | release sign-off, bench workload run |
+| setup, func, slow corner with OCV | >= 0 | +0.645 ns (release 1.0: +1.297), the ECO's empty-cycle path | release 1.1 sign-off |
+| hold, func, slow / fast corner | >= 0 | +0.271 / +0.049 ns | release 1.1 sign-off |
+| setup, shift, slow corner | >= 0 | +21.032 ns | release 1.1 sign-off |
+| hold, shift, slow / fast corner | >= 0 | +0.271 / +0.049 ns | release 1.1 sign-off |
+| recovery, slow / fast corner | >= 0 | +1.731 / +6.500 ns | release 1.1 sign-off |
+| removal, slow / fast corner | >= 0 | +0.653 / +0.198 ns | release 1.1 sign-off |
+| minimum pulse width, every clock pin with the gated core clock, slow / fast | >= 0 | +3.768 / +3.909 ns | release 1.1 sign-off |
+| hit port inputs, ready output (clk_ro) | 5.6 ns in, 5.0 ns out | met, no failing port path | release 1.1 sign-off |
+| serializer outputs, ready input (clk_tx) | 4.0 ns out, 3.6 ns in | met, worst `evt_valid` output +1.625 ns | release 1.1 sign-off |
+| ring (clk_cfg) | 40 ns each way | met, no failing port path | release 1.1 sign-off |
+| skew within each domain | 0.7 ns | clk_core 0.458, clk_ro 0.182, clk_tx 0.032, clk_cfg 0.022 ns (slow, extracted) | own clock check after the release 1.1 sign-off |
+| insertion delay, clk_core | 3.0 ns | 2.096 ns (slow, extracted) | own clock check after the release 1.1 sign-off |
+| insertion delay, other clocks | 2.7 ns | clk_ro 1.688, clk_tx 0.924, clk_cfg 0.837 ns | own clock check after the release 1.1 sign-off |
+| utilization at RTL freeze | 56% | 56.1% at the floorplan (release 1.0), 57.6% after the ECO | own floorplan check after the release 1.1 sign-off |
+| static IR drop per rail | 3% | 0.05% (0.64 mV) | release 1.1 sign-off |
+| hit throughput | 100 Mhit/s | 100.0 Mhit/s | release 1.1 sign-off, bench workload run |
+| event throughput | 62.5 Mevent/s | 62.5 Mevent/s | release 1.1 sign-off, bench workload run |
 | stop and restart of clk_ro, clk_tx, clk_core | 100 each, nothing lost | passes | bench, ro_stop, tx_stop, core_stop |
 | restarted hit port ready | within 8 clk_ro cycles | passes, fourth edge at worst after a core reset, sixth after a chip reset | bench, ro_stop, port_reset |
 | no port transfer while the logic behind it is in reset | none | passes, each reset alone, clock running, stopped and restarted | bench, port_reset, soft_reset, chip_reset |
 | soft resets and chip reset in mid-traffic | access in the first cycle after | passes | bench, soft_reset, chip_reset, port_reset |
-| no control output unknown after reset | none | passes on RTL and netlist | own four-state check after the release sign-off |
-| scan shift through every chain | 8 chains | 8 chains, 2,805 shift cycles, routed netlist | own scan shift after the release sign-off |
-| coverage | 90% lines and branches | 100% lines, 100% branches | release sign-off |
-| mutants | 85% | 93% (28 of 30) | release sign-off |
-| DRC, LVS | clean | 0 markers with the kit's extra rules, clean | release sign-off |
-| die area | 7,030,000 um2 at most | 7,026,870 um2 | release sign-off |
-| cells | 64,000 planned | 64,194 after synthesis | release sign-off |
-| workload power, typical corner | none | 30.2 mW, 8.9 mW of it in the clock network | release sign-off |
+| hot pixel: ToA span and sums bounded | span below half the ToA range | stops at 63 hits or four pages, records compared with the model across a ToA wrap | bench, order (hot-pixel phase) |
+| no control output unknown after reset | none | passes on the patched RTL and the ECO netlist | own four-state check after the release 1.1 sign-off |
+| scan shift through every chain | 8 chains | 8 chains, 2,805 shift cycles, ECO netlist | own scan shift after the release 1.1 sign-off |
+| coverage | 90% lines and branches | 100% lines, 100% branches | release 1.1 sign-off |
+| mutants | 85% | 93% (28 of 30) | release 1.1 sign-off |
+| DRC, LVS | clean | 0 markers with the kit's extra rules, clean | release 1.1 sign-off |
+| die area | 7,030,000 um2 at most | 7,026,870 um2 | release 1.1 sign-off |
+| cells | 64,000 planned | 65,424 after synthesis of the patched RTL, 610 added to the layout | release 1.1 sign-off |
+| ECO: cells added / removed / resized / moved | at most 700 / 0 / 0 / 0 | 610 / 0 / 0 / 0 | release 1.1 sign-off, frozen |
+| ECO: nets rerouted | at most 1,800 | 1,611 | release 1.1 sign-off, frozen |
+| workload power, typical corner | none | 30.2 mW, 8.9 mW of it in the clock network | release 1.1 sign-off |
 
 The cell count is about twice the first estimate of about 31,000 cells, which left out the
 reorder buffer's page links and the cluster table's match logic. Fewer cluster entries lose
@@ -94,12 +111,20 @@ the kit are nominal only, so max and min RC are its capacitance scaled by 1.12 a
 
 ## Rebuilding
 
-From a clean checkout, with the tools below installed, `make final THREADS=4` builds every stage
-from synthesis to the routed database and the GDS in about 2 min 20 s, and the result is the same
-at the same thread count. `make signoff THREADS=4 SIGNOFF_JOBS=8` then adds the whole sign-off and
-the own checks, about 1 h 21 min in all, most of it in the DRC with the kit's extra rules.
-`make handoff THREADS=4` writes the hand-off views in under a minute. `build/` may be a link to a
-folder outside the checkout.
+Release 1.0: from a clean checkout, with the tools below installed, `make final THREADS=4` builds
+every stage from synthesis to the routed database and the GDS in about 2 min, and the result is the
+same at the same thread count (routed DEF 8f82caab99daf6175f62147e0851ac44).
+`make signoff RELEASE=1.0 THREADS=4 SIGNOFF_JOBS=8` adds release 1.0's whole sign-off and the own
+checks, about 1 h 21 min, and `make handoff RELEASE=1.0` writes its hand-off views.
+
+Release 1.1: `make eco THREADS=4` builds release 1.0's database as above, applies the patch in
+`eco/` to a copy of the RTL, model and bench, and runs the ECO stage on the final database, about
+20 s more (routed DEF eefae1896dfd746718c54c1389d23573). `make signoff THREADS=4 SIGNOFF_JOBS=8`
+adds the synthesis of the patched copy, the whole sign-off of `signoff/argun_evc_eco.toml` and the
+own checks on the ECO layout, about 1 h 26 min in all, most of it in the DRC with the kit's extra
+rules.
+`make handoff THREADS=4` writes release 1.1's hand-off views in about a minute, and
+`make check-handoff-1.1` checks them. `build/` may be a link to a folder outside the checkout.
 
 ## Tools
 
@@ -107,19 +132,21 @@ The project needs the installed sign-off command `signoff`, which alone signs th
 the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` names with
 their versions and steps; the own floorplan, clock-tree, scan-shift and four-state checks run on
 them too. Open tools do the rest: Verilator for the testbench inside sign-off, OpenROAD for the
-pictures, and KLayout for the GDS merge and the hand-off views check.
+pictures, and KLayout for the GDS merge, the ECO picture and the hand-off views check.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs: tool check, sign-off's lock, design, bench, coverage and mutants, synthesis and placement, equivalence of the placed netlist, early sign-off on the placed design, the floorplan and four-state checks and their bad-input runs |
-| `make final` | every stage to the routed database and the GDS |
-| `make signoff` | the flow to GDS, the whole sign-off, then the project's own checks; `SIGNOFF_JOBS` sets sign-off's job count apart from `THREADS`, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of both modes |
-| `make check-handoff` | the LEF abstract's outline and pins against the GDS and the frozen outline |
+| `make test` | the landing checks that CI runs: tool check, sign-off's lock, design, bench, coverage and mutants of release 1.0 and of the release 1.1 copy, synthesis and placement, equivalence of the placed netlist, early sign-off on the placed design, the floorplan and four-state checks and their bad-input runs |
+| `make final` | release 1.0: every stage to the routed database and the GDS |
+| `make eco`, `make eco-synth` | release 1.1: the patched copy and the ECO stage on release 1.0's final database, and the copy's synthesis |
+| `make signoff` | release 1.1 (or `RELEASE=1.0`): the flow to GDS, the whole sign-off, then the project's own checks; `SIGNOFF_JOBS` sets sign-off's job count apart from `THREADS`, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | release 1.1 (or `RELEASE=1.0`): GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of both modes |
+| `make check-handoff-1.1`, `make check-handoff` | the LEF abstract's outline and pins against the GDS and the frozen outline, for release 1.1 or 1.0 |
+| `make equivalence` | the placed netlist proved equal to the RTL |
 | `make check-scan SCAN_STAGE=final`, `make check-clocks CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/argun_evc/parasitics` | own scan shift and clock-tree checks, the latter on sign-off's extracted SPEF after `make signoff` (without it the wires are estimated and read about 0.5 ns long) |
-| `make picture`, `make picture-routed` | the layout pictures in `doc/` |
+| `make picture`, `make picture-routed`, `make picture-eco` | the layout pictures in `doc/`, the last with the ECO's cells marked |
 
 Each stage keeps a checksum list of its inputs and runs again only when their content changes.
 The thread count is part of that list, because results repeat exactly only at a fixed count.
@@ -130,11 +157,12 @@ The thread count is part of that list, because results repeat exactly only at a 
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `model/`, `tb/` | reference model and self-checking testbench |
-| `constraints/` | one SDC for each mode, `func` and `shift` |
+| `constraints/` | one SDC for each mode, `func` and `shift`, for release 1.0 (`argun_evc.*`) and 1.1 (`argun_evc_eco.*`) |
+| `eco/` | release 1.1's patch of the RTL, model and bench, and the design description of the patched copy |
 | `flow/` | the Tcl flow, one script a stage |
 | `checks/` | the project's own checks |
 | `tools/` | all that names the team's synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.0 and of the 1.1 ECO, their shared part, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | run table and run records |
 | `tests/cases/` | bad inputs for the own checks |
