@@ -65,6 +65,10 @@ layout groups of ``signoff/argun_evc_eco.toml`` at 24f3588):
      - unchanged
      - frozen
 
+The picture ``doc/layout_eco.png`` (``make picture-eco``) marks the 610 added cells in red. They
+lie in the cluster table's part of the channel, west of the centre, where the registers that they
+read and drive were placed for release 1.0.
+
 Fill is not counted by the check. The fill in the gaps that new cells took changes, and the rest
 keeps its names, since fill is named by row and site.
 
