@@ -562,6 +562,82 @@ opens the gate about three ungated cycles after its strobe and lets it close abo
 after the ring has seen the handshake finish. While the gate is open for an access the whole
 datapath runs, and a datapath that still holds hits moves on by those cycles.
 
+Register clock gates
+--------------------
+
+Release 1.2 adds a clock gate in front of each group of registers that holds its value in most
+cycles and is written under one enable. Each gate is an ``evc_clock_gate`` (``sg13g2_slgcp_1``)
+whose enable is exactly the group's write condition and whose test enable is ``test_mode``. The
+write condition also stays at the registers' data inputs, so a group behaves exactly as in release
+1.1 whether its gate is open or not. The gates only stop the clock of registers that would load
+their own value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 10 28
+
+   * - unit
+     - registers
+     - gates
+     - bits a gate
+     - enable
+   * - ``evc_async_fifo`` write side (four hit FIFOs on ``clk_ro``, event FIFO on the gated core clock)
+     - ``storage``, one word a gate
+     - 8 each
+     - 40 or 64
+     - ``accept`` and ``write_index`` of that word
+   * - ``evc_async_fifo`` read side (hit FIFOs on the gated core clock, event FIFO on ``clk_tx``)
+     - ``rd_data``
+     - 1 each
+     - 40 or 64
+     - ``load``
+   * - ``evc_reorder``
+     - ``page_link``, one page a gate
+     - 128
+     - 7
+     - ``link_select`` of that page
+   * - ``evc_reorder``
+     - ``bin_tail`` with ``bin_fill``, one bin a gate
+     - 64
+     - 10
+     - ``write_select`` of that bin
+   * - ``evc_reorder``
+     - ``bin_head``, one bin a gate
+     - 64
+     - 7
+     - an empty bin written, or a drained page left behind
+   * - ``evc_cluster``
+     - row and ToA range, sums, count and earliest pixel of an entry
+     - 16
+     - 156
+     - ``update_valid`` and the entry's ``update_select``
+   * - ``evc_cluster``
+     - column range of an entry
+     - 16
+     - 14
+     - the same, or a stopped entry that is not being opened
+
+That makes 333 gates in front of 6,720 of the 11,933 registers. The others stay on their
+domain's clock: control, pointers and flags, the pipelines of calibration, energy and classifier,
+the ring and the serializer.
+
+Every enable comes from flops of the gate's own clock, and for a hit FIFO's words also from the
+port's ``hitk_valid``, and must settle before the rising edge at the gate that it lets through. That
+is each gate's gating check, timed like any other path of its clock. The cluster table's enables
+come straight from the update stage's flops. The gates of the core datapath stand behind the root gate,
+which therefore still stops every core register, and the root gate, its wake-up and the core
+soft-reset sequence are those of release 1.1. A gate holds its enable while its clock is low, so
+a gate opens and closes only between whole pulses. A stopped clock stops at its gates too, and on
+restart the first edge passes a gate only if the enable that the gate holds asks for a write, which
+is the same edge that release 1.1's registers would have loaded on.
+
+Resets act on the registers behind a gate exactly as before, because the clear pins are not gated.
+In reset every enable is 0, so the first edge after a release loads nothing that release 1.1 would
+not load.
+
+In ``test_mode`` every gate is held open by its test enable, so the scan chains shift through the
+gated registers on every edge of their domain's clock.
+
 Resets
 ------
 
