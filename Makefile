@@ -121,7 +121,7 @@ include checks/checks.mk
 # LANDING CHECKS
 # make test runs every check that a landing must pass and ends on a line of passed and failed counts.
 TEST_STEPS := tools-check function synth place equivalence early check-floorplan check-floorplan-bad \
-  check-xprop check-xprop-bad eco-function
+  check-xprop check-xprop-bad eco-function lp-function
 .PHONY: test function eco-function $(TEST_STEPS)
 
 function:
@@ -204,16 +204,62 @@ eco: final eco-source
 	@$(MAKE) --no-print-directory $(ECO_BUILD)/final/$(DESIGN).gds BUILD=$(ECO_BUILD)
 	@md5sum $(RELEASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def
 
+# RELEASE 1.2 LOW POWER
+# Release 1.1's patched RTL gets clock gates on the storage that is written in few cycles, by a
+# second patch on a copy of it. The copy is synthesized and taken through scan, placement, clock
+# tree and routing anew into build/argun_evc_lp, with release 1.1's constraints and the same
+# flow scripts, while releases 1.0 and 1.1 stay as make builds them.
+LP_BUILD := build/$(DESIGN)_lp
+LP_SOURCE := $(LP_BUILD)/source
+LP_PATCH := eco/$(DESIGN)_1.2.patch
+LP_DESIGN := eco/design_lp.json
+LP_SDC := $(ECO_SDC)
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN) SDC=$(LP_SDC) \
+  SYNTH_SDC=$(LP_SDC) THREADS=$(THREADS)
+.PHONY: lp lp-source lp-synth lp-place lp-equivalence lp-function
+
+lp-source: eco-source
+	@$(MAKE) --no-print-directory $(LP_SOURCE)/inputs.md5
+
+$(LP_SOURCE)/inputs.md5: $(ECO_SOURCE)/inputs.md5 $(LP_PATCH) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; exit 0; fi; \
+	echo "lp: applying $(LP_PATCH)"; \
+	rm -rf $(LP_SOURCE)/rtl $(LP_SOURCE)/model $(LP_SOURCE)/tb; \
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb $(LP_SOURCE)/; \
+	patch -p1 --quiet --forward --no-backup-if-mismatch -d $(LP_SOURCE) < $(LP_PATCH) \
+	  || { rm -f $@.new; echo "lp: the patch does not apply"; exit 1; }; \
+	mv $@.new $@
+
+lp-synth: lp-source
+	@$(LP_MAKE) synth
+
+lp-place: lp-synth
+	@$(LP_MAKE) place
+
+lp-equivalence: lp-place
+	@$(LP_MAKE) equivalence
+
+lp: lp-synth
+	@$(LP_MAKE) final
+	@md5sum $(ECO_BUILD)/final/$(DESIGN).def $(LP_BUILD)/final/$(DESIGN).def
+
+# The function checks of release 1.2's configuration, on its patched RTL and release 1.1's bench
+lp-function: lp-source
+	signoff run signoff/$(DESIGN)_lp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/lp_function
+
 # SIGN-OFF
 # make signoff builds every stage to GDS from the committed files, runs the whole sign-off and then
 # the project's own checks on the routed design. RELEASE=1.1 (the default) signs off the ECO layout
 # with signoff/argun_evc_eco.toml, RELEASE=1.0 the released layout with signoff/argun_evc.toml.
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 SIGNOFF_OWN := check-floorplan check-xprop check-scan check-clocks
 # Sign-off's own parallelism does not touch the layout, so it may differ from THREADS.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
 signoff: signoff-$(RELEASE)
 
 signoff-1.0: final
@@ -242,6 +288,23 @@ signoff-1.1: eco eco-synth
 	done; \
 	exit $$status
 
+# Release 1.2 builds releases 1.0 and 1.1 first, since its frozen outline and pins are release 1.1's,
+# and prints their routed DEFs' checksums beside its own. The own checks read the new layout, its
+# patched RTL and the chains that its own placement stitched.
+LP_CHECKS := BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN) PLACED_DEF=$(LP_BUILD)/final/$(DESIGN).def \
+  CHAINS=$(LP_BUILD)/place/chains.txt SCAN_CHAINS=$(LP_BUILD)/place/chains.txt \
+  SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/$(DESIGN)_lp/parasitics \
+  XCHECK_NETLIST=$(LP_BUILD)/final/$(DESIGN).v SDC=$(LP_SDC)
+
+signoff-1.2: eco lp
+	@md5sum $(RELEASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def $(LP_BUILD)/final/$(DESIGN).def
+	@status=0; \
+	signoff run signoff/$(DESIGN)_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_OWN) check-floorplan-wire-bad; do \
+	  $(MAKE) --no-print-directory $$check $(LP_CHECKS) THREADS=$(THREADS) || status=1; \
+	done; \
+	exit $$status
+
 # HAND-OFF
 # The views for chip integration, from the final database. Each corner's timing view is written in
 # a session of its own, because with several corners loaded a view takes the slow clock-to-output.
@@ -254,7 +317,7 @@ handoff_config := COMMON|FINAL
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
   $(patsubst constraints/%,$(HANDOFF)/%,$(HANDOFF_SDC))
-.PHONY: handoff handoff-views handoff-1.0 handoff-1.1
+.PHONY: handoff handoff-views handoff-1.0 handoff-1.1 handoff-1.2
 
 # RELEASE selects the layout as for make signoff
 handoff: handoff-$(RELEASE)
@@ -264,9 +327,32 @@ handoff-1.1: eco
 	@$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF)
 
 # The hand-off views check of the ECO layout's views
-.PHONY: check-handoff-1.1
+.PHONY: check-handoff-1.1 check-handoff-1.2
 check-handoff-1.1: handoff-1.1
 	@$(MAKE) --no-print-directory check-handoff $(ECO_HANDOFF)
+
+# Release 1.2's views, with release 1.1's constraints. Its LEF must give release 1.1's outline and
+# pins, so the check also compares the two LEFs.
+LP_HANDOFF = BUILD=$(LP_BUILD) SDC=$(LP_SDC) HANDOFF_SDC="$(ECO_SDC_MODES)"
+handoff-1.2: lp
+	@$(MAKE) --no-print-directory handoff-views $(LP_HANDOFF)
+
+check-handoff-1.2: handoff-1.2 handoff-1.1
+	@$(MAKE) --no-print-directory check-handoff $(LP_HANDOFF)
+	$(PYTHON_EXE) checks/lef_equal.py $(ECO_BUILD)/handoff/$(DESIGN).lef $(LP_BUILD)/handoff/$(DESIGN).lef
+
+# A copy of release 1.2's LEF with one hit pin moved by a pitch must fail the comparison
+LEF_BAD := $(CHECKS_DIR)/handoff/lp_pin_moved.lef
+.PHONY: check-lef-equal-bad
+check-lef-equal-bad: handoff-1.2 handoff-1.1 tests/cases/handoff_pin_moved.awk
+	@mkdir -p $(dir $(LEF_BAD))
+	awk -f tests/cases/handoff_pin_moved.awk $(LP_BUILD)/handoff/$(DESIGN).lef > $(LEF_BAD)
+	@if cmp -s $(LP_BUILD)/handoff/$(DESIGN).lef $(LEF_BAD); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/lef_equal.py $(ECO_BUILD)/handoff/$(DESIGN).lef $(LEF_BAD) \
+	    > $(CHECKS_DIR)/handoff/lp_pin_moved.log 2>&1; then \
+	  echo "a moved pin passed the LEF comparison"; exit 1; fi
+	@grep "^  hit2_valid: shapes differ" $(CHECKS_DIR)/handoff/lp_pin_moved.log \
+	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/handoff/lp_pin_moved.log; exit 1; }
 
 handoff-views: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
