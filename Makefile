@@ -22,7 +22,9 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 # that list differs.
 STAGES := floorplan pdn place cts route final
 common_inputs = flow/config.tcl flow/setup.tcl $(PNR_SETUP)
-floorplan_inputs = $(SYNTH_NETLIST) $(SDC) $(common_inputs) flow/scan.tcl flow/floorplan.tcl flow/pins.tcl
+# PIN_DEF names a routed DEF whose signal pins the floorplan copies in place of placing its own
+PIN_DEF ?=
+floorplan_inputs = $(SYNTH_NETLIST) $(SDC) $(common_inputs) flow/scan.tcl flow/floorplan.tcl flow/pins.tcl $(PIN_DEF)
 floorplan_config := COMMON|FLOORPLAN|SCAN
 pdn_inputs = $(BUILD)/floorplan/$(DESIGN).odb $(common_inputs) flow/pdn.tcl
 pdn_config := COMMON|POWER GRID
@@ -52,7 +54,7 @@ $(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.md5
 	@echo "$*: running"
 	@start=$$(date +%s); \
 	BUILD=$(BUILD) STAGE=$* THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) PNR_SETUP=$(PNR_SETUP) \
-	  $(PNR) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 \
+	  PIN_DEF=$(PIN_DEF) $(PNR) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(BUILD)/$*/$*.log; echo "$*: failed, see $(BUILD)/$*/$*.log"; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(BUILD)/$*/elapsed_s; \
 	echo "$*: done in $$(cat $(BUILD)/$*/elapsed_s) s"
@@ -214,8 +216,9 @@ LP_SOURCE := $(LP_BUILD)/source
 LP_PATCH := eco/$(DESIGN)_1.2.patch
 LP_DESIGN := eco/design_lp.json
 LP_SDC := $(ECO_SDC)
+# Release 1.2 takes release 1.1's pins, which the frozen check compares shape for shape
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN) SDC=$(LP_SDC) \
-  SYNTH_SDC=$(LP_SDC) THREADS=$(THREADS)
+  SYNTH_SDC=$(LP_SDC) PIN_DEF=$(ECO_BUILD)/final/$(DESIGN).def THREADS=$(THREADS)
 .PHONY: lp lp-source lp-synth lp-place lp-equivalence lp-function
 
 lp-source: eco-source
@@ -235,13 +238,13 @@ $(LP_SOURCE)/inputs.md5: $(ECO_SOURCE)/inputs.md5 $(LP_PATCH) FORCE
 lp-synth: lp-source
 	@$(LP_MAKE) synth
 
-lp-place: lp-synth
+lp-place: lp-synth eco
 	@$(LP_MAKE) place
 
 lp-equivalence: lp-place
 	@$(LP_MAKE) equivalence
 
-lp: lp-synth
+lp: lp-synth eco
 	@$(LP_MAKE) final
 	@md5sum $(ECO_BUILD)/final/$(DESIGN).def $(LP_BUILD)/final/$(DESIGN).def
 

@@ -46,6 +46,55 @@ proc constrain_pins {edge units gap patterns} {
   return $names
 }
 
+# Signal pins of a routed DEF, copied shape for shape
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set handle [open $def_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] || $units != [$block getDefUnits]} {
+    error "pins: $def_file has no DEF units or other units than the block"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "pins: $def_file has no PINS section"
+  }
+  set count 0
+  foreach entry [lrange [split $section ";"] 0 end-1] {
+    if {[string match "*+ SPECIAL*" $entry]} {
+      continue
+    }
+    set pattern {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$}
+    if {![regexp $pattern $entry -> name layer x1 y1 x2 y2 x y]} {
+      error "pins: cannot read the pin entry [string trim $entry]"
+    }
+    set bterm [$block findBTerm [string map [list "\\" ""] $name]]
+    if {$bterm eq "NULL"} {
+      error "pins: $name of $def_file is no port of the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+      [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr count
+  }
+  puts "pins: $count signal pins copied from $def_file"
+  return $count
+}
+
+# A release that takes another's place in the chip keeps its pins exactly
+if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
+  set copied [copy_pins $::env(PIN_DEF)]
+  set signal_ports [llength [ports_matching *]]
+  if {$copied != $signal_ports} {
+    error "pins: $copied pins copied for $signal_ports signal ports"
+  }
+  return
+}
+
 set placed_ports {}
 foreach gap $north_pin_gaps {
   lappend placed_ports {*}[constrain_pins top $north_row {*}$gap]
