@@ -78,7 +78,8 @@ The chip top balances its clock distribution against the block's insertion delay
 delay from the clock pin to the registers. The block's budget is 3.0 ns on ``clk_core`` and 2.7 ns
 on the other three, with 0.7 ns of skew. The figures below are those of the signed-off layout of
 release 1.1, from the own clock-tree check on sign-off's extracted parasitics (run record "Release
-1.1"). The ECO kept release 1.0's tree, whose figures differ by at most 16 ps.
+1.1"). The ECO kept release 1.0's tree, whose figures are up to 16 ps later, from the capacitance that
+the ECO's signal wires add to the clock wires.
 
 =========  ===============  ==================  ==================
 clock      period           slow, min to max    fast, min to max

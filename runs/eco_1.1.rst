@@ -177,8 +177,72 @@ control set passed, with the same two survivors as in release 1.0 (the access ad
 ``evc_cfg_cross`` and a divider stage's coordinate without reset), and every mutant drawn in the
 new logic caught. Seven hand mutants of the new logic (near without its page term or its count
 term, no column-range forcing, fresh held at 0, a page bound of 8, a stale page in the stop test, no
-empty cycle) were each caught by the order run, two of them only by the new phase. They were tried
-on the first version of the patch, which stopped at 64 hits. Coverage 100% of lines and branches.
+empty cycle) were each caught by the order run, two of them only by the new phase, on the first
+version of the patch, which stopped at 64 hits. Coverage 100% of lines and branches.
+
+The seven were run again on the released patch (md5 7b91616c49ca44038520c7533b7789b1), each as a
+copy of the patched source with one edit in ``evc_cluster.sv`` and the sign-off bench on it. The
+unmutated copy passed all twelve runs, and all seven mutants were caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - mutant, as written against the released guard
+     - failing runs (mismatches)
+     - first order-run failure
+   * - near without its page term (``pages[3] | pages[2] | pages[1]``)
+     - order (10)
+     - slow pixel at TW 2047, a record of 28 hits for 27
+   * - near without its 61-hit term, ``size_full`` kept
+     - reorder (57), energy (22), order (66)
+     - hot pixel at TW 32, a record of 64 hits for 63
+   * - no column-range forcing (``if (stopped & ~fresh)`` held false)
+     - reorder (58), energy (15), order (46)
+     - hot pixel, no record starts at the stopped entry's first hit
+   * - ``fresh`` held at 0
+     - reorder (6), energy (12), order (51)
+     - hot pixel, an unexpected record
+   * - a page bound of 8 in the stop test (``pages[3]`` alone), near unchanged
+     - order (10)
+     - slow pixel, a record of 57 hits for 27
+   * - a stale page in the stop test (the page difference read through one more register)
+     - order (15)
+     - slow pixel, a record of 28 hits for 27
+   * - no empty cycle (``near_join`` held at 0)
+     - reorder (9), energy (15), order (76)
+     - hot pixel, a record of 64 hits for 63
+
+Three of them (the page term, the page bound and the stale page) are caught only by the order run's
+new slow-pixel stretch. The stale page no longer fits its first form, which read the stop from the
+registers' D pins: the released stop reads their Q pins already, so the mutant reads the page
+difference one cycle later still, through an added register of 4 bits an entry. Three variants
+(only ``pages[1]`` taken out of near, ``size_full`` taken out as well, only the first empty cycle
+kept) were caught by the same runs.
+
+Clock arrivals after the ECO
+----------------------------
+
+The ECO kept release 1.0's tree cells, their connections and placement, yet the own clock check
+read the latest ``clk_core`` arrival at the slow corner 16 ps later (2.080 to 2.096 ns, at
+``u_cluster.hit_count[12][7]``). We traced it on sign-off's extraction of both layouts, which was
+repeated for release 1.0 by the same method and matched sign-off's own SPEF of that layout.
+
+The cause is the capacitance that the ECO's signal wiring adds to clock wires that did not move.
+The 610 new nets and the 1,001 existing nets that the incremental route moved around its overflow
+run beside and across the tree's wires. Over the 2,385 clock nets the slow-corner capacitance rose
+by 253 fF (0.7% of 35,440 fF), of which 198 fF is coupling (99 fF to new nets, 97 fF to rerouted
+ones) and 55 fF ground. The router also rewired 25 leaf nets of the gated core tree locally (25 um
+and 29 vias in all), and with release 1.0's wiring put back on those 25 nets the clock nets still
+gain 248 fF, so their own rewiring accounts for about 5 fF. The largest change is 17 fF on
+``clknet_10_0__f_clk_core``, whose wires did not change. The frozen check compares the tree's
+cells, drivers and placement, not its wires or parasitics, so it passed.
+
+The arrivals follow the capacitance stage by stage. 11,550 of 11,945 register clock pins arrive
+more than 1 ps later and none earlier. The largest change is +31 ps at ``u_cluster.toa_min[5][13]``,
+28.5 ps of it from the signal wires and 2.5 ps from its rewired leaf net. ``clk_ro``, ``clk_tx`` and
+``clk_cfg`` moved by at most 4.3 ps. The fast and typical corners were not compared. Skew stayed
+within its limit (0.458 ns against 0.7 ns).
 
 Not run
 -------

@@ -4,7 +4,7 @@ Release 1.1
 Release 1.1 is commit 2631068. It is release 1.0 (acaeac2) with the span and size guard of the
 cluster table added as a functional ECO (run record "ECO of release 1.1") and the chip reset's
 exceptions narrowed in release 1.1's own constraints (run record "Excepted endpoints"). Two runs
-signed it off, each on a clean clone of the release commit beside the shared lock, at 4 threads for
+signed it off, each on a clean clone of the release commit, where the lock check passed, at 4 threads for
 the flow:
 
 - ``make signoff THREADS=4 SIGNOFF_JOBS=8``: release 1.0's stages from synthesis to the GDS, the
@@ -112,7 +112,9 @@ The project's own checks after ``make signoff`` all passed on the ECO layout:
     clk_core  fast   10194     12    0.722    0.886    0.164      3.000    0.700  PASS
 
   The tree's cells and sinks are release 1.0's (frozen check, clock tree unchanged). Its arrivals
-  differ from release 1.0's by up to 16 ps at the slow corner. The cause was not traced.
+  are up to 16 ps later than release 1.0's at the slow corner (31 ps at single registers), because
+  the ECO's new and rerouted signal wires add capacitance to the unchanged clock wires (run record
+  "ECO of release 1.1", section "Clock arrivals after the ECO").
 
 Hand-off views
 --------------
