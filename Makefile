@@ -387,6 +387,14 @@ picture-eco: eco
 	klayout -zz -r flow/picture_eco.py -rd gds_file=$(ECO_BUILD)/final/$(DESIGN).gds \
 	  -rd def_file=$(ECO_BUILD)/final/$(DESIGN).def -rd png_file=doc/layout_eco.png -rd width=900 -rd marker_um=6
 
+# RELEASE 1.2 PICTURE
+# The routed layout of release 1.2 from its GDS, with its clock gates marked
+.PHONY: picture-lp
+picture-lp: lp
+	klayout -zz -r flow/picture_eco.py -rd gds_file=$(LP_BUILD)/final/$(DESIGN).gds \
+	  -rd def_file=$(LP_BUILD)/final/$(DESIGN).def -rd png_file=doc/layout_lp.png -rd width=900 -rd marker_um=5 \
+	  -rd master=sg13g2_slgcp_1
+
 # ROUTED PICTURE
 .PHONY: picture-routed
 picture-routed: $(BUILD)/final/$(DESIGN).odb

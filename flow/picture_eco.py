@@ -7,10 +7,11 @@ layout = pya.Layout()
 layout.read(gds_file)
 top = layout.top_cell()
 
-# CHANGED CELLS
-# The ECO's cells are taken from the DEF by their prefix and drawn on a layer of their own, each
-# grown to a square that shows at the picture's scale.
+# MARKED CELLS
+# The ECO's cells are taken from the DEF by their prefix, or with master given the cells of that
+# master, and drawn on a layer of their own, each grown to a square that shows at the picture's scale.
 grow = float(marker_um)
+wanted = globals().get("master")
 scale = None
 boxes = []
 with open(def_file) as listing:
@@ -20,17 +21,20 @@ with open(def_file) as listing:
             if units:
                 scale = int(units.group(1))
             continue
-        placed = re.match(r"\s*-\s+eco1_\S+\s+\S+\s+.*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if wanted:
+            placed = re.match(r"\s*-\s+\S+\s+" + re.escape(wanted) + r"\s+.*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        else:
+            placed = re.match(r"\s*-\s+eco1_\S+\s+\S+\s+.*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
         if placed:
             x = int(placed.group(1)) / scale
             y = int(placed.group(2)) / scale
             boxes.append(pya.DBox(x - grow, y - grow, x + grow, y + grow))
 if not boxes:
-    raise RuntimeError("no ECO cells in " + def_file)
+    raise RuntimeError("no cells to mark in " + def_file)
 marker = layout.layer(pya.LayerInfo(1000, 0, "eco"))
 for box in boxes:
     top.shapes(marker).insert(box)
-print("picture: %d changed cells marked" % len(boxes))
+print("picture: %d cells marked" % len(boxes))
 
 # VIEW
 # As in the routed picture only Metal2 and Metal3 are drawn, dimmed, under the marked cells.

@@ -103,7 +103,17 @@ def summarize(folder):
             register_clock[group] += toggles.get(f"{instance}.CLK", 0.0)
         elif kind == "SRAM macros":
             units[instance] += watts
+    gates = collections.Counter()
+    gate_open = collections.Counter()
+    gate_clock = collections.Counter()
+    for instance, cell, watts in rows:
+        if cell.startswith("sg13g2_slgcp"):
+            group = register_group(instance)
+            gates[group] += 1
+            gate_open[group] += toggles.get(f"{instance}.GCLK", 0.0)
+            gate_clock[group] += toggles.get(f"{instance}.CLK", 0.0)
     return {
+        "gates": gates, "gate_open": gate_open, "gate_clock": gate_clock,
         "total": total, "groups": groups, "units": units, "unit_registers": unit_registers,
         "register_power": register_power, "register_count": register_count,
         "register_changes": register_changes, "register_clock": register_clock,
@@ -143,6 +153,14 @@ def main():
             changes = run["register_changes"][name] * 2 / clock if clock else 0.0
             line += f"{mw(run['register_power'][name])} {count:5d} {megahertz:6.2f} {changes:6.3f}"
         print(line)
+
+
+    for number, run in enumerate(runs, 1):
+        print(f"\nClock gates of run {number} (gates, share of their clock's edges that pass)")
+        for name, count in sorted(run["gates"].items()):
+            clock = run["gate_clock"][name]
+            share = run["gate_open"][name] / clock if clock else 0.0
+            print(f"  {name:48s} {count:5d} {share * 100:8.3f}%")
 
 
 if __name__ == "__main__":
