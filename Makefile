@@ -294,7 +294,8 @@ signoff-1.1: eco eco-synth
 # Release 1.2 builds releases 1.0 and 1.1 first, since its frozen outline and pins are release 1.1's,
 # and prints their routed DEFs' checksums beside its own. The own checks read the new layout, its
 # patched RTL and the chains that its own placement stitched.
-LP_CHECKS := BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN) PLACED_DEF=$(LP_BUILD)/final/$(DESIGN).def \
+LP_CHECKS := BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN) PIN_DEF=$(ECO_BUILD)/final/$(DESIGN).def \
+  PLACED_DEF=$(LP_BUILD)/final/$(DESIGN).def \
   CHAINS=$(LP_BUILD)/place/chains.txt SCAN_CHAINS=$(LP_BUILD)/place/chains.txt \
   SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/$(DESIGN)_lp/parasitics \
   XCHECK_NETLIST=$(LP_BUILD)/final/$(DESIGN).v SDC=$(LP_SDC)
@@ -336,7 +337,7 @@ check-handoff-1.1: handoff-1.1
 
 # Release 1.2's views, with release 1.1's constraints. Its LEF must give release 1.1's outline and
 # pins, so the check also compares the two LEFs.
-LP_HANDOFF = BUILD=$(LP_BUILD) SDC=$(LP_SDC) HANDOFF_SDC="$(ECO_SDC_MODES)"
+LP_HANDOFF = BUILD=$(LP_BUILD) SDC=$(LP_SDC) HANDOFF_SDC="$(ECO_SDC_MODES)" PIN_DEF=$(ECO_BUILD)/final/$(DESIGN).def
 handoff-1.2: lp
 	@$(MAKE) --no-print-directory handoff-views $(LP_HANDOFF)
 

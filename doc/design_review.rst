@@ -404,3 +404,79 @@ range of a stopped entry is written one cycle after its last hit.
      - minor
      - Renamed.
      - none, text
+
+Release 1.2 register clock gates
+--------------------------------
+
+Release 1.2 puts clock gates in front of the storage that is written in few cycles (specification,
+section "Register clock gates"). A reviewer who had no part in it read the requirements, that
+section with the other clock and reset sections, the RTL patch and the constraints, and worked cases
+through them (L1 to L4). The reviewed patch took the gates' test enable from ``test_mode``; the
+released one takes it from ``scan_en`` (L1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - Hit port 0, word 3, with its gate's GATE pin stuck at 0. In capture (``test_mode`` 1,
+       ``scan_en`` 0) a test enable of ``test_mode`` holds the gate open, and the write enable at
+       the data inputs still selects the bus, so every captured value equals the good circuit's.
+       In operation word 3 never loads and every eighth hit of that port comes out stale. A
+       lockstep simulation showed no mismatch over 5,561 writes with ``test_mode`` 1 and the
+       first at 144 ns with 0. It holds for all 333 gates.
+     - moderate
+     - The 333 register gates take ``scan_en`` as test enable, the root gate keeps ``test_mode``.
+       Shift is unchanged, because the shift mode holds ``scan_en`` at 1, and in capture each
+       group is clocked only by its own enable.
+     - scan shift through the eight chains of the routed netlist; no ATPG was run, so the
+       coverage gained was not measured
+   * - L2
+     - The text said that every enable is 0 in reset. With the readout soft reset set, the FIFO
+       not full and ``hitk_valid`` high, the current word's gate opens at every ``clk_ro`` edge
+       (375 times in one seed), as the word was written in release 1.1, and a core group's gate
+       may open in the two cycles in which the core reset asserts.
+     - minor
+     - Reworded: a gate may open while its registers are held in reset, and they load exactly
+       what release 1.1's load.
+     - soft_reset, port_reset and chip_reset runs on the RTL and both netlists
+   * - L3
+     - The text said that the cluster table's enables come straight from the update stage's
+       flops. The column range's enable also takes the entry's stop, decoded from its count and
+       ToA registers.
+     - minor
+     - Reworded. Its gating check is timed like any other.
+     - sign-off slack, gating checks at each corner
+   * - L4
+     - In a two-state RTL simulation whose reset starts low and never falls, a register behind a
+       closed gate sees neither a clock edge nor a falling clear and keeps its start value
+       (``page_link[5]`` 0 in release 1.2, 6 in 1.1). Silicon clears it, since the clear pin is
+       level-sensitive.
+     - minor
+     - The specification states that registers behind a gate take their reset value from a reset
+       that asserts after time zero, as the testbench applies it.
+     - every bench run, and gate simulation from random starts
+
+Cases that held:
+
+- The counts of the table (333 gates, 6,720 gated bits of 11,933) against the synthesized register
+  list.
+- Each of the seven gate kinds against its release 1.1 process, line by line, with the priority of
+  ``bin_head``, ``bin_tail`` written only with a new page, and the stopped entry's column range.
+- Lockstep simulations of the hit FIFO, the event FIFO, the reorder buffer and the cluster table
+  against their release 1.1 copies, in both values of ``test_mode``, with about 500 clock stops a
+  run (half with the clock high), random chip, write-side and read-side resets, and ``hitk_valid``
+  moving between edges: no mismatch, while an enable of ``write`` in place of ``accept`` was caught.
+  These benches belong to the review and are not kept in the repository.
+- The first edge after a restart, an asynchronous reset with a gate open, enables from another
+  domain (none), the root gate and a register gate in the same cycle, and one writer for each
+  variable.
+- Gating checks on the first routed layout: worst setup 2.27 ns at the slow corner on the core gates,
+  2.88 ns on the ``clk_ro`` gates from ``hitk_valid``, worst hold 0.48 ns at the fast corner.
+- Minimum pulse width from the cell's limit (at most 0.85 ns) against the 5 ns high phase, since the
+  timer's report on that layout was empty.

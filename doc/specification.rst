@@ -567,7 +567,7 @@ Register clock gates
 
 Release 1.2 adds a clock gate in front of each group of registers that holds its value in most
 cycles and is written under one enable. Each gate is an ``evc_clock_gate`` (``sg13g2_slgcp_1``)
-whose enable is exactly the group's write condition and whose test enable is ``test_mode``. The
+whose enable is exactly the group's write condition and whose test enable is ``scan_en``. The
 write condition also stays at the registers' data inputs, so a group behaves exactly as in release
 1.1 whether its gate is open or not. The gates only stop the clock of registers that would load
 their own value.
@@ -623,8 +623,9 @@ the ring and the serializer.
 
 Every enable comes from flops of the gate's own clock, and for a hit FIFO's words also from the
 port's ``hitk_valid``, and must settle before the rising edge at the gate that it lets through. That
-is each gate's gating check, timed like any other path of its clock. The cluster table's enables
-come straight from the update stage's flops. The gates of the core datapath stand behind the root gate,
+is each gate's gating check, timed like any other path of its clock. The enables of the cluster
+table's fields come straight from the update stage's flops, and that of an entry's column range
+also from the entry's stop, which is decoded from its own count and ToA registers. The gates of the core datapath stand behind the root gate,
 which therefore still stops every core register, and the root gate, its wake-up and the core
 soft-reset sequence are those of release 1.1. A gate holds its enable while its clock is low, so
 a gate opens and closes only between whole pulses. A stopped clock stops at its gates too, and on
@@ -632,11 +633,19 @@ restart the first edge passes a gate only if the enable that the gate holds asks
 is the same edge that release 1.1's registers would have loaded on.
 
 Resets act on the registers behind a gate exactly as before, because the clear pins are not gated.
-In reset every enable is 0, so the first edge after a release loads nothing that release 1.1 would
-not load.
+A gate may open while its registers are held in reset, for example a hit FIFO's current word while
+``hitk_valid`` is high during a readout soft reset, or a core group in the two cycles in which the
+core reset asserts. The clear holds those registers, and the write enable at their data inputs is
+the same as in release 1.1, so they load exactly what release 1.1's registers load.
 
-In ``test_mode`` every gate is held open by its test enable, so the scan chains shift through the
-gated registers on every edge of their domain's clock.
+While ``scan_en`` is high every gate is held open by its test enable, so the scan chains shift
+through the gated registers on every edge of their domain's clock. In capture (``test_mode`` high,
+``scan_en`` low) the gates follow their enables, so a gate whose enable is stuck shows in the
+captured values. The root gate's test enable stays ``test_mode``.
+
+Registers behind a gate take their reset values only from an asynchronous reset that asserts after
+time zero, as every reset in operation does. A simulation that starts with ``rst_n`` already low
+and never lets it fall leaves them at their start values until their gate first opens.
 
 Resets
 ------

@@ -7,7 +7,7 @@ diff -ruN a/rtl/argun_evc.sv b/rtl/argun_evc.sv
        .head_valid(head_valid[port]),
 -      .head_ready(head_ready[port])
 +      .head_ready(head_ready[port]),
-+      .test_mode(test_mode)
++      .scan_en(scan_en)
      );
    end
  
@@ -17,7 +17,7 @@ diff -ruN a/rtl/argun_evc.sv b/rtl/argun_evc.sv
      .late_pulse(late_pulse),
 -    .flush_pulse(flush_pulse)
 +    .flush_pulse(flush_pulse),
-+    .test_mode(test_mode)
++    .scan_en(scan_en)
    );
  
    // CALIBRATION
@@ -27,7 +27,7 @@ diff -ruN a/rtl/argun_evc.sv b/rtl/argun_evc.sv
      .closed_evicted(closed_evicted),
 -    .eviction(eviction)
 +    .eviction(eviction),
-+    .test_mode(test_mode)
++    .scan_en(scan_en)
    );
  
    // CLASSIFIER
@@ -37,7 +37,7 @@ diff -ruN a/rtl/argun_evc.sv b/rtl/argun_evc.sv
      .tx_record_valid(tx_record_valid),
 -    .tx_record_ready(tx_record_ready)
 +    .tx_record_ready(tx_record_ready),
-+    .test_mode(test_mode)
++    .scan_en(scan_en)
    );
  
    evc_tx u_tx (
@@ -51,7 +51,7 @@ diff -ruN a/rtl/evc_async_fifo.sv b/rtl/evc_async_fifo.sv
 -  input  logic             rd_ready
 +  input  logic             rd_ready,
 +
-+  input  logic             test_mode
++  input  logic             scan_en
  );
  
    localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -63,7 +63,7 @@ diff -ruN a/rtl/evc_async_fifo.sv b/rtl/evc_async_fifo.sv
 -    if (!wr_chip_rst_n) begin
 -      for (int i = 0; i < DEPTH; i++) begin
 +  // Each word has a clock gate of its own, open only in the cycle that writes it. The write
-+  // enable stays behind the gate, so in test mode, with every gate open, the words hold as before.
++  // enable stays behind the gate, so while scan_en holds every gate open the words hold as before.
 +  for (genvar i = 0; i < DEPTH; i++) begin : g_word
 +    logic word_write;
 +    logic word_clk;
@@ -73,7 +73,7 @@ diff -ruN a/rtl/evc_async_fifo.sv b/rtl/evc_async_fifo.sv
 +    evc_clock_gate u_gate (
 +      .clk(wr_clk),
 +      .enable(word_write),
-+      .test_enable(test_mode),
++      .test_enable(scan_en),
 +      .gated_clk(word_clk)
 +    );
 +
@@ -98,7 +98,7 @@ diff -ruN a/rtl/evc_async_fifo.sv b/rtl/evc_async_fifo.sv
 +  evc_clock_gate u_head_gate (
 +    .clk(rd_clk),
 +    .enable(load),
-+    .test_enable(test_mode),
++    .test_enable(scan_en),
 +    .gated_clk(head_clk)
 +  );
 +
@@ -125,7 +125,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
 -  output logic                        eviction
 +  output logic                        eviction,
 +
-+  input  logic                        test_mode
++  input  logic                        scan_en
  );
  
    localparam int ENTRIES = CLUSTER_ENTRIES;
@@ -140,7 +140,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
 -        column_max[i] <= '0;
 +  // Each entry's fields have a clock gate, open in the cycles that update the entry, and its
 +  // column range a second one, also open while a stopped entry is given its empty range. The
-+  // enables stay behind the gates, so in test mode, with every gate open, the entries hold as before.
++  // enables stay behind the gates, so while scan_en holds every gate open the entries hold as before.
 +  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
 +    logic field_write;
 +    logic range_write;
@@ -153,14 +153,14 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
 +    evc_clock_gate u_field_gate (
 +      .clk(clk),
 +      .enable(field_write),
-+      .test_enable(test_mode),
++      .test_enable(scan_en),
 +      .gated_clk(field_clk)
 +    );
 +
 +    evc_clock_gate u_range_gate (
 +      .clk(clk),
 +      .enable(range_write),
-+      .test_enable(test_mode),
++      .test_enable(scan_en),
 +      .gated_clk(range_clk)
 +    );
 +
@@ -249,7 +249,7 @@ diff -ruN a/rtl/evc_event_fifo.sv b/rtl/evc_event_fifo.sv
 -  input  logic                    tx_record_ready
 +  input  logic                    tx_record_ready,
 +
-+  input  logic                    test_mode
++  input  logic                    scan_en
  );
  
    // The core reset asserts only between gated edges, so the write side takes it directly.
@@ -259,7 +259,7 @@ diff -ruN a/rtl/evc_event_fifo.sv b/rtl/evc_event_fifo.sv
      .rd_valid(tx_record_valid),
 -    .rd_ready(tx_record_ready)
 +    .rd_ready(tx_record_ready),
-+    .test_mode(test_mode)
++    .scan_en(scan_en)
    );
  
  endmodule
@@ -273,7 +273,7 @@ diff -ruN a/rtl/evc_hit_fifo.sv b/rtl/evc_hit_fifo.sv
 -  input  logic                 head_ready
 +  input  logic                 head_ready,
 +
-+  input  logic                 test_mode
++  input  logic                 scan_en
  );
  
    // The core reset asserts only between gated edges, so the read side takes it directly.
@@ -283,7 +283,7 @@ diff -ruN a/rtl/evc_hit_fifo.sv b/rtl/evc_hit_fifo.sv
      .rd_valid(head_valid),
 -    .rd_ready(head_ready)
 +    .rd_ready(head_ready),
-+    .test_mode(test_mode)
++    .scan_en(scan_en)
    );
  
  endmodule
@@ -297,7 +297,7 @@ diff -ruN a/rtl/evc_reorder.sv b/rtl/evc_reorder.sv
 -  output logic                    flush_pulse
 +  output logic                    flush_pulse,
 +
-+  input  logic                    test_mode
++  input  logic                    scan_en
  );
  
    localparam int BIN_WIDTH = $clog2(BINS);
@@ -331,7 +331,7 @@ diff -ruN a/rtl/evc_reorder.sv b/rtl/evc_reorder.sv
 -        end else if (read_page_done && !read_last && drain_select[index]) begin
 -          bin_head[index] <= next_head;
 +  // Each bin's tail and head have clock gates of their own, open in the cycles that write them.
-+  // The enables stay behind the gates, so in test mode, with every gate open, the bins hold as before.
++  // The enables stay behind the gates, so while scan_en holds every gate open the bins hold as before.
 +  for (genvar index = 0; index < BINS; index++) begin : g_bin
 +    logic tail_write;
 +    logic head_write;
@@ -345,14 +345,14 @@ diff -ruN a/rtl/evc_reorder.sv b/rtl/evc_reorder.sv
 +    evc_clock_gate u_tail_gate (
 +      .clk(clk),
 +      .enable(tail_write),
-+      .test_enable(test_mode),
++      .test_enable(scan_en),
 +      .gated_clk(tail_clk)
 +    );
 +
 +    evc_clock_gate u_head_gate (
 +      .clk(clk),
 +      .enable(head_write),
-+      .test_enable(test_mode),
++      .test_enable(scan_en),
 +      .gated_clk(head_clk)
 +    );
 +
@@ -414,7 +414,7 @@ diff -ruN a/rtl/evc_reorder.sv b/rtl/evc_reorder.sv
 +    evc_clock_gate u_link_gate (
 +      .clk(clk),
 +      .enable(link_select[page]),
-+      .test_enable(test_mode),
++      .test_enable(scan_en),
 +      .gated_clk(link_clk)
 +    );
 +
