@@ -216,9 +216,11 @@ LP_SOURCE := $(LP_BUILD)/source
 LP_PATCH := eco/$(DESIGN)_1.2.patch
 LP_DESIGN := eco/design_lp.json
 LP_SDC := $(ECO_SDC)
-# Release 1.2 takes release 1.1's pins, which the frozen check compares shape for shape
-LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN) SDC=$(LP_SDC) \
-  SYNTH_SDC=$(LP_SDC) PIN_DEF=$(ECO_BUILD)/final/$(DESIGN).def THREADS=$(THREADS)
+# Release 1.2 takes release 1.1's pins, which the frozen check compares shape for shape. Every make
+# call on its folder passes these, or its stages would be rebuilt from release 1.0's RTL and pins.
+LP_VARS = BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN) SDC=$(LP_SDC) SYNTH_SDC=$(LP_SDC) \
+  PIN_DEF=$(ECO_BUILD)/final/$(DESIGN).def
+LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS) THREADS=$(THREADS)
 .PHONY: lp lp-source lp-synth lp-place lp-equivalence lp-function
 
 lp-source: eco-source
@@ -294,11 +296,10 @@ signoff-1.1: eco eco-synth
 # Release 1.2 builds releases 1.0 and 1.1 first, since its frozen outline and pins are release 1.1's,
 # and prints their routed DEFs' checksums beside its own. The own checks read the new layout, its
 # patched RTL and the chains that its own placement stitched.
-LP_CHECKS := BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN) PIN_DEF=$(ECO_BUILD)/final/$(DESIGN).def \
-  PLACED_DEF=$(LP_BUILD)/final/$(DESIGN).def \
+LP_CHECKS = $(LP_VARS) PLACED_DEF=$(LP_BUILD)/final/$(DESIGN).def \
   CHAINS=$(LP_BUILD)/place/chains.txt SCAN_CHAINS=$(LP_BUILD)/place/chains.txt \
   SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/$(DESIGN)_lp/parasitics \
-  XCHECK_NETLIST=$(LP_BUILD)/final/$(DESIGN).v SDC=$(LP_SDC)
+  XCHECK_NETLIST=$(LP_BUILD)/final/$(DESIGN).v
 
 signoff-1.2: eco lp
 	@md5sum $(RELEASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def $(LP_BUILD)/final/$(DESIGN).def
@@ -337,7 +338,7 @@ check-handoff-1.1: handoff-1.1
 
 # Release 1.2's views, with release 1.1's constraints. Its LEF must give release 1.1's outline and
 # pins, so the check also compares the two LEFs.
-LP_HANDOFF = BUILD=$(LP_BUILD) SDC=$(LP_SDC) HANDOFF_SDC="$(ECO_SDC_MODES)" PIN_DEF=$(ECO_BUILD)/final/$(DESIGN).def
+LP_HANDOFF = $(LP_VARS) HANDOFF_SDC="$(ECO_SDC_MODES)"
 handoff-1.2: lp
 	@$(MAKE) --no-print-directory handoff-views $(LP_HANDOFF)
 
