@@ -305,7 +305,7 @@ signoff-1.2: eco lp
 	@md5sum $(RELEASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def $(LP_BUILD)/final/$(DESIGN).def
 	@status=0; \
 	signoff run signoff/$(DESIGN)_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_OWN) check-floorplan-wire-bad; do \
+	for check in $(SIGNOFF_OWN) check-gating check-gating-bad check-floorplan-wire-bad; do \
 	  $(MAKE) --no-print-directory $$check $(LP_CHECKS) THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status

@@ -3,7 +3,7 @@ CHECKS_DIR := build/checks
 SDC ?= constraints/$(DESIGN).func.sdc
 SCAN_SIM ?= $(error SCAN_SIM is not set: tools/tools.mk names the simulator's scan shift run)
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-clocks check-clocks-bad \
-  check-handoff check-handoff-bad
+  check-gating check-gating-bad check-handoff check-handoff-bad
 
 # KIT MODELS
 KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
@@ -89,6 +89,34 @@ check-clocks-bad: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb tests/cases/clock_tree_t
 	  tail $(CHECKS_DIR)/clocks/slow_bad.log; exit 1; fi
 	@grep "^clk_cfg .*MISS insertion" $(CHECKS_DIR)/clocks/slow_bad.log \
 	  || { echo "the check failed, but not on clk_cfg insertion"; exit 1; }
+
+# CLOCK GATES
+# Setup and hold at every clock gate's enable, in func, on sign-off's extracted SPEF of each corner
+GATING_SDC ?= $(SDC)
+gating_run = DEF=$(CLOCK_DEF) SPEF=$(4) CORNER=$(1) SDC_FILE=$(GATING_SDC) $(2) $(PNR) checks/gating.tcl \
+  > $(CHECKS_DIR)/gating/$(1)$(3).log 2>&1
+
+check-gating: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb
+	@mkdir -p $(CHECKS_DIR)/gating
+	@[ -n "$(CLOCK_SPEF_DIR)" ] || { echo "gating: CLOCK_SPEF_DIR is not set"; exit 1; }
+	@status=0; for corner in slow fast; do \
+	  spef=$$(ls $(CLOCK_SPEF_DIR)/$${corner}_*.spef 2>/dev/null | head -1); \
+	  [ -n "$$spef" ] || { echo "gating: no $$corner SPEF in $(CLOCK_SPEF_DIR)"; exit 1; }; \
+	  $(call gating_run,$$corner,,,$$spef) || status=1; \
+	  grep -E "^(PASS|MISS|ERROR|gat)" $(CHECKS_DIR)/gating/$$corner.log; \
+	done; exit $$status
+
+# A margin that no gate enable can meet must fail
+check-gating-bad: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb tests/cases/gating_tight_margin.tcl
+	@mkdir -p $(CHECKS_DIR)/gating
+	@spef=$$(ls $(CLOCK_SPEF_DIR)/slow_*.spef 2>/dev/null | head -1); \
+	[ -n "$$spef" ] || { echo "gating: no slow SPEF in $(CLOCK_SPEF_DIR)"; exit 1; }; \
+	$(call gating_run,slow,GATING_TARGETS=tests/cases/gating_tight_margin.tcl,_bad,$$spef); \
+	status=$$?; if [ $$status -ne 1 ]; then \
+	  echo "a margin above the measured slack gave exit $$status, not a miss"; \
+	  tail $(CHECKS_DIR)/gating/slow_bad.log; exit 1; fi
+	@grep "^MISS gating setup slow" $(CHECKS_DIR)/gating/slow_bad.log \
+	  || { echo "the check failed, but not on gating setup"; exit 1; }
 
 # HAND-OFF VIEWS
 HANDOFF_VIEWS := $(addprefix $(BUILD)/handoff/$(DESIGN),.lef .gds)
