@@ -24,6 +24,8 @@ STAGES := floorplan pdn place cts route final
 common_inputs = flow/config.tcl flow/setup.tcl $(PNR_SETUP)
 # PIN_DEF names a routed DEF whose signal pins the floorplan copies in place of placing its own
 PIN_DEF ?=
+# ROUTE_REPAIR_DESIGN=1 repairs slew and capacitance again in the route stage (flow/config.tcl, ROUTING)
+ROUTE_REPAIR_DESIGN ?=
 floorplan_inputs = $(SYNTH_NETLIST) $(SDC) $(common_inputs) flow/scan.tcl flow/floorplan.tcl flow/pins.tcl $(PIN_DEF)
 floorplan_config := COMMON|FLOORPLAN|SCAN
 pdn_inputs = $(BUILD)/floorplan/$(DESIGN).odb $(common_inputs) flow/pdn.tcl
@@ -47,14 +49,15 @@ $(BUILD)/%/inputs.md5: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
 	  awk -v want='$($*_config)' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
-	  echo '$(PNR)' | md5sum | sed 's/-$$/command/'; } > $@.new
+	  echo '$(PNR)' | md5sum | sed 's/-$$/command/'; \
+	  echo '$(ROUTE_REPAIR_DESIGN)' | md5sum | sed 's/-$$/variables/'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.md5
 	@echo "$*: running"
 	@start=$$(date +%s); \
 	BUILD=$(BUILD) STAGE=$* THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) PNR_SETUP=$(PNR_SETUP) \
-	  PIN_DEF=$(PIN_DEF) $(PNR) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 \
+	  PIN_DEF=$(PIN_DEF) ROUTE_REPAIR_DESIGN=$(ROUTE_REPAIR_DESIGN) $(PNR) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(BUILD)/$*/$*.log; echo "$*: failed, see $(BUILD)/$*/$*.log"; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(BUILD)/$*/elapsed_s; \
 	echo "$*: done in $$(cat $(BUILD)/$*/elapsed_s) s"
@@ -219,7 +222,7 @@ LP_SDC := $(ECO_SDC)
 # Release 1.2 takes release 1.1's pins, which the frozen check compares shape for shape. Every make
 # call on its folder passes these, or its stages would be rebuilt from release 1.0's RTL and pins.
 LP_VARS = BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_DESIGN) SDC=$(LP_SDC) SYNTH_SDC=$(LP_SDC) \
-  PIN_DEF=$(ECO_BUILD)/final/$(DESIGN).def
+  PIN_DEF=$(ECO_BUILD)/final/$(DESIGN).def ROUTE_REPAIR_DESIGN=1
 LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS) THREADS=$(THREADS)
 .PHONY: lp lp-source lp-synth lp-place lp-equivalence lp-function
 

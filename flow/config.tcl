@@ -119,6 +119,13 @@ set hold_margin 0.1
 
 # ROUTING
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Release 1.2's route stage repairs slew and capacitance once more after its timing repair, with
+# margins for sign-off's slow corner, which takes 12% more capacitance than the nominal extraction.
+# There timing repair had left a weak gate on an 800 um net of the calibration read mux, 2.70 ns of
+# slew at sign-off against a limit of 2.507 ns. Releases 1.0 and 1.1 keep the stage as released.
+set route_repair_design [expr {[info exists ::env(ROUTE_REPAIR_DESIGN)] && $::env(ROUTE_REPAIR_DESIGN) eq "1"}]
+set route_slew_margin 20
+set route_cap_margin 10
 
 # FINAL
 # Decap cells break the Metal1 rules of the kit, so only plain fill goes in

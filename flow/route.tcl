@@ -12,6 +12,9 @@ global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$route_repair_design} {
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+}
 repair_antennas
 detailed_placement
 check_placement -verbose
