@@ -304,11 +304,19 @@ LP_CHECKS = $(LP_VARS) PLACED_DEF=$(LP_BUILD)/final/$(DESIGN).def \
   SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/$(DESIGN)_lp/parasitics \
   XCHECK_NETLIST=$(LP_BUILD)/final/$(DESIGN).v
 
+LP_OWN := $(SIGNOFF_OWN) check-gating check-gating-bad check-floorplan-wire-bad
+.PHONY: lp-checks
 signoff-1.2: eco lp
 	@md5sum $(RELEASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def $(LP_BUILD)/final/$(DESIGN).def
 	@status=0; \
 	signoff run signoff/$(DESIGN)_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_OWN) check-gating check-gating-bad check-floorplan-wire-bad; do \
+	$(MAKE) --no-print-directory lp-checks THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# The own checks of release 1.2, after a sign-off run has left its extracted SPEF
+lp-checks:
+	@status=0; \
+	for check in $(LP_OWN); do \
 	  $(MAKE) --no-print-directory $$check $(LP_CHECKS) THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status

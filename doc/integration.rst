@@ -266,6 +266,8 @@ Test mode
 ---------
 
 In operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1 the reset synchronizers
-are bypassed to ``rst_n``, the root gate is held open and the soft resets have no effect. Scan
+are bypassed to ``rst_n``, the root gate is held open and the soft resets have no effect. In release
+1.2 ``scan_en`` at 1 also holds the 333 register clock gates open, so the chains shift on every
+edge, while in capture those gates follow their enables. Scan
 shifts at 25 MHz on all four clocks, with the chains listed in *Argun-EVC specification*, section
 "Scan and test".

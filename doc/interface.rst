@@ -102,7 +102,7 @@ Ports
      - in
      - 1
      - static
-     - 1 while the chains shift
+     - 1 while the chains shift, which also holds release 1.2's register clock gates open
    * - ``scan_in``
      - in
      - 8
