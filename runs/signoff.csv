@@ -29,3 +29,18 @@ argun_evc_eco,setup_slack_ns,0.644878
 argun_evc_eco,synth_cells,65424
 argun_evc_eco,timed_endpoints,73076
 argun_evc_eco,wire_length_um,6.04059e+06
+argun_evc_lp,bench_event_rate_mevents,62.5
+argun_evc_lp,bench_hit_rate_mhits,100
+argun_evc_lp,cell_area_um2,1.41688e+06
+argun_evc_lp,core_area_um2,6.92701e+06
+argun_evc_lp,die_area_um2,7.02687e+06
+argun_evc_lp,excepted_endpoints,25592
+argun_evc_lp,exceptions,36
+argun_evc_lp,hold_slack_ns,0.043565
+argun_evc_lp,max_delays_ns,70.5
+argun_evc_lp,period_ns,10
+argun_evc_lp,power_mw,15.0533
+argun_evc_lp,setup_slack_ns,0.764224
+argun_evc_lp,synth_cells,64996
+argun_evc_lp,timed_endpoints,73742
+argun_evc_lp,wire_length_um,6.25815e+06
