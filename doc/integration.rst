@@ -77,18 +77,22 @@ Clocks and port budgets
 The chip top balances its clock distribution against the block's insertion delay, which is the
 delay from the clock pin to the registers. The block's budget is 3.0 ns on ``clk_core`` and 2.7 ns
 on the other three, with 0.7 ns of skew. The figures below are those of the signed-off layout of
-release 1.1, from the own clock-tree check on sign-off's extracted parasitics (run record "Release
-1.1"). The ECO kept release 1.0's tree, whose figures are up to 16 ps later, from the capacitance that
-the ECO's signal wires add to the clock wires.
+release 1.2, from the own clock-tree check on sign-off's extracted parasitics (run record "Release
+1.2"), with release 1.1's beside them. Release 1.2's tree is built anew with the register clock
+gates in it, and ``clk_core`` reaches its registers about 0.5 ns later than in release 1.1, so the
+chip top's balance has to be set again when release 1.2 takes release 1.1's place.
 
-=========  ===============  ==================  ==================
-clock      period           slow, min to max    fast, min to max
-=========  ===============  ==================  ==================
-clk_core   10.0 ns          1.64 to 2.10 ns     0.72 to 0.89 ns
-clk_ro     12.5 ns          1.51 to 1.69 ns     0.65 to 0.78 ns
-clk_tx     8.0 ns           0.89 to 0.92 ns     0.39 to 0.40 ns
-clk_cfg    100.0 ns         0.82 to 0.84 ns     0.36 to 0.37 ns
-=========  ===============  ==================  ==================
+=========  ========  ==================  ==================  ==================
+clock      period    slow, min to max    fast, min to max    release 1.1, slow
+=========  ========  ==================  ==================  ==================
+clk_core   10.0 ns   2.16 to 2.64 ns     0.90 to 1.12 ns     1.64 to 2.10 ns
+clk_ro     12.5 ns   1.80 to 2.06 ns     0.79 to 0.89 ns     1.51 to 1.69 ns
+clk_tx     8.0 ns    1.21 to 1.26 ns     0.54 to 0.56 ns     0.89 to 0.92 ns
+clk_cfg    100.0 ns  0.72 to 0.75 ns     0.33 to 0.34 ns     0.82 to 0.84 ns
+=========  ========  ==================  ==================  ==================
+
+Release 1.1 kept release 1.0's tree, whose figures are up to 16 ps later there, from the
+capacitance that its ECO's signal wires add to the clock wires.
 
 Port budgets count from the mean clock arrival at the port registers. The Liberty models give
 each port's timing relative to its clock pin. Until the chip top gives figures, each port is
@@ -138,9 +142,9 @@ TopMetal1 pins adds to it, and the chip top keeps that share within its budget.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the current release, 1.1, from the ECO's final database into
-``build/argun_evc_eco/handoff/`` (``make handoff RELEASE=1.0`` builds release 1.0's into
-``build/argun_evc/handoff/``):
+``make handoff`` builds the views of the current release, 1.2, from its final database into
+``build/argun_evc_lp/handoff/`` (``make handoff RELEASE=1.1`` builds release 1.1's into
+``build/argun_evc_eco/handoff/`` and ``RELEASE=1.0`` release 1.0's into ``build/argun_evc/handoff/``):
 
 * the GDS, with the kit's cells merged in (``argun_evc.gds``),
 * the netlist of the final database (``argun_evc.v``),
@@ -149,8 +153,8 @@ Hand-off views
   ``argun_evc_typical.lib``, ``argun_evc_fast.lib``),
 * the SPEF of each corner (``argun_evc_slow.spef``, ``argun_evc_typical.spef``,
   ``argun_evc_fast.spef``),
-* the SDC of both modes (``argun_evc_eco.func.sdc`` and ``argun_evc_eco.shift.sdc`` for release
-  1.1, ``argun_evc.func.sdc`` and ``argun_evc.shift.sdc`` for release 1.0).
+* the SDC of both modes (``argun_evc_eco.func.sdc`` and ``argun_evc_eco.shift.sdc`` for releases
+  1.1 and 1.2, ``argun_evc.func.sdc`` and ``argun_evc.shift.sdc`` for release 1.0).
 
 Each corner's Liberty and SPEF are written in a session of their own, because with several corners
 loaded a timing model takes the slow corner's clock-to-output. The models are written from the
@@ -163,6 +167,12 @@ unchanged and only the netlist, GDS, timing models and SPEF are new. The chip to
 Record bit 63 is now named ``split`` and is set also for a cluster that the span and size guard
 stopped. ``CLUSTER_WINDOW`` must stay at or below 2,047 counts for the guard to hold (*Argun-EVC
 interface*, section "Core registers and counters").
+
+Release 1.2 keeps release 1.1's outline, pins, pin order and supply pins, and its LEF abstract
+equals release 1.1's in outline and in every signal pin (``make check-handoff-1.2``). Its function
+and register map are release 1.1's. The netlist, GDS, timing models, SPEF and the clock figures
+above are new, and ``scan_en`` now also reaches the register clock gates, so it must stay at 0 in
+operation, as before.
 
 Reset and clock-stop sequence
 -----------------------------

@@ -23,3 +23,7 @@ eco_fanout_repair,2026-12-23,decf6ee,eco,0.645,0.000,0.049,0,,1350006
 release_1.1_signoff,2026-12-23,2631068,signoff,0.645,0.000,0.049,0,0,1350006
 release_1.1_bars,2026-12-23,2631068,signoff,0.645,0.000,0.049,0,0,1350006
 handoff_release_1.1,2026-12-23,2631068,handoff,0.612,0.000,0.039,,,
+lp_first_layout_pins_placed,2026-12-23,9e00fd6,final,1.344,0.000,0.058,,,
+lp_pins_copied_test_mode_gates,2026-12-23,b034b1e,signoff-only,0.976,0.000,0.044,0,0,1397300
+lp_scan_en_gates,2026-12-23,2301847,signoff-only,1.037,0.000,0.048,0,0,1416800
+lp_route_repair_design,2026-12-23,341e40e,signoff-only,0.764,0.000,0.044,0,0,1416883
