@@ -7,6 +7,8 @@ if {[info exists ::env(CLOCK_TARGETS)]} {
   source $::env(CLOCK_TARGETS)
 }
 
+source checks/read_layout.tcl
+
 proc required {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "environment variable $name is not set"
@@ -49,30 +51,11 @@ proc macro_sinks {clock} {
 }
 
 proc run_check {} {
-  global tech_lef cell_lef macro_lefs libs rc_script sdc_file insertion_limit skew_limit
+  global rc_script insertion_limit skew_limit
 
   # DESIGN
-  source flow/config.tcl
-  if {[info exists ::env(SDC_FILE)]} {
-    set sdc_file $::env(SDC_FILE)
-  }
   set corner [required CORNER]
-  if {![info exists libs($corner)]} {
-    error "no corner $corner in flow/config.tcl"
-  }
-  read_lef $tech_lef
-  read_lef $cell_lef
-  foreach lef $macro_lefs {
-    read_lef $lef
-  }
-  foreach lib $libs($corner) {
-    read_liberty $lib
-  }
-  read_def [required DEF]
-
-  set ::clock_tree_built 1
-  read_sdc $sdc_file
-  set_propagated_clock [all_clocks]
+  read_layout $corner
   # Latency is measured without the OCV derate, which only the timing checks apply
   unset_timing_derate
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
