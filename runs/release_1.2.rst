@@ -8,10 +8,10 @@ taken through synthesis, scan, placement, clock tree and routing anew into ``bui
 with release 1.1's constraints and pins. Sign-off's power check gave 15.05 mW on the workload at
 the typical corner, against 30.17 mW for release 1.1 and the goal of 21.0 mW.
 
-The figures below come from the working build of commit 341e40e, whose routed DEF has md5
-775f6f0c36dd0c167b12c4e17463015f, and from sign-off runs on it with ``--only`` (every check but
-the DRC and LVS decks and the function checks, which ran on their own). The release runs on clean
-clones are given in "Sign-off".
+Release 1.2 is commit 890dd90. The figures below come from the working build of commit 341e40e,
+the same flow, whose routed DEF has md5 775f6f0c36dd0c167b12c4e17463015f, and from sign-off runs
+on it with ``--only``. The release runs on clean clones of 890dd90 rebuilt the same three routed
+DEFs and gave the same figures (section "Sign-off").
 
 Gates
 -----
@@ -158,6 +158,79 @@ The outline, pins, pin order and ports are release 1.1's (frozen check: ports, p
 outline unchanged), and the LEF abstract equals release 1.1's in outline and all 229 signal pins
 (``make check-handoff-1.2``).
 
+Sign-off
+--------
+
+Two runs signed release 1.2 off, each on a clean clone of 890dd90 at 4 threads for the flow, where
+the lock check passed. They ran side by side.
+
+- ``make lp THREADS=4``, then ``signoff run signoff/argun_evc_lp.toml -j 6 --release --out OUT``:
+  the release bars, which run every check and allow nothing open. It took 33 min 8 s in all, the
+  three releases' flows about 4 min of it::
+
+      PASS  frozen       4 of 4 items passed, 362 s
+      PASS  slack        39 of 39 items passed, 577 s
+      PASS  power        6 of 6 items passed, 713 s
+      PASS  drc          3 of 3 items passed, 1304 s
+              note: the kit's extra rules were not run: this is a release of over 10,000 cells
+      PASS  gatesim      24 of 24 items passed, 1314 s
+      PASS  rtl          7 of 7 items passed, 1538 s
+              note: not a full proof: 27 of 38620 compare points rest on 20000 random cycles
+      PASS  mutants      2 of 2 items passed, 1737 s
+      PASS  goals        4 of 4 items passed, 0 s
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS argun_evc_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+- ``make signoff THREADS=4 SIGNOFF_JOBS=8``: releases 1.0 and 1.1 from synthesis to their GDS, release
+  1.2's patched copy, synthesis and stages to its GDS, the whole sign-off of
+  ``signoff/argun_evc_lp.toml`` with the kit's extra DRC rules, compared with ``runs/signoff.csv``,
+  and then release 1.2's own checks. It took 1 h 26 min 56 s, of which the DRC took 4,924 s::
+
+      PASS  frozen       4 of 4 items passed, 366 s
+      PASS  power        6 of 6 items passed, 578 s
+      PASS  mutants      2 of 2 items passed, 1408 s
+      PASS  drc          3 of 3 items passed, 4924 s
+              note: density was not checked
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS argun_evc_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+  The own checks that followed all passed: floorplan and scan targets on the routed DEF, 83 of 83
+  (utilization 58.6%); the four-state check on the patched RTL and the final netlist; the scan
+  shift, ``SCAN PASS: 8 chains, 2805 shift cycles``; the clock trees, 0 of 4 clocks missed at
+  either corner, with the figures of section "Clock trees"; the gating check, 0 of 2 missed at
+  either corner; and the bad inputs of the gating margin and of a wire on TopMetal1, which failed
+  as they must.
+
+Both builds gave the same routed DEFs as the working build:
+
+==============================  ================================
+layout                          routed DEF md5
+==============================  ================================
+release 1.0 (``make final``)    8f82caab99daf6175f62147e0851ac44
+release 1.1 (``make eco``)      eefae1896dfd746718c54c1389d23573
+release 1.2 (``make lp``)       775f6f0c36dd0c167b12c4e17463015f
+==============================  ================================
+
+The first two are the released layouts of releases 1.0 and 1.1, so the changes to the floorplan's
+pins and the route stage's repair, which those releases do not switch on, did not move them.
+
+The ``rtl`` check proved the final netlist equal to release 1.2's RTL but for 27 compare points in
+the energy pipeline's products, which rest on 20,000 random cycles. Mutants: 28 of 30 caught, the
+same two survivors as in releases 1.0 and 1.1, and 20 of 20 in control logic, among them a gate
+enable stuck at 1 (proved equivalent, since the write enable stays at the data inputs) and a
+word's write enable stuck at 1 (caught by the chip reset run).
+
+Hand-off views
+--------------
+
+``make check-handoff-1.2 THREADS=4`` on the release run's clone wrote release 1.2's views into
+``build/argun_evc_lp/handoff/`` and checked them: 5 of 5 checks passed (LEF and GDS outline, 229 of
+229 signal pins, no GDS pin without a LEF pin, 180 ``VDD`` and 183 ``VSS`` TopMetal1 rectangles),
+and the LEF abstract equals release 1.1's (outline, 229 signal pins and both supply pins). A copy
+with ``hit2_valid`` moved by a pitch failed the comparison on that pin. Worst slack of each corner's
+views session, setup and hold: slow +0.715 / +0.100 ns, typical +2.200 / +0.038 ns, fast +2.757 /
++0.008 ns.
+
 What failed on the way
 ----------------------
 
@@ -186,6 +259,6 @@ What failed on the way
 Not run
 -------
 
-The figures above are from ``--only`` runs. The DRC and LVS decks ran only in the release runs.
+The DRC and LVS decks ran only in the release runs.
 No ATPG was run, so the test coverage that ``scan_en`` on the gates gains was not measured. Glitch
 power is not counted. The hand-off views were not read into a chip-level timing run.

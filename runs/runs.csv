@@ -27,3 +27,6 @@ lp_first_layout_pins_placed,2026-12-23,9e00fd6,final,1.344,0.000,0.058,,,
 lp_pins_copied_test_mode_gates,2026-12-23,b034b1e,signoff-only,0.976,0.000,0.044,0,0,1397300
 lp_scan_en_gates,2026-12-23,2301847,signoff-only,1.037,0.000,0.048,0,0,1416800
 lp_route_repair_design,2026-12-23,341e40e,signoff-only,0.764,0.000,0.044,0,0,1416883
+release_1.2_signoff,2026-12-23,890dd90,signoff,0.764,0.000,0.044,0,0,1416883
+release_1.2_bars,2026-12-23,890dd90,signoff,0.764,0.000,0.044,0,0,1416883
+handoff_release_1.2,2026-12-23,890dd90,handoff,0.715,0.000,0.008,,,
