@@ -65,7 +65,6 @@ Known weaknesses, listed and not fixed:
 - A reset that asserts just ahead of an edge at which a port transfers leaves that one transfer
   undefined, so the chip top asserts resets only while the ports are idle or their clocks stopped
   (integration notes, "Reset and clock-stop sequence").
-
 - Release 1.2's register gates are not covered by any ATPG, since the project runs none; their test
   enable is `scan_en`, so a stuck enable shows in capture (design review L1), but the coverage was
   not measured.
@@ -74,6 +73,8 @@ Known weaknesses, listed and not fixed:
 - Release 1.2's clock insertion delay on `clk_core` is 2.64 ns at the slow corner, 0.54 ns more
   than release 1.1's, which leaves 0.36 ns to the 3.0 ns limit; the chip top balances against the
   new figures (integration notes).
+- The hand-off views of each release were checked against their GDS and, for release 1.2, against
+  release 1.1's LEF, but not read into a chip-level timing run.
 
 The hot pixel's unbounded ToA span, listed for release 1.0, is closed by release 1.1. The 16 ps
 shift of release 1.1's clock arrivals is traced to the ECO's signal wires beside the unchanged
