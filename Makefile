@@ -304,7 +304,7 @@ LP_CHECKS = $(LP_VARS) PLACED_DEF=$(LP_BUILD)/final/$(DESIGN).def \
   SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/$(DESIGN)_lp/parasitics \
   XCHECK_NETLIST=$(LP_BUILD)/final/$(DESIGN).v
 
-LP_OWN := $(SIGNOFF_OWN) check-gating check-gating-bad check-floorplan-wire-bad
+LP_OWN := $(SIGNOFF_OWN) check-floorplan-wire-bad
 .PHONY: lp-checks
 signoff-1.2: eco lp
 	@md5sum $(RELEASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def $(LP_BUILD)/final/$(DESIGN).def

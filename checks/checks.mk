@@ -3,7 +3,7 @@ CHECKS_DIR := build/checks
 SDC ?= constraints/$(DESIGN).func.sdc
 SCAN_SIM ?= $(error SCAN_SIM is not set: tools/tools.mk names the simulator's scan shift run)
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-clocks check-clocks-bad \
-  check-gating check-gating-bad check-handoff check-handoff-bad
+  check-handoff check-handoff-bad
 
 # KIT MODELS
 KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
@@ -90,34 +90,6 @@ check-clocks-bad: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb tests/cases/clock_tree_t
 	@grep "^clk_cfg .*MISS insertion" $(CHECKS_DIR)/clocks/slow_bad.log \
 	  || { echo "the check failed, but not on clk_cfg insertion"; exit 1; }
 
-# CLOCK GATES
-# Setup and hold at every clock gate's enable, in func, on sign-off's extracted SPEF of each corner
-GATING_SDC ?= $(SDC)
-gating_run = DEF=$(CLOCK_DEF) SPEF=$(4) CORNER=$(1) SDC_FILE=$(GATING_SDC) $(2) $(PNR) checks/gating.tcl \
-  > $(CHECKS_DIR)/gating/$(1)$(3).log 2>&1
-
-check-gating: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb
-	@mkdir -p $(CHECKS_DIR)/gating
-	@[ -n "$(CLOCK_SPEF_DIR)" ] || { echo "gating: CLOCK_SPEF_DIR is not set"; exit 1; }
-	@status=0; for corner in slow fast; do \
-	  spef=$$(ls $(CLOCK_SPEF_DIR)/$${corner}_*.spef 2>/dev/null | head -1); \
-	  [ -n "$$spef" ] || { echo "gating: no $$corner SPEF in $(CLOCK_SPEF_DIR)"; exit 1; }; \
-	  $(call gating_run,$$corner,,,$$spef) || status=1; \
-	  grep -E "^(PASS|MISS|ERROR|gat)" $(CHECKS_DIR)/gating/$$corner.log; \
-	done; exit $$status
-
-# A margin that no gate enable can meet must fail
-check-gating-bad: $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).odb tests/cases/gating_tight_margin.tcl
-	@mkdir -p $(CHECKS_DIR)/gating
-	@spef=$$(ls $(CLOCK_SPEF_DIR)/slow_*.spef 2>/dev/null | head -1); \
-	[ -n "$$spef" ] || { echo "gating: no slow SPEF in $(CLOCK_SPEF_DIR)"; exit 1; }; \
-	$(call gating_run,slow,GATING_TARGETS=tests/cases/gating_tight_margin.tcl,_bad,$$spef); \
-	status=$$?; if [ $$status -ne 1 ]; then \
-	  echo "a margin above the measured slack gave exit $$status, not a miss"; \
-	  tail $(CHECKS_DIR)/gating/slow_bad.log; exit 1; fi
-	@grep "^MISS gating setup slow" $(CHECKS_DIR)/gating/slow_bad.log \
-	  || { echo "the check failed, but not on gating setup"; exit 1; }
-
 # HAND-OFF VIEWS
 HANDOFF_VIEWS := $(addprefix $(BUILD)/handoff/$(DESIGN),.lef .gds)
 HANDOFF_BAD := $(CHECKS_DIR)/handoff/pin_moved.lef
@@ -136,3 +108,22 @@ check-handoff-bad: $(HANDOFF_VIEWS) flow/config.tcl tests/cases/handoff_pin_move
 	@grep "^MISS signal pins: 228 of 229" $(CHECKS_DIR)/handoff/bad.log \
 	  && grep "^  hit2_valid: no pin box on Metal4" $(CHECKS_DIR)/handoff/bad.log \
 	  || { echo "the check failed, but not on the moved pin"; cat $(CHECKS_DIR)/handoff/bad.log; exit 1; }
+
+# SPARE CELLS
+SPARE_DEF ?= build/$(DESIGN)_spare/final/$(DESIGN).def
+SPARE_BAD := $(CHECKS_DIR)/spare/xor2_moved.def
+.PHONY: check-spare-reach check-spare-reach-bad
+
+check-spare-reach: $(SPARE_DEF) flow/config.tcl
+	$(PYTHON_EXE) checks/spare_reach.py $(SPARE_DEF) flow/config.tcl $(SPARE_REACH_UM)
+
+# A layout copy with every spare xor2 at the west end must miss the eastern units
+check-spare-reach-bad: $(SPARE_DEF) flow/config.tcl tests/cases/spare_xor2_moved.awk
+	@mkdir -p $(dir $(SPARE_BAD))
+	awk -f tests/cases/spare_xor2_moved.awk $(SPARE_DEF) > $(SPARE_BAD)
+	@if cmp -s $(SPARE_DEF) $(SPARE_BAD); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/spare_reach.py $(SPARE_BAD) flow/config.tcl $(SPARE_REACH_UM) \
+	    > $(CHECKS_DIR)/spare/bad.log 2>&1; then \
+	  echo "spare xor2 cells at the west end passed the reach check"; exit 1; fi
+	@grep -F "MISS reach g_hit[3].u_hit_fifo xor2 " $(CHECKS_DIR)/spare/bad.log \
+	  || { echo "the check failed, but not on the xor2 reach"; tail $(CHECKS_DIR)/spare/bad.log; exit 1; }

@@ -93,15 +93,18 @@ The worst setup path is in the cluster table's one-cycle update, as in release 1
 (``u_cluster.column_high[4]`` to ``u_cluster.toa_high[0]``). The worst hold path is an SRAM input
 (``u_cfg_cross.access_data[16]`` to ``u_cal0`` ``A_DIN[16]``).
 
-The own gating check (``make check-gating``, setup and hold at the enable pin of every gate, root
-gate included, on sign-off's SPEF) passed at both corners:
+Sign-off's slack check times the enable pin of every clock gate, root gate included, like any
+other endpoint of its clock, at each corner. ``runs/gate_slack.py``, which judges nothing, draws the
+worst gate-enable rows from that run's timing output (``timing/MODE/CORNER/sta.tsv``); in the func
+mode, 334 gates:
 
-========  ======================================================  =====================================
-corner    worst setup                                             worst hold
-========  ======================================================  =====================================
-slow      +1.720 ns, ``u_reorder.g_page[95].u_link_gate``         +1.402 ns, a hit FIFO read head gate
-fast      +5.094 ns, a hit FIFO word gate from ``hit3_valid``     +0.519 ns, a hit FIFO word gate
-========  ======================================================  =====================================
+========  ======================================================  ==============================================
+corner    worst gate-enable setup                                 worst gate-enable hold
+========  ======================================================  ==============================================
+slow      +1.720 ns, ``u_reorder.g_page[95].u_link_gate``         +1.402 ns, ``g_hit[3]`` FIFO read head gate
+typical   +4.252 ns, ``g_hit[3]`` FIFO word gate, ``hit3_valid``  +0.835 ns, the same head gate
+fast      +5.067 ns, the same word gate                           +0.519 ns, the same head gate, from ``closed_seen``
+========  ======================================================  ==============================================
 
 The worst gating path runs from ``u_reorder.drain_bin[1]`` through the drain's page decode into a
 page link gate whose clock arrives 0.61 ns before the launching flop's::
@@ -197,9 +200,10 @@ the lock check passed. They ran side by side.
   The own checks that followed all passed: floorplan and scan targets on the routed DEF, 83 of 83
   (utilization 58.6%); the four-state check on the patched RTL and the final netlist; the scan
   shift, ``SCAN PASS: 8 chains, 2805 shift cycles``; the clock trees, 0 of 4 clocks missed at
-  either corner, with the figures of section "Clock trees"; the gating check, 0 of 2 missed at
-  either corner; and the bad inputs of the gating margin and of a wire on TopMetal1, which failed
-  as they must.
+  either corner, with the figures of section "Clock trees"; an own gating check at the gate
+  enables, 0 of 2 missed at either corner, since removed because sign-off's slack check judges the
+  same endpoints (figures above); and the bad inputs of the gating margin and of a wire on
+  TopMetal1, which failed as they must.
 
 Both builds gave the same routed DEFs as the working build:
 
