@@ -139,3 +139,32 @@ set layer_map $platform_dir/sg13g2.map
 # 0.35 ns better here than in sign-off, whose slow corner takes the maximum RC, and every start
 # path has more than 1.2 ns of slack.
 set eco_setup_margin 0.9
+
+# SPARE CELLS
+# Release 1.3 places spare-cell groups into release 1.2's routed database for later metal-only
+# fixes. The mix of one group and the reach follow from the fixes worked through in the
+# specification ("Spare cells"). Every input is tied low, at most spare_tie_fanout to a tie cell,
+# which also holds each flip-flop's clock low and its clear asserted.
+set spare_mix {
+  inv    sg13g2_inv_1      2
+  buf    sg13g2_buf_2      1
+  nand2  sg13g2_nand2_1    2
+  nor2   sg13g2_nor2_1     2
+  and2   sg13g2_and2_1     1
+  or2    sg13g2_or2_1      1
+  nand3  sg13g2_nand3_1    1
+  nor3   sg13g2_nor3_1     1
+  xor2   sg13g2_xor2_1     1
+  mux2   sg13g2_mux2_1     2
+  a21oi  sg13g2_a21oi_1    1
+  o21ai  sg13g2_o21ai_1    1
+  a22oi  sg13g2_a22oi_1    1
+  dff    sg13g2_dfrbpq_1   1
+  sdff   sg13g2_sdfrbpq_1  1
+}
+# Spare cells are named spareNN_KINDi, and spare flip-flops stay off the scan chains
+set spare_pattern {spare*}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+# Length of each row of a group's starting block, before legalization
+set spare_row_width 24.0

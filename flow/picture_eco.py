@@ -8,10 +8,11 @@ layout.read(gds_file)
 top = layout.top_cell()
 
 # MARKED CELLS
-# The ECO's cells are taken from the DEF by their prefix, or with master given the cells of that
-# master, and drawn on a layer of their own, each grown to a square that shows at the picture's scale.
+# The ECO's cells are taken from the DEF by their name prefix (eco1_ unless prefix is given), or with
+# master given the cells of that master, and drawn on a layer of their own, each grown to a square that shows at the picture's scale.
 grow = float(marker_um)
 wanted = globals().get("master")
+prefix = globals().get("prefix", "eco1_")
 scale = None
 boxes = []
 with open(def_file) as listing:
@@ -24,7 +25,7 @@ with open(def_file) as listing:
         if wanted:
             placed = re.match(r"\s*-\s+\S+\s+" + re.escape(wanted) + r"\s+.*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
         else:
-            placed = re.match(r"\s*-\s+eco1_\S+\s+\S+\s+.*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            placed = re.match(r"\s*-\s+" + re.escape(prefix) + r"\S+\s+\S+\s+.*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
         if placed:
             x = int(placed.group(1)) / scale
             y = int(placed.group(2)) / scale
