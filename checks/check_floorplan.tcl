@@ -389,6 +389,7 @@ proc run_checks {} {
   }
   set plain 0
   set flops {}
+  set spares {}
   foreach cell [all_registers -cells] {
     set inst [dict get $by_name [plain_name [get_full_name $cell]]]
     set master [$inst getMaster]
@@ -396,7 +397,9 @@ proc run_checks {} {
       continue
     }
     set name [$master getName]
-    if {[lsearch -exact $scan_masters $name] >= 0} {
+    if {[string match $spare_pattern [$inst getName]]} {
+      dict set spares [plain_name [$inst getName]] $inst
+    } elseif {[lsearch -exact $scan_masters $name] >= 0} {
       dict set flops [plain_name [$inst getName]] $inst
     } elseif {[lsearch -exact $scan_sequential_ok $name] < 0} {
       incr plain
@@ -502,6 +505,27 @@ proc run_checks {} {
   }
   set unchained [expr {[dict size $flops] - [dict size $seen]}]
   expect {$unchained == 0} "every scan flop is in a chain" {$unchained are not}
+
+  # SPARE FLIP-FLOPS
+  # Spares stay off the chains, with clock, clear and scan inputs held low by tie cells
+  set faults {}
+  dict for {name inst} $spares {
+    if {[dict exists $seen $name]} {
+      lappend faults "$name is in a chain"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {CLK RESET_B SCE SCD D}} {
+        continue
+      }
+      set source [source_of [$iterm getNet]]
+      if {[lindex $source 0] ne "pin" || [lindex $source 2] ne "L_LO"} {
+        lappend faults "$name/$pin is not tied low"
+      }
+    }
+  }
+  expect {[llength $faults] == 0} "[dict size $spares] spare flip-flops off the chains, inputs tied low" \
+    {[join [lrange $faults 0 5] {; }]}
 }
 
 if {[catch run_checks message]} {

@@ -28,6 +28,19 @@ if [ "$count" -ne 8 ]; then
   exit 1
 fi
 
+# SPARE FLIP-FLOPS
+# Spare cells are named spareNN_KINDi, and their flip-flops must stay off every chain
+spares=$(grep -oE "sg13g2_s?dfrbpq?_[0-9] +spare[0-9]+_[a-z0-9]+" "$netlist" | awk '{ print $2 }' | sort)
+spare_count=$(printf '%s' "$spares" | grep -c . || true)
+if [ "$spare_count" -gt 0 ]; then
+  chained=$(printf '%s\n' "$spares" | grep -xFf - "$chains" | head -3)
+  if [ -n "$chained" ]; then
+    echo "scan: spare flip-flops in a chain: $chained"
+    exit 1
+  fi
+fi
+echo "SCAN spare flip-flops: $spare_count in the netlist, none in a chain"
+
 # BUILD AND RUN
 here=$(dirname "$0")
 $SCAN_SIM "$work/shift.log" "$@" "$here/scan/scan_shift_tb.sv" "$netlist" $lengths
