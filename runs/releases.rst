@@ -1,0 +1,126 @@
+Release history
+===============
+
+Argun-EVC has had three releases, and all three stay buildable from the current checkout. Each
+release builds on the one before it, so a later build rebuilds the earlier layouts first. Every
+stage runs again only when the content of its inputs changes, and the three routed DEFs come out
+the same at the same thread count (``THREADS=4`` in every run below). ``build/`` may be a link to
+a folder outside the checkout. The full verdicts and figures of each release are in its own run
+record. This record keeps what each release changed, how it is rebuilt and how it was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 26 30 10 16
+
+   * - release
+     - commit
+     - change
+     - routed DEF md5
+     - build
+     - sign-off
+   * - 1.0
+     - acaeac2
+     - first release
+     - 8f82caab99daf6175f62147e0851ac44
+     - ``make final``
+     - PASS, 1 h 20 min, release run 25 min
+   * - 1.1
+     - 2631068
+     - cluster table's span and size guard, as a functional ECO
+     - eefae1896dfd746718c54c1389d23573
+     - ``make eco``
+     - PASS, 1 h 26 min, release run 28 min
+   * - 1.2
+     - 890dd90
+     - 333 register clock gates, every layout stage anew
+     - 775f6f0c36dd0c167b12c4e17463015f
+     - ``make lp``
+     - PASS, 1 h 27 min, release run 33 min
+
+The sign-off column gives the time of ``make signoff`` on a clean clone of the release commit and
+of the release run (``signoff run --release``) on a second one.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit acaeac2. The outline was frozen at RTL freeze and is held by the flow's
+configuration, and every later release keeps it.
+
+- ``make final THREADS=4`` builds every stage from synthesis to the routed database and the GDS
+  in about 2 min, from the release's unchanged RTL, constraints and scripts. The routed DEF is
+  8f82caab99daf6175f62147e0851ac44.
+- ``make signoff RELEASE=1.0 THREADS=4 SIGNOFF_JOBS=8`` adds release 1.0's whole sign-off and the
+  project's own checks. It gave **SIGNOFF PASS** in 1 h 20 min (run record "Release 1.0").
+- ``signoff run signoff/argun_evc.toml --release`` after ``make final`` on a second clean clone
+  gave **SIGNOFF PASS** in 25 min (run record "Release 1.0").
+- ``make handoff RELEASE=1.0`` writes its hand-off views (run record "Hand-off views").
+
+Release 1.0 had no bound on a cluster's ToA span, so a hot pixel could keep its entry open past
+half the ToA range (run record "ECO of release 1.1"). This weakness was listed for release 1.0 and
+is closed by release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 2631068. It adds the cluster table's span and size guard to release 1.0 as
+a functional ECO, so an entry stops at 63 hits or a ToA span of four 4,096-count pages. The patch
+is ``eco/argun_evc_1.1.patch``, and the scripted stage ``flow/eco.tcl`` adds 610 cells to release
+1.0's routed database and moves none (run record "ECO of release 1.1"). The ECO kept ports, pins,
+outline, clock tree and placement as released. The release also narrowed the chip reset's timing
+exceptions in its own constraints (run record "Excepted endpoints"), and release 1.2 keeps them.
+Its layout with the ECO cells marked is ``doc/layout_eco.png``.
+
+- ``make eco THREADS=4`` builds release 1.0's database as above, applies the patch to a copy of
+  the RTL, model and bench, and runs the ECO stage on the final database, about 20 s more. The
+  routed DEF is eefae1896dfd746718c54c1389d23573.
+- ``make signoff RELEASE=1.1 THREADS=4 SIGNOFF_JOBS=8`` adds the synthesis of the patched copy,
+  the whole sign-off of ``signoff/argun_evc_eco.toml`` and the own checks on the ECO layout. Most
+  of its time goes to the DRC with the kit's extra rules. On the release commit it gave
+  **SIGNOFF PASS** in 1 h 26 min with the own checks passing (run record "Release 1.1").
+- ``signoff run signoff/argun_evc_eco.toml --release`` on a second clean clone gave **SIGNOFF
+  PASS** in 28 min (run record "Release 1.1").
+- ``make handoff RELEASE=1.1 THREADS=4`` writes the hand-off views in about a minute, and
+  ``make check-handoff-1.1`` checks them.
+
+Release 1.1's latest ``clk_core`` arrival at the slow corner is 16 ps later than release 1.0's,
+although the tree is release 1.0's. The shift is traced to the ECO's signal wires beside the
+unchanged clock wires (run record "ECO of release 1.1", section "Clock arrivals after the ECO").
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 890dd90. It is a lower-power implementation of release 1.1 with the same
+function, ports, pins and outline, so integration can put it in release 1.1's place. Its RTL is
+release 1.1's patched copy with 333 clock gates in front of the storage that is written in few
+cycles (FIFO words and read heads, page links, bin heads and tails, cluster entries), which holds
+6,720 of the 11,933 registers. The gates come as a second patch, ``eco/argun_evc_1.2.patch``
+(specification, "Register clock gates"). Synthesis, scan, placement, clock tree and routing are new,
+into ``build/argun_evc_lp``, and the release keeps ports, pins, pin order and outline. Workload
+power at the typical corner fell from 30.17 to 15.05 mW, below the specification's 21.0 mW (run
+records "Power of release 1.1" and "Release 1.2").
+
+- ``make lp THREADS=4`` builds releases 1.0 and 1.1 as above, applies the second patch to a copy
+  of release 1.1's patched RTL, synthesizes it and runs every stage anew, taking release 1.1's
+  pins from its routed DEF. It takes about 3 min more. The routed DEF is
+  775f6f0c36dd0c167b12c4e17463015f.
+- ``make signoff THREADS=4 SIGNOFF_JOBS=8`` (release 1.2 is the default) adds the whole sign-off
+  of ``signoff/argun_evc_lp.toml`` and the own checks, which ``make lp-checks`` also runs alone
+  after a sign-off run. On a clean clone of the release commit it rebuilt releases 1.0 and 1.1 to
+  their released routed DEFs, built release 1.2 and gave **SIGNOFF PASS** with the power goal
+  met, in 1 h 27 min, with the own checks passing on its layout (run record "Release 1.2").
+- ``signoff run signoff/argun_evc_lp.toml --release`` on a second clean clone gave
+  **SIGNOFF PASS** in 33 min including the flows, with nothing on the pending list (run record
+  "Release 1.2").
+- ``make handoff THREADS=4`` writes release 1.2's hand-off views, and ``make check-handoff-1.2``
+  checks them and compares the LEF abstract with release 1.1's.
+
+Commits after 890dd90 change only run records, documents and the project's own checks, not the
+design or the flow.
+
+Not run
+-------
+
+No release's hand-off views were read into a chip-level timing run. Every release's sign-off
+power comes from a simulation without cell delays, so glitch power is not counted. No ATPG was run
+on any release, so the coverage of release 1.2's register gates was not measured. Each release's
+own run record lists the rest of what its sign-off left out.
