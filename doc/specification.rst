@@ -992,6 +992,164 @@ is always followed in its chain by its second stage, and no chain ends on a firs
 RTL ``scan_out`` is tied low. A shift simulation passes a pattern through each chain, and a
 four-state simulation shows that no control output is unknown after reset.
 
+Spare cells
+-----------
+
+Release 1.3 places groups of spare cells into the free sites of release 1.2's routed layout, so
+that a fault found after the base layers are made can be fixed by a change of the metal and via
+masks alone. The spares are not part of the function. Their inputs are tied low, their outputs are
+open, and the flip-flops' clocks are tied low with the clear asserted, so none of them switches.
+
+Fixes the plan covers
+~~~~~~~~~~~~~~~~~~~~~
+
+We sized one group from the fixes that this block is most likely to need, worked through release
+1.2's netlist. A fix takes its cells from the nearest group that has them, or from two neighbouring
+groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - fix
+     - cells
+     - how
+   * - a ``CLUSTER_WINDOW`` write above 2,047 is refused
+     - 4: nor3, nor2, and2, nand3
+     - The window register holds its value while the nand2 that decodes its write (``_086100_``)
+       is high. A nand3 of that decode's two inputs and of "bits [15:11] of the write data are
+       zero" (nor3 and nor2 into an and2) takes over the decode's four loads. A group lies
+       206 um from the decode.
+   * - tx discard after a tx soft reset with ``clk_core`` stopped or gated
+     - 9: 4 flip-flops, 4 mux2, nor2
+     - The event FIFO's read side keeps a copy of the synchronized write pointer, loaded (nor2 of
+       ``read_open`` and ``closed_seen``, mux2 per bit) at the first edge at which the read side is
+       closed. The discard then moves the read pointer to that copy, at the A2 pin of one a22oi
+       per bit (``_089323_`` for bit 1), so records that the core writes after its clock returns
+       are always sent. The flip-flops take ``clk_tx`` and the read side's chip reset. Two groups
+       (34 and 35) lie 76 to 218 um from the read side.
+   * - one bit of new state in ``clk_core``, ``clk_ro``, ``clk_tx`` or ``clk_cfg``
+     - 3: flip-flop, mux2, one gate
+     - A flip-flop with its hold or load mux2, and one gate where the bit is used. Clock and
+       reset as below.
+   * - an inverted control signal
+     - 1: inv
+     - The inverter goes between the driver and its loads. Two swapped signals need no cell, only
+       two changed connections.
+   * - a missing term in a unit's enable
+     - 1 or 2: and2, or2, a21oi or o21ai
+     - One gate on the enable net ahead of its loads. Where the enable of a gated register group
+       reaches the clock gate and the data-side hold logic through two nets, each gets one.
+
+Group
+~~~~~
+
+Each group holds 19 spare cells and the 6 tie cells that hold their 47 inputs low, at most 8
+inputs a tie cell, since the kit's fanout limit is 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - used by
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversions, including those inside other fixes
+   * - ``sg13g2_buf_2``
+     - 1
+     - driving a fix wire longer than about 150 um
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - small decodes, the discard copy's load enable
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - enable terms
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - wider decodes, the window guard
+   * - ``sg13g2_xor2_1``
+     - 1
+     - compares, parity, a conditional inversion
+   * - ``sg13g2_mux2_1``
+     - 2
+     - hold or load of a new state bit
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - enable and select logic, in the forms that synthesis uses most
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - new state
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - new state, scan-capable
+   * - ``sg13g2_tielo``
+     - 6
+     - the group's own inputs
+
+A group takes 321 um2 of cells. The largest fix of the table, the discard copy, needs two groups.
+Spare cells are named ``spareNN_KINDi`` (``spare34_mux21``) and tie cells ``spareNN_tieI``.
+
+Number and places
+~~~~~~~~~~~~~~~~~
+
+The usual start of about 1% of the placed cells would be 33 groups. Reach decides the number
+here instead, because the registers spread over the whole 4.5 mm channel. A fix wire of 300 um
+carries about 54 fF (0.18 fF/um at the slow corner, from sign-off's extraction of release 1.2),
+which a ``sg13g2_buf_2`` drives in about 0.12 ns more than a short wire. We therefore bound the
+distance from every register of a unit to the nearest spare of each kind at 300 um (Manhattan).
+
+The group centres are placed by ``flow/spare_plan.py`` from release 1.2's routed DEF. Twenty-four
+centres follow the registers' density (k-means from registers evenly spaced in x), so groups
+stand closer where registers are dense, in the cluster table and the reorder buffer. While a
+register lies more than 260 um from every centre, a group is added at the mean of the registers
+around it. The 40 um between 260 and the bound leave room for the spread of a group's cells,
+which legalization places over up to about 60 um. This gives 54 groups, 1,350 cells (1.6% of
+release 1.2's 83,471 placed cells) and 17,343 um2. A centre stays at least 50 um from an SRAM's pin
+edge, where the output registers and the pin wires are, and out of the macro rows, whose gaps
+carry the port wires to the channel. A centre inside a unit's placement region (the hit FIFOs
+under their ports, the serializer) takes its group into that region. Every unit is served, and the
+reach is measured on the layout (below).
+
+Clock and reset of a spare flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal fix connects a spare flip-flop's clock pin to the nearest clock leaf net of its domain that
+drives fewer than 8 sinks and lies behind no register clock gate. In ``clk_core`` that is a leaf
+behind the root gate. There are 876 such leaves in ``clk_core``, 18 in ``clk_ro``, 22 in ``clk_tx``
+and 36 in ``clk_cfg``. The clear pin goes to a net of the reset tree that the unit's registers use,
+again with fewer than 8 loads: ``u_core_reset`` for the core datapath, ``u_core_chip_reset`` for the
+FIFO read sides, ``u_ro_chip_reset``, ``u_tx_chip_reset`` or ``u_tx_reset``, and ``u_cfg_chip_reset``
+or ``u_cfg_reset``. Because these nets pass the test-mode bypass, the new flip-flop is cleared by
+``rst_n`` in test mode like every other.
+
+No clock buffer is added, moved or resized. The new branch and pin (2.7 fF) delay that leaf's sinks
+by about 2.2 ps per fF on a ``sg13g2_buf_2`` leaf at the slow corner, about 0.4 ps per um of branch,
+so 0.13 ns for a 300 um branch. That stays inside each domain's skew margin at the slow corner
+(``clk_core`` 0.22 ns, ``clk_ro`` 0.44 ns, ``clk_tx`` 0.64 ns, ``clk_cfg`` 0.67 ns). Hold into that
+leaf's sinks loses the same amount, so every fix is signed off again at both corners.
+
+A fix on the cluster table's one-cycle update, whose slack is 0.76 ns at the slow corner, may not
+fit in metal alone. Such a fix needs a group within about 100 um or a base-layer change.
+
+Reach check
+~~~~~~~~~~~
+
+``make check-spare-reach`` reads the routed DEF and reports, for every unit and spare kind, the
+distance from the unit's farthest register to the nearest spare of that kind, and for every unit
+and clock domain, the distance from its nearest spare flip-flop to an eligible clock leaf and to a
+reset net of the unit's main reset. Each must be within 300 um. A layout copy with every spare
+xor2 moved to the west end must fail it.
+
+Scan
+~~~~
+
+Spare flip-flops stay off the scan chains. Their scan enable and scan data are tied low like their
+other inputs, and a fix that uses one leaves it off the chains too, so the new state is not
+covered by scan. The floorplan check and the scan shift check report the spare flip-flops and fail
+if one is in a chain.
+
 Verification
 ------------
 
