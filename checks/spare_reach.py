@@ -271,50 +271,70 @@ def reset_nets(layout, registers, register_domain):
 
 
 # CLOCK AND RESET FOR A SPARE FLIP-FLOP
-def worst_distance(point, extremes):
-    u, v = point[0] + point[1], point[0] - point[1]
-    return max(extremes[0] - u, u - extremes[1], extremes[2] - v, v - extremes[3])
+# A new state bit beside a register takes a spare flip-flop, an eligible leaf of the register's
+# clock branch and a net of the register's synchronized reset. For each register the best spare
+# flip-flop is the one whose largest of these three distances is least; the worst register of each
+# unit and branch is judged. Registers on clk_core's ungated branch (the root gate's control) take
+# that branch's own leaves. The reset synchronizers' stages, which rst_n clears directly, are left
+# out, since a fix adds no stage to them.
+def branch_key(port, state):
+    return f"{port} ungated" if port == "clk_core" and state == "ungated" else port
 
 
-def check_flops(layout, registers, register_domain, eligible, source_of, flops, reach):
+def check_flops(layout, registers, register_branch, leaves, source_of, flops, reach):
     pairs = collections.defaultdict(list)
+    left_out = 0
     for inst, unit, place in registers:
-        if inst in register_domain:
-            pairs[(unit, register_domain[inst])].append((inst, place))
+        if inst not in register_branch:
+            continue
+        source = source_of[layout.net_of[(inst, "RESET_B")]]
+        if not source.endswith(".stage2"):
+            left_out += 1
+            continue
+        pairs[(unit, register_branch[inst])].append((place, source))
 
-    # candidate pins
-    clock_places = {port: pin_places(layout, nets) for port, nets in eligible.items()}
+    clock_places = {key: pin_places(layout, nets) for key, nets in leaves.items()}
     reset_places = collections.defaultdict(list)
     for net, source in source_of.items():
         if loads(layout, net) < FANOUT_LIMIT:
             reset_places[source].extend(pin_places(layout, [net]))
 
-    print("spare flip-flops: for each unit and domain, the dff or sdff with the least worst distance "
-          "to its registers")
-    print(f"  {'unit':24s} {'domain':9s} {'registers':>9s}  {'spare':16s} {'worst um':>8s}  reset source")
+    print("spare flip-flops: the worst register of each unit and clock branch, with its best spare "
+          "flip-flop")
+    print(f"  {left_out} registers of the reset synchronizers, cleared by rst_n directly, left out")
     lines = []
-    for unit, port in sorted(pairs):
-        members = pairs[(unit, port)]
-        sums = [x + y for _, (x, y) in members]
-        differences = [x - y for _, (x, y) in members]
-        extremes = (max(sums), min(sums), max(differences), min(differences))
-        flop, place = min(flops, key=lambda entry: (worst_distance(entry[1], extremes), entry[0]))
-        majority = collections.Counter(source_of[layout.net_of[(inst, "RESET_B")]]
-                                       for inst, _ in members).most_common(1)[0][0]
-        print(f"  {unit:24s} {port:9s} {len(members):9d}  {flop:16s} "
-              f"{worst_distance(place, extremes):8.1f}  {majority}")
-
-        for item, places, missing in (
-                ("clock", clock_places[port], "no eligible leaf net"),
-                ("reset", reset_places[majority], f"no net of {majority} below {FANOUT_LIMIT} loads")):
-            if not places:
-                lines.append(f"MISS {item} {unit} {port}: {missing}")
-                continue
-            distance, net = nearest_pin(place, places)
-            if distance <= reach:
-                lines.append(f"PASS {item} {unit} {port} {distance:.1f} um (net {net})")
-            else:
-                lines.append(f"MISS {item} {unit} {port} {distance:.1f} um (net {net}, bound {reach:g} um)")
+    clock_cache, reset_cache = {}, {}
+    for unit, key in sorted(pairs):
+        if not clock_places.get(key):
+            lines.append(f"MISS flop {unit} {key}: no eligible leaf net")
+            continue
+        worst = None
+        for place, source in pairs[(unit, key)]:
+            if not reset_places[source]:
+                lines.append(f"MISS flop {unit} {key}: no net of {source} below {FANOUT_LIMIT} loads")
+                worst = None
+                break
+            best = None
+            for flop, flop_place in flops:
+                if (flop, key) not in clock_cache:
+                    clock_cache[(flop, key)] = nearest_pin(flop_place, clock_places[key])
+                if (flop, source) not in reset_cache:
+                    reset_cache[(flop, source)] = nearest_pin(flop_place, reset_places[source])
+                clock, clock_net = clock_cache[(flop, key)]
+                reset, reset_net = reset_cache[(flop, source)]
+                here = abs(place[0] - flop_place[0]) + abs(place[1] - flop_place[1])
+                score = (max(here, clock, reset), flop, here, clock, clock_net, reset, reset_net)
+                if best is None or score < best:
+                    best = score
+            entry = best + (place, source)
+            if worst is None or entry[0] > worst[0]:
+                worst = entry
+        if worst is None:
+            continue
+        score, flop, here, clock, clock_net, reset, reset_net, place, source = worst
+        text = (f"{unit} {key} {score:.1f} um: register at ({place[0]:.0f}, {place[1]:.0f}) to {flop} "
+                f"{here:.0f} um, clock {clock_net} {clock:.0f} um, reset {reset_net} ({source}) {reset:.0f} um")
+        lines.append(f"PASS flop {text}" if score <= reach else f"MISS flop {text} (bound {reach:g} um)")
     return lines
 
 
@@ -338,16 +358,22 @@ def run(def_path, config_path, reach):
     # clock and reset
     domain, branch = trace_clocks(layout)
     eligible = clock_leaves(layout, domain, branch)
-    register_domain = {}
+    leaves = dict(eligible)
+    leaves["clk_core ungated"] = [net for net in domain if domain[net] == "clk_core"
+                                  and branch[net] == "ungated" and loads(layout, net) < FANOUT_LIMIT
+                                  and any(pin == "CLK" and REGISTER_MASTER.match(layout.master.get(inst, ""))
+                                          for inst, pin in layout.pins[net])]
+    register_branch, register_domain = {}, {}
     for inst, _, _ in registers:
         net = layout.net_of.get((inst, "CLK"))
         if net in domain:
             register_domain[inst] = domain[net]
+            register_branch[inst] = branch_key(domain[net], branch[net])
     orphans = sorted(inst for inst, _, _ in registers if inst not in register_domain)
     if orphans:
         lines.append(f"MISS clock domain: {len(orphans)} registers on no clock port's tree, such as {orphans[0]}")
     source_of = reset_nets(layout, registers, register_domain)
-    lines += check_flops(layout, registers, register_domain, eligible, source_of, flops, reach)
+    lines += check_flops(layout, registers, register_branch, leaves, source_of, flops, reach)
 
     # verdict
     for line in lines:
