@@ -78,7 +78,8 @@ The chip top balances its clock distribution against the block's insertion delay
 delay from the clock pin to the registers. The block's budget is 3.0 ns on ``clk_core`` and 2.7 ns
 on the other three, with 0.7 ns of skew. The figures below are those of the signed-off layout of
 release 1.2, from the own clock-tree check on sign-off's extracted parasitics (run record "Release
-1.2"), with release 1.1's beside them. Release 1.2's tree is built anew with the register clock
+1.2"), with release 1.1's beside them. Release 1.3 keeps release 1.2's tree, and its figures are
+within 2 ps of these (run record "Release 1.3"). Release 1.2's tree is built anew with the register clock
 gates in it, and ``clk_core`` reaches its registers about 0.5 ns later than in release 1.1, so the
 chip top's balance has to be set again when release 1.2 takes release 1.1's place.
 
@@ -142,9 +143,10 @@ TopMetal1 pins adds to it, and the chip top keeps that share within its budget.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the current release, 1.2, from its final database into
-``build/argun_evc_lp/handoff/`` (``make handoff RELEASE=1.1`` builds release 1.1's into
-``build/argun_evc_eco/handoff/`` and ``RELEASE=1.0`` release 1.0's into ``build/argun_evc/handoff/``):
+``make handoff`` builds the views of the current release, 1.3, from its final database into
+``build/argun_evc_spare/handoff/`` (``make handoff RELEASE=1.2`` builds release 1.2's into
+``build/argun_evc_lp/handoff/``, ``RELEASE=1.1`` release 1.1's into ``build/argun_evc_eco/handoff/``
+and ``RELEASE=1.0`` release 1.0's into ``build/argun_evc/handoff/``):
 
 * the GDS, with the kit's cells merged in (``argun_evc.gds``),
 * the netlist of the final database (``argun_evc.v``),
@@ -154,7 +156,7 @@ Hand-off views
 * the SPEF of each corner (``argun_evc_slow.spef``, ``argun_evc_typical.spef``,
   ``argun_evc_fast.spef``),
 * the SDC of both modes (``argun_evc_eco.func.sdc`` and ``argun_evc_eco.shift.sdc`` for releases
-  1.1 and 1.2, ``argun_evc.func.sdc`` and ``argun_evc.shift.sdc`` for release 1.0).
+  1.1 to 1.3, ``argun_evc.func.sdc`` and ``argun_evc.shift.sdc`` for release 1.0).
 
 Each corner's Liberty and SPEF are written in a session of their own, because with several corners
 loaded a timing model takes the slow corner's clock-to-output. The models are written from the
@@ -173,6 +175,12 @@ equals release 1.1's in outline and in every signal pin (``make check-handoff-1.
 and register map are release 1.1's. The netlist, GDS, timing models, SPEF and the clock figures
 above are new, and ``scan_en`` now also reaches the register clock gates, so it must stay at 0 in
 operation, as before.
+
+Release 1.3 is release 1.2 with 54 groups of spare cells in free sites, for later fixes in metal
+alone (specification, "Spare cells"). Function, pins, outline, placement and clock tree are release
+1.2's, and its LEF abstract equals release 1.2's (``make check-handoff-1.3``). The netlist, GDS,
+timing models and SPEF are new. The spares' inputs are tied low inside the block, so they draw only
+leakage and take nothing from the chip top.
 
 Reset and clock-stop sequence
 -----------------------------
