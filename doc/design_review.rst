@@ -480,3 +480,134 @@ Cases that held:
   2.88 ns on the ``clk_ro`` gates from ``hitk_valid``, worst hold 0.48 ns at the fast corner.
 - Minimum pulse width from the cell's limit (at most 0.85 ns) against the 5 ns high phase, since the
   timer's report on that layout was empty.
+
+Review of release 1.2's implementation
+--------------------------------------
+
+After release 1.2, its repository was read as a whole (M1 to M3). All three are fixed in release
+1.3's work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - The own gating check judged setup and hold at the gate enables, which sign-off's slack check
+       already judges at every corner as endpoints of their clocks.
+     - minor
+     - Removed with its bad input. ``runs/gate_slack.py`` draws the worst gate-enable rows from
+       sign-off's timing output and judges nothing, and the run records quote it.
+     - sign-off slack at each corner
+   * - M2
+     - CI took 18 min 31 s of its 20-minute aim on a clean clone, so a slower machine would stop
+       every landing.
+     - moderate
+     - The function checks run in full for the current release's configuration, and for an
+       earlier one only where its RTL differs from the checksums it was signed off with; otherwise
+       its lock check runs.
+     - CI on a clean clone (run record "Release 1.3")
+   * - M3
+     - The README held about 2,800 words with each release's history.
+     - minor
+     - Cut to about 1,100 words, with the history in run record "Release history".
+     - none, text
+
+Release 1.3 spare cells
+-----------------------
+
+Release 1.3 adds spare-cell groups to release 1.2's layout (specification, section "Spare cells").
+A reviewer who had no part in it read the requirements and that section, and worked the fixes of
+its table through release 1.3's routed netlist and DEF, cell by cell and wire by wire (S1 to S7).
+The plan's timing figures held: 2.26 ps/fF on a ``sg13g2_buf_2`` leaf and 0.177 fF/um of wire at
+the slow corner, and at the fast corner a 300 um clock branch costs 43 ps against 0.105 ns of hold
+slack into the sinks of any eligible leaf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - A new status bit that software reads goes to ``u_cfg_cross``'s read mux, 1.8 mm from
+       ``u_classify`` and 2.1 mm from ``u_tx``: about 330 fF, 1.7 ns and 2 ns of slew from a
+       flip-flop, against the 2.507 ns limit. It needs a buffer every 300 um, one a group, and a
+       ``clk_ro`` or ``clk_tx`` bit also a two-stage synchronizer, two flip-flops more. The table
+       counted 3 cells.
+     - serious
+     - The table now lists the readable bit apart, with its cost, and says that far from
+       ``u_cfg_cross`` it may not fit in metal alone. Spare readable status bits in the RTL would
+       remove the case, but release 1.3 keeps release 1.2's RTL, so this stays open (README,
+       known weaknesses).
+     - none, plan text
+   * - S2
+     - ``closed_seen`` is stored inverted (net ``_000477_``), so the planned nor2 of ``read_open``
+       and that net reloads the copy at every closed edge after the first, and the discard again
+       takes the current pointer. Bits 2 and 3 take the pointer on B1 of their a22oi, not A2.
+     - moderate
+     - The fix takes an inverter more (10 cells), and the table names the pins.
+     - none, plan text
+   * - S3
+     - With the copy loaded at the third ``clk_tx`` edge from the pointer sampled at the first, a
+       record that the core writes after its clock returns but before that first edge is dropped,
+       and with ``clk_core`` running one record is dropped and the next sent, which *Argun-EVC
+       interface* does not allow today.
+     - moderate
+     - The table states the fix's rule (dropped up to the first ``clk_tx`` edge after the reset
+       asserts, sent after it) and that the fix changes the interface's discard rule and its test.
+     - none, plan text
+   * - S4
+     - The reach check judged one flip-flop per unit and domain. ``u_event_fifo.u_fifo.rd_data[57]``'s
+       nearest spare flip-flop is 370 um from any eligible ``clk_tx`` leaf, and a hit FIFO
+       register's 402 um from a ``clk_ro`` leaf, yet both passed. ``u_clock_reset``'s registers on
+       the ungated core branch were judged against a gated leaf, and one passed on the raw
+       ``rst_n`` net.
+     - moderate
+     - The check now takes, for every register, its best spare flip-flop by the largest of the
+       three distances, gives the ungated branch its own leaves and accepts only synchronized
+       resets. Worst 278 um, 36 of 36 pass.
+     - ``make check-spare-reach`` and its bad input
+   * - S5
+     - An inverter put between ``read_open`` and all its loads also inverts the scan data of
+       ``u_tx.word_valid``, since 11,664 register outputs carry a scan data pin, and the scan shift
+       fails.
+     - minor
+     - The table says that scan data loads stay on the original net.
+     - none, plan text
+   * - S6
+     - "Two nets, each gets one" does not match the netlist: ``u_cluster``'s entry 3 enable is one
+       nand2 whose output reaches the gate and the hold logic of 156 registers through about 20
+       inverters over 970 um.
+     - minor
+     - The gate goes at the enable's root, in place of the root cell if needed.
+     - none, plan text
+   * - S7
+     - The 40 um between the planned 260 um and the 300 um bound is less than the measured spread of
+       a group (64.5 um for ``spare38_sdff0``), so the bound is met only by the measurement (289 um).
+       The scan-capable flip-flop was said to stay off the chains in any fix.
+     - minor
+     - The plan says that the measurement holds the bound, and how the scan-capable flip-flop can
+       be stitched into a chain by metal.
+     - ``make check-spare-reach``
+
+Fixes that held, each within the fanout limit and without touching a clock buffer:
+
+- The window guard from group 15 (nor3 on bits 13 to 15, nor2 on bits 11 and 12, and2, nand3 in
+  place of ``_086100_`` on its four loads), wires 142 to 206 um, worst slack on the changed paths
+  2.37 ns.
+- The discard copy from groups 34 and 35, corrected as in S2, with clocks on ``clk_tx`` leaves 8 to
+  170 um away and resets on nets of ``u_tx_chip_reset``, none above 7 loads afterwards.
+- A bit of state used in its own domain, in one group each: ``u_ring`` on ``clk_cfg`` (group 10),
+  ``u_tx`` on ``clk_tx`` (group 34), a hit FIFO write side on ``clk_ro`` (group 26, its leaf 107 um
+  away), ``u_classify`` on ``clk_core`` (group 30).
+- An inverter on ``read_open`` from group 34, scan data left on the original net.
+- A missing enable term in ``u_cluster``'s entry 3, a nand3 of group 24 in place of the root nand2,
+  which costs about 0.4 ns of its 1.56 ns of slack.

@@ -1021,25 +1021,42 @@ groups.
        zero" (nor3 and nor2 into an and2) takes over the decode's four loads. A group lies
        206 um from the decode.
    * - tx discard after a tx soft reset with ``clk_core`` stopped or gated
-     - 9: 4 flip-flops, 4 mux2, nor2
-     - The event FIFO's read side keeps a copy of the synchronized write pointer, loaded (nor2 of
-       ``read_open`` and ``closed_seen``, mux2 per bit) at the first edge at which the read side is
-       closed. The discard then moves the read pointer to that copy, at the A2 pin of one a22oi
-       per bit (``_089323_`` for bit 1), so records that the core writes after its clock returns
-       are always sent. The flip-flops take ``clk_tx`` and the read side's chip reset. Two groups
-       (34 and 35) lie 76 to 218 um from the read side.
-   * - one bit of new state in ``clk_core``, ``clk_ro``, ``clk_tx`` or ``clk_cfg``
+     - 10: 4 flip-flops, 4 mux2, nor2, inv
+     - The event FIFO's read side keeps a copy of the synchronized write pointer, loaded (mux2 per
+       bit) at the first edge at which the read side is closed. ``closed_seen`` is stored
+       inverted (net ``_000477_``), so the load enable is a nor2 of ``read_open`` and that net's
+       inverse. The discard then moves the read pointer to the copy, at the pin of one a22oi per
+       bit that takes the synchronized pointer beside the discard (A2 of ``_089323_`` for bit 1,
+       B1 for bits 2 and 3). Records that the read side's synchronizer shows at the first
+       ``clk_tx`` edge after the reset asserts are dropped, and later ones are sent, whenever the
+       core's clock returns. The rule still depends on that edge's phase when ``clk_core`` runs,
+       so the fix changes the discard rule of *Argun-EVC interface* and its test. The flip-flops
+       take ``clk_tx`` and the read side's chip reset. Two groups (34 and 35) lie 76 to 218 um
+       from the read side.
+   * - one bit of new state in ``clk_core``, ``clk_ro``, ``clk_tx`` or ``clk_cfg``, used in its
+       own domain
      - 3: flip-flop, mux2, one gate
      - A flip-flop with its hold or load mux2, and one gate where the bit is used. Clock and
        reset as below.
+   * - the same bit made readable through the ring
+     - 3, plus 2 flip-flops and buffers
+     - The core registers are read through ``u_cfg_cross``'s read mux, up to 2 mm from some units
+       (``u_tx`` 2.1 mm). Such a wire needs a ``sg13g2_buf_2`` every 300 um or less from the
+       groups along it, and a bit of ``clk_ro`` or ``clk_tx`` needs a two-stage synchronizer into
+       ``clk_core`` as well, so one fix takes cells from several groups. A readable bit far from
+       ``u_cfg_cross`` may not fit in metal alone.
    * - an inverted control signal
      - 1: inv
-     - The inverter goes between the driver and its loads. Two swapped signals need no cell, only
-       two changed connections.
+     - The inverter goes between the driver and its functional loads. A register output also
+       feeds the next flip-flop's scan data pin, which stays on the original net, or the chain
+       would shift inverted. Two swapped signals need no cell, only two changed connections,
+       with the same rule for scan data.
    * - a missing term in a unit's enable
      - 1 or 2: and2, or2, a21oi or o21ai
-     - One gate on the enable net ahead of its loads. Where the enable of a gated register group
-       reaches the clock gate and the data-side hold logic through two nets, each gets one.
+     - One gate at the enable's root, ahead of the buffers and inverters that carry it to the
+       clock gate and to the data-side hold logic of the group's registers (in ``u_cluster`` an
+       entry's enable reaches 156 registers over 970 um). The gate can take the place of the
+       root cell, a nand2 becoming a nand3.
 
 Group
 ~~~~~
@@ -1104,8 +1121,9 @@ The group centres are placed by ``flow/spare_plan.py`` from release 1.2's routed
 centres follow the registers' density (k-means from registers evenly spaced in x), so groups
 stand closer where registers are dense, in the cluster table and the reorder buffer. While a
 register lies more than 260 um from every centre, a group is added at the mean of the registers
-around it. The 40 um between 260 and the bound leave room for the spread of a group's cells,
-which legalization places over up to about 60 um. This gives 54 groups, 1,350 cells (1.6% of
+around it. The 40 um between 260 and the bound are meant for the spread of a group's cells, but
+legalization moved some flip-flops up to 70 um from their centre, so the bound is held by the
+measurement on the layout (289 um at worst), not by this margin. This gives 54 groups, 1,350 cells (1.6% of
 release 1.2's 83,471 placed cells) and 17,343 um2. A centre stays at least 50 um from an SRAM's pin
 edge, where the output registers and the pin wires are, and out of the macro rows, whose gaps
 carry the port wires to the channel. A centre inside a unit's placement region (the hit FIFOs
@@ -1117,7 +1135,8 @@ Clock and reset of a spare flip-flop
 
 A metal fix connects a spare flip-flop's clock pin to the nearest clock leaf net of its domain that
 drives fewer than 8 sinks and lies behind no register clock gate. In ``clk_core`` that is a leaf
-behind the root gate. There are 876 such leaves in ``clk_core``, 18 in ``clk_ro``, 22 in ``clk_tx``
+behind the root gate, except for the root gate's own control, whose registers sit on the ungated
+branch with four leaves of their own. There are 876 such leaves in ``clk_core``, 18 in ``clk_ro``, 22 in ``clk_tx``
 and 36 in ``clk_cfg``. The clear pin goes to a net of the reset tree that the unit's registers use,
 again with fewer than 8 loads: ``u_core_reset`` for the core datapath, ``u_core_chip_reset`` for the
 FIFO read sides, ``u_ro_chip_reset``, ``u_tx_chip_reset`` or ``u_tx_reset``, and ``u_cfg_chip_reset``
@@ -1138,16 +1157,21 @@ Reach check
 
 ``make check-spare-reach`` reads the routed DEF and reports, for every unit and spare kind, the
 distance from the unit's farthest register to the nearest spare of that kind, and for every unit
-and clock domain, the distance from its nearest spare flip-flop to an eligible clock leaf and to a
-reset net of the unit's main reset. Each must be within 300 um. A layout copy with every spare
+and clock branch, the register whose best spare flip-flop is worst, where a flip-flop is judged by
+the largest of its distances to the register, to an eligible clock leaf of the register's branch
+and to a net of the register's own synchronized reset. Each must be within 300 um. Registers on
+``clk_core``'s ungated branch (the root gate's control in ``u_clock_reset``) take that branch's own
+leaves, because a new bit there must run while the gate is closed. A layout copy with every spare
 xor2 moved to the west end must fail it.
 
 Scan
 ~~~~
 
 Spare flip-flops stay off the scan chains. Their scan enable and scan data are tied low like their
-other inputs, and a fix that uses one leaves it off the chains too, so the new state is not
-covered by scan. The floorplan check and the scan shift check report the spare flip-flops and fail
+other inputs. A fix that uses the plain flip-flop leaves the new state outside scan. The
+scan-capable one can be stitched into its domain's chain by metal (scan enable to a ``scan_en``
+net, scan data from a chain flip-flop's output, and that flip-flop's old follower moved behind
+it), and the chain list of the scan shift check then changes with the fix. The floorplan check and the scan shift check report the spare flip-flops and fail
 if one is in a chain.
 
 Verification
