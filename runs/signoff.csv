@@ -44,3 +44,18 @@ argun_evc_lp,setup_slack_ns,0.764224
 argun_evc_lp,synth_cells,64996
 argun_evc_lp,timed_endpoints,73742
 argun_evc_lp,wire_length_um,6.25815e+06
+argun_evc_spare,bench_event_rate_mevents,62.5
+argun_evc_spare,bench_hit_rate_mhits,100
+argun_evc_spare,cell_area_um2,1.43423e+06
+argun_evc_spare,core_area_um2,6.92701e+06
+argun_evc_spare,die_area_um2,7.02687e+06
+argun_evc_spare,excepted_endpoints,25592
+argun_evc_spare,exceptions,36
+argun_evc_spare,hold_slack_ns,0.044162
+argun_evc_spare,max_delays_ns,70.5
+argun_evc_spare,period_ns,10
+argun_evc_spare,power_mw,15.0551
+argun_evc_spare,setup_slack_ns,0.762385
+argun_evc_spare,synth_cells,64996
+argun_evc_spare,timed_endpoints,73742
+argun_evc_spare,wire_length_um,6.27184e+06
