@@ -1,9 +1,9 @@
 Release history
 ===============
 
-Argun-EVC has had three releases, and all three stay buildable from the current checkout. Each
+Argun-EVC has had four releases, and all four stay buildable from the current checkout. Each
 release builds on the one before it, so a later build rebuilds the earlier layouts first. Every
-stage runs again only when the content of its inputs changes, and the three routed DEFs come out
+stage runs again only when the content of its inputs changes, and the four routed DEFs come out
 the same at the same thread count (``THREADS=4`` in every run below). ``build/`` may be a link to
 a folder outside the checkout. The full verdicts and figures of each release are in its own run
 record. This record keeps what each release changed, how it is rebuilt and how it was signed off.
@@ -36,6 +36,12 @@ record. This record keeps what each release changed, how it is rebuilt and how i
      - 775f6f0c36dd0c167b12c4e17463015f
      - ``make lp``
      - PASS, 1 h 27 min, release run 33 min
+   * - 1.3
+     - d1e0a0d
+     - 54 groups of spare cells in release 1.2's layout
+     - f7dca6e038e82b23e9b7cc82f7a67846
+     - ``make spare``
+     - PASS, 1 h 24 min, release run 27 min
 
 The sign-off column gives the time of ``make signoff`` on a clean clone of the release commit and
 of the release run (``signoff run --release``) on a second one.
@@ -103,7 +109,7 @@ records "Power of release 1.1" and "Release 1.2").
   of release 1.1's patched RTL, synthesizes it and runs every stage anew, taking release 1.1's
   pins from its routed DEF. It takes about 3 min more. The routed DEF is
   775f6f0c36dd0c167b12c4e17463015f.
-- ``make signoff THREADS=4 SIGNOFF_JOBS=8`` (release 1.2 is the default) adds the whole sign-off
+- ``make signoff RELEASE=1.2 THREADS=4 SIGNOFF_JOBS=8`` adds the whole sign-off
   of ``signoff/argun_evc_lp.toml`` and the own checks, which ``make lp-checks`` also runs alone
   after a sign-off run. On a clean clone of the release commit it rebuilt releases 1.0 and 1.1 to
   their released routed DEFs, built release 1.2 and gave **SIGNOFF PASS** with the power goal
@@ -114,13 +120,36 @@ records "Power of release 1.1" and "Release 1.2").
 - ``make handoff THREADS=4`` writes release 1.2's hand-off views, and ``make check-handoff-1.2``
   checks them and compares the LEF abstract with release 1.1's.
 
-Commits after 890dd90 change only run records, documents and the project's own checks, not the
-design or the flow.
+Commits after 890dd90 and before release 1.3's work change only run records, documents and the
+project's own checks, not the design or the flow. Since release 1.3, release 1.2's own checks no
+longer include the own gating check (design review M1).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit d1e0a0d. It is release 1.2 with 54 groups of spare cells, 1,350 cells, in
+free sites of its routed database, for later fixes in metal alone (specification, "Spare cells").
+RTL, function, pins, outline, placement and clock tree are release 1.2's, and the release 1.2 patch
+is now locked like the release 1.1 patch.
+
+- ``make spare THREADS=4`` builds releases 1.0 to 1.2 as above and runs ``flow/spare.tcl`` on
+  release 1.2's final database into ``build/argun_evc_spare``, in about 10 s more. The routed DEF is
+  f7dca6e038e82b23e9b7cc82f7a67846.
+- ``make signoff THREADS=4 SIGNOFF_JOBS=8`` (release 1.3 is the default) adds the whole sign-off of
+  ``signoff/argun_evc_spare.toml`` and the own checks, which ``make spare-checks`` also runs alone
+  after a sign-off run. On a clean clone of the release commit it gave **SIGNOFF PASS** in 1 h 24
+  min, with the own checks passing (run record "Release 1.3").
+- ``signoff run signoff/argun_evc_spare.toml --release`` on a second clean clone gave
+  **SIGNOFF PASS** in 27 min including the flows, with nothing on the pending list (run record
+  "Release 1.3").
+- ``make handoff THREADS=4`` writes release 1.3's hand-off views, and ``make check-handoff-1.3``
+  checks them and compares the LEF abstract with release 1.2's.
 
 Not run
 -------
 
 No release's hand-off views were read into a chip-level timing run. Every release's sign-off
 power comes from a simulation without cell delays, so glitch power is not counted. No ATPG was run
-on any release, so the coverage of release 1.2's register gates was not measured. Each release's
+on any release, so the coverage of release 1.2's register gates was not measured. No fix has been
+built with release 1.3's spares. Each release's
 own run record lists the rest of what its sign-off left out.

@@ -30,3 +30,9 @@ lp_route_repair_design,2026-12-23,341e40e,signoff-only,0.764,0.000,0.044,0,0,141
 release_1.2_signoff,2026-12-23,890dd90,signoff,0.764,0.000,0.044,0,0,1416883
 release_1.2_bars,2026-12-23,890dd90,signoff,0.764,0.000,0.044,0,0,1416883
 handoff_release_1.2,2026-12-23,890dd90,handoff,0.715,0.000,0.008,,,
+spare_42_groups,2026-12-23,3c2622f+uncommitted,spare,0.762,0.000,0.044,0,0,1430371
+spare_54_groups,2026-12-23,44d6c90,spare,0.762,0.000,0.044,0,0,1434225
+release_1.3_record,2026-12-23,d1e0a0d,signoff-only,0.762,0.000,0.044,0,0,1434225
+release_1.3_signoff,2026-12-23,d1e0a0d,signoff,0.762,0.000,0.044,0,0,1434225
+release_1.3_bars,2026-12-23,d1e0a0d,signoff,0.762,0.000,0.044,0,0,1434225
+handoff_release_1.3,2026-12-23,d1e0a0d,handoff,0.713,0.000,0.009,,,
