@@ -47,7 +47,10 @@ build's.
 
   ``make check-handoff-1.3 THREADS=4`` followed on the same clone (section "Own checks").
 
-CI (``.ci/run`` with an empty ``HOME`` on a clean clone) is in the closing section.
+CI (``.ci/run`` with an empty ``HOME`` on a clean clone of 6d5840d, nothing else running): 11 passed,
+0 failed, 562 s (9 min 22 s), against 18 min 31 s for release 1.2's CI. Release 1.3's
+configuration ran lock, design, bench, coverage and mutants (468 s); releases 1.0 to 1.2, whose
+RTL matches the checksums they were signed off with, ran their lock checks (2 s).
 
 Plan against build
 ------------------
