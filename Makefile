@@ -26,20 +26,23 @@ common_inputs = flow/config.tcl flow/setup.tcl $(PNR_SETUP)
 PIN_DEF ?=
 # ROUTE_REPAIR_DESIGN=1 repairs slew and capacitance again in the route stage (flow/config.tcl, ROUTING)
 ROUTE_REPAIR_DESIGN ?=
+# OUTLINE=compact selects release 2.0's outline (flow/config.tcl, COMPACT OUTLINE)
+OUTLINE ?=
+outline_section := $(if $(OUTLINE),|COMPACT OUTLINE)
 floorplan_inputs = $(SYNTH_NETLIST) $(SDC) $(common_inputs) flow/scan.tcl flow/floorplan.tcl flow/pins.tcl $(PIN_DEF)
-floorplan_config := COMMON|FLOORPLAN|SCAN
+floorplan_config := COMMON|FLOORPLAN|SCAN$(outline_section)
 pdn_inputs = $(BUILD)/floorplan/$(DESIGN).odb $(common_inputs) flow/pdn.tcl
-pdn_config := COMMON|POWER GRID
+pdn_config := COMMON|POWER GRID$(outline_section)
 place_inputs = $(BUILD)/pdn/$(DESIGN).odb $(SDC) $(common_inputs) flow/scan.tcl flow/place.tcl
-place_config := COMMON|SCAN|PLACEMENT
+place_config := COMMON|SCAN|PLACEMENT$(outline_section)
 cts_inputs = $(BUILD)/place/$(DESIGN).odb $(SDC) $(common_inputs) flow/cts.tcl
-cts_config := COMMON|CLOCK TREE
+cts_config := COMMON|CLOCK TREE$(outline_section)
 route_inputs = $(BUILD)/cts/$(DESIGN).odb $(SDC) $(common_inputs) flow/route.tcl
-route_config := COMMON|ROUTING
+route_config := COMMON|ROUTING$(outline_section)
 final_inputs = $(BUILD)/route/$(DESIGN).odb $(SDC) $(common_inputs) flow/final.tcl
-final_config := COMMON|FINAL
+final_config := COMMON|FINAL$(outline_section)
 stream_inputs = $(BUILD)/final/$(DESIGN).odb flow/stream.py
-stream_config := COMMON|FINAL
+stream_config := COMMON|FINAL$(outline_section)
 
 # Sections of flow/config.tcl start at a comment in capitals
 section_program := BEGIN { n = split(want, w, "|"); for (i = 1; i <= n; i++) keep["\# " w[i]] = 1 } \
@@ -50,14 +53,14 @@ $(BUILD)/%/inputs.md5: $$($$*_inputs) FORCE
 	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
 	  awk -v want='$($*_config)' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
 	  echo '$(PNR)' | md5sum | sed 's/-$$/command/'; \
-	  echo '$(ROUTE_REPAIR_DESIGN)' | md5sum | sed 's/-$$/variables/'; } > $@.new
+	  echo '$(ROUTE_REPAIR_DESIGN)$(OUTLINE)' | md5sum | sed 's/-$$/variables/'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.md5
 	@echo "$*: running"
 	@start=$$(date +%s); \
 	BUILD=$(BUILD) STAGE=$* THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) PNR_SETUP=$(PNR_SETUP) \
-	  PIN_DEF=$(PIN_DEF) ROUTE_REPAIR_DESIGN=$(ROUTE_REPAIR_DESIGN) $(PNR) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 \
+	  PIN_DEF=$(PIN_DEF) ROUTE_REPAIR_DESIGN=$(ROUTE_REPAIR_DESIGN) OUTLINE=$(OUTLINE) $(PNR) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(BUILD)/$*/$*.log; echo "$*: failed, see $(BUILD)/$*/$*.log"; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(BUILD)/$*/elapsed_s; \
 	echo "$*: done in $$(cat $(BUILD)/$*/elapsed_s) s"
@@ -402,6 +405,69 @@ metal: spare
 	@$(MAKE) --no-print-directory $(METAL_BUILD)/final/$(DESIGN).gds BUILD=$(METAL_BUILD)
 	@md5sum $(SPARE_BUILD)/final/$(DESIGN).def $(METAL_BUILD)/final/$(DESIGN).def
 
+# RELEASE 2.0 COMPACT
+# Release 1.4's patched RTL is synthesized and laid out anew in a lower outline of the same width
+# (flow/config.tcl, COMPACT OUTLINE), with release 1.2's constraints and release 1.4's pins, those of
+# the north edge moved down with it. The flow stages run in build/argun_evc_compact_flow, and the
+# spare stage places the groups of its own table into that routed database in build/argun_evc_compact,
+# which holds the release's GDS and views. Releases 1.0 to 1.4 stay as make builds them.
+COMPACT_FLOW := build/$(DESIGN)_compact_flow
+COMPACT_BUILD := build/$(DESIGN)_compact
+COMPACT_DESIGN := $(METAL_DESIGN)
+COMPACT_SPARE_GROUPS := flow/spare_groups_compact.tcl
+COMPACT_VARS = BUILD=$(COMPACT_FLOW) DESIGN_JSON=$(COMPACT_DESIGN) SDC=$(LP_SDC) SYNTH_SDC=$(LP_SDC) \
+  PIN_DEF=$(METAL_BUILD)/final/$(DESIGN).def ROUTE_REPAIR_DESIGN=1 OUTLINE=compact
+COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS) THREADS=$(THREADS)
+.PHONY: compact compact-synth compact-place compact-route compact-flow compact-stage compact-spare-plan \
+  compact-equivalence
+
+compact-synth: metal-source
+	@$(COMPACT_MAKE) synth
+
+compact-place: compact-synth metal
+	@$(COMPACT_MAKE) place
+
+compact-route: compact-synth metal
+	@$(COMPACT_MAKE) route
+
+compact-flow: compact-synth metal
+	@$(COMPACT_MAKE) final
+
+compact-equivalence: compact-place
+	@$(COMPACT_MAKE) equivalence
+
+# The group table is generated from the routed layout before spares and committed
+compact-spare-plan: compact-flow
+	$(PYTHON_EXE) flow/spare_plan.py $(COMPACT_FLOW)/final/$(DESIGN).def $(SPARE_PLAN_UM) $(COMPACT_SPARE_GROUPS) \
+	  $(SPARE_LEFS)
+
+compact_inputs = $(COMPACT_FLOW)/final/$(DESIGN).odb $(LP_SDC) $(common_inputs) flow/spare.tcl $(COMPACT_SPARE_GROUPS)
+
+$(COMPACT_BUILD)/final/inputs.md5: $(compact_inputs) FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
+	  awk -v want='$(spare_config)|COMPACT OUTLINE' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
+	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "compact spare: inputs changed"; fi
+
+$(COMPACT_BUILD)/final/$(DESIGN).odb: $(COMPACT_BUILD)/final/inputs.md5
+	@echo "compact spare: running"
+	@start=$$(date +%s); \
+	BUILD=$(COMPACT_BUILD) STAGE=final START_DB=$(COMPACT_FLOW)/final/$(DESIGN).odb THREADS=$(THREADS) \
+	  SPARE_GROUPS=$(COMPACT_SPARE_GROUPS) OUTLINE=compact SDC_FILE=$(LP_SDC) PNR_SETUP=$(PNR_SETUP) \
+	  $(PNR) flow/spare.tcl > $(COMPACT_BUILD)/final/spare.log 2>&1 \
+	  || { rm -f $@; tail -20 $(COMPACT_BUILD)/final/spare.log; echo "compact spare: failed, see $(COMPACT_BUILD)/final/spare.log"; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(COMPACT_BUILD)/final/elapsed_s; \
+	echo "compact spare: done in $$(cat $(COMPACT_BUILD)/final/elapsed_s) s"
+
+.PRECIOUS: $(COMPACT_BUILD)/final/inputs.md5 $(COMPACT_BUILD)/final/$(DESIGN).odb
+
+compact-stage: $(COMPACT_BUILD)/final/$(DESIGN).odb
+compact: compact-flow
+	@$(MAKE) --no-print-directory compact-stage THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory $(COMPACT_BUILD)/final/$(DESIGN).gds BUILD=$(COMPACT_BUILD)
+	@md5sum $(METAL_BUILD)/final/$(DESIGN).def $(COMPACT_BUILD)/final/$(DESIGN).def
+
 # MASK LIST
 # The GDS layers that differ from release 1.3's, by a layer-by-layer XOR, for the mask order
 .PHONY: mask-list
@@ -655,3 +721,6 @@ picture-metal: metal
 picture-routed: $(BUILD)/final/$(DESIGN).odb
 	DEF=$(BUILD)/final/$(DESIGN).def PNG=doc/layout_routed.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -threads $(THREADS) flow/picture_routed.tcl
+
+# PIN PLACES
+include checks/pins.mk

@@ -176,3 +176,14 @@ set spare_row_width 24.0
 # again (runs record "Release 1.4"). TopMetal1, TopMetal2, their vias and every base layer stay as
 # released.
 set metal_mask_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}
+
+# COMPACT OUTLINE
+# Release 2.0 is release 1.4's function in a lower outline of the same width (OUTLINE=compact).
+# The macro rows keep their places along x and hang from the new north edge or stand on the
+# south edge, the pins keep their edge and offset, and the channel between the rows gives up
+# the height. The height is derived in the specification ("Release 2.0 floorplan").
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
+  set core_height [expr {326 * 3.78}]
+  set aspect_ratio 3.7
+  set utilization_band {0.62 0.80}
+}

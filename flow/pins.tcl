@@ -59,6 +59,17 @@ proc copy_pins {def_file} {
   if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
     error "pins: $def_file has no PINS section"
   }
+
+  # A lower outline of the same width keeps each pin's edge and its offset along that edge, so
+  # the pins of the north edge move with it.
+  if {![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> old_x0 old_y0 old_x1 old_y1]} {
+    error "pins: $def_file has no DIEAREA"
+  }
+  set die [$block getDieArea]
+  if {$old_x0 != [$die xMin] || $old_x1 != [$die xMax] || $old_y0 != [$die yMin]} {
+    error "pins: $def_file has another width or origin than the block"
+  }
+  set north_shift [expr {[$die yMax] - $old_y1}]
   set count 0
   foreach entry [lrange [split $section ";"] 0 end-1] {
     if {[string match "*+ SPECIAL*" $entry]} {
@@ -74,6 +85,11 @@ proc copy_pins {def_file} {
     }
     foreach bpin [$bterm getBPins] {
       odb::dbBPin_destroy $bpin
+    }
+    if {$y + $y2 == $old_y1} {
+      incr y $north_shift
+    } elseif {$y + $y1 != $old_y0 && $north_shift != 0} {
+      error "pins: $name lies on neither the north nor the south edge of $def_file"
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \

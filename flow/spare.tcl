@@ -1,5 +1,6 @@
 source flow/setup.tcl
-source flow/spare_groups.tcl
+# Release 2.0 places its spares by a table of its own (SPARE_GROUPS)
+source [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : "flow/spare_groups.tcl"}]
 
 # The start is release 1.2's final database, which make names
 read_libraries
