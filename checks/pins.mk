@@ -1,0 +1,36 @@
+# PIN PLACES OF RELEASE 2.0
+# Release 2.0 keeps every signal pin of release 1.4 on its edge, in its order and at its offset.
+# These targets read the files as they are and build nothing.
+PINS_BAD_DEF := $(CHECKS_DIR)/pins/$(DESIGN)_one_moved.def
+PINS_BAD_LEF := $(CHECKS_DIR)/pins/$(DESIGN)_one_moved.lef
+.PHONY: check-pins-2.0 check-pins-2.0-bad check-handoff-pins-2.0 check-handoff-pins-2.0-bad
+
+check-pins-2.0: $(METAL_BUILD)/final/$(DESIGN).def $(COMPACT_BUILD)/final/$(DESIGN).def checks/pin_places.py
+	$(PYTHON_EXE) checks/pin_places.py $(METAL_BUILD)/final/$(DESIGN).def $(COMPACT_BUILD)/final/$(DESIGN).def
+
+# One pin of the compact DEF moved by one track must fail the comparison
+check-pins-2.0-bad: $(METAL_BUILD)/final/$(DESIGN).def $(COMPACT_BUILD)/final/$(DESIGN).def checks/pin_places.py \
+    tests/cases/pin_places_one_moved.awk
+	@mkdir -p $(dir $(PINS_BAD_DEF))
+	awk -f tests/cases/pin_places_one_moved.awk $(COMPACT_BUILD)/final/$(DESIGN).def > $(PINS_BAD_DEF)
+	@if cmp -s $(COMPACT_BUILD)/final/$(DESIGN).def $(PINS_BAD_DEF); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/pin_places.py $(METAL_BUILD)/final/$(DESIGN).def $(PINS_BAD_DEF) \
+	    > $(CHECKS_DIR)/pins/one_moved.log 2>&1; then \
+	  echo "a moved pin passed the pin comparison"; exit 1; fi
+	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/one_moved.log \
+	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/one_moved.log; exit 1; }
+
+# HAND-OFF ABSTRACTS
+check-handoff-pins-2.0: $(METAL_BUILD)/handoff/$(DESIGN).lef $(COMPACT_BUILD)/handoff/$(DESIGN).lef checks/pin_places.py
+	$(PYTHON_EXE) checks/pin_places.py $(METAL_BUILD)/handoff/$(DESIGN).lef $(COMPACT_BUILD)/handoff/$(DESIGN).lef
+
+check-handoff-pins-2.0-bad: $(METAL_BUILD)/handoff/$(DESIGN).lef $(COMPACT_BUILD)/handoff/$(DESIGN).lef \
+    checks/pin_places.py tests/cases/pin_places_one_moved_lef.awk
+	@mkdir -p $(dir $(PINS_BAD_LEF))
+	awk -f tests/cases/pin_places_one_moved_lef.awk $(COMPACT_BUILD)/handoff/$(DESIGN).lef > $(PINS_BAD_LEF)
+	@if cmp -s $(COMPACT_BUILD)/handoff/$(DESIGN).lef $(PINS_BAD_LEF); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/pin_places.py $(METAL_BUILD)/handoff/$(DESIGN).lef $(PINS_BAD_LEF) \
+	    > $(CHECKS_DIR)/pins/one_moved_lef.log 2>&1; then \
+	  echo "a moved pin passed the abstract comparison"; exit 1; fi
+	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/one_moved_lef.log \
+	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/one_moved_lef.log; exit 1; }
