@@ -116,6 +116,10 @@ set cts_cluster_diameter 60
 set setup_margin 0.0
 # Hold into the SRAMs needs this much more than the registers
 set hold_margin 0.1
+# Releases 1.0 to 1.4 repair setup even where every path meets, and take one hold margin for all
+# endpoints. An SRAM hold uncertainty, where set, stands at the SRAMs' clock pins during repair.
+set setup_repair_met 1
+set sram_hold_uncertainty {}
 
 # ROUTING
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -182,8 +186,24 @@ set metal_mask_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}
 # The macro rows keep their places along x and hang from the new north edge or stand on the
 # south edge, the pins keep their edge and offset, and the channel between the rows gives up
 # the height. The height is derived in the specification ("Release 2.0 floorplan").
-if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"} {
-  set core_height [expr {326 * 3.78}]
+# OUTLINE=compact:ROWS sets another row count, for trials of the height.
+if {[info exists ::env(OUTLINE)] && [regexp {^compact(?::(\d+))?$} $::env(OUTLINE) -> core_rows]} {
+  if {$core_rows eq ""} {
+    set core_rows 326
+  }
+  set core_height [expr {$core_rows * 3.78}]
   set aspect_ratio 3.7
   set utilization_band {0.62 0.80}
+
+  # At 60 um the tree builder's leaves took three registers on average against the fanout
+  # limit of 8, since the registers of one gated branch lie scattered through the channel.
+  set cts_cluster_diameter 200
+
+  # Setup repair with every path met resized and buffered paths that met (1,202 buffers in
+  # release 1.2's route stage). The 0.1 ns hold margin is only needed at the SRAMs, whose inputs
+  # it keeps at 0.15 ns over the constraints' hold through their pin uncertainty, while the
+  # registers keep 0.05 ns.
+  set setup_repair_met 0
+  set hold_margin 0.05
+  set sram_hold_uncertainty 0.10
 }

@@ -17,7 +17,12 @@ read_tree_constraints
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup -setup_margin $setup_margin
+if {$setup_repair_met || [sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$sram_hold_uncertainty ne ""} {
+  set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -10,7 +10,12 @@ foreach {layer adjustment} $routing_adjustment {
 }
 global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+if {$setup_repair_met || [sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$sram_hold_uncertainty ne ""} {
+  set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
+}
 repair_timing -hold -hold_margin $hold_margin
 if {$route_repair_design} {
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
