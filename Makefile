@@ -28,6 +28,7 @@ PIN_DEF ?=
 ROUTE_REPAIR_DESIGN ?=
 # OUTLINE=compact selects release 2.0's outline (flow/config.tcl, COMPACT OUTLINE)
 OUTLINE ?=
+export OUTLINE
 outline_section := $(if $(OUTLINE),|COMPACT OUTLINE)
 floorplan_inputs = $(SYNTH_NETLIST) $(SDC) $(common_inputs) flow/scan.tcl flow/floorplan.tcl flow/pins.tcl $(PIN_DEF)
 floorplan_config := COMMON|FLOORPLAN|SCAN$(outline_section)
@@ -436,9 +437,10 @@ compact-flow: compact-synth metal
 compact-equivalence: compact-place
 	@$(COMPACT_MAKE) equivalence
 
-# The group table is generated from the routed layout before spares and committed
+# The group table is generated from the routed layout before spares and committed. Registers stand
+# in the gaps of the macro rows here, so group centres may stand there too.
 compact-spare-plan: compact-flow
-	$(PYTHON_EXE) flow/spare_plan.py $(COMPACT_FLOW)/final/$(DESIGN).def $(SPARE_PLAN_UM) $(COMPACT_SPARE_GROUPS) \
+	$(PYTHON_EXE) flow/spare_plan.py --gaps $(COMPACT_FLOW)/final/$(DESIGN).def $(SPARE_PLAN_UM) $(COMPACT_SPARE_GROUPS) \
 	  $(SPARE_LEFS)
 
 compact_inputs = $(COMPACT_FLOW)/final/$(DESIGN).odb $(LP_SDC) $(common_inputs) flow/spare.tcl $(COMPACT_SPARE_GROUPS)
@@ -477,14 +479,14 @@ mask-list: metal
 
 # SIGN-OFF
 # make signoff builds every stage to GDS from the committed files, runs the whole sign-off and then
-# the project's own checks on the routed design. RELEASE=1.4 (the default) signs off the metal ECO with
-# signoff/argun_evc_metal.toml, RELEASE=1.3, 1.2, 1.1 and 1.0 the earlier releases.
-RELEASE ?= 1.4
+# the project's own checks on the routed design. RELEASE=2.0 (the default) signs off the compact
+# outline with signoff/argun_evc_compact.toml, RELEASE=1.4, 1.3, 1.2, 1.1 and 1.0 the earlier releases.
+RELEASE ?= 2.0
 SIGNOFF_OWN := check-floorplan check-xprop check-scan check-clocks
 # Sign-off's own parallelism does not touch the layout, so it may differ from THREADS.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0
 signoff: signoff-$(RELEASE)
 
 signoff-1.0: final
@@ -592,6 +594,34 @@ metal-checks:
 	done; \
 	exit $$status
 
+# Release 2.0 builds releases 1.0 to 1.4 first, since it takes release 1.4's pins, and prints their
+# routed DEFs' checksums beside its own. The own checks read the compact layout with its spares,
+# release 1.4's RTL, the chains that its own placement stitched and release 2.0's outline.
+COMPACT_CHECKS = BUILD=$(COMPACT_BUILD) DESIGN_JSON=$(COMPACT_DESIGN) SDC=$(LP_SDC) OUTLINE=compact \
+  PLACED_DEF=$(COMPACT_BUILD)/final/$(DESIGN).def SPARE_DEF=$(COMPACT_BUILD)/final/$(DESIGN).def \
+  CHAINS=$(COMPACT_FLOW)/place/chains.txt SCAN_CHAINS=$(COMPACT_FLOW)/place/chains.txt \
+  SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/$(DESIGN)_compact/parasitics \
+  XCHECK_NETLIST=$(COMPACT_BUILD)/final/$(DESIGN).v
+
+COMPACT_OWN := $(SIGNOFF_OWN) check-floorplan-wire-bad check-spare-reach check-spare-reach-bad \
+  check-pins-2.0 check-pins-2.0-bad
+.PHONY: compact-checks
+signoff-2.0: eco lp spare metal compact
+	@md5sum $(RELEASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def $(LP_BUILD)/final/$(DESIGN).def \
+	  $(SPARE_BUILD)/final/$(DESIGN).def $(METAL_BUILD)/final/$(DESIGN).def $(COMPACT_BUILD)/final/$(DESIGN).def
+	@status=0; \
+	signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory compact-checks THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# The own checks of release 2.0, after a sign-off run has left its extracted SPEF
+compact-checks:
+	@status=0; \
+	for check in $(COMPACT_OWN); do \
+	  $(MAKE) --no-print-directory $$check $(COMPACT_CHECKS) THREADS=$(THREADS) || status=1; \
+	done; \
+	exit $$status
+
 # HAND-OFF
 # The views for chip integration, from the final database. Each corner's timing view is written in
 # a session of its own, because with several corners loaded a view takes the slow clock-to-output.
@@ -604,7 +634,7 @@ handoff_config := COMMON|FINAL
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
   $(patsubst constraints/%,$(HANDOFF)/%,$(HANDOFF_SDC))
-.PHONY: handoff handoff-views handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4
+.PHONY: handoff handoff-views handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-2.0
 
 # RELEASE selects the layout as for make signoff
 handoff: handoff-$(RELEASE)
@@ -647,6 +677,18 @@ handoff-1.4: metal
 check-handoff-1.4: handoff-1.4 handoff-1.3
 	@$(MAKE) --no-print-directory check-handoff $(METAL_HANDOFF)
 	$(PYTHON_EXE) checks/lef_equal.py $(SPARE_BUILD)/handoff/$(DESIGN).lef $(METAL_BUILD)/handoff/$(DESIGN).lef
+
+# Release 2.0's views, with release 1.2's constraints. Its LEF must give release 1.4's pins on the
+# same edges, in the same order and at the same offsets, in the lower outline.
+COMPACT_HANDOFF = BUILD=$(COMPACT_BUILD) DESIGN_JSON=$(COMPACT_DESIGN) SDC=$(LP_SDC) OUTLINE=compact \
+  HANDOFF_SDC="$(ECO_SDC_MODES)"
+.PHONY: check-handoff-2.0
+handoff-2.0: compact
+	@$(MAKE) --no-print-directory handoff-views $(COMPACT_HANDOFF)
+
+check-handoff-2.0: handoff-2.0 handoff-1.4
+	@$(MAKE) --no-print-directory check-handoff $(COMPACT_HANDOFF)
+	@$(MAKE) --no-print-directory check-handoff-pins-2.0 check-handoff-pins-2.0-bad
 
 # A copy of release 1.2's LEF with one hit pin moved by a pitch must fail the comparison
 LEF_BAD := $(CHECKS_DIR)/handoff/lp_pin_moved.lef

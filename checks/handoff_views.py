@@ -1,6 +1,7 @@
 import collections
 import os
 import re
+import subprocess
 import sys
 
 import klayout.db as db
@@ -11,16 +12,23 @@ class CheckError(Exception):
 
 
 # FROZEN OUTLINE
+# The settings are read by the Tcl interpreter, so that the outline that OUTLINE selects counts
+CONFIG_NAMES = ("core_width", "core_height", "core_margin_x", "core_margin_y", "layer_map")
+
+
 def read_config(path):
-    values = {}
+    script = "source {%s}\nforeach name {%s} {\n  if {[info exists $name]} {puts \"$name=[set $name]\"}\n}\n" % (
+        path, " ".join(CONFIG_NAMES))
     try:
-        with open(path) as config:
-            for line in config:
-                match = re.match(r"\s*set\s+(\w+)\s+(\S.*?)\s*$", line)
-                if match:
-                    values[match.group(1)] = match.group(2)
-    except OSError as error:
-        raise CheckError("cannot read %s: %s" % (path, error.strerror))
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CheckError("cannot read %s: %s" % (path, error))
+    if result.returncode != 0:
+        raise CheckError("cannot read %s: %s" % (path, result.stderr.strip()))
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("=")
+        values[name] = value
     return values
 
 
@@ -33,20 +41,10 @@ def config_number(values, name, path):
         raise CheckError("%s: %s is not a number (%s)" % (path, name, values[name]))
 
 
-def config_path(values, name, path, depth=0):
+def config_path(values, name, path):
     if name not in values:
         raise CheckError("%s sets no %s" % (path, name))
-    text = values[name]
-    if depth > 8 or re.search(r"[\[\]{}\"]", text):
-        raise CheckError("%s: cannot resolve %s (%s)" % (path, name, text))
-
-    def environment(match):
-        if not os.environ.get(match.group(1)):
-            raise CheckError("%s needs $%s, which is not set" % (name, match.group(1)))
-        return os.environ[match.group(1)]
-
-    text = re.sub(r"\$::env\((\w+)\)", environment, text)
-    return re.sub(r"\$(\w+)", lambda match: config_path(values, match.group(1), path, depth + 1), text)
+    return values[name]
 
 
 # LAYER MAP
