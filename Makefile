@@ -102,6 +102,19 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb tests/cases/floorplan_wrong_or
 	@grep "MISS.*orientation" $(BUILD)/check/wrong_orientation.log \
 	  || { echo "the check failed, but not on the orientation"; tail $(BUILD)/check/wrong_orientation.log; exit 1; }
 
+# A layout with every second row dropped must fail on the standard-cell density
+BAD_ROWS_DEF := $(BUILD)/check/half_rows.def
+.PHONY: check-floorplan-density-bad
+check-floorplan-density-bad: $(PLACED_DEF) tests/cases/floorplan_half_rows.awk
+	@mkdir -p $(dir $(BAD_ROWS_DEF))
+	awk -f tests/cases/floorplan_half_rows.awk $(PLACED_DEF) > $(BAD_ROWS_DEF)
+	@if cmp -s $(PLACED_DEF) $(BAD_ROWS_DEF); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if DEF=$(BAD_ROWS_DEF) CHAINS=$(CHAINS) SDC_FILE=$(SDC) $(PNR) checks/check_floorplan.tcl \
+	    > $(BUILD)/check/half_rows.log 2>&1; then \
+	  echo "bad input passed the floorplan check"; exit 1; fi
+	@grep "MISS standard-cell density" $(BUILD)/check/half_rows.log \
+	  || { echo "the check failed, but not on the density"; tail $(BUILD)/check/half_rows.log; exit 1; }
+
 # A routed layout with one signal segment moved to TopMetal1 must fail the check
 ROUTED_DEF ?= $(BUILD)/final/$(DESIGN).def
 BAD_WIRE_DEF := $(BUILD)/check/wire_on_topmetal.def
@@ -603,8 +616,8 @@ COMPACT_CHECKS = BUILD=$(COMPACT_BUILD) DESIGN_JSON=$(COMPACT_DESIGN) SDC=$(LP_S
   SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/$(DESIGN)_compact/parasitics \
   XCHECK_NETLIST=$(COMPACT_BUILD)/final/$(DESIGN).v
 
-COMPACT_OWN := $(SIGNOFF_OWN) check-floorplan-wire-bad check-spare-reach check-spare-reach-bad \
-  check-pins-2.0 check-pins-2.0-bad
+COMPACT_OWN := $(SIGNOFF_OWN) check-floorplan-wire-bad check-floorplan-density-bad check-spare-reach \
+  check-spare-reach-bad check-pins-2.0 check-pins-2.0-bad
 .PHONY: compact-checks
 signoff-2.0: eco lp spare metal compact
 	@md5sum $(RELEASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def $(LP_BUILD)/final/$(DESIGN).def \

@@ -189,6 +189,17 @@ proc run_checks {} {
   expect {$used >= $low && $used <= $high} [format "utilization %.1f%%" [expr {100 * $used}]] \
     {outside [expr {100 * $low}]% to [expr {100 * $high}]%}
 
+  # Standard cells over the rows, against the density that placement aims at
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+  }
+  set density [expr {$row_area > 0 ? $cell_area / $row_area : 1.0}]
+  expect {$row_area > 0 && $density <= $place_density} \
+    [format "standard-cell density %.1f%% of %.3f mm2 of rows" [expr {100 * $density}] [expr {$row_area / 1e6}]] \
+    {above the placement target of [expr {100 * $place_density}]%}
+
   # MACROS
   expect {[llength $::macros] == [llength $north_row] + [llength $south_row]} \
     "[llength $::macros] macros" {expected [expr {[llength $north_row] + [llength $south_row]}]}

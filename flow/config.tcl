@@ -193,6 +193,7 @@ if {[info exists ::env(OUTLINE)] && [regexp {^compact(?::(\d+))?$} $::env(OUTLIN
   }
   set core_height [expr {$core_rows * 3.78}]
   set aspect_ratio 3.7
+  set utilization 0.72
   set utilization_band {0.62 0.80}
 
   # At 60 um the tree builder's leaves took three registers on average against the fanout
