@@ -803,6 +803,20 @@ picture-metal: metal
 	  -rd names=$(METAL_USED)
 
 # ROUTED PICTURE
+# RELEASE 2.0 PICTURES
+# The routed layout, and the global router's congestion against its adjusted capacity for release 2.0
+# and, beside it, release 1.2's layout, which releases 1.3 and 1.4 keep
+.PHONY: picture-compact picture-congestion
+picture-compact: compact
+	DEF=$(COMPACT_BUILD)/final/$(DESIGN).def PNG=doc/layout_compact.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads $(THREADS) flow/picture_routed.tcl
+
+picture-congestion: compact-flow
+	klayout -zz -r flow/picture_congestion.py -rd gds_file=$(COMPACT_FLOW)/final/$(DESIGN).gds \
+	  -rd report_file=$(COMPACT_FLOW)/route/congestion.rpt -rd png_file=doc/congestion_compact.png -rd width=900
+	klayout -zz -r flow/picture_congestion.py -rd gds_file=$(LP_BUILD)/final/$(DESIGN).gds \
+	  -rd report_file=$(LP_BUILD)/route/congestion.rpt -rd png_file=doc/congestion_lp.png -rd width=900
+
 .PHONY: picture-routed
 picture-routed: $(BUILD)/final/$(DESIGN).odb
 	DEF=$(BUILD)/final/$(DESIGN).def PNG=doc/layout_routed.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
