@@ -456,9 +456,12 @@ compact-equivalence: compact-place
 	@$(COMPACT_MAKE) equivalence
 
 # The group table is generated from the routed layout before spares and committed. Registers stand
-# in the gaps of the macro rows here, so group centres may stand there too.
+# in the gaps of the macro rows here, so group centres may stand there too. One group is added by
+# hand under hit port 0, whose write side's ungated clk_ro leaves lie about 290 um east of its
+# registers, beyond the reach of the groups that density places.
+COMPACT_SPARE_ADDED := --add=820,840
 compact-spare-plan: compact-flow
-	$(PYTHON_EXE) flow/spare_plan.py --gaps $(COMPACT_FLOW)/final/$(DESIGN).def $(SPARE_PLAN_UM) $(COMPACT_SPARE_GROUPS) \
+	$(PYTHON_EXE) flow/spare_plan.py --gaps $(COMPACT_SPARE_ADDED) $(COMPACT_FLOW)/final/$(DESIGN).def $(SPARE_PLAN_UM) $(COMPACT_SPARE_GROUPS) \
 	  $(SPARE_LEFS)
 
 compact_inputs = $(COMPACT_FLOW)/final/$(DESIGN).odb $(LP_SDC) $(common_inputs) flow/spare.tcl $(COMPACT_SPARE_GROUPS)

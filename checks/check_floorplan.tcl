@@ -196,6 +196,8 @@ proc run_checks {} {
     set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
   }
   set density [expr {$row_area > 0 ? $cell_area / $row_area : 1.0}]
+  set ::row_area $row_area
+  set ::cell_area $cell_area
   expect {$row_area > 0 && $density <= $place_density} \
     [format "standard-cell density %.1f%% of %.3f mm2 of rows" [expr {100 * $density}] [expr {$row_area / 1e6}]] \
     {above the placement target of [expr {100 * $place_density}]%}
@@ -296,6 +298,44 @@ proc run_checks {} {
     expect {[llength $region_cells] > 0 && $outside == 0} \
       "region [$region getName], [llength $region_cells] cells inside" {$outside of [llength $region_cells] cells outside}
   }
+
+  # Other cells keep out of the regions, so the rows outside them carry the rest at the
+  # placement target or below
+  set region_row_area 0.0
+  set region_cell_area 0.0
+  foreach row [$block getRows] {
+    lassign [box_list [$row getBBox]] r0 s0 r1 s1
+    set spans {}
+    foreach region $regions {
+      foreach box [lmap box [$region getBoundaries] {box_list $box}] {
+        lassign $box x0 y0 x1 y1
+        if {$y0 < $s1 && $y1 > $s0 && $x0 < $r1 && $x1 > $r0} {
+          lappend spans [list [expr {max($x0, $r0)}] [expr {min($x1, $r1)}]]
+        }
+      }
+    }
+    set end -1
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span a b
+      set a [expr {max($a, $end)}]
+      if {$b > $a} {
+        set region_row_area [expr {$region_row_area + [um [expr {$b - $a}]] * [um [expr {$s1 - $s0}]]}]
+        set end $b
+      }
+    }
+  }
+  foreach region $regions {
+    foreach inst [$region getRegionInsts] {
+      set master [$inst getMaster]
+      set region_cell_area [expr {$region_cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  set outer_rows [expr {$::row_area - $region_row_area}]
+  set outer_density [expr {$outer_rows > 0 ? ($::cell_area - $region_cell_area) / $outer_rows : 1.0}]
+  expect {$outer_rows > 0 && $outer_density <= $place_density} \
+    [format "standard-cell density outside the regions %.1f%% of %.3f mm2 of rows (regions %.3f mm2 of rows, %.3f mm2 of cells)" \
+      [expr {100 * $outer_density}] [expr {$outer_rows / 1e6}] [expr {$region_row_area / 1e6}] [expr {$region_cell_area / 1e6}]] \
+    {above the placement target of [expr {100 * $place_density}]%}
 
   # PINS
   set gaps {}

@@ -120,6 +120,7 @@ set hold_margin 0.1
 # endpoints. An SRAM hold uncertainty, where set, stands at the SRAMs' clock pins during repair.
 set setup_repair_met 1
 set sram_hold_uncertainty {}
+set sram_setup_uncertainty {}
 
 # ROUTING
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -196,15 +197,27 @@ if {[info exists ::env(OUTLINE)] && [regexp {^compact(?::(\d+))?$} $::env(OUTLIN
   set utilization 0.72
   set utilization_band {0.62 0.80}
 
+  # Other cells keep out of the placement regions, which hold 0.87 mm2 of rows, so the rest of
+  # the channel carries its cells at 0.63. A target of 0.62 spilled cells into the south row's gaps
+  # and crowded their wires. Regions cut to the gaps crowded the hit FIFOs' own wires far more.
+  set place_density 0.66
+
   # At 60 um the tree builder's leaves took three registers on average against the fanout
-  # limit of 8, since the registers of one gated branch lie scattered through the channel.
+  # limit of 8, since the registers of one gated branch lie scattered through the channel. Each
+  # leaf keeps one load free for a spare flip-flop's clock in a metal fix.
   set cts_cluster_diameter 200
+  set cts_cluster_size 7
 
   # Setup repair with every path met resized and buffered paths that met (1,202 buffers in
-  # release 1.2's route stage). The 0.1 ns hold margin is only needed at the SRAMs, whose inputs
-  # it keeps at 0.15 ns over the constraints' hold through their pin uncertainty, while the
-  # registers keep 0.05 ns.
+  # release 1.2's route stage), so it runs where a path has less than the margin. The margin
+  # covers the 0.36 ns by which sign-off's slow corner read release 1.4 worse than the flow.
   set setup_repair_met 0
+  set setup_margin 0.4
+
+  # The 0.1 ns hold margin is needed at the SRAMs alone. There the pin uncertainty of 0.10 ns
+  # replaces the constraints' 0.05 ns and adds to a margin of 0.05 ns, which the registers take.
+  # The setup uncertainty is the constraints' for clk_core, which clocks every SRAM.
   set hold_margin 0.05
   set sram_hold_uncertainty 0.10
+  set sram_setup_uncertainty 0.30
 }

@@ -21,7 +21,9 @@ if {$setup_repair_met || [sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$sram_hold_uncertainty ne ""} {
-  set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
+  set sram_clocks [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
+  set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clocks
+  set_clock_uncertainty -setup $sram_setup_uncertainty $sram_clocks
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Places spare-cell groups over the registers of a routed layout and writes their table.
 
-usage: spare_plan.py [--gaps] ROUTED_DEF REACH_UM OUTPUT_TCL MACRO_LEF...
+usage: spare_plan.py [--gaps] [--add=X,Y]... ROUTED_DEF REACH_UM OUTPUT_TCL MACRO_LEF...
 """
 import sys
 
@@ -61,7 +61,9 @@ def nearest(point, centres):
 
 
 def main():
-    arguments = [argument for argument in sys.argv[1:] if argument != "--gaps"]
+    added = [tuple(float(value) for value in argument.split("=", 1)[1].split(","))
+             for argument in sys.argv[1:] if argument.startswith("--add=")]
+    arguments = [argument for argument in sys.argv[1:] if argument != "--gaps" and not argument.startswith("--add=")]
     if len(arguments) < 4:
         print(__doc__.strip().splitlines()[-1], file=sys.stderr)
         return 2
@@ -85,6 +87,10 @@ def main():
             entry[2] += 1
         centres = [clamp((x / count, y / count), band, layout.die) if count else centres[index]
                    for index, (x, y, count) in enumerate(sums)]
+
+    # Centres given by hand, for registers whose clock leaves lie beyond the groups that density
+    # and reach place
+    centres.extend(clamp(point, band, layout.die) for point in added)
 
     # REACH
     # While a register lies beyond the reach of every group, a group is added at the mean of the
@@ -118,8 +124,8 @@ def main():
                               sorted(served[index].items(), key=lambda item: -item[1]))
             handle.write(f"# {units}\n")
             handle.write(f"lappend spare_groups {{{index:02d} {x:.2f} {y:.2f}}}\n")
-    print(f"spare_plan: {len(centres)} groups, {SEED_GROUPS} by density and "
-          f"{len(centres) - SEED_GROUPS} for reach, worst register {distance:.0f} um from a group")
+    print(f"spare_plan: {len(centres)} groups, {SEED_GROUPS} by density, {len(added)} by hand and "
+          f"{len(centres) - SEED_GROUPS - len(added)} for reach, worst register {distance:.0f} um from a group")
     return 0
 
 
