@@ -687,3 +687,88 @@ four clock nets as ``clk_tx`` leaves behind buffers only, and the four reset net
 test mode; and no other difference between the two netlists. The copy holds the pointer that the
 first synchronizer stage sampled at E1, and the read pointer never passes it. Timing of the new
 paths was left to sign-off (run record "Release 1.4").
+
+Release 2.0 outline
+-------------------
+
+Release 2.0 lays release 1.4 out anew in a die 1,247.40 um high (specification, "Release 2.0
+floorplan"). A reviewer who had no part in the plan read it with the requirements, the flow
+settings and scripts, release 1.4's run record and the trial layouts, before the layout that was
+signed off, and worked the cases below against the layout of trial D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - With leaves of up to 8 registers and 200 um, most leaves are full. Behind the root gate 69
+       of 620 ``clk_core`` leaves keep a free load (release 1.4: 876 of 885), and 1 of 30 on
+       ``clk_cfg``. Six units then have registers more than 350 um from any eligible leaf
+       (``u_classify`` at (1869, 42) um: 1,015 um), so the spare reach check fails.
+     - high
+     - Leaves take at most 7 registers. One ``clk_ro`` miss remained at 328 um under hit port 0,
+       whose ungated leaves lie 290 um east of its write side, and a spare group is placed there by
+       hand.
+     - ``make check-spare-reach`` in the release run, 36 of 36
+   * - C2
+     - The height formula counted all rows, but the placement regions keep 0.872 mm2 of rows to
+       0.151 mm2 of their own cells. Outside them the channel stood at 0.627 against the placer's
+       target of 0.62, and the plan's 125 um of spare height did not exist.
+     - moderate
+     - The derivation counts the rows outside the regions (0.63 at 326 rows), the floorplan check
+       reports that density against the placement target, and the target is 0.66. Regions cut to
+       the gaps (trial E) crowded the hit FIFOs' wires and were not kept.
+     - floorplan check, density outside the regions
+   * - C3
+     - The layout with the plan's settings had 2,636 gcell edges over the adjusted capacity, 486 of
+       them in the south row's gaps (release 1.4: 1), where cells spilled, and the plan's trials
+       did not use the final scripts.
+     - moderate
+     - Fixed with C2: 448 edges (release 1.2: 689), no router violation. The trial table lists
+       every trial with its scripts.
+     - trial F; ``doc/congestion_compact.png``
+   * - C4
+     - The spare plan as written keeps groups out of the macro rows' gaps, and on the layout it
+       cannot place every register within reach (562 registers in the south gaps, 155 of them over
+       300 um from the allowed band).
+     - moderate
+     - The plan lets group centres stand in the gaps (``--gaps``) and says so.
+     - ``make compact-spare-plan``, reach check
+   * - C5
+     - "Setup repair only where a path fails" is not what the router does: 18 failing endpoints
+       at the tree stage started a repair that resized 8,202 cells. With a margin of 0 a path
+       between 0 and +0.36 ns in the flow may fail at sign-off.
+     - moderate
+     - Repair runs below a margin of 0.4 ns, and the plan says that a run sizes the whole design.
+     - sign-off slack in the release run
+   * - C6
+     - The SRAM pins' hold uncertainty replaces the constraints' 0.05 ns, so the SRAMs keep 0.10 ns
+       over the constraints, not 0.15 ns as the settings said. OpenROAD also drops the 0.30 ns setup
+       uncertainty at a pin that gets only a hold value.
+     - minor
+     - Comment corrected, and the pins also get the constraints' setup uncertainty.
+     - none (flow setting)
+   * - C7
+     - The lower register hold margin saved no cells overall (363 hold buffers against 361).
+     - minor
+     - In the release layout the hold buffers toward registers and gates fell from 224 to 79, and
+       those on SRAM inputs rose from 137 to 241 with the new tree. The plan states both.
+     - cell kinds table, run record "Release 2.0"
+   * - C8
+     - Figures in the plan: density 0.50 where the check gives 0.49, "the same current" and "lower
+       drop" where the flow's own vectorless power rose, and a run record cited before it existed.
+     - minor
+     - Corrected. The drop is sign-off's figure in the run record.
+     - none
+
+Checked and found correct: all 229 pins against release 1.4 in layer, offset and shape; the hit
+ports' timing; the channel heights, rows, core, die and the 287.28 um shift; the SRAM clock pin
+pattern, which matches all 12 clock pins, with every driven SRAM input timed against one of them;
+hold at the fast corner; the clock trees against the insertion and skew targets; the cluster
+table's update path, which is not worse than in release 1.4; the static drop; and the electrical
+and antenna checks.

@@ -1181,6 +1181,209 @@ net, scan data from a chain flip-flop's output, and that flip-flop's old followe
 it), and the chain list of the scan shift check then changes with the fix. The floorplan check and the scan shift check report the spare flip-flops and fail
 if one is in a chain.
 
+Release 2.0 floorplan
+---------------------
+
+Release 2.0 is release 1.4's function, RTL and testbench in a lower outline of the same width. The
+block stands at both readout edges of the matrix, so every micrometre of its height counts twice in
+the chip's height. The outline keeps the width of 4,578.72 um, and its height may be at most
+1,250 um. Every signal pin keeps release 1.4's edge, order and offset along the edge, so that at the
+chip top only the south edge moves. The flow scripts are those of releases 1.0 to 1.4, with the
+outline and the settings below selected by ``OUTLINE=compact`` (flow settings, section COMPACT
+OUTLINE). The 3:1 outline of release 1.0 no longer holds: the core is 3.7 times as wide as high.
+
+Height
+~~~~~~
+
+Only the channel between the macro rows gives up height. The macros, their halos and the rows
+along the x axis stay as they were, since the width and the gap weights do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - releases 1.0 to 1.4
+     - release 2.0
+   * - core rows (3.78 um each)
+     - 402
+     - 326
+   * - core, um
+     - 4,558.56 x 1,519.56
+     - 4,558.56 x 1,232.28
+   * - die, um (10.08 and 7.56 um margins)
+     - 4,578.72 x 1,534.68
+     - 4,578.72 x 1,247.40
+   * - channel under the reorder SRAMs, um
+     - 797.7
+     - 510.4
+   * - channel under the calibration banks, um
+     - 846.6
+     - 559.4
+   * - row area after halos and short rows, mm2
+     - 4.145
+     - 2.836
+   * - rows inside the placement regions, mm2
+     - 0.872
+     - 0.872
+   * - utilization, cells and macros over the core
+     - 0.59
+     - 0.72
+
+The placement regions keep their rows to their own units (the hit FIFOs under the north gaps,
+the serializer over its south gap and each SRAM's output strip), and other cells keep out of them.
+The density that matters for placement and routing is therefore that of the rows outside the
+regions. In the release's layout the floorplan check finds 1.244 mm2 of cells, spares included, on
+1.963 mm2 of such rows, and 0.151 mm2 of cells in the regions. The rows outside the regions shrink
+by the core width for each micrometre of height, so at a core height H (um)
+
+   d(H) = 1.244 / (1.963 - 0.00456 x (1,232.28 - H))  (areas in mm2).
+
+At 326 rows d is 0.63. We chose 326 rows, the most within 1,250 um, because the chip top plans with
+that height. The placer's target density is raised from 0.62 to 0.66 for release 2.0 (trials
+below), which leaves about 17 um of height at that target. The router takes more than the target: trial C placed the channel
+outside the regions at 0.88 at a die of 1,122.66 um and routed it without violations. A later
+derivative may use that, with the spare and region rows counted again.
+
+Trials
+~~~~~~
+
+Each trial ran the flow from release 1.4's synthesized RTL on 4 threads (run record "Release 2.0",
+which lists every trial).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 12 12 10
+
+   * - trial
+     - die height, um
+     - slow setup at routing, ns
+     - hold at routing, ns
+     - gcell edges over adjusted capacity
+     - router violations at the end
+     - kept
+   * - A, release 1.4's settings
+     - 1,247.40
+     - +0.867
+     - +0.072
+     - 1,201
+     - 0
+     - no
+   * - B, clock leaves of 200 um
+     - 1,247.40
+     - +1.020
+     - +0.101
+     - 1,289
+     - 0
+     - no
+   * - C, as B
+     - 1,122.66
+     - +1.019
+     - +0.092
+     - 903
+     - 0
+     - no
+   * - D, setup repair below the margin, SRAM hold margin
+     - 1,247.40
+     - +1.275
+     - +0.079
+     - 2,636
+     - 0
+     - no
+   * - E, regions cut to the gaps, leaves of 7 registers, setup margin 0.4 ns
+     - 1,247.40
+     - stopped
+     - stopped
+     - 8,877
+     - 7,195 after 5 passes
+     - no
+   * - F, regions as before, placement target 0.66
+     - 1,247.40
+     - +1.271
+     - +0.027
+     - 448
+     - 0
+     - release
+
+The overflow counts compare with the global router's adjusted capacity, which reserves 65% of
+Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 for the detailed router. Every such gcell edge
+still has free tracks, and release 1.2 had 689 of them. In trials A to D the channel outside the
+regions stood at 0.63 against the placer's target of 0.62, so cells spilled into the 105 um gaps of
+the south row, whose edges held most of the overflow (``doc/congestion_compact.png`` for the
+release, ``doc/congestion_lp.png`` for release 1.2). Trial E cut the hit FIFOs' regions to their
+gaps, which crowded the FIFOs' own wires there. Trial F keeps the regions and raises the target.
+
+Macro rows and pins
+~~~~~~~~~~~~~~~~~~~
+
+The macro rows follow the data flow as in release 1.0. The north row (``u_cal0``, ``u_cal1``, the
+reorder SRAMs, ``u_cal2``, in R0) hangs from the north core edge with its pins facing the channel,
+and the south row (``u_cal3`` to ``u_cal7``, in MX) stands on the south core edge. Each macro keeps
+its x position, its 10 um halo and its output strip of 30 um along its pin edge, in which its bank
+register and read mux stand. The hit FIFOs stand under their north gaps with 150 um of the channel
+below the macros, the serializer over the south gap of its pins, and the merge, reorder control,
+calibration mux, energy pipeline, cluster table and classifier in the channel between.
+
+The floorplan copies release 1.4's pins shape for shape from its routed DEF and moves every pin of
+the north edge down by the 287.28 um that the die loses, so each pin keeps its edge, its order and
+its offset along the edge. The pins of the south edge do not move. ``make check-pins-2.0`` compares
+every pin's edge, offset and shape with release 1.4.
+
+Power grid
+~~~~~~~~~~
+
+The grid is built by the same script on the new rows. The Metal1 rails follow the 326 rows, the
+TopMetal1 stripes keep their 75.6 um pitch across the width and run the new height, and the macro
+grids put Metal5 straps over each SRAM as before. The stripes are 287 um shorter, and the cells
+that draw the current stand closer together, so the drop per stripe changes little. Sign-off's
+figure is in the run record "Release 2.0".
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder groups at most 7 registers under a leaf buffer, one below the kit's fanout limit
+of 8, so that every leaf keeps a load for a spare flip-flop's clock in a metal fix, and draws
+leaves of up to 200 um. At 60 um, release 1.4's setting, the leaves took 3.3 registers on average,
+because the registers behind one of release 1.2's 334 clock gates lie scattered through the
+channel.
+
+Spares
+~~~~~~
+
+The spare plan is redone on the new layout. ``flow/spare_plan.py`` places the groups by register
+density on release 2.0's routed layout before spares, with release 1.3's group mix and its 300 um
+reach bound, and writes ``flow/spare_groups_compact.tcl``. In release 2.0 registers of the ring and
+the clock control stand in the south row's gaps next to their pins, so group centres may stand in
+the gaps of either row (``--gaps``). One group is placed by hand under hit port 0, at (820, 840) um,
+because the ungated ``clk_ro`` leaves lie about 290 um east of that FIFO's write side, beyond the
+groups that density places. This gives 51 groups. The spare flip-flops stay off the chains with
+their scan inputs tied, as in release 1.3, and the reach check covers the clock leaves and resets
+as before.
+
+Cells that the flow adds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's run record gives 64,996 synthesized cells and 83,471 placed. Most of the difference
+is in count, not area: timing-driven placement replaces about 5,000 synthesized gates with about
+13,000 smaller buffers and inverters. The scan flops add most of the area, about 0.17 mm2. The run
+record "Release 2.0" tabulates every kind for both releases with its cause. Three kinds had no
+cause that the reports support, and release 2.0 recovers them:
+
+* Clock leaves. With a leaf diameter of 60 um the tree's leaves were a third full (above).
+* Setup repair with every path met. The router's timing repair sizes and buffers the whole
+  design once it runs, most of it on paths that already meet (1,202 buffers in release 1.2's route
+  stage with no failing path). Release 2.0 runs it only where a path has less than a margin of
+  0.4 ns, which covers the 0.36 ns by which sign-off read release 1.4 slower than the flow. Once it
+  runs, it still sizes the whole design.
+* Hold margin on registers. The 0.1 ns hold margin was set for the SRAM inputs and padded every
+  register as well. Release 2.0 keeps the SRAM inputs' margin through a hold uncertainty of
+  0.10 ns at their clock pins during repair, in place of the constraints' 0.05 ns, with a margin of
+  0.05 ns, which the registers take alone.
+
+Tie cells, one for each tied SRAM pin, and the fanout buffers of ``scan_en`` and the reset trees
+stay, because the kit's fanout limit of 8 and the tie cells' reach call for them. The sign-off
+margins are unchanged: uncertainty, derates, port budgets and every check.
+
 Verification
 ------------
 
