@@ -1241,9 +1241,12 @@ by the core width for each micrometre of height, so at a core height H (um)
 
 At 326 rows d is 0.63. We chose 326 rows, the most within 1,250 um, because the chip top plans with
 that height. The placer's target density is raised from 0.62 to 0.66 for release 2.0 (trials
-below), which leaves about 17 um of height at that target. The router takes more than the target: trial C placed the channel
-outside the regions at 0.88 at a die of 1,122.66 um and routed it without violations. A later
-derivative may use that, with the spare and region rows counted again.
+below), which leaves about 17 um of height at that target. The router takes more than the target:
+trial G, with the release's settings at a die of 1,149.12 um, placed the channel outside the regions
+at 0.81, above the target, and routed it without violations and with timing met in the flow. A
+later derivative may use that, with the spare and region rows counted again.
+
+
 
 Trials
 ~~~~~~
@@ -1304,6 +1307,13 @@ which lists every trial).
      - 448
      - 0
      - release
+   * - G, as F
+     - 1,149.12
+     - +1.279
+     - +0.047
+     - 1,388
+     - 0
+     - no
 
 The overflow counts compare with the global router's adjusted capacity, which reserves 65% of
 Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 for the detailed router. Every such gcell edge
