@@ -201,7 +201,7 @@ metal-function: metal-source
 
 # The function checks of the current release, release 2.0, on release 1.4's patched RTL and bench
 compact-function: metal-source
-	signoff run signoff/$(DESIGN)_compact.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/compact_function
 
 test:
