@@ -43,3 +43,10 @@ release_1.4_record,2026-12-23,9a46b5e,signoff-only,0.762,0.000,0.044,0,0,1434225
 release_1.4_signoff,2026-12-23,ab28e3e,signoff,0.762,0.000,0.044,0,0,1434225
 release_1.4_bars,2026-12-23,ab28e3e,signoff,0.762,0.000,0.044,0,0,1434225
 handoff_release_1.4,2026-12-23,9a46b5e,handoff,0.713,0.000,0.009,,,
+compact_a_settings_1.4,2026-12-23,e833c4d,route,0.867,0.000,0.072,0,0,1393693
+compact_b_leaves_200,2026-12-23,working,route,1.020,0.000,0.101,0,0,1378414
+compact_c_293_rows,2026-12-23,working,route,1.019,0.000,0.092,0,0,1377142
+compact_d_repair_margins,2026-12-23,a54f209,final,1.317,0.000,0.093,0,0,1378666
+compact_e_regions_cut,2026-12-23,working,route,,,,,7195,
+compact_f_release,2026-12-23,fa52e4c,final,1.264,0.000,0.090,0,0,1378182
+compact_g_300_rows,2026-12-23,fa52e4c,route,1.279,0.000,0.047,0,0,1381997

@@ -14,6 +14,21 @@ argun_evc,setup_slack_ns,1.29679
 argun_evc,synth_cells,64194
 argun_evc,timed_endpoints,73088
 argun_evc,wire_length_um,5.92449e+06
+argun_evc_compact,bench_event_rate_mevents,62.5
+argun_evc_compact,bench_hit_rate_mhits,100
+argun_evc_compact,cell_area_um2,1.39456e+06
+argun_evc_compact,core_area_um2,5.61742e+06
+argun_evc_compact,die_area_um2,5.7115e+06
+argun_evc_compact,excepted_endpoints,25600
+argun_evc_compact,exceptions,36
+argun_evc_compact,hold_slack_ns,0.063619
+argun_evc_compact,max_delays_ns,70.5
+argun_evc_compact,period_ns,10
+argun_evc_compact,power_mw,14.6286
+argun_evc_compact,setup_slack_ns,1.25205
+argun_evc_compact,synth_cells,65385
+argun_evc_compact,timed_endpoints,73766
+argun_evc_compact,wire_length_um,6.14931e+06
 argun_evc_eco,bench_event_rate_mevents,62.5
 argun_evc_eco,bench_hit_rate_mhits,100
 argun_evc_eco,cell_area_um2,1.35001e+06
