@@ -18,8 +18,9 @@ Block view
    * - item
      - value
    * - outline
-     - die 4,578.72 x 1,534.68 um, core 4,558.56 x 1,519.56 um, frozen at RTL freeze and set in
-       the flow's configuration
+     - release 2.0: die 4,578.72 x 1,247.40 um, core 4,558.56 x 1,232.28 um. Releases 1.0 to 1.4:
+       die 4,578.72 x 1,534.68 um, core 4,558.56 x 1,519.56 um, frozen at RTL freeze. Both are set
+       in the flow's configuration
    * - macros
      - two RM_IHPSG13_2P_1024x32_c2_bm_bist, eight RM_IHPSG13_1P_1024x64_c2_bm_bist
    * - signal layers
@@ -35,7 +36,8 @@ Pins
 
 Every signal pin is a Metal4 pin on the die edge, at a pitch of 0.96 um. Within a group the pins
 run west to east in the order given, buses from bit 0. The positions are those of the LEF abstract
-of the run record "Hand-off views".
+of the run record "Hand-off views", and they are the same in every release. In release 2.0 the
+north pins stand on its north edge at y = 1,247.40 um, at the same x as before.
 
 .. list-table::
    :header-rows: 1
@@ -77,24 +79,25 @@ Clocks and port budgets
 The chip top balances its clock distribution against the block's insertion delay, which is the
 delay from the clock pin to the registers. The block's budget is 3.0 ns on ``clk_core`` and 2.7 ns
 on the other three, with 0.7 ns of skew. The figures below are those of the signed-off layout of
-release 1.2, from the own clock-tree check on sign-off's extracted parasitics (run record "Release
-1.2"), with release 1.1's beside them. Release 1.3 keeps release 1.2's tree, and its figures are
-within 2 ps of these (run record "Release 1.3"), as are release 1.4's, whose ``clk_tx`` leaves take
-four more flip-flops (run record "Release 1.4"). Release 1.2's tree is built anew with the register clock
-gates in it, and ``clk_core`` reaches its registers about 0.5 ns later than in release 1.1, so the
-chip top's balance has to be set again when release 1.2 takes release 1.1's place.
+release 2.0, from the own clock-tree check on sign-off's extracted parasitics (run record "Release
+2.0"), with release 1.4's beside them. Release 2.0's tree is built anew with leaves of up to 7
+registers, and ``clk_core`` reaches its registers about 0.2 ns later than in release 1.4, so the
+chip top's balance has to be set again when release 2.0 takes release 1.4's place. Releases 1.3 and
+1.4 are within 2 ps of release 1.2 (run records "Release 1.3" and "Release 1.4"), whose tree
+reached ``clk_core``'s registers about 0.5 ns later than release 1.1's.
 
 =========  ========  ==================  ==================  ==================
-clock      period    slow, min to max    fast, min to max    release 1.1, slow
+clock      period    slow, min to max    fast, min to max    release 1.4, slow
 =========  ========  ==================  ==================  ==================
-clk_core   10.0 ns   2.16 to 2.64 ns     0.90 to 1.12 ns     1.64 to 2.10 ns
-clk_ro     12.5 ns   1.80 to 2.06 ns     0.79 to 0.89 ns     1.51 to 1.69 ns
-clk_tx     8.0 ns    1.21 to 1.26 ns     0.54 to 0.56 ns     0.89 to 0.92 ns
-clk_cfg    100.0 ns  0.72 to 0.75 ns     0.33 to 0.34 ns     0.82 to 0.84 ns
+clk_core   10.0 ns   2.40 to 2.83 ns     0.99 to 1.18 ns     2.16 to 2.64 ns
+clk_ro     12.5 ns   1.74 to 1.92 ns     0.74 to 0.85 ns     1.80 to 2.06 ns
+clk_tx     8.0 ns    1.22 to 1.25 ns     0.53 to 0.55 ns     1.21 to 1.26 ns
+clk_cfg    100.0 ns  0.67 to 0.69 ns     0.29 to 0.30 ns     0.72 to 0.75 ns
 =========  ========  ==================  ==================  ==================
 
-Release 1.1 kept release 1.0's tree, whose figures are up to 16 ps later there, from the
-capacitance that its ECO's signal wires add to the clock wires.
+Release 1.1 kept release 1.0's tree, whose figures were up to 16 ps later there, from the
+capacitance that its ECO's signal wires add to the clock wires (1.64 to 2.10 ns on ``clk_core`` at
+the slow corner).
 
 Port budgets count from the mean clock arrival at the port registers. The Liberty models give
 each port's timing relative to its clock pin. Until the chip top gives figures, each port is
@@ -144,8 +147,9 @@ TopMetal1 pins adds to it, and the chip top keeps that share within its budget.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the current release, 1.4, from its final database into
-``build/argun_evc_metal/handoff/`` (``make handoff RELEASE=1.3`` builds release 1.3's into
+``make handoff`` builds the views of the current release, 2.0, from its final database into
+``build/argun_evc_compact/handoff/`` (``make handoff RELEASE=1.4`` builds release 1.4's into
+``build/argun_evc_metal/handoff/``, ``RELEASE=1.3`` release 1.3's into
 ``build/argun_evc_spare/handoff/``, ``RELEASE=1.2`` release 1.2's into
 ``build/argun_evc_lp/handoff/``, ``RELEASE=1.1`` release 1.1's into ``build/argun_evc_eco/handoff/``
 and ``RELEASE=1.0`` release 1.0's into ``build/argun_evc/handoff/``):
@@ -158,7 +162,7 @@ and ``RELEASE=1.0`` release 1.0's into ``build/argun_evc/handoff/``):
 * the SPEF of each corner (``argun_evc_slow.spef``, ``argun_evc_typical.spef``,
   ``argun_evc_fast.spef``),
 * the SDC of both modes (``argun_evc_eco.func.sdc`` and ``argun_evc_eco.shift.sdc`` for releases
-  1.1 to 1.4, ``argun_evc.func.sdc`` and ``argun_evc.shift.sdc`` for release 1.0).
+  1.1 to 2.0, ``argun_evc.func.sdc`` and ``argun_evc.shift.sdc`` for release 1.0).
 
 Each corner's Liberty and SPEF are written in a session of their own, because with several corners
 loaded a timing model takes the slow corner's clock-to-output. The models are written from the
@@ -191,6 +195,17 @@ release 1.3's are Via1 to Metal5 (run record "Release 1.4"). Cells, fill, pins, 
 abstract are release 1.3's (``make check-handoff-1.4``), and the netlist, GDS, timing models and
 SPEF are new. Software that wrote a window above 2,047 now keeps the old value and should read the
 register back.
+
+Release 2.0 is release 1.4's function in a lower outline of the same width, laid out anew
+(specification, "Release 2.0 floorplan"). For the chip top's floorplan only the outline changes:
+the die is 1,247.40 um high in place of 1,534.68 um, so the south edge lies 287.28 um closer to the
+matrix at each readout edge, and the chip saves 574.56 um of height. Nothing else at the interface
+changes. Every signal pin keeps its name, edge, order, x offset and shape (``make
+check-handoff-2.0`` compares its LEF with release 1.4's), the supply pins stay TopMetal1 stripes at
+the same x, now 1,247.40 um long, and the function, register map, constraints, port budgets and the
+reset and clock-stop sequence below are release 1.4's. As with every release the netlist, GDS, LEF,
+timing models and SPEF are new, and with them the clock insertion delays above, against which the
+chip top balances its clocks. The block has 51 spare groups of its own for later metal fixes.
 
 Reset and clock-stop sequence
 -----------------------------

@@ -1,9 +1,9 @@
 Release history
 ===============
 
-Argun-EVC has had five releases, and all five stay buildable from the current checkout. Each
+Argun-EVC has had six releases, and all six stay buildable from the current checkout. Each
 release builds on the one before it, so a later build rebuilds the earlier layouts first. Every
-stage runs again only when the content of its inputs changes, and the five routed DEFs come out
+stage runs again only when the content of its inputs changes, and the six routed DEFs come out
 the same at the same thread count (``THREADS=4`` in every run below). ``build/`` may be a link to
 a folder outside the checkout. The full verdicts and figures of each release are in its own run
 record. This record keeps what each release changed, how it is rebuilt and how it was signed off.
@@ -48,6 +48,12 @@ record. This record keeps what each release changed, how it is rebuilt and how i
      - 510b587b832e622a2a8bb0aefacde409
      - ``make metal``
      - PASS, 1 h 42 min, release run 42 min
+   * - 2.0
+     - d951675
+     - release 1.4 laid out anew in a die 1,247.40 um high
+     - af2d3aec74479e13ab20a1c50144d69d
+     - ``make compact``
+     - all but record passed, 2 h 42 min; release run PASS, 42 min
 
 The sign-off column gives the time of ``make signoff`` on a clean clone of the release commit and
 of the release run (``signoff run --release``) on a second one.
@@ -169,6 +175,27 @@ RTL, model and bench change is ``eco/argun_evc_1.4.patch`` on release 1.2's patc
   clean clone: **SIGNOFF PASS** in 42 min, with nothing on the pending list.
 - ``make check-handoff-1.4`` checks release 1.4's hand-off views and compares the LEF abstract
   with release 1.3's, and ``make mask-list`` lists the GDS layers that differ from release 1.3's.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit d951675. It lays release 1.4's patched RTL out anew in a die of the
+same width and 1,247.40 um high, with release 1.4's pins on their edges, in their order and at
+their offsets, and 51 spare groups of its own (run record "Release 2.0").
+
+- ``make compact THREADS=4`` builds releases 1.0 to 1.4 as above, then synthesizes release 1.4's
+  patched copy and runs the flow with ``OUTLINE=compact`` into ``build/argun_evc_compact_flow`` and
+  the spare stage into ``build/argun_evc_compact``, in about 5 min more. The routed DEF is
+  af2d3aec74479e13ab20a1c50144d69d.
+- ``make signoff THREADS=4 SIGNOFF_JOBS=8`` (release 2.0 is the default) adds the whole sign-off of
+  ``signoff/argun_evc_compact.toml`` and the own checks (``make compact-checks``). On a clean clone
+  of commit 6bbae03 every check and own check passed, DRC with the kit's extra rules included, but
+  ``record``, for want of the recorded row, which commit d951675 adds (2 h 42 min).
+- ``signoff run signoff/argun_evc_compact.toml --release`` after ``make compact``, on a clean clone
+  of the release commit: **SIGNOFF PASS** in 42 min, with nothing on the pending list.
+- ``make check-handoff-2.0`` checks release 2.0's hand-off views and compares every pin of its LEF
+  abstract with release 1.4's in edge, order, offset and shape. ``make check-handoff-1.4`` passed on
+  a clean clone as well.
 
 Not run
 -------

@@ -50,3 +50,5 @@ compact_d_repair_margins,2026-12-23,a54f209,final,1.317,0.000,0.093,0,0,1378666
 compact_e_regions_cut,2026-12-23,working,route,,,,,7195,
 compact_f_release,2026-12-23,fa52e4c,final,1.264,0.000,0.090,0,0,1378182
 compact_g_300_rows,2026-12-23,fa52e4c,route,1.279,0.000,0.047,0,0,1381997
+release_2.0_signoff,2026-12-24,6bbae03,signoff,1.252,0.000,0.064,0,0,1394561
+release_2.0_bars,2026-12-24,d951675,signoff,1.252,0.000,0.064,0,0,1394561
