@@ -67,7 +67,7 @@ build's.
 Check ``make check-handoff-1.4`` on a clean clone of commit 87679b6 (item N2 of release 1.4's
 review): 5 of 5 view checks passed and release 1.4's LEF equals release 1.3's in outline and every
 signal pin (``PASS pins: 229 signal pins and 2 supply pins equal``), 15 min 34 s with the build.
-``make check-handoff-2.0`` on the working build: 5 of 5 view checks on release 2.0's views with its
+``make check-handoff-2.0`` on the working build with the release layout (DEF af2d3aec...), 4 min 38 s: 5 of 5 view checks on release 2.0's views with its
 outline (``PASS LEF outline: SIZE 4578.72 by 1247.40 um``), its LEF against release 1.4's in every
 pin's edge, order, offset and shape (``pin places: 229 pins equal on 2 edges``), and the LEF with one
 pin moved failing.
