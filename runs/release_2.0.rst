@@ -256,7 +256,8 @@ What failed or went unchecked
   scripts before the repair changes.
 - CI (``.ci/run``) on a clean clone of 87679b6 passed 10 of 10 steps in 27 min 21 s beside the
   sign-off's DRC, 20 min 18 s of it in the function checks at 8 jobs. With every core but one for
-  those (commit 450b6e7) they took 12 min 54 s, which puts CI at about 20 minutes, above the 14
+  those (commit 450b6e7) they took 12 min 54 s, and ``.ci/run`` on a clean clone of e24244d with an empty HOME
+  passed 10 of 10 in 22 min 15 s (function checks 859 s, partly beside a hand-off build), above the 14
   minutes asked for. The mutant runs repeat the bench, which now takes 56 s against the 40 s that
   keeps them fast.
 - The SRAM clock pins arrive with the registers, not ahead of them, and 241 hold buffers stand on
