@@ -52,3 +52,5 @@ compact_f_release,2026-12-23,fa52e4c,final,1.264,0.000,0.090,0,0,1378182
 compact_g_300_rows,2026-12-23,fa52e4c,route,1.279,0.000,0.047,0,0,1381997
 release_2.0_signoff,2026-12-24,6bbae03,signoff,1.252,0.000,0.064,0,0,1394561
 release_2.0_bars,2026-12-24,d951675,signoff,1.252,0.000,0.064,0,0,1394561
+fast_t1_place,2026-12-24,d5421a6,place,-0.609,-229.632,-0.590,,,
+fast_t1_cts,2026-12-24,d5421a6,cts,-0.305,-69.764,0.050,,,
