@@ -121,6 +121,15 @@ set hold_margin 0.1
 set setup_repair_met 1
 set sram_hold_uncertainty {}
 set sram_setup_uncertainty {}
+# Release 3.0 moves each SRAM's clock pins ahead of its output registers (FAST GRADE)
+set sram_clock_tap 0
+set sram_clock_pins {A_CLK B_CLK}
+set sram_tap_gates {sg13g2_slgcp_1}
+# Tap cells, slowest first, and each macro's lead over its earliest output register. The delay
+# cells take back up to about 0.45 ns of the lead that the gate's branch gives.
+set sram_tap_buffers {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
+  sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set sram_clock_leads {RM_IHPSG13_1P_1024x64_c2_bm_bist 0.40 RM_IHPSG13_2P_1024x32_c2_bm_bist 0.45}
 
 # ROUTING
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -220,4 +229,20 @@ if {[info exists ::env(OUTLINE)] && [regexp {^compact(?::(\d+))?$} $::env(OUTLIN
   set hold_margin 0.05
   set sram_hold_uncertainty 0.10
   set sram_setup_uncertainty 0.30
+}
+
+# FAST GRADE
+# Release 3.0 runs release 2.0's outline at a 125 MHz core clock (GRADE=fast). Its clock plan is
+# derived in the specification ("Release 3.0 speed grade").
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
+  # The SRAM read access takes all of the 8 ns cycle but about 0.4 ns, so the SRAMs lead
+  # their output registers by the branch below the registers' clock gate.
+  set sram_clock_tap 1
+
+  # The repair's SRAM setup uncertainty follows the constraints' 3% of the period
+  set sram_setup_uncertainty 0.24
+
+  # A net repaired to 10% below its capacitance limit read 302.6 fF against 300 fF at sign-off's
+  # slow corner, which takes 12% more wire capacitance than the flow's extraction
+  set route_cap_margin 15
 }

@@ -11,6 +11,122 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels {*}$tool_options
 
+# SRAM CLOCK TAPS
+# Where set, each SRAM's clock pins leave their leaf of the tree for a buffer of their own at the
+# macro, driven from the clock input of the gate that clocks the SRAM's output registers. The SRAM
+# then leads those registers by the gate and its branch, less the buffer, and shares the tree with
+# them down to the gate, so the derates take little of the lead. The slowest tap cell that gives
+# the macro's planned lead is taken, so that no SRAM leads by more than it needs, since every lead
+# counts in the domain's skew. Where even the fastest falls short, the cell's input moves up the
+# tree one level.
+if {$sram_clock_tap} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getName]
+    }
+  }
+  foreach name $macros {
+    set macro [$block findInst $name]
+    set planned_lead [dict get $sram_clock_leads [[$macro getMaster] getName]]
+
+    # the output registers, and the gate above the first of them
+    set registers {}
+    set gate ""
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach sink [[$iterm getNet] getITerms] {
+        set register [$sink getInst]
+        if {![[$register getMaster] isSequential] || [[$register getMaster] isBlock]} {
+          continue
+        }
+        lappend registers [$register getName]
+        if {$gate ne ""} {
+          continue
+        }
+        set clock_input [$register findITerm CLK]
+        while {$clock_input ne "NULL" && [$clock_input getNet] ne "NULL"} {
+          set driver [[$clock_input getNet] getFirstOutput]
+          if {$driver eq "NULL"} {
+            break
+          }
+          set cell [$driver getInst]
+          if {[[$cell getMaster] getName] in $sram_tap_gates} {
+            set gate $cell
+            break
+          }
+          set clock_input [$cell findITerm A]
+        }
+      }
+    }
+    if {$gate eq ""} {
+      error "sram clock taps: no gate clocks the output registers of $name"
+    }
+
+    set tap_net [[$gate findITerm CLK] getNet]
+    set tap_name [string map {. _} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_tap_buffers 0]] clkbuf_tap_$tap_name]
+    set branch [odb::dbNet_create $block clknet_tap_$tap_name]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm X] connect $branch
+
+    set macro_pins {}
+    foreach pin $sram_clock_pins {
+      set iterm [$macro findITerm $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      lappend macro_pins $name/$pin
+      lassign [$iterm getAvgXY] found x y
+      set leaf_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $branch
+
+      # A leaf buffer left without loads goes
+      if {[llength [$leaf_net getITerms]] == 1} {
+        set leaf [[$leaf_net getFirstOutput] getInst]
+        puts "sram clock taps: [$leaf getName] removed"
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+      }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    # lead over the earliest output register, with the placement's wires
+    set register_clocks [get_pins [lmap register [lsort -unique $registers] {string cat $register /CLK}]]
+    set lead 0.0
+    while 1 {
+      foreach master $sram_tap_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set earliest [lindex [lsort -real [lmap pin $register_clocks {get_property $pin arrival_max_rise}]] 0]
+        set lead [expr {$earliest - [get_property [get_pins [lindex $macro_pins 0]] arrival_max_rise]}]
+        if {$lead >= $planned_lead} {
+          break
+        }
+      }
+      if {$lead >= $planned_lead} {
+        break
+      }
+      set upper [[$tap_net getFirstOutput] getInst]
+      set upper_input [$upper findITerm A]
+      if {$upper_input eq "NULL" || [$upper_input getNet] eq "NULL"} {
+        error "sram clock taps: $name reaches [format %.3f $lead] ns of lead at the clock root"
+      }
+      set tap_net [$upper_input getNet]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $tap_net
+    }
+    puts [format "sram clock taps: %s leads by %.3f ns through %s from %s" $name $lead \
+      [[$buffer getMaster] getName] [$tap_net getName]]
+  }
+}
+
 # The port budgets count from the mean clock arrival at the port registers, which the
 # constraints find only once the tree stands.
 read_tree_constraints
