@@ -772,3 +772,93 @@ pattern, which matches all 12 clock pins, with every driven SRAM input timed aga
 hold at the fast corner; the clock trees against the insertion and skew targets; the cluster
 table's update path, which is not worse than in release 1.4; the static drop; and the electrical
 and antenna checks.
+
+Release 3.0 speed grade
+-----------------------
+
+Release 3.0 runs release 2.0 at 125 MHz (specification, "Release 3.0 speed grade"). A reviewer who
+had no part in the plan read it with the requirements, the interface, release 2.0's RTL, the draft
+of the two clock gates, the flow's tap step and the first trials, and worked the cases below. The
+plan was then changed as the table says, before the RTL patch and the release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - K1
+     - The tap step stopped at 0.47 ns of lead for ``u_rob_hi`` by late arrivals on both sides,
+       where the setup check sees 0.40 ns, and its buffer stood at the gate, so the macro pin's
+       clock slew of 0.23 ns slowed the read to 7.87 ns. The two-port read then missed by 0.02 ns
+       after repair.
+     - high
+     - The tap cell stands at the macro's clock pin, and each macro type has its own planned
+       lead (0.35 and 0.45 ns) over its earliest output register.
+     - sign-off slack in the release run, SRAM read paths
+   * - K2
+     - The clock check with SRAM pins read 0.794 ns of skew at the tree stage (placement wires),
+       against 0.7 ns. The tap moves by whole tree levels, the calibration SRAMs led by 0.58 ns
+       where they need 0.26, and the gated output registers stand at the late end of the tree.
+       The plan's statement that the lead leaves insertion unchanged was not shown.
+     - high
+     - The step takes the slowest tap cell (three delay cells and four buffers) that gives the
+       planned lead, so no SRAM leads by more than it needs. With sign-off's extraction the trial
+       that led every SRAM by about 0.55 ns read 0.693 ns, and the plan now derives skew and
+       insertion from the measured spread of the registers.
+     - own clock check in ``make signoff``, both corners
+   * - K3
+     - The table sizing counts open time in ToA time. At 125 Mhit/s of real time (1.25 hits a ToA
+       count) about 17.5 entries are open at once at TW = 4 where the bench's workload peaks at
+       14, so the table can evict and split clusters.
+     - medium
+     - None: the release keeps the table at 16 entries. The plan states that the rate of one hit a
+       core cycle holds whenever hits wait, and that dense real-time traffic can evict. Listed as a
+       known weakness. A denser workload was not run.
+     - none
+   * - K4
+     - ``IDLE_CYCLES`` = 64 is 512 ns at 8 ns, 12 ns above the 500 ns that a straggling hit may
+       take to reach the reorder buffer. A later hit would find its window flushed, and its cluster
+       would be sent as two records.
+     - medium
+     - ``IDLE_CYCLES`` = 80 (640 ns, as in release 2.0).
+     - bench on the patched RTL; no case places a hit at the idle limit
+   * - K5
+     - The plan gave the 8 ns crossing bound as one receiving period, but the hit FIFOs' read
+       pointers change every 8 ns and are received on ``clk_ro`` at 12.5 ns.
+     - low
+     - The reason now is the sending clock's period, which keeps the pointer bits within one
+       change.
+     - constraints review, crossing check
+   * - K6
+     - The fast grade's SRAM setup uncertainty of 0.24 ns seemed to be set without effect.
+     - low
+     - None needed: it is applied with the hold uncertainty that the compact settings set at the
+       SRAM clock pins, and it is needed because a pin given only a hold value loses the setup
+       one (C6).
+     - flow settings
+   * - K7
+     - The new gates' enable paths were not in the plan, and a bank gate's enable read -1.86 ns
+       before repair.
+     - low
+     - The plan names them. The repair closes them.
+     - sign-off slack
+   * - K8
+     - Figures not carried to 125 MHz (the reorder buffer's window share and backpressure time),
+       the bank gate's opening cycle after a stall, and trials missing from the run record.
+     - low
+     - Corrected in the plan and the run record.
+     - none
+
+Checked and found correct: the cluster table's RTL is unchanged, so a hit that joins the entry
+written in the cycle before, several matching entries and their priority give release 2.0's
+result; the SRAM taps stand below the root gate, so a clock stop or a closed gate takes the same
+edges from an SRAM and its registers; the core soft reset acts while the root gate is closed, and
+the new registers' clear pins are not gated; in scan shift the new gates are open; the bank gate
+opens exactly where the load enable was high, through ring reads and writes, stalls and a lookup
+and a ring access to one bank back to back; gating the reorder buffer's read register changes
+nothing that leaves it; the SRAM input setup of 0.97 ns at most, and hold into and out of the SRAMs
+with about 2.3 ns at the outputs at the fast corner; the crossing bounds; and the power estimate.

@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 100 MHz, from the chip clock pad
+     - core clock, 100 MHz (125 MHz in release 3.0), from the chip clock pad
    * - ``clk_ro``
      - in
      - 1
@@ -682,3 +682,14 @@ Clock stops at the ports
 
 No clock stop loses or duplicates a hit or a record. The chip top stops ``clk_core`` only between
 whole pulses.
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk_core`` at 125 MHz and is otherwise release 2.0 at the ports: the same pins,
+records, registers, ring operations and outcomes. No latency changes in core cycles, because no
+pipeline register is added, so every latency counted in core cycles above is 0.8 times as long in
+time. The sustained rate is one hit per core cycle, 125 Mhit/s. Latencies counted in ``clk_ro``,
+``clk_tx`` or ``clk_cfg`` cycles, the hit ports' restart within 8 ``clk_ro`` cycles among them, do
+not change.
+

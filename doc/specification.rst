@@ -1394,6 +1394,184 @@ Tie cells, one for each tied SRAM pin, and the fanout buffers of ``scan_en`` and
 stay, because the kit's fanout limit of 8 and the tie cells' reach call for them. The sign-off
 margins are unchanged: uncertainty, derates, port budgets and every check.
 
+Release 3.0 speed grade
+-----------------------
+
+Release 3.0 is release 2.0's function at a 125 MHz core clock, in release 2.0's die and with its
+pins on the same edges, in the same order and at the same offsets, so that the chip top can take
+either grade. At one hit per core cycle the core then takes 125 Mhit/s, and at two hits per
+cluster it keeps pace with the serializer's 62.5 Mevent/s. The other clocks, the port budgets, the
+uncertainties and the derates are release 2.0's. The constraints are release 1.2's with the core
+period at 8 ns and each bound that derives from it taken along (``clk_core`` setup uncertainty
+0.24 ns, scan ports of chains 0 to 3 at 2.0 ns, and 8.0 ns on every crossing of ``clk_core``).
+The flow is release 2.0's, with the settings of section FAST GRADE of the flow settings selected by
+``GRADE=fast``. The RTL change is a patch on release 1.4's patched RTL, as for release 2.0.
+
+Paths at 8 ns
+~~~~~~~~~~~~~
+
+Release 2.0's RTL, synthesized for 8 ns and taken to placement and the clock tree in release 2.0's
+outline, fails only on SRAM reads (run record "Release 3.0", first trial). Every one of the
+541 failing endpoints after the clock tree is an SRAM output register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - path class
+     - placed
+     - clock tree
+     - cause
+   * - single-port read into ``bank_data``
+     - -0.591 ns
+     - -0.305 ns
+     - macro access, load enable, scan flop setup
+   * - two-port read into ``fetched_word``
+     - -0.609 ns
+     - -0.208 ns
+     - macro access, scan flop setup
+   * - cluster table readout into the classifier
+     - -0.019 ns
+     - met
+     - 16-way select and field mux, repaired
+   * - cluster table match and write-back
+     - +0.151 ns
+     - above +0.6 ns
+     -
+   * - reorder drain bin to bin heads
+     - +0.006 ns
+     - +0.328 ns
+     -
+
+An SRAM read is too long for the cycle by itself. At the slow corner with the 5% late derate the
+access takes 7.70 ns (single-port, 1024x64) and 7.83 ns (two-port, 1024x32) from the clock pin to
+the output, the scan flop that takes the data needs 0.32 ns of setup, and the uncertainty is
+0.24 ns:
+
+* single-port: 7.70 + 0.32 + 0.24 - 8.0 = 0.26 ns short
+* two-port: 7.83 + 0.32 + 0.24 - 8.0 = 0.39 ns short
+
+No RTL change shortens the access, so the SRAM clock pins must lead their output registers by
+more than that. The tree builder gave them about 0.3 ns of lead in the first trial, but their
+branches left the registers' near the root of the tree, and the derates on the two separate
+branches took back all but about 0.1 ns of it.
+
+The cluster table's one-cycle match and write-back and the classifier's readout meet at 8 ns
+after repair in the flow, so the table keeps its 16 entries and its match, select and write-back
+logic, and every hit sequence gives release 2.0's result. Sign-off's extraction read the
+write-back of a join 0.07 ns short in the first routed trial, with 2.9 ns of the path spent
+spreading the joined entry's select to the fields of 16 entries, so that select gets copies (below).
+The energy pipeline and the eight-bank mux meet and keep their depth.
+
+RTL changes
+~~~~~~~~~~~
+
+* Each calibration bank's output register (``bank_data``) takes a clock gate (``evc_clock_gate``)
+  in place of its load enable. The gate is open in the cycle after a lookup or ring read of that
+  bank, exactly when the load enable was high, so the register holds the same value in every
+  cycle. The 0.14 ns multiplexer in front of the register goes.
+* The reorder buffer's read data register (``fetched_word``) takes two clock gates, one for each
+  SRAM's half, open in the cycle after each launch. The register was loaded in every cycle and is
+  read only when the beat behind it is a hit, which is always a launched beat, so what leaves the
+  buffer is unchanged. With one gate for both halves the gate's branch spanned both macros, about
+  700 um, and its registers were the latest sinks of the tree, 0.2 ns after the rest.
+* Both gates take ``scan_en`` as test enable, as release 1.2's gates do, and the registers keep
+  their asynchronous reset. The gates exist so that each SRAM and its output registers share one
+  branch of the tree, which the clock plan below needs. Their enables are timed like any gate's
+  enable. Before repair the first trial with the gates read -1.86 ns at a bank gate's enable,
+  which the repair closed.
+* The cluster table's joined-entry select (``fold_select``) gets three copies, one each for the
+  energy sum with the hit count, the x moment and the y moment, so that each register drives about
+  a quarter of the read mux. All four are loaded with the same value in the same cycle.
+* ``IDLE_CYCLES`` becomes 80, so that the idle time stays 640 ns (below). At 64 cycles it would be
+  512 ns, 12 ns above the 500 ns that a straggling hit may take to reach the reorder buffer.
+
+No pipeline register is added, so no latency changes in core cycles, and the idle time changes
+in cycles but not in time. Clock stops, the root gate and soft resets act on these registers as on
+any gated register of release 1.2. A register behind a closed gate holds, and a reset clears it
+whether its gate is open or not. The bank gate opens in the cycle in which the bank stage advances
+after a bank was read, which after a stall is later than the cycle after the read.
+
+Clock plan
+~~~~~~~~~~
+
+The SRAM clock pins lead their output registers. After the tree is built, each SRAM's clock pins
+are moved from their leaf to a buffer of their own at the macro, which is driven from the clock
+input net of the gate above the SRAM's output registers (flow step "SRAM clock taps" of the clock
+tree stage). The SRAM then leads those registers by the gate and the gate's branch, less the
+buffer, and shares the tree with them down to the gate's input net, so the derates act only on the
+short branches below that point. The step takes the weakest of four buffer sizes that gives the
+macro's planned lead over its earliest output register, so that no SRAM leads by more than it
+needs, and moves the buffer's input up the tree one level only where the strongest size falls
+short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - single-port
+     - two-port
+   * - short at sign-off without lead (above)
+     - 0.26 ns
+     - 0.39 ns
+   * - planned lead, flow estimate
+     - 0.35 ns
+     - 0.45 ns
+   * - SRAM input setup at the slow corner
+     - 0.97 ns at most
+     - 0.97 ns at most
+   * - cycle left for logic into the SRAM inputs
+     - 8.0 - 0.24 - 0.35 - 0.97 = 6.4 ns
+     - 8.0 - 0.24 - 0.45 - 0.97 = 6.3 ns
+
+The planned leads leave about 0.06 ns over the shortfall. In the trials the flow's lead estimate
+and sign-off's read slack differed by the shortfall to within 0.02 ns, since both ends of the path
+sit below the tap.
+
+The lead counts in the domain's skew, since the own clock check takes every SRAM clock pin with the
+registers. The registers themselves span about 0.2 ns (2.61 to 2.81 ns from the 1st to the 100th
+percentile in the trial with sign-off's extraction), and the gated output registers stand at the
+late end of that span. The skew is then about the largest lead plus that span, 0.45 + 0.2 =
+0.65 ns against 0.7 ns. The first routed trial with the taps, which gave every SRAM a lead of about
+0.55 ns, read 0.693 ns. The insertion delay is set by the latest register, 2.81 ns in that trial
+against release 2.0's 2.825 ns, and the lead does not add to it. The lead also helps hold into the
+SRAMs. Release 2.0 needed 241 hold buffers on SRAM inputs, because its SRAM clocks arrived with the
+registers around them.
+
+Crossings and ports
+~~~~~~~~~~~~~~~~~~~
+
+Each crossing of ``clk_core`` is bounded by 8.0 ns, the shorter period on every one of them. A
+Gray pointer changes at most once in a period of its own clock, so a bound of one sending period
+keeps the spread of its bits within one change. For the hit FIFOs' read pointers, sent on
+``clk_core`` and received on ``clk_ro``, that is now 8 ns in a 12.5 ns receiving period. The held
+words under the ring handshake and the FIFO words are read only after their pointer or request has
+passed two synchronizer flops, so one shorter period holds them too. The hit ports, the serializer port and the ring keep their budgets, and their registers are
+on ``clk_ro``, ``clk_tx`` and ``clk_cfg``. The hit ports' restart bound of 8 ``clk_ro`` cycles does
+not depend on the core clock.
+
+Reorder buffer and cluster table at 125 Mhit/s
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reorder buffer's parameters are set in time and in ToA counts (section "Parameters") and stay.
+At 125 Mhit/s the window keeps about 180 hits (18%) of the buffer, the other 844 slots cover
+6.75 us of backpressure, and the 64-bin horizon of 10.24 us still spans the whole buffer. The idle
+time of 80 cycles is 640 ns, as before.
+
+The cluster table keeps 16 entries. Its sizing (section "Table size") counts open time in ToA
+time, which the core clock does not shorten. Where 125 Mhit/s arrive in real time (1.25 hits a ToA
+count), about 25% more entries are open at once than at 100 Mhit/s, so at TW = 4 the table can
+evict, which splits clusters. The rate of one hit per core cycle is kept whenever hits are waiting,
+and the workload runs measure it with hits offered as fast as the ports take them.
+
+Power
+~~~~~
+
+Release 2.0 took 14.63 mW in the workload at 100 MHz. Most of it is switched on ``clk_core``, which
+scales with the frequency, so about 18.3 mW is expected at 125 MHz, plus the cells that the repair
+adds for the shorter cycle, within the goal of 21.0 mW.
+
 Verification
 ------------
 
