@@ -29,7 +29,10 @@ ROUTE_REPAIR_DESIGN ?=
 # OUTLINE=compact selects release 2.0's outline (flow/config.tcl, COMPACT OUTLINE)
 OUTLINE ?=
 export OUTLINE
-outline_section := $(if $(OUTLINE),|COMPACT OUTLINE)
+# GRADE=fast selects release 3.0's 125 MHz core clock plan (flow/config.tcl, FAST GRADE)
+GRADE ?=
+export GRADE
+outline_section := $(if $(OUTLINE),|COMPACT OUTLINE)$(if $(GRADE),|FAST GRADE)
 floorplan_inputs = $(SYNTH_NETLIST) $(SDC) $(common_inputs) flow/scan.tcl flow/floorplan.tcl flow/pins.tcl $(PIN_DEF)
 floorplan_config := COMMON|FLOORPLAN|SCAN$(outline_section)
 pdn_inputs = $(BUILD)/floorplan/$(DESIGN).odb $(common_inputs) flow/pdn.tcl
@@ -54,14 +57,14 @@ $(BUILD)/%/inputs.md5: $$($$*_inputs) FORCE
 	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
 	  awk -v want='$($*_config)' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
 	  echo '$(PNR)' | md5sum | sed 's/-$$/command/'; \
-	  echo '$(ROUTE_REPAIR_DESIGN)$(OUTLINE)' | md5sum | sed 's/-$$/variables/'; } > $@.new
+	  echo '$(ROUTE_REPAIR_DESIGN)$(OUTLINE)$(GRADE)' | md5sum | sed 's/-$$/variables/'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
 $(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.md5
 	@echo "$*: running"
 	@start=$$(date +%s); \
 	BUILD=$(BUILD) STAGE=$* THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC) PNR_SETUP=$(PNR_SETUP) \
-	  PIN_DEF=$(PIN_DEF) ROUTE_REPAIR_DESIGN=$(ROUTE_REPAIR_DESIGN) OUTLINE=$(OUTLINE) $(PNR) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 \
+	  PIN_DEF=$(PIN_DEF) ROUTE_REPAIR_DESIGN=$(ROUTE_REPAIR_DESIGN) OUTLINE=$(OUTLINE) GRADE=$(GRADE) $(PNR) flow/$*.tcl > $(BUILD)/$*/$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(BUILD)/$*/$*.log; echo "$*: failed, see $(BUILD)/$*/$*.log"; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(BUILD)/$*/elapsed_s; \
 	echo "$*: done in $$(cat $(BUILD)/$*/elapsed_s) s"
@@ -144,8 +147,8 @@ include checks/checks.mk
 # make test runs every check that a landing must pass and ends on a line of passed and failed counts.
 # The function checks run in full for the current release's configuration, and for an earlier
 # release's only where its RTL differs from the RTL that was signed off.
-TEST_STEPS := tools-check compact-function released-function ci-place ci-equivalence ci-early ci-floorplan \
-  ci-floorplan-bad check-xprop check-xprop-bad
+TEST_STEPS := tools-check fast-function released-function ci-place ci-equivalence ci-early ci-floorplan \
+  ci-floorplan-bad ci-xprop check-xprop-bad
 .PHONY: test function eco-function spare-function metal-function compact-function released-function released-rtl $(TEST_STEPS)
 
 function:
@@ -162,7 +165,8 @@ eco-function: eco-source
 # by make released-rtl. An earlier release whose RTL files and checksums still match gets only the
 # lock check, since its RTL, bench and model are then those that its own sign-off passed.
 RELEASED := 1.0:$(DESIGN):design.json 1.1:$(DESIGN)_eco:eco/design.json 1.2:$(DESIGN)_lp:eco/design_lp.json \
-  1.3:$(DESIGN)_spare:eco/design_lp.json 1.4:$(DESIGN)_metal:eco/design_metal.json
+  1.3:$(DESIGN)_spare:eco/design_lp.json 1.4:$(DESIGN)_metal:eco/design_metal.json \
+  2.0:$(DESIGN)_compact:eco/design_metal.json
 design_files = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))'
 
 released-rtl: metal-source
@@ -199,7 +203,7 @@ metal-function: metal-source
 	signoff run signoff/$(DESIGN)_metal.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/metal_function
 
-# The function checks of the current release, release 2.0, on release 1.4's patched RTL and bench
+# The function checks of release 2.0, on release 1.4's patched RTL and bench
 compact-function: metal-source
 	signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/compact_function
@@ -491,31 +495,124 @@ compact: compact-flow
 	@$(MAKE) --no-print-directory $(COMPACT_BUILD)/final/$(DESIGN).gds BUILD=$(COMPACT_BUILD)
 	@md5sum $(METAL_BUILD)/final/$(DESIGN).def $(COMPACT_BUILD)/final/$(DESIGN).def
 
-# CI LAYOUT
-# CI takes release 2.0's flow through placement on a clean checkout, where release 1.4's routed
-# layout is not built. Its floorplan therefore places the pins by the gap rules of flow/pins.tcl, as
-# release 1.0 did, in place of copying release 1.4's.
-COMPACT_CI := build/$(DESIGN)_compact_ci
-COMPACT_CI_VARS = $(COMPACT_VARS) BUILD=$(COMPACT_CI) PIN_DEF=
-COMPACT_CI_CHECKS = BUILD=$(COMPACT_CI) DESIGN_JSON=$(COMPACT_DESIGN) SDC=$(LP_SDC) OUTLINE=compact \
-  PLACED_DEF=$(COMPACT_CI)/place/$(DESIGN).def CHAINS=$(COMPACT_CI)/place/chains.txt
-.PHONY: ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-bad
+# RELEASE 3.0 SPEED GRADE
+# Release 2.0's function at a 125 MHz core clock. The patch goes on a copy of release 1.4's patched
+# RTL, model and bench, and the copy is laid out in release 2.0's outline with release 2.0's pins
+# (flow/config.tcl, COMPACT OUTLINE and FAST GRADE) and release 3.0's constraints. The flow stages
+# run in build/argun_evc_fast_flow, and the spare stage places the groups of its own table into that
+# routed database in build/argun_evc_fast, which holds the release's GDS and views. Releases 1.0 to
+# 2.0 stay as make builds them.
+FAST_FLOW := build/$(DESIGN)_fast_flow
+FAST_BUILD := build/$(DESIGN)_fast
+FAST_SOURCE := $(FAST_BUILD)/source
+FAST_PATCH := eco/$(DESIGN)_3.0.patch
+FAST_DESIGN := eco/design_fast.json
+FAST_SDC := constraints/$(DESIGN)_fast.func.sdc
+# Scan shift runs at 40 ns in every grade, so release 1.2's shift constraints stay
+FAST_SDC_MODES := $(FAST_SDC) constraints/$(DESIGN)_eco.shift.sdc
+FAST_SPARE_GROUPS := flow/spare_groups_fast.tcl
+FAST_VARS = BUILD=$(FAST_FLOW) DESIGN_JSON=$(FAST_DESIGN) SDC=$(FAST_SDC) SYNTH_SDC=$(FAST_SDC) \
+  PIN_DEF=$(COMPACT_BUILD)/final/$(DESIGN).def ROUTE_REPAIR_DESIGN=1 OUTLINE=compact GRADE=fast
+FAST_MAKE = $(MAKE) --no-print-directory $(FAST_VARS) THREADS=$(THREADS)
+.PHONY: fast fast-source fast-synth fast-place fast-route fast-flow fast-stage fast-spare-plan \
+  fast-equivalence fast-function
 
-ci-place: metal-source
-	@$(MAKE) --no-print-directory $(COMPACT_CI_VARS) THREADS=$(THREADS) place
+fast-source: metal-source
+	@$(MAKE) --no-print-directory $(FAST_SOURCE)/inputs.md5
+
+$(FAST_SOURCE)/inputs.md5: $(METAL_SOURCE)/inputs.md5 $(FAST_PATCH) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; exit 0; fi; \
+	echo "fast: applying $(FAST_PATCH)"; \
+	rm -rf $(FAST_SOURCE)/rtl $(FAST_SOURCE)/model $(FAST_SOURCE)/tb; \
+	cp -r $(METAL_SOURCE)/rtl $(METAL_SOURCE)/model $(METAL_SOURCE)/tb $(FAST_SOURCE)/; \
+	patch -p1 --quiet --forward --no-backup-if-mismatch -d $(FAST_SOURCE) < $(FAST_PATCH) \
+	  || { rm -f $@.new; echo "fast: the patch does not apply"; exit 1; }; \
+	mv $@.new $@
+
+fast-synth: fast-source
+	@$(FAST_MAKE) synth
+
+fast-place: fast-synth compact
+	@$(FAST_MAKE) place
+
+fast-route: fast-synth compact
+	@$(FAST_MAKE) route
+
+fast-flow: fast-synth compact
+	@$(FAST_MAKE) final
+
+fast-equivalence: fast-place
+	@$(FAST_MAKE) equivalence
+
+# The function checks of release 3.0, on its patched RTL and bench
+fast-function: fast-source
+	signoff run signoff/$(DESIGN)_fast.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/fast_function
+
+# The group table is generated from the routed layout before spares and committed, as for release 2.0
+FAST_SPARE_ADDED := --add=820,840
+fast-spare-plan: fast-flow
+	$(PYTHON_EXE) flow/spare_plan.py --gaps $(FAST_SPARE_ADDED) $(FAST_FLOW)/final/$(DESIGN).def $(SPARE_PLAN_UM) $(FAST_SPARE_GROUPS) \
+	  $(SPARE_LEFS)
+
+fast_inputs = $(FAST_FLOW)/final/$(DESIGN).odb $(FAST_SDC) $(common_inputs) flow/spare.tcl $(FAST_SPARE_GROUPS)
+
+$(FAST_BUILD)/final/inputs.md5: $(fast_inputs) FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
+	  awk -v want='$(spare_config)|COMPACT OUTLINE|FAST GRADE' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
+	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "fast spare: inputs changed"; fi
+
+$(FAST_BUILD)/final/$(DESIGN).odb: $(FAST_BUILD)/final/inputs.md5
+	@echo "fast spare: running"
+	@start=$$(date +%s); \
+	BUILD=$(FAST_BUILD) STAGE=final START_DB=$(FAST_FLOW)/final/$(DESIGN).odb THREADS=$(THREADS) \
+	  SPARE_GROUPS=$(FAST_SPARE_GROUPS) OUTLINE=compact GRADE=fast SDC_FILE=$(FAST_SDC) PNR_SETUP=$(PNR_SETUP) \
+	  $(PNR) flow/spare.tcl > $(FAST_BUILD)/final/spare.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FAST_BUILD)/final/spare.log; echo "fast spare: failed, see $(FAST_BUILD)/final/spare.log"; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(FAST_BUILD)/final/elapsed_s; \
+	echo "fast spare: done in $$(cat $(FAST_BUILD)/final/elapsed_s) s"
+
+.PRECIOUS: $(FAST_BUILD)/final/inputs.md5 $(FAST_BUILD)/final/$(DESIGN).odb
+
+fast-stage: $(FAST_BUILD)/final/$(DESIGN).odb
+fast: fast-flow
+	@$(MAKE) --no-print-directory fast-stage THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory $(FAST_BUILD)/final/$(DESIGN).gds BUILD=$(FAST_BUILD)
+	@md5sum $(COMPACT_BUILD)/final/$(DESIGN).def $(FAST_BUILD)/final/$(DESIGN).def
+
+# CI LAYOUT
+# CI takes the current release's flow through placement on a clean checkout, where release 2.0's
+# routed layout is not built. Its floorplan therefore places the pins by the gap rules of
+# flow/pins.tcl, as release 1.0 did, in place of copying release 2.0's.
+FAST_CI := build/$(DESIGN)_fast_ci
+FAST_CI_VARS = $(FAST_VARS) BUILD=$(FAST_CI) PIN_DEF=
+FAST_CI_CHECKS = BUILD=$(FAST_CI) DESIGN_JSON=$(FAST_DESIGN) SDC=$(FAST_SDC) OUTLINE=compact GRADE=fast \
+  PLACED_DEF=$(FAST_CI)/place/$(DESIGN).def CHAINS=$(FAST_CI)/place/chains.txt
+.PHONY: ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-xprop
+
+ci-place: fast-source
+	@$(MAKE) --no-print-directory $(FAST_CI_VARS) THREADS=$(THREADS) place
 
 ci-equivalence: ci-place
-	@$(MAKE) --no-print-directory $(COMPACT_CI_VARS) THREADS=$(THREADS) equivalence
+	@$(MAKE) --no-print-directory $(FAST_CI_VARS) THREADS=$(THREADS) equivalence
 
 ci-early: ci-place
-	signoff run signoff/$(DESIGN)_compact.toml -j $(THREADS) --early $(COMPACT_CI)/place/$(DESIGN).def \
-	  --out build/signoff/early_compact
+	signoff run signoff/$(DESIGN)_fast.toml -j $(THREADS) --early $(FAST_CI)/place/$(DESIGN).def \
+	  --out build/signoff/early_fast
 
 ci-floorplan: ci-place
-	@$(MAKE) --no-print-directory check-floorplan $(COMPACT_CI_CHECKS) THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory check-floorplan $(FAST_CI_CHECKS) THREADS=$(THREADS)
 
 ci-floorplan-bad: ci-place
-	@$(MAKE) --no-print-directory check-floorplan-bad check-floorplan-density-bad $(COMPACT_CI_CHECKS) THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory check-floorplan-bad check-floorplan-density-bad $(FAST_CI_CHECKS) THREADS=$(THREADS)
+
+# The four-state check on the current release's RTL and on CI's synthesized netlist
+ci-xprop: ci-place
+	@$(MAKE) --no-print-directory check-xprop $(FAST_CI_CHECKS) XCHECK_NETLIST=$(FAST_CI)/synth/$(DESIGN).v THREADS=$(THREADS)
 
 # MASK LIST
 # The GDS layers that differ from release 1.3's, by a layer-by-layer XOR, for the mask order
@@ -526,14 +623,14 @@ mask-list: metal
 
 # SIGN-OFF
 # make signoff builds every stage to GDS from the committed files, runs the whole sign-off and then
-# the project's own checks on the routed design. RELEASE=2.0 (the default) signs off the compact
-# outline with signoff/argun_evc_compact.toml, RELEASE=1.4, 1.3, 1.2, 1.1 and 1.0 the earlier releases.
-RELEASE ?= 2.0
+# the project's own checks on the routed design. RELEASE=3.0 (the default) signs off the 125 MHz
+# grade with signoff/argun_evc_fast.toml, RELEASE=2.0, 1.4, 1.3, 1.2, 1.1 and 1.0 the earlier releases.
+RELEASE ?= 3.0
 SIGNOFF_OWN := check-floorplan check-xprop check-scan check-clocks
 # Sign-off's own parallelism does not touch the layout, so it may differ from THREADS.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0 signoff-3.0
 signoff: signoff-$(RELEASE)
 
 signoff-1.0: final
@@ -669,6 +766,35 @@ compact-checks:
 	done; \
 	exit $$status
 
+# Release 3.0 builds releases 1.0 to 2.0 first, since it takes release 2.0's pins, and prints their
+# routed DEFs' checksums beside its own. The own checks read the fast layout with its spares, its
+# patched RTL, the chains that its own placement stitched and release 2.0's outline.
+FAST_CHECKS = BUILD=$(FAST_BUILD) DESIGN_JSON=$(FAST_DESIGN) SDC=$(FAST_SDC) OUTLINE=compact GRADE=fast \
+  PLACED_DEF=$(FAST_BUILD)/final/$(DESIGN).def SPARE_DEF=$(FAST_BUILD)/final/$(DESIGN).def \
+  CHAINS=$(FAST_FLOW)/place/chains.txt SCAN_CHAINS=$(FAST_FLOW)/place/chains.txt \
+  SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/$(DESIGN)_fast/parasitics \
+  XCHECK_NETLIST=$(FAST_BUILD)/final/$(DESIGN).v
+
+FAST_OWN := $(SIGNOFF_OWN) check-floorplan-wire-bad check-floorplan-density-bad check-spare-reach \
+  check-spare-reach-bad check-pins-3.0 check-pins-3.0-bad
+.PHONY: fast-checks
+signoff-3.0: eco lp spare metal compact fast fast-synth
+	@md5sum $(RELEASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def $(LP_BUILD)/final/$(DESIGN).def \
+	  $(SPARE_BUILD)/final/$(DESIGN).def $(METAL_BUILD)/final/$(DESIGN).def $(COMPACT_BUILD)/final/$(DESIGN).def \
+	  $(FAST_BUILD)/final/$(DESIGN).def
+	@status=0; \
+	signoff run signoff/$(DESIGN)_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory fast-checks THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# The own checks of release 3.0, after a sign-off run has left its extracted SPEF
+fast-checks:
+	@status=0; \
+	for check in $(FAST_OWN); do \
+	  $(MAKE) --no-print-directory $$check $(FAST_CHECKS) THREADS=$(THREADS) || status=1; \
+	done; \
+	exit $$status
+
 # HAND-OFF
 # The views for chip integration, from the final database. Each corner's timing view is written in
 # a session of its own, because with several corners loaded a view takes the slow clock-to-output.
@@ -681,7 +807,7 @@ handoff_config := COMMON|FINAL
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
   $(patsubst constraints/%,$(HANDOFF)/%,$(HANDOFF_SDC))
-.PHONY: handoff handoff-views handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-2.0
+.PHONY: handoff handoff-views handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-2.0 handoff-3.0
 
 # RELEASE selects the layout as for make signoff
 handoff: handoff-$(RELEASE)
@@ -736,6 +862,19 @@ handoff-2.0: compact
 check-handoff-2.0: handoff-2.0 handoff-1.4
 	@$(MAKE) --no-print-directory check-handoff $(COMPACT_HANDOFF)
 	@$(MAKE) --no-print-directory check-handoff-pins-2.0 check-handoff-pins-2.0-bad
+
+# Release 3.0's views, with its own constraints. Its LEF must give release 2.0's outline and pins on
+# the same edges, in the same order and at the same offsets.
+FAST_HANDOFF = BUILD=$(FAST_BUILD) DESIGN_JSON=$(FAST_DESIGN) SDC=$(FAST_SDC) OUTLINE=compact GRADE=fast \
+  HANDOFF_SDC="$(FAST_SDC_MODES)"
+.PHONY: check-handoff-3.0
+handoff-3.0: fast
+	@$(MAKE) --no-print-directory handoff-views $(FAST_HANDOFF)
+
+check-handoff-3.0: handoff-3.0 handoff-2.0
+	@$(MAKE) --no-print-directory check-handoff $(FAST_HANDOFF)
+	@$(MAKE) --no-print-directory check-handoff-pins-3.0 check-handoff-pins-3.0-bad
+	$(PYTHON_EXE) checks/lef_equal.py $(COMPACT_BUILD)/handoff/$(DESIGN).lef $(FAST_BUILD)/handoff/$(DESIGN).lef
 
 # A copy of release 1.2's LEF with one hit pin moved by a pitch must fail the comparison
 LEF_BAD := $(CHECKS_DIR)/handoff/lp_pin_moved.lef
@@ -819,6 +958,17 @@ picture-congestion: compact-flow
 	  -rd report_file=$(COMPACT_FLOW)/route/congestion.rpt -rd png_file=doc/congestion_compact.png -rd width=900
 	klayout -zz -r flow/picture_congestion.py -rd gds_file=$(LP_BUILD)/final/$(DESIGN).gds \
 	  -rd report_file=$(LP_BUILD)/route/congestion.rpt -rd png_file=doc/congestion_lp.png -rd width=900
+
+# RELEASE 3.0 PICTURES
+# The routed layout of release 3.0, and its global router's congestion
+.PHONY: picture-fast picture-congestion-fast
+picture-fast: fast
+	DEF=$(FAST_BUILD)/final/$(DESIGN).def PNG=doc/layout_fast.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads $(THREADS) flow/picture_routed.tcl
+
+picture-congestion-fast: fast-flow
+	klayout -zz -r flow/picture_congestion.py -rd gds_file=$(FAST_FLOW)/final/$(DESIGN).gds \
+	  -rd report_file=$(FAST_FLOW)/route/congestion.rpt -rd png_file=doc/congestion_fast.png -rd width=900
 
 .PHONY: picture-routed
 picture-routed: $(BUILD)/final/$(DESIGN).odb

@@ -34,3 +34,38 @@ check-handoff-pins-2.0-bad: $(METAL_BUILD)/handoff/$(DESIGN).lef $(COMPACT_BUILD
 	  echo "a moved pin passed the abstract comparison"; exit 1; fi
 	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/one_moved_lef.log \
 	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/one_moved_lef.log; exit 1; }
+
+# PIN PLACES OF RELEASE 3.0
+# Release 3.0 keeps release 2.0's outline and every signal pin of it in place
+PINS_BAD_DEF_3 := $(CHECKS_DIR)/pins/$(DESIGN)_fast_one_moved.def
+PINS_BAD_LEF_3 := $(CHECKS_DIR)/pins/$(DESIGN)_fast_one_moved.lef
+.PHONY: check-pins-3.0 check-pins-3.0-bad check-handoff-pins-3.0 check-handoff-pins-3.0-bad
+
+check-pins-3.0: $(COMPACT_BUILD)/final/$(DESIGN).def $(FAST_BUILD)/final/$(DESIGN).def checks/pin_places.py
+	$(PYTHON_EXE) checks/pin_places.py $(COMPACT_BUILD)/final/$(DESIGN).def $(FAST_BUILD)/final/$(DESIGN).def
+
+# One pin of the fast DEF moved by one track must fail the comparison
+check-pins-3.0-bad: $(COMPACT_BUILD)/final/$(DESIGN).def $(FAST_BUILD)/final/$(DESIGN).def checks/pin_places.py \
+    tests/cases/pin_places_one_moved.awk
+	@mkdir -p $(dir $(PINS_BAD_DEF_3))
+	awk -f tests/cases/pin_places_one_moved.awk $(FAST_BUILD)/final/$(DESIGN).def > $(PINS_BAD_DEF_3)
+	@if cmp -s $(FAST_BUILD)/final/$(DESIGN).def $(PINS_BAD_DEF_3); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/pin_places.py $(COMPACT_BUILD)/final/$(DESIGN).def $(PINS_BAD_DEF_3) \
+	    > $(CHECKS_DIR)/pins/fast_one_moved.log 2>&1; then \
+	  echo "a moved pin passed the pin comparison"; exit 1; fi
+	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/fast_one_moved.log \
+	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/fast_one_moved.log; exit 1; }
+
+check-handoff-pins-3.0: $(COMPACT_BUILD)/handoff/$(DESIGN).lef $(FAST_BUILD)/handoff/$(DESIGN).lef checks/pin_places.py
+	$(PYTHON_EXE) checks/pin_places.py $(COMPACT_BUILD)/handoff/$(DESIGN).lef $(FAST_BUILD)/handoff/$(DESIGN).lef
+
+check-handoff-pins-3.0-bad: $(COMPACT_BUILD)/handoff/$(DESIGN).lef $(FAST_BUILD)/handoff/$(DESIGN).lef \
+    checks/pin_places.py tests/cases/pin_places_one_moved_lef.awk
+	@mkdir -p $(dir $(PINS_BAD_LEF_3))
+	awk -f tests/cases/pin_places_one_moved_lef.awk $(FAST_BUILD)/handoff/$(DESIGN).lef > $(PINS_BAD_LEF_3)
+	@if cmp -s $(FAST_BUILD)/handoff/$(DESIGN).lef $(PINS_BAD_LEF_3); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/pin_places.py $(COMPACT_BUILD)/handoff/$(DESIGN).lef $(PINS_BAD_LEF_3) \
+	    > $(CHECKS_DIR)/pins/fast_one_moved_lef.log 2>&1; then \
+	  echo "a moved pin passed the abstract comparison"; exit 1; fi
+	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/fast_one_moved_lef.log \
+	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/fast_one_moved_lef.log; exit 1; }
