@@ -129,7 +129,10 @@ set sram_tap_gates {sg13g2_slgcp_1}
 # cells take back up to about 0.45 ns of the lead that the gate's branch gives.
 set sram_tap_buffers {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
   sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set sram_clock_leads {RM_IHPSG13_1P_1024x64_c2_bm_bist 0.40 RM_IHPSG13_2P_1024x32_c2_bm_bist 0.45}
+set sram_clock_leads {RM_IHPSG13_1P_1024x64_c2_bm_bist 0.40 RM_IHPSG13_2P_1024x32_c2_bm_bist 0.50}
+set sram_read_uncertainty {}
+set reset_removal_uncertainty {}
+set reset_synchronizer_clocks {u_clock_reset.u_*reset.stage*/CLK}
 
 # ROUTING
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -241,6 +244,18 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
 
   # The repair's SRAM setup uncertainty follows the constraints' 3% of the period
   set sram_setup_uncertainty 0.24
+
+  # Repair looks past the SRAM reads, which the taps close, to the logic paths. Their margin also
+  # covers the detours of detailed routing, which cost up to 0.2 ns on a path of the reorder
+  # buffer's drain, on top of the 0.27 ns by which sign-off's slow corner read that path slower.
+  set sram_read_uncertainty -0.3
+  set setup_margin 0.6
+
+  # The core reset synchronizer's flops stand on the gated tree and their clear comes from a flop on
+  # the root gate's ungated branch, which the tree builds about 0.15 ns earlier at the fast corner.
+  # Release 2.0's removal slack there fell from release 1.4's 0.26 ns to 0.15 ns, and the hold repair
+  # with its 0.05 ns margin never saw it. The synchronizers now keep 0.3 ns of removal margin.
+  set reset_removal_uncertainty 0.3
 
   # A net repaired to 10% below its capacitance limit read 302.6 fF against 300 fF at sign-off's
   # slow corner, which takes 12% more wire capacitance than the flow's extraction

@@ -133,15 +133,36 @@ read_tree_constraints
 estimate_parasitics -placement
 
 # REPAIR
+# Where set, the registers that take SRAM read data get this setup uncertainty during repair. The
+# clock taps close those reads and no repair can shorten them, and the repair, which goes by the
+# worst ends, would otherwise stop at them with logic paths short of its margin.
+if {$sram_read_uncertainty ne ""} {
+  set read_loads [get_pins -of_objects [get_nets -of_objects [get_pins {*u_macro/A_DOUT* *u_macro/B_DOUT*}]] \
+    -filter "direction == input"]
+  set read_clocks [lmap cell [get_cells -of_objects $read_loads] {get_pins [get_full_name $cell]/CLK}]
+  set_clock_uncertainty -setup $sram_read_uncertainty $read_clocks
+}
 if {$setup_repair_met || [sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
+}
+if {$sram_read_uncertainty ne ""} {
+  unset_clock_uncertainty -setup $read_clocks
 }
 if {$sram_hold_uncertainty ne ""} {
   set sram_clocks [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
   set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clocks
   set_clock_uncertainty -setup $sram_setup_uncertainty $sram_clocks
 }
+# Where set, the reset synchronizers' clock pins take this hold uncertainty during hold repair, which
+# holds their removal checks to it as well
+if {$reset_removal_uncertainty ne ""} {
+  set reset_clocks [get_pins $reset_synchronizer_clocks]
+  set_clock_uncertainty -hold $reset_removal_uncertainty $reset_clocks
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$reset_removal_uncertainty ne ""} {
+  unset_clock_uncertainty -hold $reset_clocks
+}
 detailed_placement
 check_placement -verbose
 global_connect

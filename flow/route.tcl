@@ -10,15 +10,37 @@ foreach {layer adjustment} $routing_adjustment {
 }
 global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
+
+# Where set, the registers that take SRAM read data get this setup uncertainty during repair. The
+# clock taps close those reads and no repair can shorten them, and the repair, which goes by the
+# worst ends, would otherwise stop at them with logic paths short of its margin.
+if {$sram_read_uncertainty ne ""} {
+  set read_loads [get_pins -of_objects [get_nets -of_objects [get_pins {*u_macro/A_DOUT* *u_macro/B_DOUT*}]] \
+    -filter "direction == input"]
+  set read_clocks [lmap cell [get_cells -of_objects $read_loads] {get_pins [get_full_name $cell]/CLK}]
+  set_clock_uncertainty -setup $sram_read_uncertainty $read_clocks
+}
 if {$setup_repair_met || [sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
+}
+if {$sram_read_uncertainty ne ""} {
+  unset_clock_uncertainty -setup $read_clocks
 }
 if {$sram_hold_uncertainty ne ""} {
   set sram_clocks [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
   set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clocks
   set_clock_uncertainty -setup $sram_setup_uncertainty $sram_clocks
 }
+# Where set, the reset synchronizers' clock pins take this hold uncertainty during hold repair, which
+# holds their removal checks to it as well
+if {$reset_removal_uncertainty ne ""} {
+  set reset_clocks [get_pins $reset_synchronizer_clocks]
+  set_clock_uncertainty -hold $reset_removal_uncertainty $reset_clocks
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$reset_removal_uncertainty ne ""} {
+  unset_clock_uncertainty -hold $reset_clocks
+}
 if {$route_repair_design} {
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 }
