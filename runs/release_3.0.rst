@@ -88,7 +88,7 @@ L      I, seven tap cells, slowest first, leads 0.35 and 0.45 ns         -0.008 
 M      L, lead 0.40 ns, read register split in two, idle time 80         -0.176 sign-off   0.625
 N      M, repair past the ends it cannot close, at a higher area price   no change         not measured
 O      M, read registers relieved in repair, margin 0.6, removal margin  -0.015 sign-off   0.672
-P      O, two-port lead 0.50 ns                                          +0.047 sign-off     TRIAL_P_SKEW
+P      O, two-port lead 0.50 ns                                          +0.047 sign-off   0.663
 =====  ================================================================  ================  ===============
 
 Clock lead. The SRAM reads miss by 0.26 ns (single-port) and 0.39 ns (two-port) without lead

@@ -54,3 +54,8 @@ release_2.0_signoff,2026-12-24,6bbae03,signoff,1.252,0.000,0.064,0,0,1394561
 release_2.0_bars,2026-12-24,d951675,signoff,1.252,0.000,0.064,0,0,1394561
 fast_t1_place,2026-12-24,d5421a6,place,-0.609,-229.632,-0.590,,,
 fast_t1_cts,2026-12-24,d5421a6,cts,-0.305,-69.764,0.050,,,
+fast_i_select_copies,2026-12-24,working,final,0.052,0.000,0.092,0,0,
+fast_l_delay_taps,2026-12-24,working,final,-0.009,-0.017,0.043,0,0,
+fast_m_split_gate,2026-12-24,working,final,-0.005,-0.014,0.049,0,0,
+fast_o_repair_relief,2026-12-24,working,final,-0.012,-0.060,0.074,0,0,
+fast_p_lead_050,2026-12-24,e08cb54,final,0.046,0.000,0.081,0,0,
