@@ -11,6 +11,9 @@ SDC ?= constraints/$(DESIGN).func.sdc
 OPENROAD ?= openroad -no_init -no_splash -exit
 
 .DEFAULT_GOAL := place
+# Checksum lists are written beside their target under a name of each make process's own, since
+# make test runs two makes side by side on the same patched sources
+RUN_ID := $(shell echo $$PPID)
 .PHONY: floorplan pdn place cts route final early picture check-floorplan check-floorplan-bad \
   check-floorplan-wire-bad FORCE
 .DELETE_ON_ERROR:
@@ -57,8 +60,8 @@ $(BUILD)/%/inputs.md5: $$($$*_inputs) FORCE
 	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
 	  awk -v want='$($*_config)' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
 	  echo '$(PNR)' | md5sum | sed 's/-$$/command/'; \
-	  echo '$(ROUTE_REPAIR_DESIGN)$(OUTLINE)$(GRADE)' | md5sum | sed 's/-$$/variables/'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	  echo '$(ROUTE_REPAIR_DESIGN)$(OUTLINE)$(GRADE)' | md5sum | sed 's/-$$/variables/'; } > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); else mv $@.new$(RUN_ID) $@; echo "$*: inputs changed"; fi
 
 $(BUILD)/%/$(DESIGN).odb: $(BUILD)/%/inputs.md5
 	@echo "$*: running"
@@ -147,8 +150,12 @@ include checks/checks.mk
 # make test runs every check that a landing must pass and ends on a line of passed and failed counts.
 # The function checks run in full for the current release's configuration, and for an earlier
 # release's only where its RTL differs from the RTL that was signed off.
-TEST_STEPS := tools-check fast-function released-function ci-place ci-equivalence ci-early ci-floorplan \
-  ci-floorplan-bad ci-xprop check-xprop-bad
+# The function checks and the layout steps run side by side in two lanes, each in its order, after
+# the tool check and the patched sources. Every step's output is printed when both lanes are done.
+TEST_FIRST := tools-check
+TEST_FUNCTION := fast-function released-function
+TEST_LAYOUT := ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-xprop check-xprop-bad
+TEST_STEPS := $(TEST_FIRST) $(TEST_FUNCTION) $(TEST_LAYOUT)
 .PHONY: test function eco-function spare-function metal-function compact-function released-function released-rtl $(TEST_STEPS)
 
 function:
@@ -209,14 +216,30 @@ compact-function: metal-source
 	  --out build/signoff/compact_function
 
 test:
-	@passed=0; failed=0; \
+	@mkdir -p build/test
+	@rm -f build/test/*.result
+	@$(MAKE) --no-print-directory fast-source THREADS=$(THREADS) > build/test/sources.log 2>&1 \
+	  || { cat build/test/sources.log; echo "0 passed, 1 failed"; exit 1; }
+	@lane() { \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > build/test/$$step.log 2>&1; then \
+	      result=PASS; else result=FAIL; fi; \
+	    echo "$$result $$step ($$(( $$(date +%s) - start )) s)" > build/test/$$step.result; \
+	  done; \
+	}; \
+	lane $(TEST_FIRST); \
+	lane $(TEST_FUNCTION) & function_lane=$$!; \
+	lane $(TEST_LAYOUT) & layout_lane=$$!; \
+	wait $$function_lane $$layout_lane; \
+	passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	  echo "== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then \
-	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	  cat build/test/$$step.log 2>/dev/null; \
+	  if grep -q '^PASS' build/test/$$step.result 2>/dev/null; then \
+	    passed=$$((passed + 1)); cat build/test/$$step.result; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; \
+	    failed=$$((failed + 1)); cat build/test/$$step.result 2>/dev/null || echo "FAIL $$step (no result)"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -239,14 +262,14 @@ ECO_SDC_MODES := $(wildcard constraints/$(DESIGN)_eco.*.sdc)
 eco-source: $(ECO_SOURCE)/inputs.md5
 $(ECO_SOURCE)/inputs.md5: $(ECO_PATCH) $(wildcard rtl/*.sv model/*.sv tb/*.sv) FORCE
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; exit 0; fi; \
+	@md5sum $(filter-out FORCE,$^) > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); exit 0; fi; \
 	echo "eco: applying $(ECO_PATCH)"; \
 	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb; \
 	cp -r rtl model tb $(ECO_SOURCE)/; \
 	patch -p1 --quiet --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH) \
-	  || { rm -f $@.new; echo "eco: the patch does not apply"; exit 1; }; \
-	mv $@.new $@
+	  || { rm -f $@.new$(RUN_ID); echo "eco: the patch does not apply"; exit 1; }; \
+	mv $@.new$(RUN_ID) $@
 
 eco-synth: eco-source
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) SYNTH_SDC=$(ECO_SDC)
@@ -258,8 +281,8 @@ $(ECO_BUILD)/final/inputs.md5: $(eco_inputs) FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
 	  awk -v want='$(eco_config)' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
-	  echo '$(PNR)' | md5sum | sed 's/-$$/command/'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+	  echo '$(PNR)' | md5sum | sed 's/-$$/command/'; } > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); else mv $@.new$(RUN_ID) $@; echo "eco: inputs changed"; fi
 
 $(ECO_BUILD)/final/$(DESIGN).odb: $(ECO_BUILD)/final/inputs.md5
 	@echo "eco: running"
@@ -301,14 +324,14 @@ lp-source: eco-source
 
 $(LP_SOURCE)/inputs.md5: $(ECO_SOURCE)/inputs.md5 $(LP_PATCH) FORCE
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; exit 0; fi; \
+	@md5sum $(filter-out FORCE,$^) > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); exit 0; fi; \
 	echo "lp: applying $(LP_PATCH)"; \
 	rm -rf $(LP_SOURCE)/rtl $(LP_SOURCE)/model $(LP_SOURCE)/tb; \
 	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb $(LP_SOURCE)/; \
 	patch -p1 --quiet --forward --no-backup-if-mismatch -d $(LP_SOURCE) < $(LP_PATCH) \
-	  || { rm -f $@.new; echo "lp: the patch does not apply"; exit 1; }; \
-	mv $@.new $@
+	  || { rm -f $@.new$(RUN_ID); echo "lp: the patch does not apply"; exit 1; }; \
+	mv $@.new$(RUN_ID) $@
 
 lp-synth: lp-source
 	@$(LP_MAKE) synth
@@ -351,8 +374,8 @@ $(SPARE_BUILD)/final/inputs.md5: $(spare_inputs) FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
 	  awk -v want='$(spare_config)' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
-	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "spare: inputs changed"; fi
+	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); else mv $@.new$(RUN_ID) $@; echo "spare: inputs changed"; fi
 
 $(SPARE_BUILD)/final/$(DESIGN).odb: $(SPARE_BUILD)/final/inputs.md5
 	@echo "spare: running"
@@ -388,14 +411,14 @@ metal-source: lp-source
 
 $(METAL_SOURCE)/inputs.md5: $(LP_SOURCE)/inputs.md5 $(METAL_PATCH) FORCE
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; exit 0; fi; \
+	@md5sum $(filter-out FORCE,$^) > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); exit 0; fi; \
 	echo "metal: applying $(METAL_PATCH)"; \
 	rm -rf $(METAL_SOURCE)/rtl $(METAL_SOURCE)/model $(METAL_SOURCE)/tb; \
 	cp -r $(LP_SOURCE)/rtl $(LP_SOURCE)/model $(LP_SOURCE)/tb $(METAL_SOURCE)/; \
 	patch -p1 --quiet --forward --no-backup-if-mismatch -d $(METAL_SOURCE) < $(METAL_PATCH) \
-	  || { rm -f $@.new; echo "metal: the patch does not apply"; exit 1; }; \
-	mv $@.new $@
+	  || { rm -f $@.new$(RUN_ID); echo "metal: the patch does not apply"; exit 1; }; \
+	mv $@.new$(RUN_ID) $@
 
 metal-synth: metal-source
 	@$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) DESIGN_JSON=$(METAL_DESIGN) SYNTH_SDC=$(LP_SDC)
@@ -407,8 +430,8 @@ $(METAL_BUILD)/final/inputs.md5: $(metal_inputs) FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
 	  awk -v want='$(metal_config)' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
-	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "metal: inputs changed"; fi
+	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); else mv $@.new$(RUN_ID) $@; echo "metal: inputs changed"; fi
 
 $(METAL_BUILD)/final/$(DESIGN).odb: $(METAL_BUILD)/final/inputs.md5
 	@echo "metal: running"
@@ -474,8 +497,8 @@ $(COMPACT_BUILD)/final/inputs.md5: $(compact_inputs) FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
 	  awk -v want='$(spare_config)|COMPACT OUTLINE' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
-	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "compact spare: inputs changed"; fi
+	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); else mv $@.new$(RUN_ID) $@; echo "compact spare: inputs changed"; fi
 
 $(COMPACT_BUILD)/final/$(DESIGN).odb: $(COMPACT_BUILD)/final/inputs.md5
 	@echo "compact spare: running"
@@ -522,14 +545,14 @@ fast-source: metal-source
 
 $(FAST_SOURCE)/inputs.md5: $(METAL_SOURCE)/inputs.md5 $(FAST_PATCH) FORCE
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; exit 0; fi; \
+	@md5sum $(filter-out FORCE,$^) > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); exit 0; fi; \
 	echo "fast: applying $(FAST_PATCH)"; \
 	rm -rf $(FAST_SOURCE)/rtl $(FAST_SOURCE)/model $(FAST_SOURCE)/tb; \
 	cp -r $(METAL_SOURCE)/rtl $(METAL_SOURCE)/model $(METAL_SOURCE)/tb $(FAST_SOURCE)/; \
 	patch -p1 --quiet --forward --no-backup-if-mismatch -d $(FAST_SOURCE) < $(FAST_PATCH) \
-	  || { rm -f $@.new; echo "fast: the patch does not apply"; exit 1; }; \
-	mv $@.new $@
+	  || { rm -f $@.new$(RUN_ID); echo "fast: the patch does not apply"; exit 1; }; \
+	mv $@.new$(RUN_ID) $@
 
 fast-synth: fast-source
 	@$(FAST_MAKE) synth
@@ -563,8 +586,8 @@ $(FAST_BUILD)/final/inputs.md5: $(fast_inputs) FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
 	  awk -v want='$(spare_config)|COMPACT OUTLINE|FAST GRADE' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
-	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "fast spare: inputs changed"; fi
+	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); else mv $@.new$(RUN_ID) $@; echo "fast spare: inputs changed"; fi
 
 $(FAST_BUILD)/final/$(DESIGN).odb: $(FAST_BUILD)/final/inputs.md5
 	@echo "fast spare: running"
