@@ -154,14 +154,20 @@ if {$sram_hold_uncertainty ne ""} {
   set_clock_uncertainty -setup $sram_setup_uncertainty $sram_clocks
 }
 # Where set, the reset synchronizers' clock pins take this hold uncertainty during hold repair, which
-# holds their removal checks to it as well
+# holds their removal checks to it as well. The nets from their first to their second stages stay
+# as they are, since a cell there would take from the synchronizer's resolution time.
 if {$reset_removal_uncertainty ne ""} {
   set reset_clocks [get_pins $reset_synchronizer_clocks]
+  set first_stages [lsearch -all -inline -glob [lmap cell [get_cells -of_objects $reset_clocks] {get_full_name $cell}] \
+    $sync_first_stage]
+  set reset_links [get_nets -of_objects [get_pins -of_objects [get_cells $first_stages] -filter "direction == output"]]
   set_clock_uncertainty -hold $reset_removal_uncertainty $reset_clocks
+  set_dont_touch $reset_links
 }
 repair_timing -hold -hold_margin $hold_margin
 if {$reset_removal_uncertainty ne ""} {
   unset_clock_uncertainty -hold $reset_clocks
+  unset_dont_touch $reset_links
 }
 detailed_placement
 check_placement -verbose
