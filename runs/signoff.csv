@@ -44,6 +44,21 @@ argun_evc_eco,setup_slack_ns,0.644878
 argun_evc_eco,synth_cells,65424
 argun_evc_eco,timed_endpoints,73076
 argun_evc_eco,wire_length_um,6.04059e+06
+argun_evc_fast,bench_event_rate_mevents,62.5
+argun_evc_fast,bench_hit_rate_mhits,125
+argun_evc_fast,cell_area_um2,1.41813e+06
+argun_evc_fast,core_area_um2,5.61742e+06
+argun_evc_fast,die_area_um2,5.7115e+06
+argun_evc_fast,excepted_endpoints,25696
+argun_evc_fast,exceptions,36
+argun_evc_fast,hold_slack_ns,0.076628
+argun_evc_fast,max_delays_ns,60.5
+argun_evc_fast,period_ns,8
+argun_evc_fast,power_mw,15.4988
+argun_evc_fast,setup_slack_ns,0.050456
+argun_evc_fast,synth_cells,65499
+argun_evc_fast,timed_endpoints,74074
+argun_evc_fast,wire_length_um,6.47387e+06
 argun_evc_lp,bench_event_rate_mevents,62.5
 argun_evc_lp,bench_hit_rate_mhits,100
 argun_evc_lp,cell_area_um2,1.41688e+06
