@@ -266,3 +266,24 @@ What failed or went unchecked
 - The spare plan needed one group placed by hand. The reach check, not the plan, covers the clock
   leaves.
 - Release 2.0's views were not read into a chip-level timing run, and no ATPG was run.
+
+Whole sign-off after recording
+------------------------------
+
+``make signoff RELEASE=2.0 THREADS=4 SIGNOFF_JOBS=8`` ran again on a clean clone of commit d5421a6,
+whose flow inputs are those of the release and which holds the recorded row. It rebuilt releases
+1.0 to 1.4 and 2.0 to the released DEFs (2.0: af2d3aec74479e13ab20a1c50144d69d), ran the whole
+sign-off with the kit's extra DRC rules and then the own checks, which all passed (clock check
+0.422 ns of ``clk_core`` skew and 2.825 ns of insertion at the slow corner, pins 229 of 229, spare
+reach, scan shift, four-state, floorplan, with every bad input failing). It took about 3 h, the DRC
+9,855 s of it, beside other work on the machine::
+
+    PASS  lvs          11 of 11 items passed, 2921 s
+    PASS  mutants      2 of 2 items passed, 3632 s
+    PASS  drc          3 of 3 items passed, 9855 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS argun_evc_compact: 31 passed; not applicable: rebuilt, levels, faults
+
+The cause of the removal loss at ``u_core_reset.stage1`` was read in release 3.0's work (run record
+"Release 3.0", section "Trials").
