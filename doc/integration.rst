@@ -147,8 +147,9 @@ TopMetal1 pins adds to it, and the chip top keeps that share within its budget.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the current release, 2.0, from its final database into
-``build/argun_evc_compact/handoff/`` (``make handoff RELEASE=1.4`` builds release 1.4's into
+``make handoff`` builds the views of the current release, 3.0, from its final database into
+``build/argun_evc_fast/handoff/`` (``make handoff RELEASE=2.0`` builds release 2.0's into
+``build/argun_evc_compact/handoff/``, ``RELEASE=1.4`` release 1.4's into
 ``build/argun_evc_metal/handoff/``, ``RELEASE=1.3`` release 1.3's into
 ``build/argun_evc_spare/handoff/``, ``RELEASE=1.2`` release 1.2's into
 ``build/argun_evc_lp/handoff/``, ``RELEASE=1.1`` release 1.1's into ``build/argun_evc_eco/handoff/``
@@ -161,8 +162,9 @@ and ``RELEASE=1.0`` release 1.0's into ``build/argun_evc/handoff/``):
   ``argun_evc_typical.lib``, ``argun_evc_fast.lib``),
 * the SPEF of each corner (``argun_evc_slow.spef``, ``argun_evc_typical.spef``,
   ``argun_evc_fast.spef``),
-* the SDC of both modes (``argun_evc_eco.func.sdc`` and ``argun_evc_eco.shift.sdc`` for releases
-  1.1 to 2.0, ``argun_evc.func.sdc`` and ``argun_evc.shift.sdc`` for release 1.0).
+* the SDC of both modes (``argun_evc_fast.func.sdc`` and ``argun_evc_eco.shift.sdc`` for release
+  3.0, ``argun_evc_eco.func.sdc`` and ``argun_evc_eco.shift.sdc`` for releases 1.1 to 2.0,
+  ``argun_evc.func.sdc`` and ``argun_evc.shift.sdc`` for release 1.0).
 
 Each corner's Liberty and SPEF are written in a session of their own, because with several corners
 loaded a timing model takes the slow corner's clock-to-output. The models are written from the
@@ -206,6 +208,37 @@ the same x, now 1,247.40 um long, and the function, register map, constraints, p
 reset and clock-stop sequence below are release 1.4's. As with every release the netlist, GDS, LEF,
 timing models and SPEF are new, and with them the clock insertion delays above, against which the
 chip top balances its clocks. The block has 51 spare groups of its own for later metal fixes.
+
+Release 3.0 is release 2.0 at a 125 MHz core clock (specification, "Release 3.0 speed grade"), in
+release 2.0's outline and with its pins: every signal pin keeps its name, edge, order, offset and
+shape (``make check-handoff-3.0`` compares its LEF with release 2.0's). The chip top can take
+either grade in the same place. What changes at the chip top:
+
+* ``clk_core`` runs at 8.0 ns. The chip top's ``clk_core`` constraints take that period and 0.24 ns
+  of setup uncertainty, and the block's constraints (``argun_evc_fast.func.sdc``) bound each crossing
+  of ``clk_core`` by 8.0 ns. Scan shift stays at 40 ns with release 1.2's shift constraints.
+* The clock insertion delays are new (table below), and the chip top's balance of ``clk_core`` is
+  set again.
+* The workload power at the typical corner rises with the clock, to 15.50 mW (release 2.0:
+  14.63 mW).
+* The port budgets of ``clk_ro``, ``clk_tx`` and ``clk_cfg``, the function, the register map, the
+  records and the reset and clock-stop sequence below are release 2.0's. Latencies in core cycles
+  are unchanged, so they are 0.8 times as long in time. The reorder buffer's idle time stays
+  640 ns, now 80 core cycles.
+
+Release 3.0's insertion delays, from the own clock-tree check on the extraction of its recording
+run (run record "Release 3.0"), with the SRAM clock pins included. Release 3.0's SRAM clock pins
+arrive 0.38 to 0.50 ns ahead of their output registers, so the earliest ``clk_core`` sinks are
+SRAMs.
+
+=========  ========  ==================  ==================  ==================
+clock      period    slow, min to max    fast, min to max    release 2.0, slow
+=========  ========  ==================  ==================  ==================
+clk_core   8.0 ns    1.82 to 2.50 ns     0.76 to 1.08 ns     2.40 to 2.83 ns
+clk_ro     12.5 ns   2.22 to 2.49 ns     0.91 to 1.02 ns     1.74 to 1.92 ns
+clk_tx     8.0 ns    1.06 to 1.09 ns     0.45 to 0.47 ns     1.22 to 1.25 ns
+clk_cfg    100.0 ns  0.86 to 0.87 ns     0.38 to 0.39 ns     0.67 to 0.69 ns
+=========  ========  ==================  ==================  ==================
 
 Reset and clock-stop sequence
 -----------------------------

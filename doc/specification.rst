@@ -1516,28 +1516,40 @@ short.
      - 0.26 ns
      - 0.39 ns
    * - planned lead, flow estimate
-     - 0.35 ns
-     - 0.45 ns
+     - 0.40 ns
+     - 0.50 ns
    * - SRAM input setup at the slow corner
      - 0.97 ns at most
      - 0.97 ns at most
    * - cycle left for logic into the SRAM inputs
-     - 8.0 - 0.24 - 0.35 - 0.97 = 6.4 ns
-     - 8.0 - 0.24 - 0.45 - 0.97 = 6.3 ns
+     - 8.0 - 0.24 - 0.40 - 0.97 = 6.4 ns
+     - 8.0 - 0.24 - 0.50 - 0.97 = 6.3 ns
 
-The planned leads leave about 0.06 ns over the shortfall. In the trials the flow's lead estimate
-and sign-off's read slack differed by the shortfall to within 0.02 ns, since both ends of the path
-sit below the tap.
+The planned leads leave about 0.1 ns over the shortfall. Delay cells slow the clock edge at the
+macro pin and so lengthen its read a little, and a two-port macro tapped high in the tree loses
+more of its lead to the derates, so at 0.35 and 0.45 ns single reads missed by 8 and 15 ps in the
+trials. The release measures 0.38 to 0.46 ns and 0.49 to 0.50 ns of lead, and its worst read keeps
++0.050 ns at sign-off (run record "Release 3.0").
 
 The lead counts in the domain's skew, since the own clock check takes every SRAM clock pin with the
-registers. The registers themselves span about 0.2 ns (2.61 to 2.81 ns from the 1st to the 100th
-percentile in the trial with sign-off's extraction), and the gated output registers stand at the
-late end of that span. The skew is then about the largest lead plus that span, 0.45 + 0.2 =
-0.65 ns against 0.7 ns. The first routed trial with the taps, which gave every SRAM a lead of about
-0.55 ns, read 0.693 ns. The insertion delay is set by the latest register, 2.81 ns in that trial
-against release 2.0's 2.825 ns, and the lead does not add to it. The lead also helps hold into the
-SRAMs. Release 2.0 needed 241 hold buffers on SRAM inputs, because its SRAM clocks arrived with the
-registers around them.
+registers. The registers themselves span 0.2 to 0.3 ns, and the gated output registers stand in
+the late half of that span. The skew is then about the largest lead plus that span, 0.5 + 0.2 =
+0.7 ns at worst. The release reads 0.676 ns. The insertion delay is set by the latest register, and
+the lead does not add to it: the release reads 2.496 ns against release 2.0's 2.825 ns. The lead
+also helps hold into the SRAMs, which took 104 hold buffers where release 2.0 took 240.
+
+Repair
+~~~~~~
+
+The router's setup repair goes by the worst endpoints and stops where those cannot be repaired. At
+8 ns the SRAM reads stand worst, and only the clock closes them, so the repair left logic paths
+short of its margin, and sign-off read one of them 0.176 ns short after routing. During repair in
+the fast grade the registers that take SRAM read data get a setup uncertainty of -0.3 ns, which
+lifts the reads out of the repair's way, and the setup margin is 0.6 ns, which covers the detours
+of detailed routing (0.2 ns on that path) and sign-off's slow corner (0.27 ns more). Sign-off times
+the reads with the constraints' uncertainty as for any path. The reset synchronizers keep 0.3 ns of
+removal margin in hold repair, through the hold uncertainty of their clock pins, and the nets from
+their first to their second stages stay untouched.
 
 Crossings and ports
 ~~~~~~~~~~~~~~~~~~~
