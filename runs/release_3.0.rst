@@ -130,3 +130,103 @@ logic to spare. The flow's hold repair also repairs removal checks, but with the
 margin it never saw this one. The synchronizers' clock pins now take 0.3 ns of hold uncertainty
 during hold repair. In O the path reads +0.844 and +0.317 ns, and the worst removal slack of the
 block is +0.238 ns at the fast corner, on the event FIFO.
+
+Release layout
+--------------
+
+``make fast`` builds release 3.0 from the patch (``eco/argun_evc_3.0.patch``) in about 12 minutes
+on 4 threads once release 2.0 is built: synthesis at 8 ns, the flow with ``OUTLINE=compact
+GRADE=fast`` into ``build/argun_evc_fast_flow``, and the spare stage with the 58 groups of
+``flow/spare_groups_fast.tcl`` into ``build/argun_evc_fast``. Its routed DEF is
+3561cc9fafacfdadaecd146e7c0a5b58, and releases 1.0 to 2.0 rebuild beside it to their released DEFs.
+
+.. image:: ../doc/layout_fast.png
+
+The figures below come from the recording run on the working build (``signoff run
+signoff/argun_evc_fast.toml --record``, with bench, size, placement, exceptions, constrained,
+slack, power and routing), and the clocks from the own checks on its extraction, unless a line
+names another run. Release 2.0's are from its release run and run record.
+
+=========================================  ==================  ==================
+figure                                     release 2.0         release 3.0
+=========================================  ==================  ==================
+core clock                                 10.0 ns             8.0 ns
+hit rate, event rate (bench)               100, 62.5           125, 62.5
+die, um                                    4,578.72 x 1,247.40 4,578.72 x 1,247.40
+utilization, cells and macros over core    71.8%               72.2%
+standard cells (placed, fill excluded)     81,223              82,563
+standard-cell area, um2                    1,394,561           1,418,126
+cells after synthesis                      65,385              65,499
+signal wire length, m                      6.149               6.474
+vias                                       696,675             694,952
+global-route gcell edges over capacity     448                 838
+router violations                          0                   0
+workload power, typical, mW                14.629              15.499
+=========================================  ==================  ==================
+
+Sign-off's worst slack by mode, check and corner (ns; at least 0), with the worst path of each:
+
+=============  ========  ========  ========  =====================================================
+func           slow      typical   fast      worst path
+=============  ========  ========  ========  =====================================================
+setup          +0.050    +3.184    +2.867    ``u_rob_lo/B_DOUT[16]`` to ``fetched_low[16]`` (slow)
+hold           +0.225    +0.143    +0.077    ``u_cluster.beat_kind[1]`` to ``toa_max[14][15]/SCD`` (fast)
+recovery       +1.818    +4.078    +5.409    ``u_core_chip_reset.stage2`` to the event FIFO's storage
+removal        +0.710    +0.402    +0.241    ``u_tx_reset.stage2`` to ``discard_pending``
+output setup   +1.307    +2.305    +2.867    ``u_tx_reset.stage2`` to ``evt_valid``
+output hold    +0.946    +0.538    +0.320    ``u_tx.evt_data[19]`` to ``evt_data[19]``
+=============  ========  ========  ========  =====================================================
+
+=============  ========  ========  ========  =====================================================
+shift          slow      typical   fast      worst path
+=============  ========  ========  ========  =====================================================
+setup          +23.034   +25.379   +26.696   ``cfg_stb`` to ``u_ring.core_wdata[38]``
+hold           +0.225    +0.143    +0.077    as in func
+recovery       +33.125   +35.811   +37.351   ``rst_n`` to a hit FIFO's storage
+output setup   +25.930   +27.141   +27.800   ``write_gray[2]`` to ``hit1_ready``
+output hold    +0.946    +0.538    +0.320    as in func
+=============  ========  ========  ========  =====================================================
+
+Against release 2.0 (func, slow): setup +1.252 to +0.050, hold +0.308 to +0.225 and at the fast
+corner +0.064 to +0.077, removal +0.448 to +0.710 and at the fast corner +0.148 to +0.241. The
+worst setup paths are the SRAM reads, which the clock plan sets; the nearest logic path at the slow
+corner has more than +0.15 ns.
+
+Clocks
+------
+
+Own clock-tree check on the recording run's extraction (insertion min to max and skew, ns; SRAM
+clock pins included):
+
+========= ========================== ========================== =========
+clock     release 2.0, slow          release 3.0, slow          limit
+========= ========================== ========================== =========
+clk_core  2.403 to 2.825, 0.422      1.820 to 2.496, 0.676      3.0, 0.7
+clk_ro    1.738 to 1.921, 0.184      2.222 to 2.492, 0.271      2.7, 0.7
+clk_tx    1.223 to 1.248, 0.025      1.057 to 1.091, 0.034      2.7, 0.7
+clk_cfg   0.665 to 0.685, 0.020      0.855 to 0.870, 0.015      2.7, 0.7
+========= ========================== ========================== =========
+
+At the fast corner release 3.0 reads 0.760 to 1.079 ns on ``clk_core``, 0.913 to 1.018 on
+``clk_ro``, 0.454 to 0.473 on ``clk_tx`` and 0.384 to 0.393 on ``clk_cfg``. The earliest
+``clk_core`` sinks are the SRAM clock pins. The measured leads (``runs/sram_lead.tcl``, slow corner,
+without derates) and each SRAM's read slack with them:
+
+============================  ========  ==========  ========  =========
+macro                         clock     registers   lead      read
+============================  ========  ==========  ========  =========
+``u_cal0`` .. ``u_cal7``      1.87-2.01 2.28-2.46   0.382 to  +0.069 to
+                                                    0.462     +0.149
+``u_rob_hi``                  1.876     2.365       0.488     +0.071
+``u_rob_lo``                  1.820     2.324       0.503     +0.050
+============================  ========  ==========  ========  =========
+
+The ``clk_core`` insertion fell by 0.33 ns, because the split read-register gates and the repair
+left the tree shallower, and the skew rose by the lead, to 0.676 ns of the 0.7 ns allowed.
+``clk_ro``'s insertion rose by 0.57 ns to 2.492 ns (limit 2.7 ns); its cause was not examined.
+
+Cells by kind (``runs/cell_kinds.py``, against release 2.0): clock tree 2,853 cells, 58,482 um2
+(release 2.0: 49,745 um2), hold buffers 362 (320), of which 104 reach SRAM inputs (240) and 251
+scan data inputs (65), timing repair rebuffers 2,110 cells, 14,354 um2, and spare cells 1,450 in
+58 groups (1,275 in 51). The SRAM lead took 136 hold buffers off the SRAM inputs, and the later
+clocks of the gated output registers added 186 on the scan data inputs of their chain neighbours.
