@@ -154,6 +154,8 @@ core clock                                 10.0 ns             8.0 ns
 hit rate, event rate (bench)               100, 62.5           125, 62.5
 die, um                                    4,578.72 x 1,247.40 4,578.72 x 1,247.40
 utilization, cells and macros over core    71.8%               72.2%
+standard-cell density, all rows            49.2%               50.0%
+standard-cell density outside the regions  63.3%               64.9%
 standard cells (placed, fill excluded)     81,223              82,563
 standard-cell area, um2                    1,394,561           1,418,126
 cells after synthesis                      65,385              65,499
