@@ -232,3 +232,36 @@ Cells by kind (``runs/cell_kinds.py``, against release 2.0): clock tree 2,853 ce
 scan data inputs (65), timing repair rebuffers 2,110 cells, 14,354 um2, and spare cells 1,450 in
 58 groups (1,275 in 51). The SRAM lead took 136 hold buffers off the SRAM inputs, and the later
 clocks of the gated output registers added 186 on the scan data inputs of their chain neighbours.
+
+Bench and CI time (R2)
+----------------------
+
+The bench at 8 ns takes 55 to 63 s of runs in all against 40 s that signoff recommends (56 s in
+release 2.0), measured from each run's CPU time under sign-off. The time goes on ring frames and on
+the clocks that run beside them, not on checks: the simulator runs 60 to 180 simulated us a second
+whether the design is busy or idle.
+
+================  ======  =========  ==============================================================
+run               CPU s   simulated  where the time goes
+================  ======  =========  ==============================================================
+port_reset        19.2    2.0 ms     300 tx discard trials of 2 to 4 ring frames each, with traffic
+ring              10.7    1.9 ms     about 230 ring frames at the ring's own 100 ns
+order, join       5.9     0.70 ms    hot-pixel stretches, and the new join case (about 3 s)
+soft_reset        5.0     0.56 ms    reading back 33 calibration words after a core reset
+reorder           4.8     0.52 ms    filling the buffer with an eviction at every hit
+energy            3.8     0.41 ms    loading 225 calibration words over the ring (72%)
+tx_stop           3.8     0.37 ms    110 random stops with traffic
+others            10.1    1.1 ms     workload, unequal, ro_stop, core_stop, chip_reset
+================  ======  =========  ==============================================================
+
+The mutant runs compile and run the bench once for each of 50 mutants, and they take most of CI's
+time. No check, mutant or case was dropped. CI now runs the function checks and the layout steps in
+two lanes side by side (``make test``), with 4 threads for the layout and the other cores for the
+simulations. Stopping ``clk_ro`` and ``clk_tx`` while only the ring works would halve the energy
+run's time with the same records, but it changes the stimulus and was left for later.
+
+``.ci/run`` on a clean clone of commit d317152 with an empty HOME passed 10 of 10 steps in
+985 s (16 min 25 s), beside the whole sign-off's DRC and LVS on the same machine: the function lane
+976 s (``fast-function``, 11 jobs) after the tool check and the patched sources, the layout lane
+531 s (``ci-place`` 59 s, ``ci-equivalence`` 22 s, ``ci-early`` 117 s, ``ci-floorplan`` 56 s,
+``ci-floorplan-bad`` 175 s, ``ci-xprop`` 102 s). Release 2.0's CI took 22 min 15 s in one lane.
