@@ -4,28 +4,34 @@ Argun-EVC is the energy-filtered electron event classifier of a hybrid-pixel rea
 takes hits from four column-group ports, sorts them by arrival time, turns time-over-threshold into
 energy with per-pixel calibration, joins adjacent hits into clusters and sends one 64-bit record
 for each electron whose energy lies inside the window. It is built flat in IHP SG13G2 with ten
-SRAMs, a 100 MHz core clock and three asynchronous clocks.
+SRAMs, a core clock of 125 MHz (release 3.0; 100 MHz up to release 2.0) and three asynchronous
+clocks.
 
-![Routed layout of release 2.0](doc/layout_compact.png)
+![Routed layout of release 3.0](doc/layout_fast.png)
 
-Release 2.0's routed layout, 4,578.72 x 1,247.40 um. The ten SRAMs stand in the two macro rows,
-and the logic in the channel between them. The global router's congestion is mapped in
-`doc/congestion_compact.png`, release 1.4's layout in `doc/layout_metal.png`.
+Release 3.0's routed layout, 4,578.72 x 1,247.40 um, release 2.0's outline and pins. The ten SRAMs
+stand in the two macro rows, and the logic in the channel between them. The global router's
+congestion is mapped in `doc/congestion_fast.png`, release 2.0's layout in `doc/layout_compact.png`.
 
 ## Status
 
-Release 2.0 is commit d951675: release 1.4's function, RTL and testbench laid out anew in an
-outline of the same width and 287.28 um lower, with every pin on release 1.4's edge, in its order
-and at its offset, so that at the chip top only the south edge moves (specification, "Release 2.0
-floorplan"). The flow scripts are release 1.4's with the outline, macro and pin places found by
-query (`OUTLINE=compact`), and three kinds of cells that the flow added without cause are recovered
-(run record "Release 2.0"). On a clean clone of commit 6bbae03, which has every flow input of
-the release, `make signoff` rebuilt releases 1.0 to 1.4 to their released DEFs and release 2.0 to
-af2d3aec..., and every check passed, DRC with the kit's extra rules and the own checks included, but
-`record`, for want of the recorded row (SIGNOFF FAIL, 30 passed, 2 h 42 min). The row was recorded
-in commit d951675, and on a clean clone of it `signoff run signoff/argun_evc_compact.toml --release`
-gave **SIGNOFF PASS** in 42 min with nothing pending (run record "Release 2.0"). Later commits
-change only run records and documents.
+Release 3.0 is built from commit d403008 (later commits change only run records and documents): release 2.0's function at a 125 MHz core clock, in release 2.0's
+die and with its pins on the same edges, in the same order and at the same offsets, so that the
+chip top can take either grade (specification, "Release 3.0 speed grade"). Release 2.0's RTL at
+8 ns failed only on SRAM reads. The RTL patch (`eco/argun_evc_3.0.patch`) puts clock gates on the
+SRAM output registers, copies the cluster table's joined-entry select and keeps the idle time at
+640 ns, and the flow (`OUTLINE=compact GRADE=fast`) clocks each SRAM ahead of its output registers
+from the gate's input (run record "Release 3.0").
+
+`make fast` rebuilt release 3.0 on clean clones to DEF 3561cc9f..., the working build's, with
+releases 1.0 to 2.0 unchanged. Its recording run passed every check it ran, the function checks and
+CI passed, and `make check-handoff-3.0` passed. The whole `make signoff` on a clean clone of
+d403008 and the release run (`--release`) have not given their verdicts yet, so release 3.0 is not
+signed off (run record "Release 3.0").
+
+Release 2.0's whole `make signoff RELEASE=2.0` ran again on a clean clone of d5421a6, after its row
+was recorded, and gave **SIGNOFF PASS** (31 passed, DRC with the kit's extra rules included), with
+every own check passing (run record "Release 2.0").
 
 Every release stays buildable, and the run record "Release history" gives each release's changes,
 verdicts and routed DEF checksums.
@@ -37,45 +43,45 @@ verdicts and routed DEF checksums.
 | 1.2 | 890dd90 | `make lp`, `make signoff RELEASE=1.2` |
 | 1.3 | d1e0a0d | `make spare`, `make signoff RELEASE=1.3` |
 | 1.4 | ab28e3e | `make metal`, `make signoff RELEASE=1.4` |
-| 2.0 | d951675 | `make compact`, `make signoff` |
+| 2.0 | d951675 | `make compact`, `make signoff RELEASE=2.0` |
+| 3.0 | d403008 | `make fast`, `make signoff` |
 
-Release 1.1 closed the hot pixel's unbounded ToA span, listed for release 1.0, and release 1.4 the
-window register's range and the tx discard's phase dependence, listed for release 1.3. Release 2.0
-changes no function. The weaknesses listed below stay open.
+Release 3.0 changes no function at the ports: the records, registers and every latency in core
+cycles are release 2.0's. The weaknesses listed below stay open.
 
 ## Targets and results
 
-Figures come from release 2.0's release run at commit d951675 (`signoff run --release` on a
-clean clone) unless the run column says otherwise, with release 1.4's beside them. The own checks
-ran after `make signoff` on a second clean clone of that commit. Run records are in `runs/`,
-release 2.0's in run record "Release 2.0".
+Figures of release 3.0 come from its recording run on the working build (DEF 3561cc9f..., which
+the clean-clone runs rebuilt) and the own checks on its extraction, unless the run column says
+otherwise, with release 2.0's beside them. Run records are in `runs/`, release 3.0's in run record
+"Release 3.0".
 
-| target | specification | release 2.0 (1.4) | run |
+| target | specification | release 3.0 (2.0) | run |
 |---|---|---|---|
-| die height, width | at most 1,250 um, 4,578.72 um | 1,247.40 um (1,534.68), 4,578.72 um | release 2.0 release run |
-| die area | at most 5,724,000 um2 | 5,711,495 um2 (7,026,870) | release 2.0 release run |
-| pins: edge, order, offset, shape | release 1.4's | 229 of 229 equal | own pin check, `make check-pins-2.0`; frozen ports and pin order |
-| workload power, typical | at most 21.0 mW | 14.63 mW (15.09) | release 2.0 release run, power |
-| func mode, setup slow with OCV, hold slow / fast | >= 0 | +1.252 (+0.762), +0.308 / +0.064 (+0.044) ns | release 2.0 release run |
-| shift mode, setup slow, hold slow / fast | >= 0 | +21.786 (+22.376), +0.308 / +0.064 ns | release 2.0 release run |
-| recovery / removal, slow / fast | >= 0 | +2.605 / +6.515, +0.448 / +0.148 ns | release 2.0 release run |
-| pulse width, slow / fast | >= 0 | +3.750 / +3.901 ns | release 2.0 release run |
-| port paths (clk_ro, clk_tx, clk_cfg) | the specification's budgets | met | release 2.0 release run |
-| skew within each domain | 0.7 ns | 0.422 ns (0.479), clk_core | own clock check, `make signoff` |
-| insertion delay, clk_core / others | 3.0 / 2.7 ns | 2.825 (2.639) / 1.921 ns (clk_ro; 2.064) | own clock check, `make signoff` |
-| utilization | 56% at RTL freeze, high for die cost | 71.8% (58.8%); standard cells 49.2% of the rows, 63.3% outside the placement regions | own floorplan check |
-| static IR drop per rail | 3% | 0.02% (0.06%) | release 2.0 release run |
-| hit / event throughput | 100 Mhit/s, 62.5 Mevent/s | met | release 2.0 release run, bench |
-| clock stop and restart, resets in traffic, port restart | nothing lost, ready within 8 clk_ro cycles | passes | bench and gate simulation |
+| core clock | 8.0 ns (10.0 ns for release 2.0) | 8.0 ns | constraints, sign-off |
+| hit / event throughput | 125 Mhit/s, 62.5 Mevent/s | 125.0, 62.5 (100.0, 62.5) | bench |
+| die height, width, area | at most 1,250 um, 4,578.72 um, 5,724,000 um2 | 1,247.40 um, 4,578.72 um, 5,711,495 um2 (same) | recording run |
+| pins: edge, order, offset, shape | release 2.0's | 229 of 229 equal | own pin check, `make check-pins-3.0`; frozen ports and pin order |
+| workload power, typical | at most 21.0 mW | 15.50 mW (14.63) | recording run, power |
+| func mode, setup slow with OCV, hold slow / fast | >= 0 | +0.050 (+1.252), +0.225 / +0.077 (+0.308 / +0.064) ns | recording run |
+| shift mode, setup slow, hold slow / fast | >= 0 | +23.034 (+21.786), +0.225 / +0.077 ns | recording run |
+| recovery / removal, slow / fast | >= 0 | +1.818 / +5.409, +0.710 / +0.241 (+2.605 / +6.515, +0.448 / +0.148) ns | recording run |
+| port paths (clk_ro, clk_tx, clk_cfg) | the specification's budgets | met | recording run |
+| skew within each domain | 0.7 ns | 0.676 ns (0.422), clk_core with its SRAM pins | own clock check |
+| insertion delay, clk_core / others | 3.0 / 2.7 ns | 2.496 (2.825) / 2.492 ns (clk_ro; 1.921) | own clock check |
+| SRAM lead over their output registers | more than the read misses by (0.26, 0.39 ns) | 0.382 to 0.462 ns single-port, 0.488 to 0.503 ns two-port; reads +0.050 ns at worst | `runs/sram_lead.tcl` |
+| utilization | 56% at RTL freeze, high for die cost | 72.2% (71.8%); standard cells 50.0% of the rows, 64.9% outside the placement regions (49.2%, 63.3%) | recording run, own floorplan check |
+| static IR drop per rail | 3% | not yet measured (release 2.0: 0.02%) | whole sign-off, running |
+| clock stop and restart, resets in traffic, port restart | nothing lost, ready within 8 clk_ro cycles | passes at 8 ns | bench |
 | no control output unknown after reset | none | passes | own four-state check |
-| scan shift | 8 chains | 8 chains, the 102 spare flip-flops in none | own scan shift |
-| spare reach | 300 um | 51 groups, 1,275 cells, every unit within reach | own reach check |
-| coverage, mutants | 90%, 85% | 100% lines, 98.5% branches, 93% | `make signoff` |
-| DRC, LVS | clean | clean | `make signoff`, DRC with the kit's extra rules |
-| standard-cell area | | 1,394,561 um2 (1,434,225), 81,223 cells (84,821) | release 2.0 release run, `runs/cell_kinds.py` |
-| wire length, vias | | 6.149 m (6.275), 696,675 vias (701,237) | release 2.0 release run, routing |
-| global-route gcell edges over the adjusted capacity | none without free tracks | 448 (689), all with free tracks | flow's route stage |
-| cells | 64,000 planned | 65,395 after synthesis | release 2.0 release run |
+| scan shift | 8 chains | 8 chains, the 116 spare flip-flops in none | own scan shift |
+| spare reach | 300 um | 58 groups, 1,450 cells; flip-flops 332.8 um in u_reorder and 306.2 um in u_calib (miss) | own reach check |
+| coverage, mutants | 90%, 85% | passed; 93.3%, control 95% | `make fast-function` |
+| DRC, LVS | clean | LVS clean; DRC running | whole sign-off on a clean clone |
+| standard-cell area | | 1,418,126 um2 (1,394,561), 82,563 cells (81,223) | recording run, `runs/cell_kinds.py` |
+| wire length, vias | | 6.474 m (6.149), 694,952 vias (696,675) | recording run, routing |
+| global-route gcell edges over the adjusted capacity | none without free tracks | 838 (448), all with free tracks | flow's route stage |
+| cells | 64,000 planned | 65,499 after synthesis (65,385) | recording run |
 
 The kit's extraction rules are nominal only, so max and min RC are its capacitance scaled by 1.12
 and 0.88.
@@ -84,9 +90,12 @@ and 0.88.
 
 - A cluster of more than 63 hits is split, so its electron can be sent as several records or
   rejected (design review G1, G2).
-- Three mutants survive with no test that could catch them (the access address and, drawn anew in
-  release 1.4, the access data reload while the request is high, which the ring side holds
-  steady then, and a divider stage's coordinate without reset).
+- Mutants survive that no test could catch. Release 3.0's draw leaves three: the ring access
+  address reloaded while the request is low and a divider stage's coordinate without reset, which
+  cannot show at any port (the ring holds the address until the core is back in idle, and the stale
+  coordinate only travels beside a valid flag of 0), and the ring's `registers_open` without reset,
+  which shows only for a ring strobe at the first `clk_cfg` edge after the chip reset ends, a case
+  that the bench does not make. The access data reload, drawn in release 2.0's run, is not drawn.
 - Two tx soft resets that assert between the third and the fourth `clk_tx` edge after the first
   bit clears can drop a record written in the one cycle after the second's E1, which only a
   `clk_tx` stop can bring about (design review W1, *Argun-EVC interface*).
@@ -94,7 +103,9 @@ and 0.88.
   held at E1 are dropped (design review W2).
 - A new status bit that software reads, far from the ring's read mux, may not fit in metal alone
   with the spares (design review S1), nor may a fix on the cluster table's one-cycle update. Release
-  2.0 has its own 51 groups, none in use.
+  3.0 has its own 58 groups, none in use, and its spare flip-flops reach 332.8 um in `u_reorder` and
+  306.2 um in `u_calib` against 300 um, because the new gates' branches hold the clock leaves next to
+  the SRAM output registers (`signoff/pending`).
 - A reset just ahead of a port transfer leaves that transfer undefined, so the chip top asserts
   resets only while the ports are idle or their clocks stopped (integration notes, "Reset and
   clock-stop sequence").
@@ -103,16 +114,23 @@ and 0.88.
   flip-flops are on no chain, and a capture with the discard term high must mask the event FIFO's
   read pointer (design review W4). Release 2.0 synthesizes the copy into a chained register.
 - Sign-off power comes from a simulation without cell delays, so glitch power is not counted.
-- The `clk_core` insertion delay, 2.825 ns at the slow corner in release 2.0 (2.64 ns in releases 1.2 to
-  1.4), leaves little to the specification's 3.0 ns, and the chip top balances against it
-  (integration notes).
-- Release 2.0's SRAM clock pins arrive with the registers around them, not ahead of them as
-  release 1.0's plan had it, so 241 hold buffers sit on SRAM inputs (137 in release 1.4).
+- Release 3.0's `clk_core` skew with the SRAM clock pins is 0.676 ns of the 0.7 ns allowed, since
+  the SRAMs lead by up to 0.50 ns, and its SRAM reads keep +0.050 ns at sign-off. Its `clk_ro`
+  insertion rose to 2.492 ns (limit 2.7 ns, release 2.0: 1.921 ns), and the cause was not examined.
+- Release 3.0 has 104 hold buffers on SRAM inputs (release 2.0: 240), but 251 on the scan data
+  inputs next to the gated SRAM output registers (65).
+- The cluster table keeps 16 entries at 125 Mhit/s. Hits that arrive at that rate in real time
+  (1.25 a ToA count) keep about a quarter more entries open than at 100 Mhit/s, so the table can
+  evict at TW = 4 and split clusters (design review K3). No workload that dense was run.
+- No bench case places a straggling hit at the reorder buffer's idle limit (design review K4), and
+  which entry a new cluster takes depends on serializer backpressure, a case that the
+  specification's list of order-dependent cases does not name.
 - The channel outside the placement regions stands at 0.63 of its rows. Trial G routed it at 0.81,
   but the spares and any later fix take from that room (specification, "Release 2.0 floorplan").
-- CI takes about 20 minutes on this machine, above the 14 minutes asked for, most of it in the
-  mutant runs of the function checks, whose bench now takes 56 s a run (run record "Release 2.0").
-- CI places release 2.0's flow with the pins of the gap rules, since release 1.4's routed layout is
+- CI took 16 min 25 s on a clean clone (d317152), under the 20 minutes asked for but above the 14
+  minutes of the first plan, most of it in the mutant runs of the function checks, whose bench takes
+  55 to 63 s against the 40 s that keeps them fast (run record "Release 3.0").
+- CI places release 3.0's flow with the pins of the gap rules, since release 2.0's routed layout is
   not built there, so CI's placement is not the release's.
 - Release 1.4's hand-off views were checked on a clean clone only in this release's work, and no
   release's views were read into a chip-level timing run.
@@ -128,11 +146,12 @@ OpenROAD and KLayout do the rest.
 | command | what it does |
 |---|---|
 | `make test` | CI's landing checks |
-| `make final`, `make eco`, `make lp`, `make spare`, `make metal`, `make compact` | release 1.0, 1.1, 1.2, 1.3, 1.4 or 2.0 to its routed database and GDS |
-| `make signoff` | release 2.0 (or `RELEASE=1.4`, `1.3`, `1.2`, `1.1`, `1.0`): flow, whole sign-off, own checks |
-| `make handoff`, `make check-handoff-2.0` | release 2.0's hand-off views and their check against release 1.4's LEF |
-| `make check-pins-2.0` | every pin of release 2.0 against release 1.4's edge, order, offset and shape |
-| `make picture-compact`, `make picture-congestion` | release 2.0's layout picture and congestion maps |
-| `make compact-spare-plan`, `make check-spare-reach` | release 2.0's spare group table; the spares' reach on a layout |
+| `make final`, `make eco`, `make lp`, `make spare`, `make metal`, `make compact`, `make fast` | release 1.0, 1.1, 1.2, 1.3, 1.4, 2.0 or 3.0 to its routed database and GDS |
+| `make signoff` | release 3.0 (or `RELEASE=2.0`, `1.4`, `1.3`, `1.2`, `1.1`, `1.0`): flow, whole sign-off, own checks |
+| `make handoff`, `make check-handoff-3.0` | release 3.0's hand-off views and their check against release 2.0's LEF |
+| `make check-pins-3.0`, `make check-pins-2.0` | every pin of release 3.0 against release 2.0's, of release 2.0 against release 1.4's |
+| `make fast-function` | release 3.0's function checks: bench at 8 ns, coverage, mutants |
+| `make picture-fast`, `make picture-congestion-fast` | release 3.0's layout picture and congestion map |
+| `make fast-spare-plan`, `make check-spare-reach` | release 3.0's spare group table; the spares' reach on a layout |
 | `make mask-list` | the GDS layers that differ between releases 1.3 and 1.4 |
-| `runs/cell_kinds.py` | the cells of a routed DEF by the step that added them |
+| `runs/cell_kinds.py`, `runs/sram_lead.tcl`, `runs/path_classes.tcl` | cells by the step that added them; each SRAM's clock lead; failing endpoints by unit and class |
