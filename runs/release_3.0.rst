@@ -265,3 +265,47 @@ run's time with the same records, but it changes the stimulus and was left for l
 976 s (``fast-function``, 11 jobs) after the tool check and the patched sources, the layout lane
 531 s (``ci-place`` 59 s, ``ci-equivalence`` 22 s, ``ci-early`` 117 s, ``ci-floorplan`` 56 s,
 ``ci-floorplan-bad`` 175 s, ``ci-xprop`` 102 s). Release 2.0's CI took 22 min 15 s in one lane.
+
+Sign-off runs
+-------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=10`` (release 3.0 is the default) ran on a clean clone of commit
+d403008, beside the checkout with ``build/`` linked to a cache folder, after the clone's own
+``make fast`` had rebuilt releases 1.0 to 2.0 to their released DEFs and release 3.0 to
+3561cc9fafacfdadaecd146e7c0a5b58. Between the build and the run the clone took commit 927115d's
+recorded row and later run records, which change no flow input. The whole sign-off passed every
+check, the DRC with the kit's extra rules and ``record`` included, in 8,430 s::
+
+    PASS  gatesim      24 of 24 items passed, 1937 s
+    PASS  ir           2 of 2 items passed, 2466 s
+    PASS  lvs          11 of 11 items passed, 2684 s
+    PASS  mutants      2 of 2 items passed, 2972 s
+    PASS  drc          3 of 3 items passed, 8283 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS argun_evc_fast: 31 passed; not applicable: rebuilt, levels, faults
+
+The static drop is 0.03% on VDD and on VSS (release 2.0: 0.020% and 0.022%). The gate-level runs
+ran at 8 ns. Of the own checks the clock check (0.676 ns of skew, 2.496 ns of insertion at the slow
+corner), the pin places (229 of 229), the scan shift (8 chains, the 116 spare flip-flops in none),
+the four-state check and the floorplan check passed, every bad input failing, and the spare reach
+check failed as listed in ``signoff/pending``::
+
+    MISS flop u_calib clk_core 306.2 um: ... clock clknet_leaf_769__001161_ 306 um ... (bound 300 um)
+    MISS flop u_reorder clk_core 332.8 um: ... clock clknet_leaf_771__001161_ 333 um ... (bound 300 um)
+
+so ``make signoff`` ended with exit 2.
+
+What failed or went unchecked
+-----------------------------
+
+- The spare flip-flop reach misses 300 um by 6 and 33 um, since the new clock gates' branches hold
+  the leaves next to the SRAM output registers (``signoff/pending``).
+- Mutant 113 (``registers_open`` without reset) survives. It shows only for a ring strobe at the
+  first ``clk_cfg`` edge after the chip reset ends, and no bench case strobes there. Mutants 9 and 27
+  cannot show at any port.
+- Design review K3 (16 entries at 125 Mhit/s of real time) and K4 (a hit at the idle limit) have no
+  run or case. The cause of ``clk_ro``'s 0.57 ns of added insertion was not examined.
+- The tap step and the repair settings were judged by trials with sign-off's checks, not by a
+  sweep: trials J and K were stopped, and H and N changed nothing.
+- Release 3.0's views were not read into a chip-level timing run, and no ATPG was run.
