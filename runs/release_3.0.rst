@@ -309,3 +309,13 @@ What failed or went unchecked
 - The tap step and the repair settings were judged by trials with sign-off's checks, not by a
   sweep: trials J and K were stopped, and H and N changed nothing.
 - Release 3.0's views were not read into a chip-level timing run, and no ATPG was run.
+
+The release run, ``signoff run signoff/argun_evc_fast.toml -j 12 --release``, ran on a second clean
+clone, of commit 47f2584, whose flow inputs are d403008's, after its own ``make fast`` rebuilt the
+same DEFs. It passed every check with nothing open, the DRC without the extra rules, as the release
+run does, in 2,454 s::
+
+    PASS  drc          3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS argun_evc_fast: 31 passed; not applicable: rebuilt, levels, faults

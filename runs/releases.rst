@@ -197,6 +197,28 @@ their offsets, and 51 spare groups of its own (run record "Release 2.0").
   abstract with release 1.4's in edge, order, offset and shape. ``make check-handoff-1.4`` passed on
   a clean clone as well.
 
+Release 3.0
+-----------
+
+Release 3.0 is built from commit d403008, and later commits change only run records and documents. It runs release 2.0's function at a 125 MHz core clock, in
+release 2.0's die and with its pins, through the patch ``eco/argun_evc_3.0.patch`` on release 1.4's
+patched RTL, model and bench and the flow settings ``GRADE=fast`` (run record "Release 3.0").
+
+- ``make fast THREADS=4`` builds releases 1.0 to 2.0 as above, then synthesizes release 3.0's
+  patched copy at 8 ns and runs the flow with ``OUTLINE=compact GRADE=fast`` into
+  ``build/argun_evc_fast_flow`` and the spare stage into ``build/argun_evc_fast``, in about 12 min
+  more. The routed DEF is 3561cc9fafacfdadaecd146e7c0a5b58.
+- ``make signoff THREADS=4 SIGNOFF_JOBS=10`` (release 3.0 is the default) adds the whole sign-off of
+  ``signoff/argun_evc_fast.toml`` and the own checks (``make fast-checks``). On a clean clone of commit d403008 the whole sign-off gave
+  **SIGNOFF PASS** with 31 passed, the DRC with the kit's extra rules included (2 h 20 min), and every
+  own check passed but the spare reach, which ``signoff/pending`` lists.
+- ``signoff run signoff/argun_evc_fast.toml --release`` after ``make fast``, on a clean clone of the
+  release commit's
+  successor 47f2584, which has the same flow inputs: **SIGNOFF PASS** in 41 min, with nothing open.
+- ``make check-handoff-3.0`` checks release 3.0's hand-off views and compares its LEF abstract with
+  release 2.0's, outline and every pin. ``make signoff RELEASE=2.0`` passed on a clean clone once
+  release 2.0's row was recorded.
+
 Not run
 -------
 

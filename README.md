@@ -24,10 +24,12 @@ SRAM output registers, copies the cluster table's joined-entry select and keeps 
 from the gate's input (run record "Release 3.0").
 
 `make fast` rebuilt release 3.0 on clean clones to DEF 3561cc9f..., the working build's, with
-releases 1.0 to 2.0 unchanged. Its recording run passed every check it ran, the function checks and
-CI passed, and `make check-handoff-3.0` passed. The whole `make signoff` on a clean clone of
-d403008 and the release run (`--release`) have not given their verdicts yet, so release 3.0 is not
-signed off (run record "Release 3.0").
+releases 1.0 to 2.0 unchanged. On a clean clone of d403008 `make signoff` gave
+**SIGNOFF PASS** (31 passed, DRC with the kit's extra rules and `record` included, 2 h 20 min), and
+every own check passed but the spare reach, listed in `signoff/pending` (flip-flops 306 and 333 um
+from a free clock leaf against 300 um). On a second clean clone, of 47f2584 (the same flow inputs), `signoff run signoff/argun_evc_fast.toml
+--release` gave **SIGNOFF PASS** in 41 min with nothing open, so release 3.0 is signed off. CI passed 10 of 10 in 16 min 25 s, and `make
+check-handoff-3.0` passed (run record "Release 3.0").
 
 Release 2.0's whole `make signoff RELEASE=2.0` ran again on a clean clone of d5421a6, after its row
 was recorded, and gave **SIGNOFF PASS** (31 passed, DRC with the kit's extra rules included), with
@@ -71,13 +73,13 @@ otherwise, with release 2.0's beside them. Run records are in `runs/`, release 3
 | insertion delay, clk_core / others | 3.0 / 2.7 ns | 2.496 (2.825) / 2.492 ns (clk_ro; 1.921) | own clock check |
 | SRAM lead over their output registers | more than the read misses by (0.26, 0.39 ns) | 0.382 to 0.462 ns single-port, 0.488 to 0.503 ns two-port; reads +0.050 ns at worst | `runs/sram_lead.tcl` |
 | utilization | 56% at RTL freeze, high for die cost | 72.2% (71.8%); standard cells 50.0% of the rows, 64.9% outside the placement regions (49.2%, 63.3%) | recording run, own floorplan check |
-| static IR drop per rail | 3% | not yet measured (release 2.0: 0.02%) | whole sign-off, running |
+| static IR drop per rail | 3% | 0.03% (0.02%) | `make signoff` |
 | clock stop and restart, resets in traffic, port restart | nothing lost, ready within 8 clk_ro cycles | passes at 8 ns | bench |
 | no control output unknown after reset | none | passes | own four-state check |
 | scan shift | 8 chains | 8 chains, the 116 spare flip-flops in none | own scan shift |
 | spare reach | 300 um | 58 groups, 1,450 cells; flip-flops 332.8 um in u_reorder and 306.2 um in u_calib (miss) | own reach check |
-| coverage, mutants | 90%, 85% | passed; 93.3%, control 95% | `make fast-function` |
-| DRC, LVS | clean | LVS clean; DRC running | whole sign-off on a clean clone |
+| coverage, mutants | 90%, 85% | passed; 93.3%, control 95% | `make signoff` |
+| DRC, LVS | clean | clean | `make signoff`, DRC with the kit's extra rules |
 | standard-cell area | | 1,418,126 um2 (1,394,561), 82,563 cells (81,223) | recording run, `runs/cell_kinds.py` |
 | wire length, vias | | 6.474 m (6.149), 694,952 vias (696,675) | recording run, routing |
 | global-route gcell edges over the adjusted capacity | none without free tracks | 838 (448), all with free tracks | flow's route stage |
