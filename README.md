@@ -28,7 +28,9 @@ releases 1.0 to 2.0 unchanged. On a clean clone of d403008 `make signoff` gave
 **SIGNOFF PASS** (31 passed, DRC with the kit's extra rules and `record` included, 2 h 20 min), and
 every own check passed but the spare reach, listed in `signoff/pending` (flip-flops 306 and 333 um
 from a free clock leaf against 300 um). On a second clean clone, of 47f2584 (the same flow inputs), `signoff run signoff/argun_evc_fast.toml
---release` gave **SIGNOFF PASS** in 41 min with nothing open, so release 3.0 is signed off. CI passed 10 of 10 in 16 min 25 s, and `make
+--release` gave **SIGNOFF PASS** in 41 min with nothing open. The
+own spare reach check stays a listed miss, so release 3.0 is signed off by the command but not
+by every own check. CI passed 10 of 10 in 16 min 25 s, and `make
 check-handoff-3.0` passed (run record "Release 3.0").
 
 Release 2.0's whole `make signoff RELEASE=2.0` ran again on a clean clone of d5421a6, after its row
