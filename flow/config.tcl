@@ -93,6 +93,9 @@ set scan_chains {clk_core 4 clk_ro 2 clk_tx 1 clk_cfg 1}
 set scan_strip_width 60.0
 # First stages of the two-flop synchronizers, by instance name
 set sync_first_stage {*.stage1$*}
+# Where set, the flops behind one register clock gate follow each other in their chain (FAST RESPIN)
+set scan_gate_groups 0
+set scan_root_gate u_clock_reset.u_root_gate.u_cell
 
 # POWER GRID
 set rail_width 0.44
@@ -133,6 +136,9 @@ set sram_clock_leads {RM_IHPSG13_1P_1024x64_c2_bm_bist 0.40 RM_IHPSG13_2P_1024x3
 set sram_read_uncertainty {}
 set reset_removal_uncertainty {}
 set reset_synchronizer_clocks {u_clock_reset.u_*reset.stage*/CLK}
+# Clocks whose trunk, from the root buffer to the first split, takes one cell (FAST RESPIN)
+set clock_trunk_clocks {}
+set clock_trunk_cell sg13g2_buf_16
 
 # ROUTING
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -260,4 +266,18 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
   # A net repaired to 10% below its capacitance limit read 302.6 fF against 300 fF at sign-off's
   # slow corner, which takes 12% more wire capacitance than the flow's extraction
   set route_cap_margin 15
+}
+
+# FAST RESPIN
+# Release 3.1 is release 3.0 with a larger cluster table, in release 3.0's outline and pins
+# (GRADE=fast FLOW_RELEASE=3.1). It keeps the fast grade's settings and adds these.
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.1"} {
+  # Stitching by place alone put flops of sixteen cluster entry gates next to each other. In
+  # release 3.0 one entry's gate hung two buffers below the root gate and the others three to four,
+  # so 209 of the 251 hold buffers on scan data inputs stood behind that one gate.
+  set scan_gate_groups 1
+
+  # The tree builder gave clk_ro a trunk of two buf_4 cells, which raised its insertion delay by
+  # about 0.5 ns to 2.49 ns against release 2.0
+  set clock_trunk_clocks {clk_ro}
 }

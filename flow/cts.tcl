@@ -11,6 +11,37 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels {*}$tool_options
 
+# CLOCK TRUNKS
+# Where set, the buffers of each listed clock from its root buffer down to the first split take the
+# trunk cell. The tree builder sized them for the load below each one alone, and on clk_ro two buf_4
+# cells in a row, each driving about 1,000 um of wire, cost about 0.45 ns of insertion delay. Every
+# sink of the clock shares the trunk, so its size changes no skew.
+if {[llength $clock_trunk_clocks]} {
+  set block [ord::get_db_block]
+  set trunk_master [[ord::get_db] findMaster $clock_trunk_cell]
+  foreach clock $clock_trunk_clocks {
+    set net [[$block findBTerm $clock] getNet]
+    set resized {}
+    while {1} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set buffer [[lindex $loads 0] getInst]
+      set master [[$buffer getMaster] getName]
+      if {$master ne $cts_root_buffer && [lsearch -exact $cts_buffers $master] < 0} {
+        break
+      }
+      if {$master ne $clock_trunk_cell} {
+        $buffer swapMaster $trunk_master
+        lappend resized "[$buffer getName] $master"
+      }
+      set net [[$buffer findITerm X] getNet]
+    }
+    puts "clock trunks: $clock resized [llength $resized] buffers: $resized"
+  }
+}
+
 # SRAM CLOCK TAPS
 # Where set, each SRAM's clock pins leave their leaf of the tree for a buffer of their own at the
 # macro, driven from the clock input of the gate that clocks the SRAM's output registers. The SRAM

@@ -193,7 +193,54 @@ proc scan_order {units out_x} {
   }
   set order {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order {*}[lindex $item 2]
+    lappend order [lindex $item 2]
+  }
+  if {$::scan_gate_groups} {
+    set order [scan_group_by_gate $order]
+  }
+  return [concat {*}$order]
+}
+
+# GATE GROUPS
+# The units behind one register clock gate move to the mean of their places in the strip order,
+# keeping their order among themselves. Flops of one gate then share their branch of the tree with
+# their chain neighbours, and shift hold needs no delay cells between branches that the tree
+# builder has placed apart. The root gate's branch and the ungated flops stay in strip order.
+proc scan_clock_gate {unit} {
+  set net [[[lindex $unit 0] findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+      if {[lsearch -exact $::scan_sequential_ok [[$gate getMaster] getName]] >= 0
+          && [$gate getName] ne $::scan_root_gate} {
+        return [$gate getName]
+      }
+    }
+  }
+  return ""
+}
+
+proc scan_group_by_gate {units} {
+  set blocks {}
+  set members [dict create]
+  set rank 0
+  foreach unit $units {
+    set gate [scan_clock_gate $unit]
+    if {$gate eq ""} {
+      lappend blocks [list $rank [list $unit]]
+    } else {
+      dict lappend members $gate [list $rank $unit]
+    }
+    incr rank
+  }
+  dict for {gate entries} $members {
+    set ranks [lmap entry $entries {lindex $entry 0}]
+    set mean [expr {[tcl::mathop::+ {*}$ranks] / double([llength $ranks])}]
+    lappend blocks [list $mean [lmap entry $entries {lindex $entry 1}]]
+  }
+  set order {}
+  foreach block [lsort -real -index 0 $blocks] {
+    lappend order {*}[lindex $block 1]
   }
   return $order
 }

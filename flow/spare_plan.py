@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Places spare-cell groups over the registers of a routed layout and writes their table.
 
-usage: spare_plan.py [--gaps] [--add=X,Y]... ROUTED_DEF REACH_UM OUTPUT_TCL MACRO_LEF...
+usage: spare_plan.py [--gaps] [--leaves] [--add=X,Y]... ROUTED_DEF REACH_UM OUTPUT_TCL MACRO_LEF...
 """
+import os
 import sys
 
 sys.path.insert(0, sys.path[0])
@@ -19,6 +20,7 @@ SEED_GROUPS = 24
 SOURCES = {
     "build/argun_evc_lp/final/argun_evc.def": "release 1.2's routed DEF",
     "build/argun_evc_compact_flow/final/argun_evc.def": "release 2.0's routed DEF before spares",
+    "build/argun_evc_fast_3.1_flow/final/argun_evc.def": "release 3.1's routed DEF before spares",
 }
 ROUNDS = 30
 
@@ -60,10 +62,35 @@ def nearest(point, centres):
     return min(range(len(centres)), key=lambda index: manhattan(point, centres[index]))
 
 
+def leaf_reach(layout, registers):
+    """Each clocked register with the places of the free leaf loads on its clock branch, worst first
+    by the distance to the nearest of them."""
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "checks"))
+    from spare_reach import FANOUT_LIMIT, branch_key, clock_leaves, loads, trace_clocks  # noqa: E402
+
+    domain, branch = trace_clocks(layout)
+    leaves = {port: [net for net in nets] for port, nets in clock_leaves(layout, domain, branch).items()}
+    leaves["clk_core ungated"] = [net for net in domain if domain[net] == "clk_core" and branch[net] == "ungated"
+                                  and loads(layout, net) < FANOUT_LIMIT]
+    places = {key: [layout.location[inst] for net in nets for inst, _ in layout.pins[net] if inst in layout.location]
+              for key, nets in leaves.items()}
+    entries = []
+    for inst, _, point in registers:
+        net = layout.net_of.get((inst, "CLK"))
+        if net not in domain:
+            continue
+        key = branch_key(domain[net], branch[net])
+        if places.get(key):
+            entries.append((min(manhattan(point, place) for place in places[key]), point, key, places[key]))
+    entries.sort(key=lambda entry: -entry[0])
+    return [entry[1:] for entry in entries]
+
+
 def main():
     added = [tuple(float(value) for value in argument.split("=", 1)[1].split(","))
              for argument in sys.argv[1:] if argument.startswith("--add=")]
-    arguments = [argument for argument in sys.argv[1:] if argument != "--gaps" and not argument.startswith("--add=")]
+    arguments = [argument for argument in sys.argv[1:]
+                 if argument not in ("--gaps", "--leaves") and not argument.startswith("--add=")]
     if len(arguments) < 4:
         print(__doc__.strip().splitlines()[-1], file=sys.stderr)
         return 2
@@ -107,6 +134,34 @@ def main():
             print(f"spare_plan: no plan within {reach:.0f} um after 200 groups", file=sys.stderr)
             return 1
 
+    # CLOCK LEAVES
+    # A spare flip-flop takes a free load of a clock leaf on its register's branch, and behind
+    # register clock gates only the root gate's branch serves. Where a group's nearest such leaf lies
+    # beyond the reach, a group is added halfway between the worst register and that leaf.
+    added_for_leaves = 0
+    if "--leaves" in sys.argv:
+        leaf_of_centre = {}
+
+        def score(point, key, leaf_places):
+            best = None
+            for centre in centres:
+                if (centre, key) not in leaf_of_centre:
+                    leaf_of_centre[(centre, key)] = min(manhattan(centre, place) for place in leaf_places)
+                value = max(manhattan(point, centre), leaf_of_centre[(centre, key)])
+                best = value if best is None else min(best, value)
+            return best
+
+        for point, key, leaf_places in leaf_reach(layout, registers):
+            if score(point, key, leaf_places) <= reach:
+                continue
+            leaf = min(leaf_places, key=lambda place: manhattan(point, place))
+            centres.append(clamp(((point[0] + leaf[0]) / 2, (point[1] + leaf[1]) / 2), band, layout.die))
+            added_for_leaves += 1
+            after = score(point, key, leaf_places)
+            if after > reach:
+                print(f"spare_plan: register at ({point[0]:.0f}, {point[1]:.0f}) of {key} stays {after:.0f} um "
+                      f"from a group and a free leaf", file=sys.stderr)
+
     # TABLE
     # Groups are numbered west to east
     centres.sort()
@@ -125,7 +180,8 @@ def main():
             handle.write(f"# {units}\n")
             handle.write(f"lappend spare_groups {{{index:02d} {x:.2f} {y:.2f}}}\n")
     print(f"spare_plan: {len(centres)} groups, {SEED_GROUPS} by density, {len(added)} by hand and "
-          f"{len(centres) - SEED_GROUPS - len(added)} for reach, worst register {distance:.0f} um from a group")
+          f"{len(centres) - SEED_GROUPS - len(added) - added_for_leaves} for reach and {added_for_leaves} for the clock "
+          f"leaves, worst register {distance:.0f} um from a group")
     return 0
 
 
