@@ -69,3 +69,38 @@ check-handoff-pins-3.0-bad: $(COMPACT_BUILD)/handoff/$(DESIGN).lef $(FAST_BUILD)
 	  echo "a moved pin passed the abstract comparison"; exit 1; fi
 	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/fast_one_moved_lef.log \
 	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/fast_one_moved_lef.log; exit 1; }
+
+# PIN PLACES OF RELEASE 3.1
+# Release 3.1 keeps release 3.0's outline and every signal pin of it in place
+PINS_BAD_DEF_31 := $(CHECKS_DIR)/pins/$(DESIGN)_fast31_one_moved.def
+PINS_BAD_LEF_31 := $(CHECKS_DIR)/pins/$(DESIGN)_fast31_one_moved.lef
+.PHONY: check-pins-3.1 check-pins-3.1-bad check-handoff-pins-3.1 check-handoff-pins-3.1-bad
+
+check-pins-3.1: $(FAST_BUILD)/final/$(DESIGN).def $(FAST31_BUILD)/final/$(DESIGN).def checks/pin_places.py
+	$(PYTHON_EXE) checks/pin_places.py $(FAST_BUILD)/final/$(DESIGN).def $(FAST31_BUILD)/final/$(DESIGN).def
+
+# One pin of release 3.1's DEF moved by one track must fail the comparison
+check-pins-3.1-bad: $(FAST_BUILD)/final/$(DESIGN).def $(FAST31_BUILD)/final/$(DESIGN).def checks/pin_places.py \
+    tests/cases/pin_places_one_moved.awk
+	@mkdir -p $(dir $(PINS_BAD_DEF_31))
+	awk -f tests/cases/pin_places_one_moved.awk $(FAST31_BUILD)/final/$(DESIGN).def > $(PINS_BAD_DEF_31)
+	@if cmp -s $(FAST31_BUILD)/final/$(DESIGN).def $(PINS_BAD_DEF_31); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/pin_places.py $(FAST_BUILD)/final/$(DESIGN).def $(PINS_BAD_DEF_31) \
+	    > $(CHECKS_DIR)/pins/fast31_one_moved.log 2>&1; then \
+	  echo "a moved pin passed the pin comparison"; exit 1; fi
+	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/fast31_one_moved.log \
+	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/fast31_one_moved.log; exit 1; }
+
+check-handoff-pins-3.1: $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST31_BUILD)/handoff/$(DESIGN).lef checks/pin_places.py
+	$(PYTHON_EXE) checks/pin_places.py $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST31_BUILD)/handoff/$(DESIGN).lef
+
+check-handoff-pins-3.1-bad: $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST31_BUILD)/handoff/$(DESIGN).lef \
+    checks/pin_places.py tests/cases/pin_places_one_moved_lef.awk
+	@mkdir -p $(dir $(PINS_BAD_LEF_31))
+	awk -f tests/cases/pin_places_one_moved_lef.awk $(FAST31_BUILD)/handoff/$(DESIGN).lef > $(PINS_BAD_LEF_31)
+	@if cmp -s $(FAST31_BUILD)/handoff/$(DESIGN).lef $(PINS_BAD_LEF_31); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/pin_places.py $(FAST_BUILD)/handoff/$(DESIGN).lef $(PINS_BAD_LEF_31) \
+	    > $(CHECKS_DIR)/pins/fast31_one_moved_lef.log 2>&1; then \
+	  echo "a moved pin passed the abstract comparison"; exit 1; fi
+	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/fast31_one_moved_lef.log \
+	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/fast31_one_moved_lef.log; exit 1; }
