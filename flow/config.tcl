@@ -136,7 +136,7 @@ set sram_clock_leads {RM_IHPSG13_1P_1024x64_c2_bm_bist 0.40 RM_IHPSG13_2P_1024x3
 set sram_read_uncertainty {}
 set reset_removal_uncertainty {}
 set reset_synchronizer_clocks {u_clock_reset.u_*reset.stage*/CLK}
-# Clocks whose trunk, from the root buffer to the first split, takes one cell (FAST RESPIN)
+# Clock ports or gate outputs whose trunk, down to the first split, takes one cell (FAST RESPIN)
 set clock_trunk_clocks {}
 set clock_trunk_cell sg13g2_buf_16
 

@@ -12,15 +12,19 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels {*}$tool_options
 
 # CLOCK TRUNKS
-# Where set, the buffers of each listed clock from its root buffer down to the first split take the
-# trunk cell. The tree builder sized them for the load below each one alone, and on clk_ro two buf_4
-# cells in a row, each driving about 1,000 um of wire, cost about 0.45 ns of insertion delay. Every
-# sink of the clock shares the trunk, so its size changes no skew.
+# Where set, the buffers below each listed clock port or gate output, down to the first split, take
+# the trunk cell. The tree builder sized them for the load below each one alone, and on clk_ro two
+# buf_4 cells in a row, each driving about 1,000 um of wire, cost about 0.45 ns of insertion delay.
+# Every sink below shares the trunk, so its size changes no skew.
 if {[llength $clock_trunk_clocks]} {
   set block [ord::get_db_block]
   set trunk_master [[ord::get_db] findMaster $clock_trunk_cell]
   foreach clock $clock_trunk_clocks {
-    set net [[$block findBTerm $clock] getNet]
+    if {[regexp {^(.*)/([^/]+)$} $clock -> inst_name pin_name]} {
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    } else {
+      set net [[$block findBTerm $clock] getNet]
+    }
     set resized {}
     while {1} {
       set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
