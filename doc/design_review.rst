@@ -862,3 +862,88 @@ opens exactly where the load enable was high, through ring reads and writes, sta
 and a ring access to one bank back to back; gating the reorder buffer's read register changes
 nothing that leaves it; the SRAM input setup of 0.97 ns at most, and hold into and out of the SRAMs
 with about 2.3 ns at the outputs at the fast corner; the crossing bounds; and the power estimate.
+
+Release 3.1 table size
+----------------------
+
+Release 3.1 sizes the cluster table for 125 Mhit/s of real-time traffic (specification, "Release
+3.1 table size"). A reviewer who had no part in the plan read the draft, which proposed 20 entries,
+with the requirements, the specification, the interface, release 3.0's RTL and bench, the first
+figures of the real-time case and the layout trials at 20 and 24 entries, and worked the cases
+below. The plan was then changed as the table says, before the release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - The peak that real-time traffic asks for grows with the length of the run. A model of the
+       bench's stimulus gave peaks of 16 to 23 entries over 200 seeds of 1,600 clusters, and with
+       seed 48 the real-time case asks for 22 entries, so 20 entries evict and the case fails its
+       own rule. Over 1 ms of ToA, 9 of 10 seeds pass 20.
+     - high
+     - ``CLUSTER_ENTRIES`` is 24, the most that the requirements allow. The evictions that remain
+       at 24 entries are listed as a weakness with the model's rate (0.2 a ms of this traffic).
+     - realtime case; run record "Cluster table at 125 Mhit/s"
+   * - T2
+     - The real-time case's clusters average 2.5 hits with evenly drawn gaps. At the
+       specification's design point of two hits a cluster, with gaps of independent electrons
+       (exponential), the model asks for up to 32 entries in 10 ms and evicts about 23 clusters a
+       ms at 24 entries.
+     - high
+     - No allowed size evicts nothing at that point, so 24 entries are taken and the rate is listed
+       as a weakness. TW below 4, or a later release with a larger table, would be needed.
+     - listed weakness; not run in the bench
+   * - T3
+     - The layout trials read ``clk_core`` skew 0.735 ns (20 entries) and 0.730 ns (24 entries) with
+       the SRAM clock pins, by the own clock check on the flow's extraction, against 0.7 ns. The
+       tree builder also gave the 20-entry trial's gated tree 0.5 ns more insertion delay than
+       release 3.0, and sign-off read release 3.0's tree 0.18 ns later than the flow.
+     - high
+     - The release is judged by the own clock check on sign-off's extraction, and the clock trunk
+       step of the flow takes the gated tree's trunk as well (run record "Release 3.1").
+     - own clock check
+   * - T4
+     - The bench's ``CLUSTER_ENTRIES`` stayed at 16 while the RTL took the new size, and the bench
+       instantiates the design without parameters, so its model would have evicted where the
+       design does not.
+     - medium
+     - The patch sets the bench's value with the RTL's.
+     - every run, order and join at 24 entries
+   * - T5
+     - At 24 entries the table's match and write-back kept +0.221 ns after the clock tree in the
+       flow. Release 3.0 lost up to 0.47 ns from there to sign-off on a logic path.
+     - medium
+     - Judged by sign-off's slack on the routed release (run record "Release 3.1").
+     - sign-off ``slack``
+   * - T6
+     - The reorder run's eviction case opens 20 clusters, which fills a table of 20 and does not
+       evict in one of 24.
+     - low
+     - The case opens ``CLUSTER_ENTRIES`` + 4 clusters and checks that ``EVICTIONS`` rose.
+     - reorder run
+   * - T7
+     - After a scan the eviction index stepped to ``CLUSTER_ENTRIES``, past the table at 20 or 24
+       entries, so the four-state simulation read an unknown ``tmin`` between scans. Nothing used it,
+       because it is read only during a scan.
+     - low
+     - The index returns to 0 after the last entry.
+     - realtime and reorder runs
+   * - T8
+     - The draft's figure for TW = 32 ("twice as many entries as allowed") and its cost table, which
+       left out skew, insertion delay and overflow.
+     - low
+     - Corrected in the plan.
+     - none
+
+Checked and found correct at 20 and 24 entries: the priority function, the last index, the
+eviction select, the masks, the readout to the classifier, the held-hit bypass and lowest-index
+priority; the eviction scan of ``CLUSTER_ENTRIES`` + 2 cycles, the hits that wait meanwhile in the
+reorder buffer, and the idle flush and clock stop during a scan; the join case reaching every
+entry once the bench takes the size; and the power estimate of 16.1 to 16.8 mW against the goal of
+21.0 mW.

@@ -226,6 +226,19 @@ either grade in the same place. What changes at the chip top:
   are unchanged, so they are 0.8 times as long in time. The reorder buffer's idle time stays
   640 ns, now 80 core cycles.
 
+Release 3.1 is release 3.0 with a cluster table of 24 entries, sized for 125 Mhit/s of hits
+arriving in real time (specification, "Release 3.1 table size"), in release 3.0's outline and with
+its pins: every signal pin keeps its name, edge, order, offset and shape (``make check-handoff-3.1``
+compares its LEF with release 3.0's). Nothing changes at the pins, the constraints or the reset and
+clock-stop sequence. What changes at the chip top:
+
+* Real-time traffic at 125 Mhit/s and TW = 4 evicts far less often: none in the bench's real-time
+  case, where release 3.0 split 1 to 4 clusters in 1,600. Clusters of two hits with exponential
+  gaps still evict, about 23 clusters a ms at that rate by a model of the traffic (design review,
+  T2, not run in the bench), and TW = 32, the reset value, evicts at
+  any rate near full. An eviction holds the table for 26 core cycles in place of 18.
+* The workload power and the clock insertion delays are new (@@POWER31@@, table below).
+
 Release 3.0's insertion delays, from the own clock-tree check on the extraction of its recording
 run (run record "Release 3.0"), with the SRAM clock pins included. Release 3.0's SRAM clock pins
 arrive 0.38 to 0.50 ns ahead of their output registers, so the earliest ``clk_core`` sinks are

@@ -549,6 +549,11 @@ wins, or that the order is free and what can differ.
    * - cluster table
      - eviction candidates with equal ``tmin``
      - The lowest index is evicted.
+   * - cluster table
+     - hits behind a hit that evicts
+     - They wait while the table scans its entries, ``CLUSTER_ENTRIES`` + 2 core cycles when the
+       classifier takes the evicted entry at once: 26 cycles (208 ns) in release 3.1 with 24
+       entries, 18 in releases 1.0 to 3.0 with 16.
    * - cluster output
      - several closed entries waiting
      - The lowest index is offered first. An entry offered to a stalled classifier stays offered
@@ -693,3 +698,13 @@ time. The sustained rate is one hit per core cycle, 125 Mhit/s. Latencies counte
 ``clk_tx`` or ``clk_cfg`` cycles, the hit ports' restart within 8 ``clk_ro`` cycles among them, do
 not change.
 
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 at the ports with a cluster table of 24 entries in place of 16. Pins,
+records, registers, ring operations, latencies and outcomes are release 3.0's for every hit sequence
+that evicts no entry in either release. A sequence that keeps more than 16 clusters open at once
+evicts in release 3.0 and not in release 3.1 until it keeps more than 24 open, so such traffic
+gives fewer split records and a lower ``EVICTIONS`` count. An eviction holds the table for 26 core
+cycles in place of 18.

@@ -324,8 +324,8 @@ When every entry is open and none closes on the beat, the table evicts. It scans
 cycle from entry 0 upward for the oldest ``tmin``, and a higher index wins only with a strictly
 earlier ``tmin``. The entry found is closed with the ``split`` flag, and the hit then opens the lowest
 free entry. The table takes nothing during the scan, so a hit that causes an eviction holds the
-table for ``CLUSTER_ENTRIES`` + 2 cycles (18 at 16 entries) when the classifier takes the evicted
-entry at once.
+table for ``CLUSTER_ENTRIES`` + 2 cycles (18 at 16 entries, 26 at release 3.1's 24) when the
+classifier takes the evicted entry at once.
 
 An entry that has stopped at the span and size guard matches no hit. An entry that closes on a
 beat takes no hit of that beat. An on-time hit could not have matched it
@@ -432,10 +432,14 @@ Mcluster/s (100 Mhit/s in clusters of two) keeps about 24 entries open at the re
 (32 counts, three bins or 480 ns), and 8 to 16 entries at TW = 4 (one or two bins). A table of 16
 entries thus evicts at the full rate unless TW is lowered well below its reset value.
 
-``CLUSTER_ENTRIES`` is 16. The workload run (clusters of one to four hits at the full input rate,
-TW = 4) passes at 16 entries and loses clusters to eviction at 8 and 12, where the record rate
-falls to 43 and 62.25 Mevent/s (run record "Cluster table size"). The table costs about 1,150
-cells an entry.
+``CLUSTER_ENTRIES`` is 16 in releases 1.0 to 3.0 and 24 in release 3.1. The workload run (clusters
+of one to four hits at the full input rate, TW = 4) passes at 16 entries and loses clusters to
+eviction at 8 and 12, where the record rate falls to 43 and 62.25 Mevent/s (run record "Cluster
+table size"). The table costs about 1,150 cells an entry at 10 ns and 1,300 at 8 ns. The workload
+run offers hits as fast as the ports take them, which at 125 Mhit/s packs more hits into a ToA
+count than real-time traffic does, and its clusters are spaced for the model comparison, so it
+does not size the table for 125 Mhit/s. Release 3.1 sizes it from real-time traffic (section
+"Release 3.1 table size").
 
 Order-dependent cases
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1571,11 +1575,13 @@ At 125 Mhit/s the window keeps about 180 hits (18%) of the buffer, the other 844
 6.75 us of backpressure, and the 64-bin horizon of 10.24 us still spans the whole buffer. The idle
 time of 80 cycles is 640 ns, as before.
 
-The cluster table keeps 16 entries. Its sizing (section "Table size") counts open time in ToA
-time, which the core clock does not shorten. Where 125 Mhit/s arrive in real time (1.25 hits a ToA
-count), about 25% more entries are open at once than at 100 Mhit/s, so at TW = 4 the table can
-evict, which splits clusters. The rate of one hit per core cycle is kept whenever hits are waiting,
-and the workload runs measure it with hits offered as fast as the ports take them.
+In release 3.0 the cluster table keeps 16 entries. Its sizing (section "Table size") counts open
+time in ToA time, which the core clock does not shorten. Where 125 Mhit/s arrive in real time (1.25
+hits a ToA count), about 25% more entries are open at once than at 100 Mhit/s, so at TW = 4 the
+table evicts, which splits clusters: the bench's real-time case asks for up to 18 entries and
+release 3.0 evicts 1 to 4 clusters in 1,600. Release 3.1 takes 24 entries (section "Release 3.1
+table size"). The rate of one hit per core cycle is kept whenever hits are waiting, and the
+workload runs measure it with hits offered as fast as the ports take them.
 
 Power
 ~~~~~
@@ -1583,6 +1589,144 @@ Power
 Release 2.0 took 14.63 mW in the workload at 100 MHz. Most of it is switched on ``clk_core``, which
 scales with the frequency, so about 18.3 mW is expected at 125 MHz, plus the cells that the repair
 adds for the shorter cycle, within the goal of 21.0 mW.
+
+Release 3.1 table size
+----------------------
+
+Release 3.1 is release 3.0 with the cluster table sized for 125 Mhit/s of hits that arrive in real
+time, in release 3.0's die and with its pins on the same edges, in the same order and at the same
+offsets. Clocks, constraints, port budgets, the register map and the records are release 3.0's.
+The RTL change is a patch on release 3.0's patched RTL, and the flow is release 3.0's with the
+settings of section FAST RESPIN of the flow settings, selected by ``FLOW_RELEASE=3.1``.
+
+Measurement
+~~~~~~~~~~~
+
+An entry stays open in ToA time (section "Table size"), so the table must be sized for the rate at
+which hits arrive in time, not for the rate at which the core could take them. The bench's
+``realtime`` case, joined to the workload run, offers order-free clusters of one to four hits on
+separate 2x2 sites at the ports as their ToA comes round, at 1.25 hits a ToA count (125 Mhit/s) and
+at 1.0 (100 Mhit/s), with TW = 4 and with the reset value TW = 32, at the 8 ns core period: 1,600
+clusters at TW = 4 and 800 at TW = 32. A second model with a table that never fills gives the
+number of entries that the traffic asks for. The case fails when the design evicts at 125 Mhit/s
+and TW = 4. The worst of four stimulus seeds at each size, from run record "Cluster table at 125
+Mhit/s" (``runs/table_rate.sh``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 8 16 16 20 20
+
+   * - entries
+     - Mhit/s
+     - TW
+     - entries asked for
+     - most open
+     - evictions (split records)
+     - Mevent/s, lowest
+   * - 16
+     - 125
+     - 4
+     - 18
+     - 16
+     - 11
+     - 46.79
+   * - 16
+     - 100
+     - 4
+     - 15
+     - 15
+     - 0
+     - 38.98
+   * - 20
+     - 125
+     - 4
+     - 18
+     - 18
+     - 0
+     - 46.80
+   * - 24
+     - 125
+     - 4
+     - 18
+     - 18
+     - 0
+     - 46.80
+   * - 16 / 20 / 24
+     - 125
+     - 32
+     - 35
+     - the size
+     - 2,734 / 1,596 / 515
+     - 7.17 / 8.92 / 16.15
+
+The record rate is the offered cluster rate (about 50 Mcluster/s at 2.5 hits a cluster), and at
+TW = 32 the core falls behind real time while it scans for evictions. At 100 Mhit/s the traffic
+asks for 15 entries, as the sizing of section "Table size" expects.
+
+The peak that the traffic asks for grows with the length of the run. Over more seeds the same
+traffic asks for up to 22 entries (seed 48, which evicts at 20 entries and not at 24), and a model
+of the bench's stimulus gave peaks of 16 to 23 entries over 200 seeds and about 0.2 evictions a ms
+at 24 entries over longer runs. The case's traffic is also lighter than the specification's design
+point: its clusters average 2.5 hits with evenly drawn gaps, where two hits a cluster with
+exponential gaps, as independent electrons arrive, ask for up to 32 entries in 10 ms (design
+review, T1 and T2).
+
+Size
+~~~~
+
+``CLUSTER_ENTRIES`` is 24 in release 3.1, the most that the requirements allow. Twenty entries
+are the smallest size that passes the four seeds of the table above, but they leave no margin over
+the longer runs, where 22 are asked for. At 24 entries evictions remain rare with the case's
+traffic and frequent at the design point of two-hit clusters with exponential gaps, about 23 a ms,
+which we list as a weakness. At TW = 32 the traffic asks for 27 to 35 entries, so the reset value
+of TW evicts at any allowed size, as in releases 1.0 to 3.0, and TW must be lowered for full-rate
+traffic (section "Table size").
+
+The table's logic is release 3.0's at the new size. The match compares the hit with 24 entries in
+parallel, the priority select takes the lowest of 24 matches, and the write-back and the sums are
+unchanged, so every hit sequence that evicts nothing in either release gives release 3.0's
+records. An eviction scans the entries one a cycle, so a hit that causes one holds the table for
+``CLUSTER_ENTRIES`` + 2 = 26 cycles (release 3.0: 18), 208 ns at 8 ns. The hits behind it wait in
+the reorder buffer, and the classifier and the serializer go on meanwhile. The scan's index, which
+is 5 bits wide at 24 entries, now returns to 0 after the last entry, where it stepped past the
+table before (design review, T7). It is read only during a scan, so no result changes.
+
+Cost and timing
+~~~~~~~~~~~~~~~
+
+Trial synthesis at 8 ns gives 65,509 cells at 16 entries, 70,809 at 20 and 74,970 at 24, about
+1,300 cells an entry, buffers and ties included, before scan. The layout trials of run record
+"Release 3.1" took 20 and 24 entries through release 3.0's flow in release 3.0's outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item (flow's own figures)
+     - 16 (release 3.0)
+     - 20
+     - 24
+   * - utilization, placed
+     - 71%
+     - 72%
+     - 74%
+   * - worst setup slack after the tree, global-route wires
+     - SRAM reads met
+     - +0.025 ns
+     - +0.019 ns
+   * - table match and write-back after the tree
+     - above +0.6 ns
+     - +0.764 ns
+     - +0.221 ns
+   * - vias after routing
+     - 689,123
+     - 746,702
+     - 806,613
+
+The match and write-back stay one core cycle at 24 entries without a change of their logic, and
+the release's figures at sign-off are given in run record "Release 3.1". Power rises with the
+table's registers and their clock, by about 5 to 8% at 24 entries (estimate from the cell count),
+within the goal of 21.0 mW.
 
 Verification
 ------------
