@@ -61,7 +61,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload,realtime",
       "+test=unequal",
       "+test=ro_stop",
       "+test=tx_stop",
@@ -70,7 +70,7 @@
       "+test=chip_reset",
       "+test=port_reset",
       "+test=ring",
-      "+test=reorder",
+      "+test=reorder,straggler",
       "+test=energy",
       "+test=order,join"
     ]
