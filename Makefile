@@ -666,7 +666,7 @@ fast31-function: fast31-source
 
 # The group table is generated from the routed layout before spares and committed
 fast31-spare-plan: fast31-flow
-	$(PYTHON_EXE) flow/spare_plan.py --gaps --leaves $(FAST_SPARE_ADDED) $(FAST31_FLOW)/final/$(DESIGN).def $(SPARE_PLAN_UM) \
+	$(PYTHON_EXE) flow/spare_plan.py --gaps --leaves $(FAST31_FLOW)/final/$(DESIGN).def $(SPARE_PLAN_UM) \
 	  $(FAST31_SPARE_GROUPS) $(SPARE_LEFS)
 
 fast31_inputs = $(FAST31_FLOW)/final/$(DESIGN).odb $(FAST_SDC) $(common_inputs) flow/spare.tcl $(FAST31_SPARE_GROUPS)
