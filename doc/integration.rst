@@ -237,7 +237,21 @@ clock-stop sequence. What changes at the chip top:
   gaps still evict, about 23 clusters a ms at that rate by a model of the traffic (design review,
   T2, not run in the bench), and TW = 32, the reset value, evicts at
   any rate near full. An eviction holds the table for 26 core cycles in place of 18.
-* The workload power and the clock insertion delays are new (@@POWER31@@, table below).
+* The clock insertion delays are new (table below), and the chip top's balance of ``clk_core`` is
+  set again. The workload power of release 3.1 was not measured. The plan's estimate is 16.1 to
+  16.8 mW (release 3.0: 15.50 mW), within the goal of 21.0 mW.
+
+Release 3.1's insertion delays, from the own clock-tree check on sign-off's extraction of the
+working build (run record "Release 3.1"), with the SRAM clock pins included:
+
+=========  ========  ==================  ==================
+clock      period    slow, min to max    fast, min to max
+=========  ========  ==================  ==================
+clk_core   8.0 ns    2.19 to 2.87 ns     0.90 to 1.21 ns
+clk_ro     12.5 ns   1.86 to 2.11 ns     0.82 to 0.95 ns
+clk_tx     8.0 ns    1.23 to 1.26 ns     0.54 to 0.55 ns
+clk_cfg    100.0 ns  0.87 to 0.88 ns     0.38 to 0.39 ns
+=========  ========  ==================  ==================
 
 Release 3.0's insertion delays, from the own clock-tree check on the extraction of its recording
 run (run record "Release 3.0"), with the SRAM clock pins included. Release 3.0's SRAM clock pins

@@ -219,6 +219,22 @@ patched RTL, model and bench and the flow settings ``GRADE=fast`` (run record "R
   release 2.0's, outline and every pin. ``make signoff RELEASE=2.0`` passed on a clean clone once
   release 2.0's row was recorded.
 
+Release 3.1 (not released)
+--------------------------
+
+Release 3.1 is release 3.0 with a cluster table of 24 entries, through the patch
+``eco/argun_evc_3.1.patch`` on release 3.0's patched sources and the flow settings ``GRADE=fast
+FLOW_RELEASE=3.1`` (run record "Release 3.1"). It is not signed off.
+
+- ``make fast31 THREADS=4`` builds releases 1.0 to 3.0 as above, then synthesizes release 3.1's
+  patched copy and runs the flow into ``build/argun_evc_fast_3.1_flow`` and the spare stage into
+  ``build/argun_evc_fast_3.1``. The working build's routed DEF, from the flow inputs of commit
+  acf231d, is 939606f6c574cb04af803da3f886168f. With the flow changes of release 3.1, make rebuilt
+  releases 1.0 to 3.0 on the working build to their released DEFs.
+- Sign-off's ``slack``, ``electrical`` and ``clocks`` checks passed on the working build, and its
+  ``parasitics`` check failed on one spare tie net (``signoff/pending``). The whole ``make signoff``
+  and ``--release`` runs were not run.
+
 Not run
 -------
 

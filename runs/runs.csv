@@ -59,3 +59,7 @@ fast_l_delay_taps,2026-12-24,working,final,-0.009,-0.017,0.043,0,0,
 fast_m_split_gate,2026-12-24,working,final,-0.005,-0.014,0.049,0,0,
 fast_o_repair_relief,2026-12-24,working,final,-0.012,-0.060,0.074,0,0,
 fast_p_lead_050,2026-12-24,e08cb54,final,0.046,0.000,0.081,0,0,
+fast31_a_20_entries,2026-12-24,working,final,0.038,0.000,0.046,0,0,
+fast31_b_24_entries,2026-12-24,working,final,0.019,0.000,0.087,0,0,
+fast31_c_20_respin,2026-12-24,working,final,0.052,0.000,0.058,0,0,
+fast31_d_24_respin,2026-12-24,acf231d,final,0.031,0.000,0.080,0,0,

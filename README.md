@@ -4,16 +4,45 @@ Argun-EVC is the energy-filtered electron event classifier of a hybrid-pixel rea
 takes hits from four column-group ports, sorts them by arrival time, turns time-over-threshold into
 energy with per-pixel calibration, joins adjacent hits into clusters and sends one 64-bit record
 for each electron whose energy lies inside the window. It is built flat in IHP SG13G2 with ten
-SRAMs, a core clock of 125 MHz (release 3.0; 100 MHz up to release 2.0) and three asynchronous
-clocks.
+SRAMs, a core clock of 125 MHz (releases 3.0 and 3.1; 100 MHz up to release 2.0) and three
+asynchronous clocks.
 
-![Routed layout of release 3.0](doc/layout_fast.png)
+![Routed layout of release 3.1](doc/layout_fast_3.1.png)
 
-Release 3.0's routed layout, 4,578.72 x 1,247.40 um, release 2.0's outline and pins. The ten SRAMs
+Release 3.1's routed layout, 4,578.72 x 1,247.40 um, release 3.0's outline and pins. The ten SRAMs
 stand in the two macro rows, and the logic in the channel between them. The global router's
-congestion is mapped in `doc/congestion_fast.png`, release 2.0's layout in `doc/layout_compact.png`.
+congestion is mapped in `doc/congestion_fast_3.1.png`, release 3.0's layout in `doc/layout_fast.png`.
 
 ## Status
+
+Release 3.1 is release 3.0 with a cluster table of 24 entries in place of 16, sized from a bench case
+with real-time traffic at 125 Mhit/s (specification, "Release 3.1 table size"; run record "Cluster
+table at 125 Mhit/s"), in release 3.0's die and with its pins. Its flow adds three fixes of release
+3.0's misses (run record "Release 3.1"): spare groups placed by the free clock leaves (reach 256.5 um,
+was 332.8), scan chains that keep each clock gate's flops together (122 scan data inputs behind hold
+buffers, was 251), and a sized clk_ro trunk (insertion 2.111 ns, was 2.492).
+
+Release 3.1 is **not signed off**. Its figures below come from the working build of commit acf231d
+(routed DEF 939606f6...), with sign-off's `slack`, `electrical`, `parasitics` and `clocks` checks and
+the own checks on its extraction. Sign-off's `parasitics` check fails on one spare tie net, whose
+extracted network falls in two while its routed wire joins every pin (cause not found,
+`signoff/pending`). The whole `make signoff`, `--release`, the recording run, power, IR drop, DRC and
+LVS of release 3.1 were not run.
+
+| figure | limit | release 3.1 | release 3.0 | release 2.0 |
+|---|---|---|---|---|
+| cluster table entries | 8 to 24 | 24 | 16 | 16 |
+| real-time 125 Mhit/s, TW = 4: evictions in 8 seeds of 1,600 clusters | none | 0 | 11 in 4 seeds | not run |
+| func setup, slow with OCV / hold, fast | >= 0 | +0.031 / +0.080 ns | +0.050 / +0.077 ns | +1.252 / +0.064 ns |
+| table match and write-back, slow | >= 0 | +0.329 ns (own timing on sign-off's extraction) | above +0.6 ns (flow) | |
+| clk_core skew with SRAM pins / insertion | 0.7 / 3.0 ns | 0.682 / 2.871 ns | 0.676 / 2.496 ns | 0.422 / 2.825 ns |
+| clk_ro insertion | 2.7 ns | 2.111 ns | 2.492 ns | 1.921 ns |
+| spare flip-flop reach | 300 um | 256.5 um | 332.8 um (miss) | 273.1 um |
+| hold buffers, of them on scan data inputs | | 222, 122 | 362, 251 | 65 on scan data |
+| cells after synthesis | 64,000 planned | 74,970 | 65,509 | 65,385 |
+| wire, vias | | 7.501 m, 806,445 | 6.474 m, 694,952 | 6.149 m, 696,675 |
+| gcell edges over adjusted capacity | none without free tracks | 1,507, all with free tracks | 838 | 448 |
+| pins: edge, order, offset | release 3.0's | 229 of 229 equal | 229 of 229 equal to 2.0's | |
 
 Release 3.0 is built from commit d403008 (later commits change only run records and documents): release 2.0's function at a 125 MHz core clock, in release 2.0's
 die and with its pins on the same edges, in the same order and at the same offsets, so that the
@@ -48,12 +77,13 @@ verdicts and routed DEF checksums.
 | 1.3 | d1e0a0d | `make spare`, `make signoff RELEASE=1.3` |
 | 1.4 | ab28e3e | `make metal`, `make signoff RELEASE=1.4` |
 | 2.0 | d951675 | `make compact`, `make signoff RELEASE=2.0` |
-| 3.0 | d403008 | `make fast`, `make signoff` |
+| 3.0 | d403008 | `make fast`, `make signoff RELEASE=3.0` |
+| 3.1 | not released | `make fast31`, `make signoff` |
 
 Release 3.0 changes no function at the ports: the records, registers and every latency in core
 cycles are release 2.0's. The weaknesses listed below stay open.
 
-## Targets and results
+## Release 3.0 targets and results
 
 Figures of release 3.0 come from its recording run on the working build (DEF 3561cc9f..., which
 the clean-clone runs rebuilt) and the own checks on its extraction, unless the run column says
@@ -94,12 +124,10 @@ and 0.88.
 
 - A cluster of more than 63 hits is split, so its electron can be sent as several records or
   rejected (design review G1, G2).
-- Mutants survive that no test could catch. Release 3.0's draw leaves three: the ring access
-  address reloaded while the request is low and a divider stage's coordinate without reset, which
-  cannot show at any port (the ring holds the address until the core is back in idle, and the stale
-  coordinate only travels beside a valid flag of 0), and the ring's `registers_open` without reset,
-  which shows only for a ring strobe at the first `clk_cfg` edge after the chip reset ends, a case
-  that the bench does not make. The access data reload, drawn in release 2.0's run, is not drawn.
+- Mutants survive that no test could catch. Release 3.0's draw left three: the ring access address
+  reloaded while the request is low, a divider stage's coordinate without reset, and the ring's
+  `registers_open` without reset. Release 3.1's bench adds a ring strobe at the first `clk_cfg` edge
+  after the chip reset ends, which kills the third; @@MUTANTS@@
 - Two tx soft resets that assert between the third and the fourth `clk_tx` edge after the first
   bit clears can drop a record written in the one cycle after the second's E1, which only a
   `clk_tx` stop can bring about (design review W1, *Argun-EVC interface*).
@@ -107,9 +135,8 @@ and 0.88.
   held at E1 are dropped (design review W2).
 - A new status bit that software reads, far from the ring's read mux, may not fit in metal alone
   with the spares (design review S1), nor may a fix on the cluster table's one-cycle update. Release
-  3.0 has its own 58 groups, none in use, and its spare flip-flops reach 332.8 um in `u_reorder` and
-  306.2 um in `u_calib` against 300 um, because the new gates' branches hold the clock leaves next to
-  the SRAM output registers (`signoff/pending`).
+  3.1 has its own 57 groups, none in use. Release 3.0's spare flip-flops reach 332.8 um in
+  `u_reorder` and 306.2 um in `u_calib` against 300 um, a miss that release 3.1 does not have.
 - A reset just ahead of a port transfer leaves that transfer undefined, so the chip top asserts
   resets only while the ports are idle or their clocks stopped (integration notes, "Reset and
   clock-stop sequence").
@@ -118,17 +145,20 @@ and 0.88.
   flip-flops are on no chain, and a capture with the discard term high must mask the event FIFO's
   read pointer (design review W4). Release 2.0 synthesizes the copy into a chained register.
 - Sign-off power comes from a simulation without cell delays, so glitch power is not counted.
-- Release 3.0's `clk_core` skew with the SRAM clock pins is 0.676 ns of the 0.7 ns allowed, since
-  the SRAMs lead by up to 0.50 ns, and its SRAM reads keep +0.050 ns at sign-off. Its `clk_ro`
-  insertion rose to 2.492 ns (limit 2.7 ns, release 2.0: 1.921 ns), and the cause was not examined.
-- Release 3.0 has 104 hold buffers on SRAM inputs (release 2.0: 240), but 251 on the scan data
-  inputs next to the gated SRAM output registers (65).
-- The cluster table keeps 16 entries at 125 Mhit/s. Hits that arrive at that rate in real time
-  (1.25 a ToA count) keep about a quarter more entries open than at 100 Mhit/s, so the table can
-  evict at TW = 4 and split clusters (design review K3). No workload that dense was run.
-- No bench case places a straggling hit at the reorder buffer's idle limit (design review K4), and
-  which entry a new cluster takes depends on serializer backpressure, a case that the
-  specification's list of order-dependent cases does not name.
+- Release 3.1's `clk_core` skew with the SRAM clock pins is 0.682 ns of the 0.7 ns allowed (release
+  3.0: 0.676), and its SRAM reads keep +0.031 ns at sign-off (+0.050). Its `clk_core` insertion rose
+  to 2.871 ns of 3.0 (2.496), with a tree of 24 entries' registers that the tree builder split right
+  below its root, and the cause of the rise was not examined further.
+- Release 3.1 has 122 scan data inputs behind hold buffers (release 3.0: 251, release 2.0: 65). The
+  remaining ones sit at the boundaries between gate groups and were not read further.
+- At 24 entries the cluster table still evicts under denser real-time traffic than the bench's case:
+  a model of two-hit clusters with exponential gaps at 125 Mhit/s and TW = 4 gives about 23
+  evictions a ms, and TW = 32, the reset value, evicts at any rate near full (design review T1, T2;
+  not run in the bench).
+- The hit FIFOs' read paths through the merge read -0.414 ns placed at 20 entries, just beyond 5% of
+  the period, and met after the tree; at 24 entries they do not show. Which entry a new cluster
+  takes depends on serializer backpressure, a case that the specification's list of
+  order-dependent cases does not name.
 - The channel outside the placement regions stands at 0.63 of its rows. Trial G routed it at 0.81,
   but the spares and any later fix take from that room (specification, "Release 2.0 floorplan").
 - CI took 16 min 25 s on a clean clone (d317152), under the 20 minutes asked for but above the 14
@@ -150,8 +180,13 @@ OpenROAD and KLayout do the rest.
 | command | what it does |
 |---|---|
 | `make test` | CI's landing checks |
-| `make final`, `make eco`, `make lp`, `make spare`, `make metal`, `make compact`, `make fast` | release 1.0, 1.1, 1.2, 1.3, 1.4, 2.0 or 3.0 to its routed database and GDS |
-| `make signoff` | release 3.0 (or `RELEASE=2.0`, `1.4`, `1.3`, `1.2`, `1.1`, `1.0`): flow, whole sign-off, own checks |
+| `make final`, `make eco`, `make lp`, `make spare`, `make metal`, `make compact`, `make fast`, `make fast31` | release 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 3.0 or 3.1 to its routed database and GDS |
+| `make signoff` | release 3.1 (or `RELEASE=3.0`, `2.0`, `1.4`, `1.3`, `1.2`, `1.1`, `1.0`): flow, whole sign-off, own checks |
+| `make handoff RELEASE=3.1`, `make check-handoff-3.1` | release 3.1's hand-off views and their check against release 3.0's LEF |
+| `make check-pins-3.1` | every pin of release 3.1 against release 3.0's |
+| `make fast31-function` | release 3.1's function checks: bench at 8 ns, coverage, mutants |
+| `make picture-fast31`, `make picture-congestion-fast31`, `make fast31-spare-plan` | release 3.1's layout picture, congestion map and spare group table |
+| `runs/table_rate.sh SOURCE` | the real-time case at 16, 20 and 24 entries |
 | `make handoff`, `make check-handoff-3.0` | release 3.0's hand-off views and their check against release 2.0's LEF |
 | `make check-pins-3.0`, `make check-pins-2.0` | every pin of release 3.0 against release 2.0's, of release 2.0 against release 1.4's |
 | `make fast-function` | release 3.0's function checks: bench at 8 ns, coverage, mutants |
