@@ -58,3 +58,7 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	  $$tool --version | head -1; \
 	done
+
+# MUTANT PROOFS
+EQCHECK = eqcheck --config
+MUTANT_PREPARE = tools/eqcheck_mutant.sh
