@@ -66,7 +66,18 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
  ) (
    input  logic                        clk,
    input  logic                        rst_n,
-@@ -337,7 +337,8 @@
+@@ -308,7 +308,9 @@
+   logic                        scan_last;
+   logic [TOA_WIDTH-1:0]        scan_toa_min;
+ 
+-  assign scan_toa_min = toa_min[scan_index];
++  // An index past the table never comes up during a scan, but the read is defined there as well,
++  // so that every state of the register has one value for the equivalence check
++  assign scan_toa_min = (scan_index <= LAST_INDEX) ? toa_min[scan_index] : '0;
+   assign scan_replace = (scan_index == '0) | earlier(scan_toa_min, oldest_toa);
+   assign scan_last = scan_active & (scan_index == LAST_INDEX);
+ 
+@@ -337,7 +339,8 @@
          scan_index <= '0;
        end else if (scan_active) begin
          scan_active <= ~scan_last;

@@ -280,4 +280,8 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.1"} {
   # The tree builder gave clk_ro a trunk of two buf_4 cells, which raised its insertion delay by
   # about 0.5 ns to 2.49 ns against release 2.0
   set clock_trunk_clocks {clk_ro}
+
+  # The 24-entry table adds about 9,000 cells to the channel outside the placement regions, where
+  # the placer reached 68.9% of the rows against a target of 0.66
+  set place_density 0.70
 }
