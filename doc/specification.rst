@@ -1742,7 +1742,9 @@ checks against a reference model. Its runs take under 40 seconds together.
      - covers
    * - workload
      - every hit port saturated, then the serializer, printing ``FIGURE hit_rate_mhits`` and
-       ``FIGURE event_rate_mevents``
+       ``FIGURE event_rate_mevents``. Since release 3.1, with the ``realtime`` case: order-free
+       clusters offered as their ToA comes round at 125 and 100 Mhit/s, TW = 4 and 32, failing on
+       any eviction at 125 Mhit/s and TW = 4 (section "Release 3.1 table size")
    * - unequal
      - every hit port saturated, port 0 with 40% of the clusters, no late hit
    * - ro_stop
@@ -1768,7 +1770,9 @@ checks against a reference model. Its runs take under 40 seconds together.
      - the chip reset in mid-traffic, with ``hitk_ready`` and ``evt_valid`` low at once, no hit
        taken until the third ``clk_ro`` edge after the first core access and each offering port
        taking one soon after the discard, then a calibration reload. The wake-up is stepped one
-       ``clk_core`` edge at a time, and the reset is repeated in test mode.
+       ``clk_core`` edge at a time, and the reset is repeated in test mode. Since release 3.1, a
+       frame shifted in whole before the chip reset and a strobe held from the first ``clk_cfg``
+       edge after ``rst_n`` rises execute nothing
    * - port_reset
      - the ro, core and tx soft resets alone in mid-traffic, each with its port's clock running,
        stopped when the bit is set and restarted during the reset, and stopped until after it.
@@ -1794,7 +1798,10 @@ checks against a reference model. Its runs take under 40 seconds together.
    * - reorder
      - bin overflow, late hits, empty bins inside the window, a write in the cycle of a bin
        change, the first hit of an empty buffer followed by older hits, frame gaps, a ToA wrap, a
-       full buffer, table eviction
+       full buffer, table eviction with ``CLUSTER_ENTRIES`` + 4 clusters. Since release 3.1, with
+       the ``straggler`` case: a hit on an empty buffer and a straggler one bin older on the
+       adjacent pixel 78 to 85 core cycles later, around the idle time of 80 cycles, joined, joined
+       late, or closed apart by the idle flush as the cycle count gives
    * - energy
      - the energy window, zero and negative energy, ``zero_den``, the entry point at its clamps
    * - order

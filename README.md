@@ -127,7 +127,15 @@ and 0.88.
 - Mutants survive that no test could catch. Release 3.0's draw left three: the ring access address
   reloaded while the request is low, a divider stage's coordinate without reset, and the ring's
   `registers_open` without reset. Release 3.1's bench adds a ring strobe at the first `clk_cfg` edge
-  after the chip reset ends, which kills the third; @@MUTANTS@@
+  after the chip reset ends, held over four edges, and the third still survives it: the register
+  differs only in that first cycle, in which the same reset has cleared the shift register, so the
+  frame decoded is the all-zero no-operation and no port can show the difference. No equivalence
+  proof of it was run. Release 3.0's mutant 27 is proved equal to the design from the chip reset
+  in the func mode by the equivalence checker (`make mutant-proofs`, `tools/mutant_proofs.log.txt`);
+  with `test_mode` free, and for mutant 9, the checker gave no answer. Release 3.1's own draw (CI on a
+  clean clone of acf231d) scores 86.7%, control 95%, with survivors 3 (`u_reorder.spare_hit` without
+  reset), 6 (`u_classify.stage_x` without reset), 9 and 29 (release 3.0's 9 and 27) and control 107
+  (the access data loaded as mutant 9 loads the address). Survivors 3, 6 and 107 were not examined.
 - Two tx soft resets that assert between the third and the fourth `clk_tx` edge after the first
   bit clears can drop a record written in the one cycle after the second's E1, which only a
   `clk_tx` stop can bring about (design review W1, *Argun-EVC interface*).
