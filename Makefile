@@ -664,9 +664,11 @@ fast31-function: fast31-source
 	signoff run signoff/$(DESIGN)_fast_3.1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/fast31_function
 
-# The group table is generated from the routed layout before spares and committed
+# The group table is generated from the routed layout before spares and committed. At the planning
+# reach of 260 um a group's spread left a register 301.6 um from the nearest spare scan flip-flop.
+FAST31_SPARE_PLAN_UM := 250
 fast31-spare-plan: fast31-flow
-	$(PYTHON_EXE) flow/spare_plan.py --gaps --leaves $(FAST31_FLOW)/final/$(DESIGN).def $(SPARE_PLAN_UM) \
+	$(PYTHON_EXE) flow/spare_plan.py --gaps --leaves $(FAST31_FLOW)/final/$(DESIGN).def $(FAST31_SPARE_PLAN_UM) \
 	  $(FAST31_SPARE_GROUPS) $(SPARE_LEFS)
 
 fast31_inputs = $(FAST31_FLOW)/final/$(DESIGN).odb $(FAST_SDC) $(common_inputs) flow/spare.tcl $(FAST31_SPARE_GROUPS)
@@ -1143,3 +1145,42 @@ picture-routed: $(BUILD)/final/$(DESIGN).odb
 
 # PIN PLACES
 include checks/pins.mk
+
+# MUTANT PROOFS
+# Release 3.0's function checks left mutants that change nothing at the ports. Each proof
+# applies the mutant's patch to a copy of release 3.0's RTL under build/mutants, synthesizes the unit
+# that holds it, and proves with the equivalence checker, from the chip reset on, that the netlist
+# equals both the mutated RTL it was built from and the unmutated RTL. The checker refuses paths
+# through links, so it runs in the real build folder, and only its exit code 0 passes.
+MUTANT_ROOT = $(abspath $(shell realpath -m build))/mutants
+MUTANTS := energy_row
+
+# Mutant 27: the row of the energy divider's first beat register loses its clear
+mutant_energy_row_patch := tests/cases/mutant_energy_row_unreset.patch
+mutant_energy_row_top := mutant_energy_unit
+mutant_energy_row_wrapper := tools/mutant_energy_unit.sv
+mutant_energy_row_job := tools/eqcheck_mutant_energy.yaml
+mutant_energy_row_files := evc_pkg.sv evc_reset_sync.sv evc_energy.sv
+
+.PHONY: mutant-proofs $(addprefix mutant-,$(MUTANTS))
+
+mutant-proofs: $(addprefix mutant-,$(MUTANTS))
+
+$(addprefix mutant-,$(MUTANTS)): mutant-%: fast-source $$(mutant_$$*_patch) $$(mutant_$$*_wrapper) $$(mutant_$$*_job) $(MUTANT_PREPARE)
+	@rm -rf $(MUTANT_ROOT)/$*
+	@mkdir -p $(MUTANT_ROOT)/$*/source
+	@cp -r $(FAST_SOURCE)/rtl $(MUTANT_ROOT)/$*/source/
+	@chmod -R u+w $(MUTANT_ROOT)/$*/source
+	@patch -p1 --quiet --forward --no-backup-if-mismatch -d $(MUTANT_ROOT)/$*/source < $(mutant_$*_patch) \
+	  || { echo "mutant $*: the patch does not apply"; exit 1; }
+	@if diff -rq $(FAST_SOURCE)/rtl $(MUTANT_ROOT)/$*/source/rtl > /dev/null; then \
+	  echo "mutant $*: the patch changed nothing"; exit 1; fi
+	@$(MUTANT_PREPARE) $(MUTANT_ROOT)/$* $(mutant_$*_top) $(mutant_$*_wrapper) $(mutant_$*_job) \
+	  $(FAST_SOURCE)/rtl $(MUTANT_ROOT)/$*/source/rtl $(mutant_$*_files)
+	@for proof in synthesis rtl; do \
+	  start=$$(date +%s); \
+	  (cd $(MUTANT_ROOT)/$*/$$proof && $(EQCHECK) job.yaml > run.log 2>&1); status=$$?; \
+	  echo "mutant $*, $$proof ($$(( $$(date +%s) - start )) s): $$(tail -1 $(MUTANT_ROOT)/$*/$$proof/run.log)"; \
+	  if [ $$status -ne 0 ]; then \
+	    tail -20 $(MUTANT_ROOT)/$*/$$proof/run.log; echo "mutant $*: the $$proof proof exited $$status"; exit 1; fi; \
+	done

@@ -281,6 +281,10 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.1"} {
   # about 0.5 ns to 2.49 ns against release 2.0
   set clock_trunk_clocks {clk_ro}
 
+  # Sign-off's slow corner read the table's skid register to its drain limit 0.026 ns worse than the
+  # flow, which left it 8 ps short with the fast grade's margin of 0.6 ns
+  set setup_margin 0.7
+
   # The 24-entry table adds about 9,000 cells to the channel outside the placement regions, where
   # the placer reached 68.9% of the rows against a target of 0.66
   set place_density 0.70
