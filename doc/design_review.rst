@@ -905,8 +905,9 @@ below. The plan was then changed as the table says, before the release layout.
        tree builder also gave the 20-entry trial's gated tree 0.5 ns more insertion delay than
        release 3.0, and sign-off read release 3.0's tree 0.18 ns later than the flow.
      - high
-     - The release is judged by the own clock check on sign-off's extraction, and the clock trunk
-       step of the flow takes the gated tree's trunk as well (run record "Release 3.1").
+     - The release is judged by the own clock check on sign-off's extraction. The gated tree splits
+       right below its root buffer, so the flow's trunk step, which helps ``clk_ro``, has nothing to
+       size there, and the skew is left as the tree builder gives it (run record "Release 3.1").
      - own clock check
    * - T4
      - The bench's ``CLUSTER_ENTRIES`` stayed at 16 while the RTL took the new size, and the bench

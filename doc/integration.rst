@@ -242,15 +242,17 @@ clock-stop sequence. What changes at the chip top:
   16.8 mW (release 3.0: 15.50 mW), within the goal of 21.0 mW.
 
 Release 3.1's insertion delays, from the own clock-tree check on sign-off's extraction of the
-working build (run record "Release 3.1"), with the SRAM clock pins included:
+working build (run record "Release 3.1"), with the SRAM clock pins included. ``clk_core`` at the
+slow corner is 0.198 ns over the block's limit of 3.0 ns, which the chip top's clock balance must
+take into account while the miss stands:
 
 =========  ========  ==================  ==================
 clock      period    slow, min to max    fast, min to max
 =========  ========  ==================  ==================
-clk_core   8.0 ns    2.19 to 2.87 ns     0.90 to 1.21 ns
-clk_ro     12.5 ns   1.86 to 2.11 ns     0.82 to 0.95 ns
-clk_tx     8.0 ns    1.23 to 1.26 ns     0.54 to 0.55 ns
-clk_cfg    100.0 ns  0.87 to 0.88 ns     0.38 to 0.39 ns
+clk_core   8.0 ns    2.54 to 3.20 ns     1.05 to 1.32 ns
+clk_ro     12.5 ns   1.71 to 1.95 ns     0.75 to 0.87 ns
+clk_tx     8.0 ns    1.21 to 1.23 ns     0.51 to 0.53 ns
+clk_cfg    100.0 ns  0.96 to 0.97 ns     0.41 to 0.42 ns
 =========  ========  ==================  ==================
 
 Release 3.0's insertion delays, from the own clock-tree check on the extraction of its recording

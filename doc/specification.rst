@@ -1689,7 +1689,10 @@ records. An eviction scans the entries one a cycle, so a hit that causes one hol
 ``CLUSTER_ENTRIES`` + 2 = 26 cycles (release 3.0: 18), 208 ns at 8 ns. The hits behind it wait in
 the reorder buffer, and the classifier and the serializer go on meanwhile. The scan's index, which
 is 5 bits wide at 24 entries, now returns to 0 after the last entry, where it stepped past the
-table before (design review, T7). It is read only during a scan, so no result changes.
+table before (design review, T7), and the read of ``tmin`` at an index past the table, which no
+scan reaches, gives 0, where the RTL left it undefined and synthesis chose a value of its own. Both
+are read only during a scan, so no result changes, and the equivalence check of the placed netlist
+then finds the registers' relation (run record "Release 3.1").
 
 Cost and timing
 ~~~~~~~~~~~~~~~

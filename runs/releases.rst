@@ -229,11 +229,12 @@ FLOW_RELEASE=3.1`` (run record "Release 3.1"). It is not signed off.
 - ``make fast31 THREADS=4`` builds releases 1.0 to 3.0 as above, then synthesizes release 3.1's
   patched copy and runs the flow into ``build/argun_evc_fast_3.1_flow`` and the spare stage into
   ``build/argun_evc_fast_3.1``. The working build's routed DEF, from the flow inputs of commit
-  acf231d, is 939606f6c574cb04af803da3f886168f. With the flow changes of release 3.1, make rebuilt
+  58c2bb2, is ebe510e44728d0ce0b38b534556f241c. With the flow changes of release 3.1, make rebuilt
   releases 1.0 to 3.0 on the working build to their released DEFs.
-- Sign-off's ``slack``, ``electrical`` and ``clocks`` checks passed on the working build, and its
-  ``parasitics`` check failed on one spare tie net (``signoff/pending``). The whole ``make signoff``
-  and ``--release`` runs were not run.
+- Sign-off's ``slack``, ``electrical`` and ``parasitics`` checks passed on the working build, and the
+  own clock check misses ``clk_core``'s insertion delay, 3.198 ns against 3.0 ns
+  (``signoff/pending``). The whole ``make signoff`` and ``--release`` runs were not run, nor was a
+  rebuild on a clean clone.
 
 Not run
 -------

@@ -63,3 +63,5 @@ fast31_a_20_entries,2026-12-24,working,final,0.038,0.000,0.046,0,0,
 fast31_b_24_entries,2026-12-24,working,final,0.019,0.000,0.087,0,0,
 fast31_c_20_respin,2026-12-24,working,final,0.052,0.000,0.058,0,0,
 fast31_d_24_respin,2026-12-24,acf231d,final,0.031,0.000,0.080,0,0,
+fast31_e_read_defined,2026-12-24,ca8dccf,final,-0.008,-0.008,0.077,0,0,
+fast31_f_margin_070,2026-12-24,58c2bb2,final,0.042,0.000,0.079,0,0,

@@ -18,30 +18,30 @@ congestion is mapped in `doc/congestion_fast_3.1.png`, release 3.0's layout in `
 Release 3.1 is release 3.0 with a cluster table of 24 entries in place of 16, sized from a bench case
 with real-time traffic at 125 Mhit/s (specification, "Release 3.1 table size"; run record "Cluster
 table at 125 Mhit/s"), in release 3.0's die and with its pins. Its flow adds three fixes of release
-3.0's misses (run record "Release 3.1"): spare groups placed by the free clock leaves (reach 256.5 um,
-was 332.8), scan chains that keep each clock gate's flops together (122 scan data inputs behind hold
-buffers, was 251), and a sized clk_ro trunk (insertion 2.111 ns, was 2.492).
+3.0's misses (run record "Release 3.1"): spare groups placed by the free clock leaves (reach 244.8 um,
+was 332.8), scan chains that keep each clock gate's flops together (111 scan data inputs behind hold
+buffers, was 251), and a sized clk_ro trunk (insertion 1.953 ns, was 2.492).
 
-Release 3.1 is **not signed off**. Its figures below come from the working build of commit acf231d
-(routed DEF 939606f6...), with sign-off's `slack`, `electrical`, `parasitics` and `clocks` checks and
-the own checks on its extraction. Sign-off's `parasitics` check fails on one spare tie net, whose
-extracted network falls in two while its routed wire joins every pin (cause not found,
-`signoff/pending`). The whole `make signoff`, `--release`, the recording run, power, IR drop, DRC and
-LVS of release 3.1 were not run.
+Release 3.1 is **not signed off**. Its figures below come from the working build of the flow inputs
+of commit 58c2bb2 (routed DEF ebe510e4...), with sign-off's `slack`, `electrical` and `parasitics`
+checks and the own checks on its extraction. The own clock check misses: `clk_core`'s insertion
+delay is 3.198 ns at the slow corner against 3.0 ns (`signoff/pending`). The whole `make signoff`,
+`--release`, the recording run, sign-off's `clocks` check, power, IR drop, DRC and LVS of this build
+were not run.
 
 | figure | limit | release 3.1 | release 3.0 | release 2.0 |
 |---|---|---|---|---|
 | cluster table entries | 8 to 24 | 24 | 16 | 16 |
 | real-time 125 Mhit/s, TW = 4: evictions in 8 seeds of 1,600 clusters | none | 0 | 11 in 4 seeds | not run |
-| func setup, slow with OCV / hold, fast | >= 0 | +0.031 / +0.080 ns | +0.050 / +0.077 ns | +1.252 / +0.064 ns |
-| table match and write-back, slow | >= 0 | +0.329 ns (own timing on sign-off's extraction) | above +0.6 ns (flow) | |
-| clk_core skew with SRAM pins / insertion | 0.7 / 3.0 ns | 0.682 / 2.871 ns | 0.676 / 2.496 ns | 0.422 / 2.825 ns |
-| clk_ro insertion | 2.7 ns | 2.111 ns | 2.492 ns | 1.921 ns |
-| spare flip-flop reach | 300 um | 256.5 um | 332.8 um (miss) | 273.1 um |
-| hold buffers, of them on scan data inputs | | 222, 122 | 362, 251 | 65 on scan data |
-| cells after synthesis | 64,000 planned | 74,970 | 65,509 | 65,385 |
-| wire, vias | | 7.501 m, 806,445 | 6.474 m, 694,952 | 6.149 m, 696,675 |
-| gcell edges over adjusted capacity | none without free tracks | 1,507, all with free tracks | 838 | 448 |
+| func setup, slow with OCV / hold, fast | >= 0 | +0.042 / +0.079 ns | +0.050 / +0.077 ns | +1.252 / +0.064 ns |
+| table match and write-back, slow | >= 0 | +0.257 ns (own timing on sign-off's extraction) | above +0.6 ns (flow) | |
+| clk_core skew with SRAM pins / insertion | 0.7 / 3.0 ns | 0.655 / 3.198 ns (insertion misses) | 0.676 / 2.496 ns | 0.422 / 2.825 ns |
+| clk_ro insertion | 2.7 ns | 1.953 ns | 2.492 ns | 1.921 ns |
+| spare flip-flop reach | 300 um | 244.8 um | 332.8 um (miss) | 273.1 um |
+| hold buffers, of them on scan data inputs | | 341, 111 | 362, 251 | 65 on scan data |
+| cells after synthesis | 64,000 planned | 75,505 | 65,509 | 65,385 |
+| wire, vias | | 7.661 m, 815,007 | 6.474 m, 694,952 | 6.149 m, 696,675 |
+| gcell edges over adjusted capacity | none without free tracks | 1,920, all with free tracks | 838 | 448 |
 | pins: edge, order, offset | release 3.0's | 229 of 229 equal | 229 of 229 equal to 2.0's | |
 
 Release 3.0 is built from commit d403008 (later commits change only run records and documents): release 2.0's function at a 125 MHz core clock, in release 2.0's
@@ -143,7 +143,7 @@ and 0.88.
   held at E1 are dropped (design review W2).
 - A new status bit that software reads, far from the ring's read mux, may not fit in metal alone
   with the spares (design review S1), nor may a fix on the cluster table's one-cycle update. Release
-  3.1 has its own 57 groups, none in use. Release 3.0's spare flip-flops reach 332.8 um in
+  3.1 has its own 58 groups, none in use. Release 3.0's spare flip-flops reach 332.8 um in
   `u_reorder` and 306.2 um in `u_calib` against 300 um, a miss that release 3.1 does not have.
 - A reset just ahead of a port transfer leaves that transfer undefined, so the chip top asserts
   resets only while the ports are idle or their clocks stopped (integration notes, "Reset and
@@ -153,11 +153,12 @@ and 0.88.
   flip-flops are on no chain, and a capture with the discard term high must mask the event FIFO's
   read pointer (design review W4). Release 2.0 synthesizes the copy into a chained register.
 - Sign-off power comes from a simulation without cell delays, so glitch power is not counted.
-- Release 3.1's `clk_core` skew with the SRAM clock pins is 0.682 ns of the 0.7 ns allowed (release
-  3.0: 0.676), and its SRAM reads keep +0.031 ns at sign-off (+0.050). Its `clk_core` insertion rose
-  to 2.871 ns of 3.0 (2.496), with a tree of 24 entries' registers that the tree builder split right
-  below its root, and the cause of the rise was not examined further.
-- Release 3.1 has 122 scan data inputs behind hold buffers (release 3.0: 251, release 2.0: 65). The
+- Release 3.1's `clk_core` insertion delay misses: 3.198 ns at the slow corner against 3.0 ns
+  (release 3.0: 2.496). The tree builder gave the 24-entry table's registers a tree of its own
+  depth, and one build of the same RTL before the last RTL change read 2.871 ns. Its skew with the
+  SRAM clock pins is 0.655 ns of the 0.7 ns allowed (release 3.0: 0.676). The cause of the
+  insertion rise was not examined further.
+- Release 3.1 has 111 scan data inputs behind hold buffers (release 3.0: 251, release 2.0: 65). The
   remaining ones sit at the boundaries between gate groups and were not read further.
 - At 24 entries the cluster table still evicts under denser real-time traffic than the bench's case:
   a model of two-hit clusters with exponential gaps at 125 Mhit/s and TW = 4 gives about 23
@@ -169,10 +170,11 @@ and 0.88.
   order-dependent cases does not name.
 - The channel outside the placement regions stands at 0.63 of its rows. Trial G routed it at 0.81,
   but the spares and any later fix take from that room (specification, "Release 2.0 floorplan").
-- CI took 16 min 25 s on a clean clone (d317152), under the 20 minutes asked for but above the 14
-  minutes of the first plan, most of it in the mutant runs of the function checks, whose bench takes
-  55 to 63 s against the 40 s that keeps them fast (run record "Release 3.0").
-- CI places release 3.0's flow with the pins of the gap rules, since release 2.0's routed layout is
+- CI took 21 min 18 s on a clean clone (0da4dbd, 10 of 10 passed), above the 20 minutes asked for
+  (release 3.0: 16 min 25 s), most of it in the mutant runs of the function checks, whose bench now
+  takes 74 to 86 s against the 40 s that keeps them fast, with the real-time and straggler cases and
+  the larger table. The run shared the machine with layout runs.
+- CI places release 3.1's flow with the pins of the gap rules, since release 3.0's routed layout is
   not built there, so CI's placement is not the release's.
 - Release 1.4's hand-off views were checked on a clean clone only in this release's work, and no
   release's views were read into a chip-level timing run.
