@@ -170,10 +170,10 @@ and 0.88.
   order-dependent cases does not name.
 - The channel outside the placement regions stands at 0.63 of its rows. Trial G routed it at 0.81,
   but the spares and any later fix take from that room (specification, "Release 2.0 floorplan").
-- CI took 21 min 18 s on a clean clone (0da4dbd, 10 of 10 passed), above the 20 minutes asked for
-  (release 3.0: 16 min 25 s), most of it in the mutant runs of the function checks, whose bench now
-  takes 74 to 86 s against the 40 s that keeps them fast, with the real-time and straggler cases and
-  the larger table. The run shared the machine with layout runs.
+- CI took 19 min 43 s on a clean clone of 97d29fb (10 of 10 passed; 21 min 18 s on 0da4dbd beside
+  layout runs), near the 20 minutes asked for (release 3.0: 16 min 25 s), most of it in the mutant
+  runs of the function checks, whose bench now takes 74 to 86 s against the 40 s that keeps them
+  fast, with the real-time and straggler cases and the larger table.
 - CI places release 3.1's flow with the pins of the gap rules, since release 3.0's routed layout is
   not built there, so CI's placement is not the release's.
 - Release 1.4's hand-off views were checked on a clean clone only in this release's work, and no
