@@ -274,7 +274,7 @@ Core operations
 Ops 3 to 6 are carried into the core by one four-phase handshake. The request, its payload and
 STATUS.busy are set at the strobe. Busy stays high until the handshake has returned to zero, and
 while it is high the root gate is held open. A core op strobed while busy is high is dropped, and
-STATUS.overrun is set. A READ_CORE or READ_CAL loads RDATA and sets STATUS.rdata_valid when it
+STATUS.overrun is set. It leaves rdata_valid and RDATA as they were. A READ_CORE or READ_CAL loads RDATA and sets STATUS.rdata_valid when it
 completes, and the next core op clears rdata_valid at its strobe.
 
 With ``clk_core`` running and the lookup pipeline free, RDATA is loaded about 4 ``clk_cfg`` cycles

@@ -145,7 +145,7 @@ anew, and that can put D behind its old value.
 A MARK beat is sent when D has changed since the last beat and no entry is read in that cycle, so
 that the cluster table sees time move. A mark does not take the place of a hit. A FLUSH beat is sent
 once when the idle time has expired with every bin empty and no hit waiting, and not again until
-a hit has been written. ``FLUSHES`` counts them.
+a hit has been written. After a reset none is sent before the first hit. ``FLUSHES`` counts them.
 
 The read and the write do not address the same slot in one cycle, because a slot is read only
 after the write that filled it. A page is freed in the cycle that its last slot is read and can be
@@ -506,7 +506,8 @@ The event FIFO carries whole records into the ``clk_tx`` domain. ``evc_tx`` send
 record first, with ``evt_last`` low, then bits [31:0] with ``evt_last`` high. Its output registers
 sit at the south edge, and ``evt_ready`` reaches only a skid register and the output register's
 load, to fit its short input budget. A record that has started is finished unless the ``clk_tx``
-domain itself is reset.
+domain itself is reset. Besides the eight records of the event FIFO, its head register and
+``evc_tx`` each hold one record, so up to ten records wait for the serializer port.
 
 Clocks and modes
 ----------------

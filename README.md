@@ -168,8 +168,10 @@ and 0.88.
   the period, and met after the tree; at 24 entries they do not show. Which entry a new cluster
   takes depends on serializer backpressure, a case that the specification's list of
   order-dependent cases does not name.
-- The channel outside the placement regions stands at 0.63 of its rows. Trial G routed it at 0.81,
-  but the spares and any later fix take from that room (specification, "Release 2.0 floorplan").
+- The standard cells outside the placement regions fill 69.8% of those rows in release 3.1's working
+  build (run record "Release 3.1"), which is placed at a target density of 0.70. The floorplan
+  check takes the placement target as its bound, so a later fix that adds cells outside the regions
+  has about 0.2% of the rows left before it must raise the target.
 - CI took 19 min 43 s on a clean clone of 97d29fb (10 of 10 passed; 21 min 18 s on 0da4dbd beside
   layout runs), near the 20 minutes asked for (release 3.0: 16 min 25 s), most of it in the mutant
   runs of the function checks, whose bench now takes 74 to 86 s against the 40 s that keeps them
