@@ -35,10 +35,11 @@ export OUTLINE
 # GRADE=fast selects release 3.0's 125 MHz core clock plan (flow/config.tcl, FAST GRADE)
 GRADE ?=
 export GRADE
-# FLOW_RELEASE=3.1 adds release 3.1's flow settings to the fast grade (flow/config.tcl, FAST RESPIN)
+# FLOW_RELEASE=3.1 adds release 3.1's flow settings to the fast grade (flow/config.tcl, FAST RESPIN),
+# FLOW_RELEASE=3.2 release 3.2's (CLUSTER MEND)
 FLOW_RELEASE ?=
 export FLOW_RELEASE
-outline_section := $(if $(OUTLINE),|COMPACT OUTLINE)$(if $(GRADE),|FAST GRADE)$(if $(FLOW_RELEASE),|FAST RESPIN)
+outline_section := $(if $(OUTLINE),|COMPACT OUTLINE)$(if $(GRADE),|FAST GRADE)$(if $(FLOW_RELEASE),|FAST RESPIN)$(if $(filter 3.2,$(FLOW_RELEASE)),|CLUSTER MEND)
 floorplan_inputs = $(SYNTH_NETLIST) $(SDC) $(common_inputs) flow/scan.tcl flow/floorplan.tcl flow/pins.tcl $(PIN_DEF)
 floorplan_config := COMMON|FLOORPLAN|SCAN$(outline_section)
 pdn_inputs = $(BUILD)/floorplan/$(DESIGN).odb $(common_inputs) flow/pdn.tcl
@@ -156,7 +157,7 @@ include checks/checks.mk
 # The function checks and the layout steps run side by side in two lanes, each in its order, after
 # the tool check and the patched sources. Every step's output is printed when both lanes are done.
 TEST_FIRST := tools-check
-TEST_FUNCTION := fast31-function released-function
+TEST_FUNCTION := fast32-function released-function
 TEST_LAYOUT := ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-xprop check-xprop-bad
 TEST_STEPS := $(TEST_FIRST) $(TEST_FUNCTION) $(TEST_LAYOUT)
 .PHONY: test function eco-function spare-function metal-function compact-function released-function released-rtl $(TEST_STEPS)
@@ -221,7 +222,7 @@ compact-function: metal-source
 test:
 	@mkdir -p build/test
 	@rm -f build/test/*.result
-	@$(MAKE) --no-print-directory fast31-source THREADS=$(THREADS) > build/test/sources.log 2>&1 \
+	@$(MAKE) --no-print-directory fast32-source THREADS=$(THREADS) > build/test/sources.log 2>&1 \
 	  || { cat build/test/sources.log; echo "0 passed, 1 failed"; exit 1; }
 	@lane() { \
 	  for step in "$$@"; do \
@@ -698,25 +699,114 @@ fast31: fast31-flow
 	@$(MAKE) --no-print-directory $(FAST31_BUILD)/final/$(DESIGN).gds BUILD=$(FAST31_BUILD)
 	@md5sum $(FAST_BUILD)/final/$(DESIGN).def $(FAST31_BUILD)/final/$(DESIGN).def
 
+# RELEASE 3.2 CLUSTER MEND
+# Release 3.1 with the cluster table's exact adjacency and merges. The patch goes on a copy of
+# release 3.1's patched RTL, model and bench, and the copy is laid out in release 3.0's outline with
+# release 3.0's pins, its constraints and flow settings, and release 3.2's own flow settings
+# (flow/config.tcl, CLUSTER MEND). Releases 1.0 to 3.1 stay as make builds them.
+FAST32_FLOW := build/$(DESIGN)_fast_3.2_flow
+FAST32_BUILD := build/$(DESIGN)_fast_3.2
+FAST32_SOURCE := $(FAST32_BUILD)/source
+FAST32_PATCH := eco/$(DESIGN)_3.2.patch
+FAST32_DESIGN := eco/design_fast_3.2.json
+FAST32_SPARE_GROUPS := flow/spare_groups_fast_3.2.tcl
+FAST32_VARS = BUILD=$(FAST32_FLOW) DESIGN_JSON=$(FAST32_DESIGN) SDC=$(FAST_SDC) SYNTH_SDC=$(FAST_SDC) \
+  PIN_DEF=$(FAST_BUILD)/final/$(DESIGN).def ROUTE_REPAIR_DESIGN=1 OUTLINE=compact GRADE=fast FLOW_RELEASE=3.2
+FAST32_MAKE = $(MAKE) --no-print-directory $(FAST32_VARS) THREADS=$(THREADS)
+.PHONY: fast32 fast32-source fast32-synth fast32-place fast32-cts fast32-route fast32-flow fast32-stage \
+  fast32-spare-plan fast32-equivalence fast32-function
+
+fast32-source: fast31-source
+	@$(MAKE) --no-print-directory $(FAST32_SOURCE)/inputs.md5
+
+$(FAST32_SOURCE)/inputs.md5: $(FAST31_SOURCE)/inputs.md5 $(FAST32_PATCH) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); exit 0; fi; \
+	echo "fast 3.2: applying $(FAST32_PATCH)"; \
+	rm -rf $(FAST32_SOURCE)/rtl $(FAST32_SOURCE)/model $(FAST32_SOURCE)/tb; \
+	cp -r $(FAST31_SOURCE)/rtl $(FAST31_SOURCE)/model $(FAST31_SOURCE)/tb $(FAST32_SOURCE)/; \
+	patch -p1 --quiet --forward --no-backup-if-mismatch -d $(FAST32_SOURCE) < $(FAST32_PATCH) \
+	  || { rm -f $@.new$(RUN_ID); echo "fast 3.2: the patch does not apply"; exit 1; }; \
+	mv $@.new$(RUN_ID) $@
+
+fast32-synth: fast32-source
+	@$(FAST32_MAKE) synth
+
+fast32-place: fast32-synth fast
+	@$(FAST32_MAKE) place
+
+fast32-cts: fast32-synth fast
+	@$(FAST32_MAKE) cts
+
+fast32-route: fast32-synth fast
+	@$(FAST32_MAKE) route
+
+fast32-flow: fast32-synth fast
+	@$(FAST32_MAKE) final
+
+fast32-equivalence: fast32-place
+	@$(FAST32_MAKE) equivalence
+
+# The function checks of release 3.2, on its patched RTL and bench
+fast32-function: fast32-source
+	signoff run signoff/$(DESIGN)_fast_3.2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/fast32_function
+
+# The group table is generated from the routed layout before spares and committed. In the denser
+# channel a plan at 250 um left spare scan flip-flops up to 434 um from a register.
+FAST32_SPARE_PLAN_UM := 230
+fast32-spare-plan: fast32-flow
+	$(PYTHON_EXE) flow/spare_plan.py --gaps --leaves $(FAST32_FLOW)/final/$(DESIGN).def $(FAST32_SPARE_PLAN_UM) \
+	  $(FAST32_SPARE_GROUPS) $(SPARE_LEFS)
+
+fast32_inputs = $(FAST32_FLOW)/final/$(DESIGN).odb $(FAST_SDC) $(common_inputs) flow/spare.tcl $(FAST32_SPARE_GROUPS)
+
+$(FAST32_BUILD)/final/inputs.md5: $(fast32_inputs) FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
+	  awk -v want='$(spare_config)|COMPACT OUTLINE|FAST GRADE|FAST RESPIN|CLUSTER MEND' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
+	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); else mv $@.new$(RUN_ID) $@; echo "fast 3.2 spare: inputs changed"; fi
+
+$(FAST32_BUILD)/final/$(DESIGN).odb: $(FAST32_BUILD)/final/inputs.md5
+	@echo "fast 3.2 spare: running"
+	@start=$$(date +%s); \
+	BUILD=$(FAST32_BUILD) STAGE=final START_DB=$(FAST32_FLOW)/final/$(DESIGN).odb THREADS=$(THREADS) \
+	  SPARE_GROUPS=$(FAST32_SPARE_GROUPS) OUTLINE=compact GRADE=fast FLOW_RELEASE=3.2 SDC_FILE=$(FAST_SDC) \
+	  PNR_SETUP=$(PNR_SETUP) $(PNR) flow/spare.tcl > $(FAST32_BUILD)/final/spare.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FAST32_BUILD)/final/spare.log; echo "fast 3.2 spare: failed, see $(FAST32_BUILD)/final/spare.log"; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(FAST32_BUILD)/final/elapsed_s; \
+	echo "fast 3.2 spare: done in $$(cat $(FAST32_BUILD)/final/elapsed_s) s"
+
+.PRECIOUS: $(FAST32_BUILD)/final/inputs.md5 $(FAST32_BUILD)/final/$(DESIGN).odb
+
+fast32-stage: $(FAST32_BUILD)/final/$(DESIGN).odb
+fast32: fast32-flow
+	@$(MAKE) --no-print-directory fast32-stage THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory $(FAST32_BUILD)/final/$(DESIGN).gds BUILD=$(FAST32_BUILD)
+	@md5sum $(FAST_BUILD)/final/$(DESIGN).def $(FAST32_BUILD)/final/$(DESIGN).def
+
+
 # CI LAYOUT
 # CI takes the current release's flow through placement on a clean checkout, where the earlier
 # releases' routed layouts are not built. Its floorplan therefore places the pins by the gap rules of
 # flow/pins.tcl, as release 1.0 did, in place of copying release 3.0's.
-CI_BUILD := build/$(DESIGN)_fast31_ci
-CI_VARS = $(FAST31_VARS) BUILD=$(CI_BUILD) PIN_DEF=
-CI_CHECKS = BUILD=$(CI_BUILD) DESIGN_JSON=$(FAST31_DESIGN) SDC=$(FAST_SDC) OUTLINE=compact GRADE=fast \
-  FLOW_RELEASE=3.1 PLACED_DEF=$(CI_BUILD)/place/$(DESIGN).def CHAINS=$(CI_BUILD)/place/chains.txt
+CI_BUILD := build/$(DESIGN)_fast32_ci
+CI_VARS = $(FAST32_VARS) BUILD=$(CI_BUILD) PIN_DEF=
+CI_CHECKS = BUILD=$(CI_BUILD) DESIGN_JSON=$(FAST32_DESIGN) SDC=$(FAST_SDC) OUTLINE=compact GRADE=fast \
+  FLOW_RELEASE=3.2 PLACED_DEF=$(CI_BUILD)/place/$(DESIGN).def CHAINS=$(CI_BUILD)/place/chains.txt
 .PHONY: ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-xprop
 
-ci-place: fast31-source
+ci-place: fast32-source
 	@$(MAKE) --no-print-directory $(CI_VARS) THREADS=$(THREADS) place
 
 ci-equivalence: ci-place
 	@$(MAKE) --no-print-directory $(CI_VARS) THREADS=$(THREADS) equivalence
 
 ci-early: ci-place
-	signoff run signoff/$(DESIGN)_fast_3.1.toml -j $(THREADS) --early $(CI_BUILD)/place/$(DESIGN).def \
-	  --out build/signoff/early_fast31
+	signoff run signoff/$(DESIGN)_fast_3.2.toml -j $(THREADS) --early $(CI_BUILD)/place/$(DESIGN).def \
+	  --out build/signoff/early_fast32
 
 ci-floorplan: ci-place
 	@$(MAKE) --no-print-directory check-floorplan $(CI_CHECKS) THREADS=$(THREADS)
@@ -737,15 +827,16 @@ mask-list: metal
 
 # SIGN-OFF
 # make signoff builds every stage to GDS from the committed files, runs the whole sign-off and then
-# the project's own checks on the routed design. RELEASE=3.1 (the default) signs off the 125 MHz
-# grade with its larger cluster table with signoff/argun_evc_fast_3.1.toml, RELEASE=3.0, 2.0, 1.4, 1.3,
-# 1.2, 1.1 and 1.0 the earlier releases.
-RELEASE ?= 3.1
+# the project's own checks on the routed design. RELEASE=3.2 (the default) signs off the 125 MHz
+# grade with its mended cluster table with signoff/argun_evc_fast_3.2.toml, RELEASE=3.1, 3.0, 2.0,
+# 1.4, 1.3, 1.2, 1.1 and 1.0 the earlier releases.
+RELEASE ?= 3.2
 SIGNOFF_OWN := check-floorplan check-xprop check-scan check-clocks
 # Sign-off's own parallelism does not touch the layout, so it may differ from THREADS.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0 signoff-3.0 signoff-3.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0 signoff-3.0 signoff-3.1 \
+  signoff-3.2
 signoff: signoff-$(RELEASE)
 
 signoff-1.0: final
@@ -939,6 +1030,35 @@ fast31-checks:
 	done; \
 	exit $$status
 
+# Release 3.2 builds releases 1.0 to 3.0 first, since it takes release 3.0's pins, and prints their
+# routed DEFs' checksums beside its own. The own checks read the release 3.2 layout with its spares,
+# its patched RTL, the chains that its own placement stitched and release 3.0's outline.
+FAST32_CHECKS = BUILD=$(FAST32_BUILD) DESIGN_JSON=$(FAST32_DESIGN) SDC=$(FAST_SDC) OUTLINE=compact GRADE=fast \
+  FLOW_RELEASE=3.2 PLACED_DEF=$(FAST32_BUILD)/final/$(DESIGN).def SPARE_DEF=$(FAST32_BUILD)/final/$(DESIGN).def \
+  CHAINS=$(FAST32_FLOW)/place/chains.txt SCAN_CHAINS=$(FAST32_FLOW)/place/chains.txt \
+  SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF_DIR=build/signoff/$(DESIGN)_fast_3.2/parasitics \
+  XCHECK_NETLIST=$(FAST32_BUILD)/final/$(DESIGN).v
+
+FAST32_OWN := $(SIGNOFF_OWN) check-floorplan-wire-bad check-floorplan-density-bad check-spare-reach \
+  check-spare-reach-bad check-pins-3.2 check-pins-3.2-bad
+.PHONY: fast32-checks
+signoff-3.2: eco lp spare metal compact fast fast32 fast32-synth
+	@md5sum $(RELEASE_BUILD)/final/$(DESIGN).def $(ECO_BUILD)/final/$(DESIGN).def $(LP_BUILD)/final/$(DESIGN).def \
+	  $(SPARE_BUILD)/final/$(DESIGN).def $(METAL_BUILD)/final/$(DESIGN).def $(COMPACT_BUILD)/final/$(DESIGN).def \
+	  $(FAST_BUILD)/final/$(DESIGN).def $(FAST32_BUILD)/final/$(DESIGN).def
+	@status=0; \
+	signoff run signoff/$(DESIGN)_fast_3.2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory fast32-checks THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# The own checks of release 3.2, after a sign-off run has left its extracted SPEF
+fast32-checks:
+	@status=0; \
+	for check in $(FAST32_OWN); do \
+	  $(MAKE) --no-print-directory $$check $(FAST32_CHECKS) THREADS=$(THREADS) || status=1; \
+	done; \
+	exit $$status
+
 # HAND-OFF
 # The views for chip integration, from the final database. Each corner's timing view is written in
 # a session of its own, because with several corners loaded a view takes the slow clock-to-output.
@@ -951,7 +1071,8 @@ handoff_config := COMMON|FINAL
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
   $(patsubst constraints/%,$(HANDOFF)/%,$(HANDOFF_SDC))
-.PHONY: handoff handoff-views handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-2.0 handoff-3.0 handoff-3.1
+.PHONY: handoff handoff-views handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-2.0 handoff-3.0 handoff-3.1 \
+  handoff-3.2
 
 # RELEASE selects the layout as for make signoff
 handoff: handoff-$(RELEASE)
@@ -1032,6 +1153,19 @@ check-handoff-3.1: handoff-3.1 handoff-3.0
 	@$(MAKE) --no-print-directory check-handoff $(FAST31_HANDOFF)
 	@$(MAKE) --no-print-directory check-handoff-pins-3.1 check-handoff-pins-3.1-bad
 	$(PYTHON_EXE) checks/lef_equal.py $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST31_BUILD)/handoff/$(DESIGN).lef
+
+# Release 3.2's views, with release 3.0's constraints. Its LEF must give release 3.0's outline and
+# pins on the same edges, in the same order and at the same offsets.
+FAST32_HANDOFF = BUILD=$(FAST32_BUILD) DESIGN_JSON=$(FAST32_DESIGN) SDC=$(FAST_SDC) OUTLINE=compact GRADE=fast \
+  FLOW_RELEASE=3.2 HANDOFF_SDC="$(FAST_SDC_MODES)"
+.PHONY: check-handoff-3.2
+handoff-3.2: fast32
+	@$(MAKE) --no-print-directory handoff-views $(FAST32_HANDOFF)
+
+check-handoff-3.2: handoff-3.2 handoff-3.0
+	@$(MAKE) --no-print-directory check-handoff $(FAST32_HANDOFF)
+	@$(MAKE) --no-print-directory check-handoff-pins-3.2 check-handoff-pins-3.2-bad
+	$(PYTHON_EXE) checks/lef_equal.py $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST32_BUILD)/handoff/$(DESIGN).lef
 
 # A copy of release 1.2's LEF with one hit pin moved by a pitch must fail the comparison
 LEF_BAD := $(CHECKS_DIR)/handoff/lp_pin_moved.lef
@@ -1137,6 +1271,17 @@ picture-fast31: fast31
 picture-congestion-fast31: fast31-flow
 	klayout -zz -r flow/picture_congestion.py -rd gds_file=$(FAST31_FLOW)/final/$(DESIGN).gds \
 	  -rd report_file=$(FAST31_FLOW)/route/congestion.rpt -rd png_file=doc/congestion_fast_3.1.png -rd width=900
+
+# RELEASE 3.2 PICTURES
+# The routed layout of release 3.2, and its global router's congestion
+.PHONY: picture-fast32 picture-congestion-fast32
+picture-fast32: fast32
+	DEF=$(FAST32_BUILD)/final/$(DESIGN).def PNG=doc/layout_fast_3.2.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads $(THREADS) flow/picture_routed.tcl
+
+picture-congestion-fast32: fast32-flow
+	klayout -zz -r flow/picture_congestion.py -rd gds_file=$(FAST32_FLOW)/final/$(DESIGN).gds \
+	  -rd report_file=$(FAST32_FLOW)/route/congestion.rpt -rd png_file=doc/congestion_fast_3.2.png -rd width=900
 
 .PHONY: picture-routed
 picture-routed: $(BUILD)/final/$(DESIGN).odb

@@ -35,10 +35,14 @@ Plan review
        none or two. Because the order follows the clock phases, the stop runs could not compare
        records.
      - serious
-     - The specification states the order-dependent cases. The time test uses the entry's ToA span
-       grown by the window, and the earliest pixel breaks ties on {toa, row, column}. Records are
-       compared with the model only for order-free traffic, and other traffic by conservation.
-     - order, and ro_stop, tx_stop, core_stop on order-free traffic
+     - The table keeps each hit in a pixel slot, links a hit to the slots one pixel away or closer
+       whose toa lies within the window, and merges every entry that the hit links, so B joins A's
+       entry and C's entry into one. The earliest pixel breaks ties on {toa, row, column}. The
+       specification lists the cases that still depend on the order (eviction, the guard's
+       bounds, late hits). Records are compared with the model for traffic free of them, and
+       other traffic by conservation.
+     - link (every order of this case), order, and ro_stop, tx_stop, core_stop on order-free
+       traffic
    * - R3
      - Fixed bins of 16 slots, 2-hit clusters at about 8 hits a bin. One bin in 47 overflows, the
        write side stalls all ports for about 256 cycles, and the rate falls to about 60 Mhit/s.
@@ -128,9 +132,10 @@ Plan review
      - A track from (10, 70) to (13, 73) has a grown box of 9..14 x 69..74, so a second electron
        at (13, 70), two pixels from the track, joins it.
      - moderate
-     - Not adopted. Exact adjacency needs an occupancy map of about 64 flops an entry, some 1,000
-       flops at 16 entries. The specification states the bounding-box rule and this case.
-     - order
+     - A hit joins only an entry that holds a hit adjacent to it, found in the pixel slots, so the
+       second electron opens an entry of its own in every order. The 48 slots cost about 1,200
+       flip-flops and 17,000 cells (specification, "Release 3.2 cluster mend").
+     - link (a track and a second electron, in every order)
 
 Second review
 -------------
@@ -948,3 +953,80 @@ priority; the eviction scan of ``CLUSTER_ENTRIES`` + 2 cycles, the hits that wai
 reorder buffer, and the idle flush and clock stop during a scan; the join case reaching every
 entry once the bench takes the size; and the power estimate of 16.1 to 16.8 mW against the goal of
 21.0 mW.
+
+Release 3.2 cluster mend
+------------------------
+
+The plan of release 3.2's table (specification, "Clustering") was given with the requirements
+alone to a reviewer who had no part in it, who worked the cases below. The plan was then changed
+as the table says, before the release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - U1
+     - The draft sized 48 slots from the average of 2.5 hits a cluster. A model of the real-time
+       traffic over 10 ms asks for 57 to 65 slots with evenly drawn gaps and 73 to 77 with
+       exponential gaps, so slot evictions would come long before entry evictions.
+     - high
+     - ``PIXEL_SLOTS`` is 64, the most that the size bar of 1.5 times the planned cells leaves
+       room for (specification, "Release 3.2 cluster mend"). The peaks above 64 are listed as a
+       weakness.
+     - realtime case (no eviction at 125 Mhit/s and TW = 4)
+   * - U2
+     - With 48 slots no entry could reach the 63-hit bound. A 60-hit track on an empty table filled
+       the slots at its 49th hit, whose slot eviction split it into 48 and 12 hits in an order
+       that the arrival decides.
+     - high
+     - 64 slots hold one 63-hit entry. While other entries hold slots a large cluster can still run
+       out of slots first, which the specification lists among the eviction cases.
+     - order: hot pixels compared with the model
+   * - U3
+     - A stopped entry closing on the beat of a hit that finds every slot taken, and a slot
+       eviction that picks a stopped entry, which holds no slot, and scans again.
+     - high
+     - A hit takes a slot only when one is free and otherwise waits. A close frees its slots in
+       the next cycle, and a hit that finds no free slot while a release is due waits for it
+       without an eviction. A scan for a slot passes over stopped entries.
+     - realtime case at TW = 32, order (hot pixels)
+   * - U4
+     - The slot match, a 48-input reduction for each entry and the slot release in series with
+       the 3.1 match, which had +0.221 ns after the tree, were estimated 0.3 to 0.5 ns longer.
+     - medium
+     - The slot test runs one stage early against the word that enters the table stage, the
+       merge's bound test waits for the next cycle, and a release follows its close by one cycle.
+       The first trial at 48 slots, without these, placed the table 0.45 ns short.
+     - flow and sign-off ``slack`` (run record "Release 3.2")
+   * - U5
+     - A track read column by column across a bin boundary opens one entry for each column of
+       the first bin and merges them one by one. A 32-pixel diagonal then costs 15 merges and 16
+       entries at once, and tracks were not in the bench.
+     - medium
+     - Each merge costs three table cycles, and the specification states this and the entries
+       that such a track holds. The rate loss is listed as a weakness; no bench case measures it.
+     - link (merges of two entries)
+   * - U6
+     - The order-free condition left out the eviction that only some orders cause, and a hit held
+       back past the idle time, which opens its own entry without the late flag.
+     - low
+     - Both are in the specification's list of order-dependent cases.
+     - reorder: straggler at the idle limit
+   * - U7
+     - The draft said both that a merge borrows the classifier's port and that an offered entry
+       stays offered. With ``closed_valid`` high the classifier would take the merged entry's
+       fields as the offered one.
+     - medium
+     - ``closed_valid`` is low while the port is borrowed and a transfer needs it, and the entry
+       offered before is offered again afterwards.
+     - link; no run merges while the serializer holds ``evt_ready`` low
+
+Checked and found correct: the close test against on-time hits, consecutive linked hits through the
+slot written in the match cycle, merges by one hit and by consecutive hits in any order, the sums
+below saturation up to 64 hits, the derivation of the ToA bounds with merges, the ToA wrap, FLUSH
+and MARK beats during a merge or a scan, and the absence of a deadlock with a stalled classifier.

@@ -445,8 +445,9 @@ the register back, which returns the old value. Releases 1.0 to 1.3 take every v
    * - REJECTED_HITS
      - hits of rejected clusters (their count, not their saturated size)
    * - EVICTIONS
-     - entries closed by eviction, stopped entries included. A stop by the span and size guard is
-       not counted, and its records are told by the split flag.
+     - entries closed by eviction, for a full table or, from release 3.2, full pixel slots,
+       stopped entries included. A stop by the span and size guard is not counted, and its records
+       are told by the split flag.
    * - FLUSHES
      - FLUSH beats sent by the reorder buffer after the idle time
 
@@ -530,11 +531,14 @@ wins, or that the order is free and what can differ.
      - Order free. A cluster that is open or queued when E_LOW, E_HIGH or CLUSTER_WINDOW changes
        may see the old value, the new one, or both. Change them between frames.
    * - cluster table
-     - a hit matching several entries
-     - The lowest index takes the hit. Entries are never merged.
+     - a hit linked to hits of several entries
+     - The hit joins the lowest index, and the other entries are merged into it, unless one of them
+       holds 61 hits or more or spans two ToA pages or more. The hit then joins the lowest index
+       alone.
    * - cluster table
      - a hit and the previous hit's update of the entry that it joined or opened
-     - The hit is matched against the entry as updated by the previous hit.
+     - The hit is matched against the previous hit's pixel and the entry as updated by the previous
+       hit.
    * - cluster table
      - a hit and an entry that the previous hit has brought to 63 hits or to the span bound
      - The entry takes no further hit. The hit joins another entry or opens a new one, as if the
@@ -547,17 +551,25 @@ wins, or that the order is free and what can differ.
      - a hit needing an entry, a full table and entries closing on the same beat
      - Nothing is evicted. The hit waits until a closed entry has been taken by the classifier.
    * - cluster table
+     - a hit with every pixel slot taken
+     - The open entry with the oldest ``tmin`` is evicted and its slots are freed, unless an entry
+       closes on the same beat, which frees its slots.
+   * - cluster table
      - eviction candidates with equal ``tmin``
-     - The lowest index is evicted.
+     - The lowest index among the open entries is evicted.
    * - cluster table
      - hits behind a hit that evicts
      - They wait while the table scans its entries, ``CLUSTER_ENTRIES`` + 2 core cycles when the
-       classifier takes the evicted entry at once: 26 cycles (208 ns) in release 3.1 with 24
+       classifier takes the evicted entry at once: 26 cycles (208 ns) from release 3.1 with 24
        entries, 18 in releases 1.0 to 3.0 with 16.
+   * - cluster table
+     - hits behind a hit that merges k entries
+     - They wait k + 1 core cycles. No entry closes meanwhile.
    * - cluster output
      - several closed entries waiting
      - The lowest index is offered first. An entry offered to a stalled classifier stays offered
-       when a lower one closes meanwhile. The order of records is free.
+       when a lower one closes meanwhile. While a merge reads its entries, nothing is offered, and
+       the entry offered before is offered again after it. The order of records is free.
 
 Resets at the ports
 -------------------
@@ -708,3 +720,16 @@ that evicts no entry in either release. A sequence that keeps more than 16 clust
 evicts in release 3.0 and not in release 3.1 until it keeps more than 24 open, so such traffic
 gives fewer split records and a lower ``EVICTIONS`` count. An eviction holds the table for 26 core
 cycles in place of 18.
+
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 at the ports with the cluster table's pixel slots and merges. Pins,
+registers, ring operations and record layout are release 3.1's. Hits linked through pixels one
+apart or closer within the window form one cluster in every arrival order, so a hit that links two
+open entries joins them into one record, and a hit next to an entry's bounding box but two pixels
+or more from every hit of it opens an entry of its own. Both give other records than release 3.1
+for such traffic. A merge of k entries holds the table for k + 1 core cycles, and a hit that finds
+every pixel slot taken evicts, which ``EVICTIONS`` counts. Every latency of release 3.1 holds for
+hits that merge nothing.

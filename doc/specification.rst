@@ -267,12 +267,16 @@ formed here so that the cluster table only adds.
 Clustering
 ----------
 
-Entries
-~~~~~~~
+Two hits are linked when their pixels are at most one column and one row apart (the eight
+neighbours) and their toa differ by at most TW, the ``CLUSTER_WINDOW`` register in ToA counts. A
+cluster is a set of hits connected by links. The table keeps each open cluster in an entry and
+each of its hits in a pixel slot, so that a new hit is compared with the hits themselves.
 
-Each entry of the table holds the fields read by the match (open, column range
-``cmin``..``cmax``, row range ``rmin``..``rmax``, ToA span ``tmin``..``tmax``) and the sums added
-one stage later.
+Entries and pixel slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the ``CLUSTER_ENTRIES`` (24) entries holds the fields read by the close test (open, ToA
+span ``tmin``..``tmax``) and the sums added one stage after the match.
 
 .. list-table::
    :header-rows: 1
@@ -283,13 +287,13 @@ one stage later.
      - content
    * - sum_e
      - 22
-     - sum of the hits' energies
+     - sum of the hits' energies, held at its largest value if a merge carries it past 22 bits
    * - sum_ex, sum_ey
      - 29
-     - sums of E x column and E x row
+     - sums of E x column and E x row, held likewise
    * - size
      - 6
-     - hits, saturating at 63 (the guard keeps it at 63 or below)
+     - hits, saturating at 63
    * - count
      - 16
      - hits, not saturating, for the conservation counters
@@ -300,54 +304,78 @@ one stage later.
      - 3
      - some hit late, some hit with ``zero_den``, split (evicted, or stopped by the guard)
 
-An entry holds at most 63 hits (section "Span and size guard"), so the sums are exact and the size
-does not saturate.
+Each of the ``PIXEL_SLOTS`` (64) pixel slots holds one hit's column, row and toa and the index of
+its entry. Every hit that the table takes is written into the lowest free slot. A slot is freed in
+the cycle after its entry closes or stops, and moves to the surviving entry when its entry is
+merged. An open entry that has not stopped therefore holds one slot for each of its hits. A hit
+never takes an entry past 63 hits, so the sums of an entry that no merge has reached are exact. A
+merge can pass 63 hits, and the merged entry then stops (section "Span and size guard"). Its sums
+stay exact unless they pass their widths, 64 hits at full scale.
 
 Join, open and close
 ~~~~~~~~~~~~~~~~~~~~
 
-Let TW be the ``CLUSTER_WINDOW`` register in ToA counts. Apart from an eviction, a HIT beat with
-hit (column, row, toa) and drain bin D is handled in one core cycle:
+A HIT beat with hit (column, row, toa) and drain bin D is handled in one core cycle, apart from
+an eviction or a merge:
 
-#. Each open entry whose window has passed, that is (16D - TW) - tmax > 0, closes. A FLUSH beat
-   closes all open entries, and on a MARK beat only this step runs.
-#. An entry that stays open matches when column lies in [cmin - 1, cmax + 1], row in
-   [rmin - 1, rmax + 1] and toa in [tmin - TW, tmax + TW]. The column and row ranges are not
-   wrapped at 0 or 127. The ToA test is modular.
-#. Of several matching entries the one with the lowest index takes the hit. Entries are never
-   merged.
-#. A hit that matches no entry opens the lowest entry that is free, that is neither open nor
-   waiting for the classifier. An entry that the classifier takes in this cycle counts as free.
-   ``EVICTIONS`` counts the closes of the next paragraph.
+#. Each open entry whose window has passed, that is (16D - TW) - tmax > 0, closes and frees its
+   slots. A FLUSH beat closes all open entries, and on a MARK beat only this step runs.
+#. A slot matches when its column and row each lie within one of the hit's and its toa within TW
+   of the hit's. The column and row ranges are not wrapped at 0 or 127, and the ToA test is
+   modular. An entry matches when it stays open, has not stopped, and holds a matching slot.
+#. A hit that matches no entry opens the lowest entry that is free, that is neither open, nor
+   waiting for the classifier, nor being merged. An entry that the classifier takes in this cycle
+   counts as free.
+#. A hit that matches one entry joins it. A hit that matches several joins the lowest of them, and
+   the others are merged into that one, unless one of the matching entries is near a bound
+   (section "Span and size guard"). The hit then joins the lowest alone.
+#. The hit takes the lowest free slot, labelled with the entry that it joined or opened.
 
-When every entry is open and none closes on the beat, the table evicts. It scans the entries one a
-cycle from entry 0 upward for the oldest ``tmin``, and a higher index wins only with a strictly
-earlier ``tmin``. The entry found is closed with the ``split`` flag, and the hit then opens the lowest
-free entry. The table takes nothing during the scan, so a hit that causes an eviction holds the
-table for ``CLUSTER_ENTRIES`` + 2 cycles (18 at 16 entries, 26 at release 3.1's 24) when the
-classifier takes the evicted entry at once.
+A merge adds the sums and counts, takes the earlier ``tmin``, the later ``tmax`` and the earlier of
+the two earliest pixels, ORs the flags, and moves the merged entry's slots to the surviving entry.
+The merged entry is then free and makes no record. In the cycle after the hit the table tests the
+bound on the stored entries, which then stand as before the hit. The merged entries are then read
+one a cycle through the classifier's readout port and added in the update stage. While the port is
+borrowed, ``closed_valid`` is low, the classifier takes nothing, and the entry offered before is
+offered again afterwards. A hit that merges k entries therefore holds the table for k + 2 cycles
+after its own, and a hit that matches several entries, one of them near a bound, for one. No entry
+closes and no eviction starts until the last addition has been written.
+
+When a hit needs an entry while every entry is open, or needs a slot while every slot is taken and
+none is about to be freed, and no entry closes on the beat, the table evicts. It scans the entries
+one a cycle from entry 0 upward for the open entry with the oldest ``tmin``, and a higher index wins
+only with a strictly earlier ``tmin``. A scan for a slot passes over stopped entries, which hold no
+slots. The entry found is closed with the ``split`` flag and frees its slots, and the beat is then
+handled again, which may evict once more. The table takes nothing during the scan, so a hit that
+causes an eviction holds the table for ``CLUSTER_ENTRIES`` + 2 cycles (26) when the classifier takes
+the evicted entry at once. ``EVICTIONS`` counts these closes.
 
 An entry that has stopped at the span and size guard matches no hit. An entry that closes on a
-beat takes no hit of that beat. An on-time hit could not have matched it
-anyway, because its toa is at least 16D. A late hit that would have matched it opens a new entry
-instead.
+beat takes no hit of that beat. An on-time hit could not have matched it anyway, because its toa is
+at least 16D. A late hit that would have matched it opens a new entry instead.
 
-Match, priority select and the update of the fields that the match reads act as one core cycle,
-because the next hit may join the same entry. In the RTL the box and ToA span are written one stage
-after the match, together with the sums. The match therefore also tests the hit held in that stage
-against the entry that it updates, using per axis the union of the entry's stored range and the
-held hit's grown point, and the close test uses the held hit's toa for that entry. This gives the
-same result as an update in the match cycle while a cluster's ToA span stays below half the ToA
-range.
+Match, priority select and the write of the hit's slot take one core cycle, because the next hit
+may be linked to this one. The test of each slot's column, row and toa runs one stage earlier,
+against the word that enters the table stage, and, for the slot that the leaving hit takes, against
+that hit. A slot's fields change only when a hit takes it, so the result holds while a beat waits.
+The span and the sums are written one stage after the match, so the close test of the entry held in
+that stage also takes the held hit's toa.
+
+As long as no entry reaches a bound, nothing is evicted and no late hit comes after its neighbours'
+entry has closed, every open entry holds exactly one cluster of the hits taken so far, in any
+arrival order. A hit's matching slots are its links to the hits taken, so joining it to the entries
+that hold them and merging those forms its cluster, and the other entries keep theirs. An entry
+closes only when no later on-time hit can be linked to it. The records are therefore those of the
+clusters of the whole set of hits, whatever order the hits arrive in.
 
 ToA order
 ~~~~~~~~~
 
 Every ToA comparison of the table is a signed difference modulo 65,536, as defined in section
-"Numbers and units". This holds for the match window, the growth of ``tmin`` and ``tmax``, the close
-test, the eviction scan and the earliest pixel. Row and then column decide the earliest pixel only
-between hits of equal toa. The order is right while a cluster's ToA span stays below half the range
-(32,768 counts).
+"Numbers and units". This holds for the slot match, the growth of ``tmin`` and ``tmax``, the
+merge, the close test, the eviction scan and the earliest pixel. Row and then column decide the
+earliest pixel only between hits of equal toa. The order is right while a cluster's ToA span stays
+below half the range (32,768 counts).
 
 Take three hits of equal energy on one row, column 20 at toa 65534, column 21 at toa 1 and column
 22 at toa 2. They form one cluster with ``tmin`` = 65534 and ``tmax`` = 2, its earliest pixel is
@@ -367,33 +395,38 @@ taking hits once it reaches either bound:
 * its ToA span covers four pages of 4,096 counts, that is
   (``tmax[15:12]`` - ``tmin[15:12]``) modulo 16 >= 4.
 
-Both are tested on the entry as each hit leaves it. The hit that reaches a bound is the last one
-that the entry takes. A later hit that would have matched the stopped entry is handled as if the
-entry were not there, so it joins another entry or opens a new one. The stopped entry closes like
-any other, when the drain passes ``tmax`` + TW, by eviction or on a FLUSH beat, and its record
-carries the ``split`` flag. A pixel that keeps firing at intervals up to TW therefore gives one
-flagged cluster for each 63 of its hits, or, at intervals longer than about 200 counts, for each
-stretch of 12,289 to 16,383 + TW counts. Every hit of such a pixel goes into exactly one cluster,
-which the classifier sends as a record or rejects.
+Both are tested on the entry after each hit and each merge. The hit that reaches a bound is the
+last one that the entry takes. A stopped entry frees its slots, so a later hit that would have been
+linked to it joins another entry or opens a new one. An entry of 63 hits needs 63 slots, so while
+other entries hold slots a large cluster can run out of slots first and is then split by a slot
+eviction instead (section "Order-dependent cases"). The stopped entry closes like any other, when
+the drain passes ``tmax`` + TW, by eviction or on a FLUSH beat, and its record carries the ``split``
+flag. A pixel that keeps firing at intervals up to TW therefore gives one flagged cluster for each
+63 of its hits, or, at intervals longer than about 200 counts, for each stretch of 12,289 to
+16,383 + TW counts. Every hit of such a pixel goes into exactly one cluster, which the classifier
+sends as a record or rejects.
 
 The 63-hit bound also splits a genuine cluster of more than 63 hits. Its parts are classified one by
 one, so an electron that deposits its energy over more than 63 pixels is sent as several flagged
-records, or rejected when no part lies inside the energy window. We accept this, because the sums
-and the size are then exact for every record, and such clusters are far larger than the few pixels
-of an electron in the energy range of the matrix.
+records, or rejected when no part lies inside the energy window. We accept this, because such
+clusters are far larger than the few pixels of an electron in the energy range of the matrix.
 
-The page test reads only the top four bits of ``tmin`` and ``tmax``, so it acts once the span lies
-somewhere between 12,289 and 16,384 counts, depending on where ``tmin`` falls in its page. The bound
-is derived as follows:
+An entry is near a bound when it holds 61 hits or more, or when its page difference is 2 or more.
+Entries near a bound are not merged, so every merged entry spans at most 8,191 counts and holds a
+hit within TW of the merging hit. The merged span is then at most 2 x (8,191 + 2,047) = 20,476
+counts. The page test reads only the top four bits of ``tmin`` and ``tmax``, so it acts once the
+span lies somewhere between 12,289 and 16,384 counts. The bound is derived as follows:
 
 * Before its last hit an entry has a page difference of at most 3, so its span is at most 16,383
-  counts. The last hit lies inside the match window and adds at most TW.
-* With TW at most 2,047 counts, a cluster's span stays below 18,431 counts. The match window then
-  covers less than 22,525 counts, the earliest-pixel test compares values less than 20,478 apart,
-  and the eviction scan compares the ``tmin`` of open entries whose ``tmax`` lie no further than
-  TW + 15 counts behind the drain, less than 20,493 apart.
-* This leaves more than 10,000 counts below the half range of 32,768 for the 1,024-count horizon of
-  the reorder buffer, for late hits and for the drain's moves between beats.
+  counts. The last hit lies within TW of a hit of the entry and adds at most TW. With TW at most
+  2,047 counts a cluster's span stays below 18,431 counts, and a merged one at most 20,476.
+* The earliest-pixel test and the merge compare values at most 20,476 counts apart, and the
+  eviction scan compares the ``tmin`` of open entries, whose ``tmax`` lie no further than TW + 15
+  counts behind the drain, at most 22,538 apart. The slot match compares an on-time hit, at most
+  the reorder buffer's horizon of 1,024 counts ahead of the drain, with hits of open entries, less
+  than 23,547 counts apart.
+* This leaves more than 9,000 counts below the half range of 32,768 for late hits and for the
+  drain's moves between beats.
 
 TW must stay below 2,048 counts for the guard to hold, so since release 1.4 the register refuses a
 write with any of bits 15 to 11 set and keeps its value (*Argun-EVC interface*, "Core registers
@@ -401,83 +434,73 @@ and counters"). In releases 1.0 to 1.3 it took such values, an entry could then 
 hits after it had stopped, and a span could pass half the range, where the results of section
 "ToA order" no longer hold.
 
-A stopped entry gets an empty column range (``cmin`` = 127, ``cmax`` = 0), which no hit matches.
-The match of a beat overlaps the write of the hit before it, and the empty range is written one
-cycle after the hit that stops the entry. A hit that joins an entry near a bound is therefore
-followed by two empty cycles of the table, so that the next beat meets the entry as stopped. An
-entry is near a bound when it holds 61 hits or more, or when its page difference is 2 or more,
-judged on the entry as stored when the hit is matched. Two hits add at most 2 x 2,047 counts to the
-span and two to the count, so an entry that is not near cannot stop with the next two hits, the one
-held in the update stage and the one being matched. The empty cycles cost two core cycles for each
-such hit, at most six for each 63 hits of a hot pixel, or about 9% of the input rate while such
-hits arrive back to back. Traffic whose clusters have spans far below 4,096 counts and fewer than 61
-hits does not meet them.
+The match of a beat overlaps the write of the hit before it, so the stop of an entry shows one
+cycle after the hit that stops it. A hit that joins an entry near a bound is therefore followed by
+two empty cycles of the table, so that the next beat meets the entry as stopped. Two hits add at
+most 2 x 2,047 counts to the span and two to the count, so an entry that is not near cannot stop
+with the next two hits, the one held in the update stage and the one being matched. The empty
+cycles cost two core cycles for each such hit, at most six for each 63 hits of a hot pixel, or about
+9% of the input rate while such hits arrive back to back. Traffic whose clusters have spans far
+below 4,096 counts and fewer than 61 hits does not meet them.
 
 Release 1.0 had no guard.
 
 A closed entry waits in the table until the classifier takes it. There is no separate queue. The
 classifier is offered the waiting entry with the lowest index, and an entry offered to a stalled
-classifier stays offered even when a lower one closes meanwhile. A hit that needs an entry while
-all entries that are not open still wait for the classifier also waits, so a stalled classifier
-stalls the table.
+classifier stays offered even when a lower one closes meanwhile or a merge borrows the port. A hit
+that needs an entry while all entries that are not open still wait for the classifier also waits,
+so a stalled classifier stalls the table.
 
 Table size
 ~~~~~~~~~~
 
 An entry stays open from its first hit until the drain passes its latest ToA plus TW, which takes
 TW rounded up to whole bins plus one bin of drain time. A stopped entry stays in the table for the
-same time after its last hit. The number of entries open at once is about
-the cluster rate times that time. Under the design assumptions of the reorder buffer, 50
-Mcluster/s (100 Mhit/s in clusters of two) keeps about 24 entries open at the reset value of TW
-(32 counts, three bins or 480 ns), and 8 to 16 entries at TW = 4 (one or two bins). A table of 16
-entries thus evicts at the full rate unless TW is lowered well below its reset value.
+same time after its last hit. The number of entries open at once is about the cluster rate times
+that time. Under the design assumptions of the reorder buffer, 50 Mcluster/s (100 Mhit/s in
+clusters of two) keeps about 24 entries open at the reset value of TW (32 counts, three bins or
+480 ns), and 8 to 16 entries at TW = 4 (one or two bins). A table of 16 entries thus evicts at the
+full rate unless TW is lowered well below its reset value.
 
-``CLUSTER_ENTRIES`` is 16 in releases 1.0 to 3.0 and 24 in release 3.1. The workload run (clusters
-of one to four hits at the full input rate, TW = 4) passes at 16 entries and loses clusters to
-eviction at 8 and 12, where the record rate falls to 43 and 62.25 Mevent/s (run record "Cluster
-table size"). The table costs about 1,150 cells an entry at 10 ns and 1,300 at 8 ns. The workload
-run offers hits as fast as the ports take them, which at 125 Mhit/s packs more hits into a ToA
-count than real-time traffic does, and its clusters are spaced for the model comparison, so it
-does not size the table for 125 Mhit/s. Release 3.1 sizes it from real-time traffic (section
-"Release 3.1 table size").
+``CLUSTER_ENTRIES`` is 16 in releases 1.0 to 3.0 and 24 from release 3.1. The workload run
+(clusters of one to four hits at the full input rate, TW = 4) passes at 16 entries and loses
+clusters to eviction at 8 and 12, where the record rate falls to 43 and 62.25 Mevent/s (run record
+"Cluster table size"). The workload run offers hits as fast as the ports take them, which at 125
+Mhit/s packs more hits into a ToA count than real-time traffic does, and its clusters are spaced
+for the model comparison, so it does not size the table for 125 Mhit/s. Release 3.1 sizes it from
+real-time traffic (section "Release 3.1 table size"). The pixel slots hold the hits of the open
+entries. Their number is sized from the peak, not the average, of the hits that open entries hold
+(section "Release 3.2 cluster mend").
 
 Order-dependent cases
 ~~~~~~~~~~~~~~~~~~~~~
 
 The reorder buffer sorts hits by bin only. Inside a bin, hits of one port keep the order of the
 column readout, and hits of different ports come in the order in which the merge took them, which
-the clock phases decide. Late hits come at a time that depends on the clocks as well. Because
-entries are never merged and the bounding box stands for adjacency, the clusters that a set of
-hits forms can depend on this order. These are the cases, with pixels given as (column, row):
+the clock phases decide. Late hits come at a time that depends on the clocks as well. The clusters
+do not depend on this order (section "Join, open and close") except in these cases, with pixels
+given as (column, row):
 
-* **Hits on both sides of a column-group boundary.** Hits A (column 31, port 0), B (column 32,
-  port 1) and C (column 33, port 1) on one row in one bin. In the order A, B, C they form one
-  cluster. In the order A, C, B, hit C is two columns from A and opens its own entry. B matches
-  both entries, joins A's (the lower index), and the result is {A, B} and {C}. With the energy
-  window this can turn one event into none or two.
-* **Chains that reach an entry from two sides.** Any two hits of one bin that are not adjacent to
-  each other but are joined through a third hit form two entries when both arrive before the
-  third, for example columns 10 and 12 before column 11 on one row. The linking hit joins the
-  lower entry. Within one port the readout order fixes the result, and across ports or with late
-  hits it varies from run to run.
-* **A hit diagonal to a thin cluster.** A one-pixel-wide cluster along column 20, rows 10 and 11,
-  grows to row 12. A hit at (21, 13) is diagonal to (20, 12) and joins when (20, 12) came first,
-  because the box then reaches row 13. When it comes first it opens an entry of its own, and
-  (20, 12) then matches both entries and joins the lower one.
-* **A hit near a wide bounding box.** A track from (10, 70) to (13, 73) has a grown box of columns
-  9 to 14 and rows 69 to 74, so a second electron at (13, 70), two pixels from the nearest track
-  pixel, joins it whenever it arrives after (12, 72). When it arrives after (11, 71) but before
-  (12, 72), the grown box ends at column 12, and the second electron opens an entry of its own.
-  We keep the bounding box, because exact adjacency needs an occupancy map of about 64 flops
-  an entry.
+* **Eviction.** Which entry the table evicts, and when, depends on the entries and slots in use at
+  the time, and the parts of a cluster hold two entries at once when its linking hit comes last.
+  A cluster that is split by an eviction, for example a cluster larger than the free slots, can
+  therefore be split at different hits in different orders.
+* **A cluster that reaches a bound.** A cluster of more than 63 hits is split at its 63rd hit in
+  arrival order, and a hit that matches an entry near a bound joins the lowest matching entry
+  without a merge. Which hits fall into which part then depends on the order.
+* **A late hit after its neighbours' entry has closed.** A late hit that arrives after the entry
+  of the hits that it is linked to has closed opens an entry of its own. When it arrives depends
+  on the clocks.
+* **A hit held back past the idle time.** A hit that reaches the reorder buffer after the idle
+  flush has closed its neighbours' entry starts a new window without the late flag and opens an
+  entry of its own.
 
-* **A cluster of more than 63 hits.** It is split at its 63rd hit in arrival order, so which hits
-  fall into which part depends on the order. With a late hit among them the parts' energy, toa and
-  entry point change from run to run.
-
-Traffic whose clusters are compact, have at most 63 hits, stay clear of the column-group boundaries
-and are separated in space or time is free of these cases, and its records do not depend on port
-timing.
+Which entry a cluster takes also depends on the order and on the classifier's backpressure, but
+no record does. Traffic whose clusters have at most 60 hits and ToA spans of at most 4,096 counts,
+that causes no eviction in any order, has no late hit and no hit held back past the idle time,
+gives the same records in every arrival order. A cluster that arrives in k + 1 parts, such as a
+track read column by column across a bin boundary, holds up to k + 1 entries until its linking
+hits come, and costs three table cycles for each merge.
 
 Classifier
 ----------

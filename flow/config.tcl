@@ -136,6 +136,8 @@ set sram_clock_leads {RM_IHPSG13_1P_1024x64_c2_bm_bist 0.40 RM_IHPSG13_2P_1024x3
 set sram_read_uncertainty {}
 set reset_removal_uncertainty {}
 set reset_synchronizer_clocks {u_clock_reset.u_*reset.stage*/CLK}
+# 1 keeps hold buffers off the nets between the stages of every synchronizer (CLUSTER MEND)
+set sync_links_kept 0
 # Clock ports or gate outputs whose trunk, down to the first split, takes one cell (FAST RESPIN)
 set clock_trunk_clocks {}
 set clock_trunk_cell sg13g2_buf_16
@@ -288,4 +290,28 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.1"} {
   # The 24-entry table adds about 9,000 cells to the channel outside the placement regions, where
   # the placer reached 68.9% of the rows against a target of 0.66
   set place_density 0.70
+}
+
+# CLUSTER MEND
+# Release 3.2 is release 3.1 with the cluster table's pixel slots and merges, in release 3.0's
+# outline and pins (GRADE=fast FLOW_RELEASE=3.2). It takes release 3.1's settings and a higher
+# placement density.
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.2"} {
+  set scan_gate_groups 1
+  set clock_trunk_clocks {clk_ro}
+  set setup_margin 0.7
+
+  # The 64 pixel slots add about 19,000 cells, all of them outside the placement regions, where
+  # release 3.1's regions left 1.96 mm2 of rows, which the cells of a first layout filled to 88%
+  # with the repair, the tree and the spares. The north units' regions, of which their 400 cells
+  # each took less than a tenth, give the channel below and beside their gaps back.
+  set unit_depth 60.0
+  set unit_overhang 40.0
+  set utilization_band {0.62 0.84}
+  set place_density 0.82
+
+  # With the smaller regions the tree put the two stages of a hit FIFO's pointer synchronizers on
+  # leaves 0.19 ns apart, and hold repair put a buffer between them, which takes from their
+  # resolution time. Without it the fast corner's hold slack there is +0.05 ns.
+  set sync_links_kept 1
 }

@@ -199,7 +199,16 @@ if {$reset_removal_uncertainty ne ""} {
   set_clock_uncertainty -hold $reset_removal_uncertainty $reset_clocks
   set_dont_touch $reset_links
 }
+# Where set, the net from every synchronizer's first to its second stage keeps no cell either
+if {$sync_links_kept} {
+  set sync_stages [lsearch -all -inline -glob [lmap cell [get_cells *] {get_full_name $cell}] $sync_first_stage]
+  set sync_links [get_nets -of_objects [get_pins -of_objects [get_cells $sync_stages] -filter "direction == output"]]
+  set_dont_touch $sync_links
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$sync_links_kept} {
+  unset_dont_touch $sync_links
+}
 if {$reset_removal_uncertainty ne ""} {
   unset_clock_uncertainty -hold $reset_clocks
   unset_dont_touch $reset_links
