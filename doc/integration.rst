@@ -241,6 +241,21 @@ clock-stop sequence. What changes at the chip top:
   set again. The workload power of release 3.1 was not measured. The plan's estimate is 16.1 to
   16.8 mW (release 3.0: 15.50 mW), within the goal of 21.0 mW.
 
+Release 3.2 is release 3.1 with the cluster table's pixel slots and merges (specification,
+"Release 3.2 cluster mend"), in release 3.0's outline and with its pins (``make check-handoff-3.2``
+compares its LEF with release 3.0's). Nothing changes at the pins, the constraints or the reset and
+clock-stop sequence. What changes at the chip top:
+
+* The records of clusters whose hits arrive in another order no longer differ: a hit that links two
+  open entries joins them into one record, and a hit next to a cluster's bounding box but two
+  pixels from every hit of it is a cluster of its own. Software that counted on release 3.1's
+  records for such clusters sees other ones.
+* A merge of k entries holds the table for k + 2 core cycles, and a hit that finds all 64 pixel
+  slots taken evicts, which ``EVICTIONS`` counts. Real-time traffic that holds more than 64 hits in
+  open clusters evicts more often than in release 3.1 (design review, U1).
+* The clock insertion delays and the power are those of a new layout. Release 3.2 is not signed
+  off, and its figures are in the README.
+
 Release 3.1's insertion delays, from the own clock-tree check on sign-off's extraction of the
 working build (run record "Release 3.1"), with the SRAM clock pins included. ``clk_core`` at the
 slow corner is 0.198 ns over the block's limit of 3.0 ns, which the chip top's clock balance must

@@ -287,10 +287,10 @@ span ``tmin``..``tmax``) and the sums added one stage after the match.
      - content
    * - sum_e
      - 22
-     - sum of the hits' energies, held at its largest value if a merge carries it past 22 bits
+     - sum of the hits' energies
    * - sum_ex, sum_ey
      - 29
-     - sums of E x column and E x row, held likewise
+     - sums of E x column and E x row
    * - size
      - 6
      - hits, saturating at 63
@@ -307,10 +307,10 @@ span ``tmin``..``tmax``) and the sums added one stage after the match.
 Each of the ``PIXEL_SLOTS`` (64) pixel slots holds one hit's column, row and toa and the index of
 its entry. Every hit that the table takes is written into the lowest free slot. A slot is freed in
 the cycle after its entry closes or stops, and moves to the surviving entry when its entry is
-merged. An open entry that has not stopped therefore holds one slot for each of its hits. A hit
-never takes an entry past 63 hits, so the sums of an entry that no merge has reached are exact. A
-merge can pass 63 hits, and the merged entry then stops (section "Span and size guard"). Its sums
-stay exact unless they pass their widths, 64 hits at full scale.
+merged. An open entry that has not stopped therefore holds one slot for each of its hits, and
+since only such entries take hits or merge, no entry holds more than 64 hits. The sums hold 64 hits
+at full scale exactly. A hit never takes an entry past 63 hits, and a merge that passes 63 stops
+the merged entry (section "Span and size guard").
 
 Join, open and close
 ~~~~~~~~~~~~~~~~~~~~
@@ -1755,11 +1755,53 @@ the release's figures at sign-off are given in run record "Release 3.1". Power r
 table's registers and their clock, by about 5 to 8% at 24 entries (estimate from the cell count),
 within the goal of 21.0 mW.
 
+Release 3.2 cluster mend
+------------------------
+
+Release 3.2 is release 3.1 with the cluster table of section "Clustering": the hits of open entries
+held in 64 pixel slots, exact adjacency within the window, and merges. Releases 1.0 to 3.1 joined a
+hit to the lowest open entry whose bounding box, grown by one pixel, and whose ToA span, grown by
+TW, held it, and never merged entries, so their clusters depended on the arrival order. Release
+3.2 keeps release 3.0's die, pins, clocks, constraints, port budgets and register map. The RTL,
+model and bench change is a patch on release 3.1's patched sources, and the flow is release 3.0's
+with the settings of section CLUSTER MEND of the flow settings, selected by ``FLOW_RELEASE=3.2``.
+
+Slot count
+~~~~~~~~~~
+
+An open entry that has not stopped holds a slot for each of its hits, so the slots must hold the
+peak of the hits of open entries. The real-time case (section "Release 3.1 table size") asks for up
+to 53 slots at 125 Mhit/s and TW = 4 over its seeds 1 to 8, and a model of the same traffic over
+10 ms for 57 to 65 with evenly drawn gaps and 73 to 77 with exponential gaps (design review, U1).
+A slot costs about 410 cells (56 slots synthesize to 91,061 cells, 64 to 94,343, in one trial),
+and the size bar of the sign-off (1.5 times the planned 64,000 cells)
+leaves room for 64 (cells below). ``PIXEL_SLOTS`` is therefore 64, which also holds one entry of 63
+hits. The peaks above 64 evict, and are listed as a weakness.
+
+Cost and timing
+~~~~~~~~~~~~~~~
+
+Synthesis at 8 ns gives 94,496 cells, 15,259 of them registers, against 75,505 and 13,443 for
+release 3.1, below the bar of 96,000. The slot logic is the bulk of the rise: 64 x 37 flip-flops,
+the slot tests, and one test of each slot's entry label, shared by the release of a closed or
+stopped entry and the move of a merged one. Separate tests for the two cost about 3,100 cells more.
+At 48 slots with the slot test in the match cycle, a first trial placed the table's match 0.45 ns
+short. The slot test therefore runs one stage early, the bound test of a merge one cycle late, and a
+release one cycle after its close (section "Join, open and close").
+
+The cells fill the channel outside the placement regions, so the flow gives the north units'
+regions less of the channel (a depth of 60 um below the macro row and 40 um beside the gap, from 150
+and 100 um), takes a placement density of 0.82 and a utilization band up to 84%, and keeps hold
+buffers off the nets between synchronizer stages, where the smaller regions had let one in. The
+layout's figures are in run record "Release 3.2".
+
 Verification
 ------------
 
 The self-checking testbench is written from this specification and *Argun-EVC interface*, and
-checks against a reference model. Its runs take under 40 seconds together.
+checks against a reference model. The plan asks for runs that take under 40 seconds together.
+Release 3.2's take 79 to 85 seconds by the sign-off's bench check on a loaded machine, which is
+listed as a weakness.
 
 .. list-table::
    :header-rows: 1
@@ -1832,15 +1874,22 @@ checks against a reference model. Its runs take under 40 seconds together.
    * - energy
      - the energy window, zero and negative energy, ``zero_den``, the entry point at its clamps
    * - order
-     - the order-dependent cases above, the same hits sent with other port timing, and one cluster
-       across the ToA wrap (column 20 at toa 65534, 21 at 1, 22 at 2 on one row) whose earliest
-       pixel is column 20. Then a hot pixel beside normal traffic: one pixel fires every 20 counts
-       for 40,000 counts at the reset TW of 32, across a ToA wrap, and stops at 63 hits, and a
-       slower one at a wide TW stops at the span bound. Every record is compared with the model,
-       and no hit is lost or counted twice.
+     - every order of three hits on one row and of three-hit chains, compared with the model, the
+       same hits sent with other port timing, and one cluster across the ToA wrap (column 20 at toa
+       65534, 21 at 1, 22 at 2 on one row) whose earliest pixel is column 20. Then a hot pixel
+       beside normal traffic: one pixel fires every 20 counts for 40,000 counts at the reset TW of
+       32, across a ToA wrap, and its entries end by slot evictions while the traffic holds slots,
+       and a slower one at a wide TW stops at the span bound. Every record is compared with the
+       model, and no hit is lost or counted twice. The ``join`` case reaches every entry and the
+       priority between entries. Since release 3.2 the ``link`` case sends hits (31, 94), (32, 94)
+       and (33, 94) in all six orders, which give one record, and a track from (10, 94) to
+       (14, 98) with a second electron at (14, 94) in each of the six places of the order, which
+       give two; then merges beside an entry of 60 and of 61 hits, and evictions beside a stopped
+       entry for want of an entry and of a slot. Each group is compared with its exact record
+       words and with the model.
 
 Records are compared with the model, as a multiset, only for traffic free of the order-dependent
-cases. All other traffic is checked by conservation: the hits accepted at the ports equal the sizes
+cases (section "Order-dependent cases"). All other traffic is checked by conservation: the hits accepted at the ports equal the sizes
 of the records sent plus ``REJECTED_HITS``. No hit or record may be lost or duplicated in the
 stop runs. Because memories start at random in gate simulation, each run loads through the ring the
 calibration of the few hundred pixels that its traffic uses.

@@ -303,8 +303,10 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.2"} {
 
   # The 64 pixel slots add about 19,000 cells, all of them outside the placement regions, where
   # release 3.1's regions left 1.96 mm2 of rows, which the cells of a first layout filled to 88%
-  # with the repair, the tree and the spares. The north units' regions, of which their 400 cells
-  # each took less than a tenth, give the channel below and beside their gaps back.
+  # with the repair, the tree and the spares. The port units' regions, whose 400 cells each
+  # (71 for the serializer's) take a few percent of them, give part of the channel below and
+  # beside their gaps back. At 30 um and 10 um the hit FIFOs' nets grew long and the table's
+  # match missed again.
   set unit_depth 60.0
   set unit_overhang 40.0
   set utilization_band {0.62 0.84}

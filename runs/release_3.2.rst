@@ -1,0 +1,96 @@
+Release 3.2
+===========
+
+Release 3.1's cluster table joined a hit to the lowest open entry whose bounding box, grown by one
+pixel, and whose ToA span, grown by the window, held it, and it never merged entries. A hit that
+linked two open entries therefore joined only one of them, and a hit next to an entry's box joined
+it while touching no hit of the cluster, so the records depended on the arrival order inside a bin.
+Release 3.2 keeps each hit of an open entry in one of 64 pixel slots, links a hit to the slots one
+pixel away or closer whose toa lies within the window, and merges every entry that the hit links
+(specification, "Clustering"). The RTL, model and bench change is ``eco/argun_evc_3.2.patch`` on
+release 3.1's patched sources, the flow is release 3.0's with ``FLOW_RELEASE=3.2`` (section CLUSTER
+MEND of the flow settings), in release 3.0's die and with its pins.
+
+The failure before the mend
+---------------------------
+
+The bench's new ``link`` case, run with the new model and bench on release 3.1's RTL, fails on the
+two cases that the mend is for. Lines from that run:
+
+.. code-block:: text
+
+   link, order (31, 94) (33, 94) (32, 94): unexpected record 00803208ccaf01f8 (flags 0000 size 2 energy 200 toa 9010 y 1504 x 504)
+   link, order (31, 94) (33, 94) (32, 94): unexpected record 00401908ccaf0210 (flags 0000 size 1 energy 100 toa 9010 y 1504 x 528)
+   link, order (31, 94) (33, 94) (32, 94): missing record 00c04b08ccaf01f8 (flags 0000 size 3 energy 300 toa 9010 y 1504 x 504) (x1)
+   link, order (33, 94) (31, 94) (32, 94): missing record 00c04b08ccaf01f8 (flags 0000 size 3 energy 300 toa 9010 y 1504 x 504) (x1)
+
+With the second electron at (14, 94) fifth or sixth in the order, release 3.1 sends the one record
+01809608feaf40a8 (size 6, energy 600) in place of 01407d08feaf40a8 and 00401908feaf00e0. The
+groups in which the linking hit comes first or second pass on release 3.1 as well, since the box
+then grows through the linking hit before the far hit arrives. The same run fails the link case's
+later groups (a merge beside an entry of 60 hits, and an eviction for a slot, which release 3.1 does
+not have).
+
+Design and bench
+----------------
+
+The plan was reviewed before the layout (design review, U1 to U7). The first draft had 48 slots,
+sized from the average of 2.5 hits a cluster, which the review showed too few at the peak and too
+few for a 63-hit entry, so the release has 64, the most that the size bar leaves room for.
+
+The bench found three faults in the first RTL, each fixed before the layout that the figures come
+from:
+
+* A new entry was opened while the hit that needed it waited for a slot or for a merge, so an
+  entry without a hit took its place. The real-time case at TW = 32 then stalled with 979 hits
+  queued, and the join case sent a zero-sum record.
+* A stopped entry that stayed open kept a release pending in every cycle, so a hit that found
+  every slot taken waited for a release that freed nothing and never evicted. The link case's
+  slot eviction beside a stopped entry hung there. The wait now counts only releases that free a
+  slot.
+* The sums' saturation, added for merges past 64 hits, could never act, since every hit of an
+  entry that takes hits holds a slot. It was removed, with the model's.
+
+Trials
+------
+
+Every trial is release 3.2's RTL in release 3.0's outline with its pins, at ``THREADS=4``. Slack is
+the flow's own after its final stage unless marked s/o (sign-off, slow corner with OCV), and the
+density is that of the standard cells over the rows outside the placement regions, by the own
+floorplan check on the layout with its spares.
+
+=====  ========================================================  ========  ===========  ========
+trial  change                                                    cells     routed WNS   density
+=====  ========================================================  ========  ===========  ========
+P      48 slots, slot test in the match cycle, CI pins (placed)  92,458    -0.446 pl.   n/a
+1      64 slots, slot test a stage early, bound test and release  97,442    +0.054       91.0%
+       a cycle late, release 3.1's regions, density 0.80
+2      one owner test for the release and the move of a merge    94,343    +0.039       88.3%
+3      north and south unit regions 60 um deep, 40 um beside     94,343    +0.008       80.5%
+4      3 with density 0.82, synchronizer links kept, reach 230   94,343    -0.047       n/a
+5      ``merge_active`` in a register, no saturation             94,496    +0.029       81.5%
+6      regions 30 um deep, 10 um beside, density 0.80            94,496    -0.017       n/a
+=====  ========================================================  ========  ===========  ========
+
+Trial 1 met timing but filled the channel outside the regions to 91.0% of its rows against the
+target of 0.80, put the utilization at 81.4% beyond the band of 80%, and left 50 of the 66 items of
+the spare reach check beyond 300 um. Its cell count, 97,442, was over the size bar of 96,000 (1.5 times the
+planned 64,000). Trial 2 brought the cells to 94,343 with one test of each slot's entry label that
+serves both the release of a closed or stopped entry and the move of a merged one (stopped entries
+release nothing during a merge). The regions of the four hit FIFOs and the serializer, whose cells
+fill a few percent of them, then gave part of the channel back in trial 3 (0.87 to 0.67 mm2 of
+rows), which brought the density to 80.5%. Its clock tree put the two stages of a hit FIFO's pointer
+synchronizers on leaves 0.19 ns apart, and hold repair put a buffer between them (the floorplan
+check's chain test found it), so from trial 4 the flow keeps those nets as they are during hold
+repair; without the buffer the fast corner reads +0.05 ns there. Trial 4 read the table's readout
+select from ``merge_pending`` through its OR, -0.047 ns into the classifier's input register, which
+trial 5 takes from a register of its own. Trial 6 cut the regions further and lost timing in the
+hit FIFOs' nets and the table's match, so the release keeps trial 5's settings.
+
+Sign-off's ``slack`` check passed on trial 5 at both corners. Its ``electrical`` check found two
+output pins over their capacitance limit (a hit FIFO pointer synchronizer's second stage, 340 fF
+against 300 fF, and a hit FIFO storage bit, 316.5 fF), its ``clocks`` check 16 clock pins of hit FIFO
+0's storage over the slew limit at the typical corner (321.7 ps against 150 ps), its ``parasitics``
+check two tie nets of spare groups 51 and 91 without complete parasitics, and the own reach check
+spare scan flip-flops up to 523.3 um from a register (groups at the west end of the channel were
+legalized up to 768 um from their places).
