@@ -753,9 +753,10 @@ fast32-function: fast32-source
 	signoff run signoff/$(DESIGN)_fast_3.2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/fast32_function
 
-# The group table is generated from the routed layout before spares and committed. In the denser
-# channel a plan at 250 um left spare scan flip-flops up to 434 um from a register.
-FAST32_SPARE_PLAN_UM := 230
+# The group table is generated from the routed layout before spares and committed. Hit FIFO 2's
+# registers beside its gap's macro lie up to 416 um from where a group may stand, so a plan within
+# 250 or 270 um found none in 200 groups.
+FAST32_SPARE_PLAN_UM := 300
 fast32-spare-plan: fast32-flow
 	$(PYTHON_EXE) flow/spare_plan.py --gaps --leaves $(FAST32_FLOW)/final/$(DESIGN).def $(FAST32_SPARE_PLAN_UM) \
 	  $(FAST32_SPARE_GROUPS) $(SPARE_LEFS)

@@ -70,6 +70,8 @@ P      48 slots, slot test in the match cycle, CI pins (placed)  92,458    -0.44
 4      3 with density 0.82, synchronizer links kept, reach 230   94,343    -0.047       n/a
 5      ``merge_active`` in a register, no saturation             94,496    +0.029       81.5%
 6      regions 30 um deep, 10 um beside, density 0.80            94,496    -0.017       n/a
+7      5 with the slot wait fixed, spare plan within 300 um      94,496    +0.053       80.7%
+8      7 with release 3.1's regions at a density of 0.88         94,496    +0.018       88.3%
 =====  ========================================================  ========  ===========  ========
 
 Trial 1 met timing but filled the channel outside the regions to 91.0% of its rows against the
@@ -94,3 +96,35 @@ against 300 fF, and a hit FIFO storage bit, 316.5 fF), its ``clocks`` check 16 c
 check two tie nets of spare groups 51 and 91 without complete parasitics, and the own reach check
 spare scan flip-flops up to 523.3 um from a register (groups at the west end of the channel were
 legalized up to 768 um from their places).
+
+Trial 7 is the working build of the release (routed DEF ccce741944ade2511357180fc24bae63). Its RTL
+is trial 5's with the fix of the slot wait, which changed the placement enough that no spare plan
+within 250 or 270 um exists: hit FIFO 2's registers beside their macro lie 416 um from where a group
+may stand. The plan within 300 um has 49 groups. Sign-off on trial 7:
+
+.. code-block:: text
+
+   PASS  size, placement, antenna, frozen, parasitics, routing
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.12761 ns, g_hit[3].u_hit_fifo.u_fifo.rd_data[6]$_DFFE_PP0P_/Q
+         to g_hit[0].u_hit_fifo.u_fifo.rd_data[37]$_DFFE_PP0P_/D; 1 of 31609 endpoints miss
+   FAIL  clocks       27 of 28 items passed
+         fail port_skew/func/slow_1p08V_125C/clk_ro: 0.64248 ns (at most 0.5), 87 of 1323 port registers over
+   FAIL  electrical   15 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst _128689_/Y 336.4 fF (at most 300)
+   figures: synth_cells=94280 setup_slack_ns=-0.12761 hold_slack_ns=0.062616 wire_length_um=9.1218e+06
+
+The own floorplan check passes (utilization 80.7%, 80.7% of the rows outside the regions against
+the target of 0.82, every chain with its synchronizer stages next to each other), the pin check
+finds all 229 pins in release 3.0's places, and the reach check misses 33 of 59 items, worst 422.2
+um. The congestion map gathers where the hit FIFOs under their gaps meet the channel, and each miss
+lies on a hit FIFO's nets, so trial 8 gave the gap regions back their release 3.1 size at a density
+of 0.88. Its electrical and parasitics checks passed, but two setup endpoints of the hit FIFOs'
+read into the merge missed by up to 0.214 ns, the density reached 88.3% against 0.88, and the reach
+check's worst item was 763.2 um, so the release keeps trial 7.
+
+Not run on release 3.2: the whole ``make signoff``, ``--release``, the recording run, sign-off's
+power, IR drop, DRC, LVS, gate simulation and equivalence checks of the routed netlist, the
+hand-off views and their checks, and a rebuild on a clean clone. The function checks (bench,
+coverage, mutants) and CI's flow through placement with its equivalence check ran on a clean clone
+(README). The misses stand in ``signoff/pending``.

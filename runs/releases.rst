@@ -236,6 +236,24 @@ FLOW_RELEASE=3.1`` (run record "Release 3.1"). It is not signed off.
   (``signoff/pending``). The whole ``make signoff`` and ``--release`` runs were not run, nor was a
   rebuild on a clean clone.
 
+Release 3.2 (not released)
+--------------------------
+
+Release 3.2 is release 3.1 with the cluster table's pixel slots, exact adjacency and merges, through
+the patch ``eco/argun_evc_3.2.patch`` on release 3.1's patched sources and the flow settings
+``GRADE=fast FLOW_RELEASE=3.2`` (run record "Release 3.2"). It is not signed off.
+
+- ``make fast32 THREADS=4`` builds releases 1.0 to 3.0 as above, then synthesizes release 3.2's
+  patched copy and runs the flow into ``build/argun_evc_fast_3.2_flow`` and the spare stage into
+  ``build/argun_evc_fast_3.2``. The working build's routed DEF, from the flow inputs of the commit
+  that adds this entry, is ccce741944ade2511357180fc24bae63. With the flow changes of release 3.2
+  (a kept synchronizer link in the tree and route stages, off for the earlier releases), make
+  rebuilt releases 1.0 to 3.1 on the working build to their released or recorded DEFs.
+- Sign-off's ``size``, ``placement``, ``antenna``, ``frozen`` and ``parasitics`` checks passed on the
+  working build. ``slack`` misses one setup endpoint by 0.128 ns and ``electrical`` two output pins
+  over 300 fF, both in the hit FIFOs, and the own reach check misses (``signoff/pending``). The
+  whole ``make signoff`` and ``--release`` runs were not run, nor was a rebuild on a clean clone.
+
 Not run
 -------
 

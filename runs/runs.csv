@@ -65,3 +65,14 @@ fast31_c_20_respin,2026-12-24,working,final,0.052,0.000,0.058,0,0,
 fast31_d_24_respin,2026-12-24,acf231d,final,0.031,0.000,0.080,0,0,
 fast31_e_read_defined,2026-12-24,ca8dccf,final,-0.008,-0.008,0.077,0,0,
 fast31_f_margin_070,2026-12-24,58c2bb2,final,0.042,0.000,0.079,0,0,
+fast32_p_48_slots_ci_pins,2026-12-25,working,place,-0.590,,,,,
+fast32_1_64_slots,2026-12-25,working,final,0.054,,,,0,
+fast32_2_one_owner_test,2026-12-25,working,final,0.039,,,,0,
+fast32_3_smaller_regions,2026-12-25,working,final,0.008,,,,0,
+fast32_4_density_082,2026-12-25,working,final,-0.047,,,,0,
+fast32_5_merge_select_reg,2026-12-25,working,final,0.029,,,,0,
+fast32_6_regions_30um,2026-12-25,working,final,-0.017,,,,0,
+fast32_7_slot_wait,2026-12-25,working,final,0.053,,,,0,
+fast32_7_slot_wait_signoff,2026-12-25,working,signoff,-0.128,-0.128,0.063,,,
+fast32_8_regions_088,2026-12-25,working,final,0.018,,,,0,
+fast32_8_regions_088_signoff,2026-12-25,working,signoff,-0.214,-0.241,,,,

@@ -4,45 +4,51 @@ Argun-EVC is the energy-filtered electron event classifier of a hybrid-pixel rea
 takes hits from four column-group ports, sorts them by arrival time, turns time-over-threshold into
 energy with per-pixel calibration, joins adjacent hits into clusters and sends one 64-bit record
 for each electron whose energy lies inside the window. It is built flat in IHP SG13G2 with ten
-SRAMs, a core clock of 125 MHz (releases 3.0 and 3.1; 100 MHz up to release 2.0) and three
+SRAMs, a core clock of 125 MHz (releases 3.0 to 3.2; 100 MHz up to release 2.0) and three
 asynchronous clocks.
 
-![Routed layout of release 3.1](doc/layout_fast_3.1.png)
+![Routed layout of release 3.2](doc/layout_fast_3.2.png)
 
-Release 3.1's routed layout, 4,578.72 x 1,247.40 um, release 3.0's outline and pins. The ten SRAMs
+Release 3.2's routed layout, 4,578.72 x 1,247.40 um, release 3.0's outline and pins. The ten SRAMs
 stand in the two macro rows, and the logic in the channel between them. The global router's
-congestion is mapped in `doc/congestion_fast_3.1.png`, release 3.0's layout in `doc/layout_fast.png`.
+congestion is mapped in `doc/congestion_fast_3.2.png`; it gathers where the hit FIFOs under their
+gaps meet the channel. Release 3.1's layout is in `doc/layout_fast_3.1.png`.
 
 ## Status
 
-Release 3.1 is release 3.0 with a cluster table of 24 entries in place of 16, sized from a bench case
-with real-time traffic at 125 Mhit/s (specification, "Release 3.1 table size"; run record "Cluster
-table at 125 Mhit/s"), in release 3.0's die and with its pins. Its flow adds three fixes of release
-3.0's misses (run record "Release 3.1"): spare groups placed by the free clock leaves (reach 244.8 um,
-was 332.8), scan chains that keep each clock gate's flops together (111 scan data inputs behind hold
-buffers, was 251), and a sized clk_ro trunk (insertion 1.953 ns, was 2.492).
+Release 3.2 is release 3.1 with a cluster table whose clusters no longer depend on the arrival
+order of the hits: each hit of an open entry is kept in one of 64 pixel slots, a hit is linked to
+the slots one pixel away or closer whose toa lies within the window, and every entry that a hit
+links is merged into one (specification, "Clustering" and "Release 3.2 cluster mend"; run record
+"Release 3.2"). The bench's `link` case, which sends the two failing cases with the linking hit in
+every position of the order, fails on release 3.1 and passes on release 3.2.
 
-Release 3.1 is **not signed off**. Its figures below come from the working build of the flow inputs
-of commit 58c2bb2 (routed DEF ebe510e4...), with sign-off's `slack`, `electrical` and `parasitics`
-checks and the own checks on its extraction. The own clock check misses: `clk_core`'s insertion
-delay is 3.198 ns at the slow corner against 3.0 ns (`signoff/pending`). The whole `make signoff`,
-`--release`, the recording run, sign-off's `clocks` check, power, IR drop, DRC and LVS of this build
-were not run.
+Release 3.2 is **not signed off**, and neither is release 3.1. The figures below come from the
+working build of the flow inputs of the commit that adds this paragraph (routed DEF ccce7419...)
+and sign-off's `size`, `placement`, `antenna`, `frozen`, `parasitics`, `slack`, `electrical` and
+`clocks` checks on it, and the function checks from CI's run on a clean clone. Open, with their
+figures in `signoff/pending`: one setup endpoint of the hit FIFOs' read through the merge misses by
+0.128 ns at the slow corner, two output pins stand over 300 fF, and spare cells stand up to
+422.2 um from a register against 300 um. The whole `make signoff`, `--release`, the recording run,
+power, IR drop, DRC and LVS of this build were not run, nor was its rebuild on a clean clone.
 
-| figure | limit | release 3.1 | release 3.0 | release 2.0 |
+| figure | limit | release 3.2 | release 3.1 | release 3.0 |
 |---|---|---|---|---|
-| cluster table entries | 8 to 24 | 24 | 16 | 16 |
-| real-time 125 Mhit/s, TW = 4: evictions in 8 seeds of 1,600 clusters | none | 0 | 11 in 4 seeds | not run |
-| func setup, slow with OCV / hold, fast | >= 0 | +0.042 / +0.079 ns | +0.050 / +0.077 ns | +1.252 / +0.064 ns |
-| table match and write-back, slow | >= 0 | +0.257 ns (own timing on sign-off's extraction) | above +0.6 ns (flow) | |
-| clk_core skew with SRAM pins / insertion | 0.7 / 3.0 ns | 0.655 / 3.198 ns (insertion misses) | 0.676 / 2.496 ns | 0.422 / 2.825 ns |
-| clk_ro insertion | 2.7 ns | 1.953 ns | 2.492 ns | 1.921 ns |
-| spare flip-flop reach | 300 um | 244.8 um | 332.8 um (miss) | 273.1 um |
-| hold buffers, of them on scan data inputs | | 341, 111 | 362, 251 | 65 on scan data |
-| cells after synthesis | 64,000 planned | 75,505 | 65,509 | 65,385 |
-| wire, vias | | 7.661 m, 815,007 | 6.474 m, 694,952 | 6.149 m, 696,675 |
-| gcell edges over adjusted capacity | none without free tracks | 1,920, all with free tracks | 838 | 448 |
-| pins: edge, order, offset | release 3.0's | 229 of 229 equal | 229 of 229 equal to 2.0's | |
+| clusters independent of arrival order (link case) | every order | passes | fails | fails |
+| cluster table entries, pixel slots | 8 to 24 entries | 24, 64 | 24, none | 16, none |
+| bench runs, coverage lines / branches, mutants (control) | 85% mutants | 12 of 12, 100% / 98.0%, 90.0% (90.0%) | 12 of 12, 86.7% (95%) | 93.3% (95%) |
+| func setup, slow with OCV | >= 0 | -0.128 ns, 1 endpoint (hit FIFO read) | +0.042 ns | +0.050 ns |
+| hold, slow and fast | >= 0 | met | +0.079 ns | +0.077 ns |
+| output capacitance | 300 fF | 2 pins at 336.4 and 320.5 fF | met | met |
+| cells after synthesis | 96,000 (1.5 times 64,000) | 94,496 | 75,505 | 65,509 |
+| utilization; cells outside the regions | band 62% to 84% (3.2) | 80.7%; 80.7% of the rows, target 0.82 | 73.9%; 69.8% | 72.2%; 64.9% |
+| spare reach | 300 um | 422.2 um (miss), 49 groups | 244.8 um | 332.8 um (miss) |
+| routed DRC by the router | 0 | 0 | 0 | 0 |
+| pins: edge, order, offset | release 3.0's | 229 of 229 equal | 229 of 229 equal | |
+
+Release 3.1 (24 entries, bounding-box joins) is not signed off either: its working build met setup
+and hold at sign-off and missed `clk_core`'s insertion delay, 3.198 ns against 3.0 ns (run record
+"Release 3.1", `signoff/pending`).
 
 Release 3.0 is built from commit d403008 (later commits change only run records and documents): release 2.0's function at a 125 MHz core clock, in release 2.0's
 die and with its pins on the same edges, in the same order and at the same offsets, so that the
@@ -78,7 +84,8 @@ verdicts and routed DEF checksums.
 | 1.4 | ab28e3e | `make metal`, `make signoff RELEASE=1.4` |
 | 2.0 | d951675 | `make compact`, `make signoff RELEASE=2.0` |
 | 3.0 | d403008 | `make fast`, `make signoff RELEASE=3.0` |
-| 3.1 | not released | `make fast31`, `make signoff` |
+| 3.1 | not released | `make fast31`, `make signoff RELEASE=3.1` |
+| 3.2 | not released | `make fast32`, `make signoff` |
 
 Release 3.0 changes no function at the ports: the records, registers and every latency in core
 cycles are release 2.0's. The weaknesses listed below stay open.
@@ -164,19 +171,33 @@ and 0.88.
   a model of two-hit clusters with exponential gaps at 125 Mhit/s and TW = 4 gives about 23
   evictions a ms, and TW = 32, the reset value, evicts at any rate near full (design review T1, T2;
   not run in the bench).
-- The hit FIFOs' read paths through the merge read -0.414 ns placed at 20 entries, just beyond 5% of
-  the period, and met after the tree; at 24 entries they do not show. Which entry a new cluster
-  takes depends on serializer backpressure, a case that the specification's list of
-  order-dependent cases does not name.
-- The standard cells outside the placement regions fill 69.8% of those rows in release 3.1's working
-  build (run record "Release 3.1"), which is placed at a target density of 0.70. The floorplan
-  check takes the placement target as its bound, so a later fix that adds cells outside the regions
-  has about 0.2% of the rows left before it must raise the target.
-- CI took 19 min 43 s on a clean clone of 97d29fb (10 of 10 passed; 21 min 18 s on 0da4dbd beside
-  layout runs), near the 20 minutes asked for (release 3.0: 16 min 25 s), most of it in the mutant
-  runs of the function checks, whose bench now takes 74 to 86 s against the 40 s that keeps them
-  fast, with the real-time and straggler cases and the larger table.
-- CI places release 3.1's flow with the pins of the gap rules, since release 3.0's routed layout is
+- The hit FIFOs' read paths through the merge read -0.414 ns placed at 20 entries in release 3.1's
+  trials and met after the tree. In release 3.2's denser layout one of them misses at sign-off by
+  0.128 ns (hit FIFO 3's head register into hit FIFO 0's read register).
+- The standard cells outside the placement regions fill 80.7% of those rows in release 3.2's working
+  build (run record "Release 3.2"), which is placed at a target density of 0.82 (release 3.1: 69.8%
+  at 0.70). The floorplan check takes the placement target as its bound, so a later fix that adds
+  cells outside the regions has about 1.3% of the rows left before it must raise the target, and
+  spare cells already stand beyond their reach there.
+- Release 3.2's clusters are the same in every arrival order only while no entry reaches the guard's
+  bounds, nothing is evicted and no hit comes late or after the idle time (specification,
+  "Order-dependent cases"). The 64 pixel slots hold the peak of the bench's real-time case, but a
+  model of longer real-time runs asks for up to 65 slots with evenly drawn gaps and 77 with
+  exponential gaps, which then evict (design review, U1), and a large cluster can run out of slots
+  before its 63rd hit while other entries hold slots.
+- A merge holds the table for three core cycles, so a track read column by column across a bin
+  boundary loses input rate and holds an entry for each part until its linking hits arrive (design
+  review, U5). No bench case measures this rate.
+- No bench run merges while the serializer holds `evt_ready` low, the case in which a merge borrows
+  the classifier's port from an offered entry (design review, U7).
+- CI's function lane took 21 min 11 s on a clean clone of 1255796 beside layout runs, over the 20
+  minutes asked for, most of it in the mutant runs, whose bench now takes 79 to 103 s against the
+  40 s that keeps them fast, with the 64-slot table and the link case. Release 3.2's mutant draw
+  scores 90.0% (control 90.0%) with survivors 3 (`u_reorder.spare_hit` without reset), 9, 32
+  (`u_energy.divide[1].source_beat` without reset) and control 105 (`is_hit` stuck at 1 in a slot's
+  load enable, which writes a free slot's fields and is not seen at the ports by reasoning; no
+  proof was run).
+- CI places release 3.2's flow with the pins of the gap rules, since release 3.0's routed layout is
   not built there, so CI's placement is not the release's.
 - Release 1.4's hand-off views were checked on a clean clone only in this release's work, and no
   release's views were read into a chip-level timing run.
@@ -192,8 +213,11 @@ OpenROAD and KLayout do the rest.
 | command | what it does |
 |---|---|
 | `make test` | CI's landing checks |
-| `make final`, `make eco`, `make lp`, `make spare`, `make metal`, `make compact`, `make fast`, `make fast31` | release 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 3.0 or 3.1 to its routed database and GDS |
-| `make signoff` | release 3.1 (or `RELEASE=3.0`, `2.0`, `1.4`, `1.3`, `1.2`, `1.1`, `1.0`): flow, whole sign-off, own checks |
+| `make final`, `make eco`, `make lp`, `make spare`, `make metal`, `make compact`, `make fast`, `make fast31`, `make fast32` | release 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 3.0, 3.1 or 3.2 to its routed database and GDS |
+| `make signoff` | release 3.2 (or `RELEASE=3.1`, `3.0`, `2.0`, `1.4`, `1.3`, `1.2`, `1.1`, `1.0`): flow, whole sign-off, own checks |
+| `make handoff RELEASE=3.2`, `make check-handoff-3.2`, `make check-pins-3.2` | release 3.2's hand-off views and pins against release 3.0's |
+| `make fast32-function` | release 3.2's function checks: bench at 8 ns, coverage, mutants |
+| `make picture-fast32`, `make picture-congestion-fast32`, `make fast32-spare-plan` | release 3.2's layout picture, congestion map and spare group table |
 | `make handoff RELEASE=3.1`, `make check-handoff-3.1` | release 3.1's hand-off views and their check against release 3.0's LEF |
 | `make check-pins-3.1` | every pin of release 3.1 against release 3.0's |
 | `make fast31-function` | release 3.1's function checks: bench at 8 ns, coverage, mutants |
