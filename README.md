@@ -24,9 +24,10 @@ links is merged into one (specification, "Clustering" and "Release 3.2 cluster m
 every position of the order, fails on release 3.1 and passes on release 3.2.
 
 Release 3.2 is **not signed off**, and neither is release 3.1. The figures below come from the
-working build of the flow inputs of the commit that adds this paragraph (routed DEF ccce7419...)
-and sign-off's `size`, `placement`, `antenna`, `frozen`, `parasitics`, `slack`, `electrical` and
-`clocks` checks on it, and the function checks from CI's run on a clean clone. Open, with their
+working build of the flow inputs of commit b113daf (routed DEF ccce7419..., which `make fast32`
+rebuilt to the same checksum) and sign-off's `size`, `placement`, `antenna`, `frozen`, `parasitics`, `slack`, `electrical` and
+`clocks` checks on it, and the function checks from CI's run on a clean clone of b113daf (10 of
+10 passed in 18 min 19 s). Open, with their
 figures in `signoff/pending`: one setup endpoint of the hit FIFOs' read through the merge misses by
 0.128 ns at the slow corner, two output pins stand over 300 fF, and spare cells stand up to
 422.2 um from a register against 300 um. The whole `make signoff`, `--release`, the recording run,
@@ -36,7 +37,7 @@ power, IR drop, DRC and LVS of this build were not run, nor was its rebuild on a
 |---|---|---|---|---|
 | clusters independent of arrival order (link case) | every order | passes | fails | fails |
 | cluster table entries, pixel slots | 8 to 24 entries | 24, 64 | 24, none | 16, none |
-| bench runs, coverage lines / branches, mutants (control) | 85% mutants | 12 of 12, 100% / 98.0%, 90.0% (90.0%) | 12 of 12, 86.7% (95%) | 93.3% (95%) |
+| bench runs, coverage lines / branches, mutants (control) | 85% mutants | 12 of 12, 100% / 98.0%, 93.3% (90.0%) | 12 of 12, 86.7% (95%) | 93.3% (95%) |
 | func setup, slow with OCV | >= 0 | -0.128 ns, 1 endpoint (hit FIFO read) | +0.042 ns | +0.050 ns |
 | hold, slow and fast | >= 0 | met | +0.079 ns | +0.077 ns |
 | output capacitance | 300 fF | 2 pins at 336.4 and 320.5 fF | met | met |
@@ -190,13 +191,14 @@ and 0.88.
   review, U5). No bench case measures this rate.
 - No bench run merges while the serializer holds `evt_ready` low, the case in which a merge borrows
   the classifier's port from an offered entry (design review, U7).
-- CI's function lane took 21 min 11 s on a clean clone of 1255796 beside layout runs, over the 20
-  minutes asked for, most of it in the mutant runs, whose bench now takes 79 to 103 s against the
-  40 s that keeps them fast, with the 64-slot table and the link case. Release 3.2's mutant draw
-  scores 90.0% (control 90.0%) with survivors 3 (`u_reorder.spare_hit` without reset), 9, 32
-  (`u_energy.divide[1].source_beat` without reset) and control 105 (`is_hit` stuck at 1 in a slot's
-  load enable, which writes a free slot's fields and is not seen at the ports by reasoning; no
-  proof was run).
+- CI took 18 min 19 s on a clean clone of b113daf (10 of 10 passed), most of it in the mutant
+  runs, whose bench now takes 78 to 103 s against the 40 s that keeps them fast, with the 64-slot
+  table and the link case. Its mutant draw scores 93.3% (control 90.0%) with survivors 9, 32
+  (`u_energy.divide[1].source_beat` without reset), control 105 (`is_hit` stuck at 1 in a slot's
+  load enable, which writes a free slot's fields and by reasoning is not seen at the ports) and
+  control 107 (release 3.1's). A draw on 1255796 scored 90.0% with survivor 3
+  (`u_reorder.spare_hit` without reset) as well. Survivors 32 and 105 were not proved; release
+  3.1's survivor 6 did not come up in either draw.
 - CI places release 3.2's flow with the pins of the gap rules, since release 3.0's routed layout is
   not built there, so CI's placement is not the release's.
 - Release 1.4's hand-off views were checked on a clean clone only in this release's work, and no
