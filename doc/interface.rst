@@ -564,7 +564,8 @@ wins, or that the order is free and what can differ.
        entries, 18 in releases 1.0 to 3.0 with 16.
    * - cluster table
      - hits behind a hit that merges k entries
-     - They wait k + 1 core cycles. No entry closes meanwhile.
+     - They wait k + 2 core cycles. No entry closes meanwhile. A hit that matches several entries,
+       one of them near a bound, holds the table for one.
    * - cluster output
      - several closed entries waiting
      - The lowest index is offered first. An entry offered to a stalled classifier stays offered
@@ -730,6 +731,6 @@ registers, ring operations and record layout are release 3.1's. Hits linked thro
 apart or closer within the window form one cluster in every arrival order, so a hit that links two
 open entries joins them into one record, and a hit next to an entry's bounding box but two pixels
 or more from every hit of it opens an entry of its own. Both give other records than release 3.1
-for such traffic. A merge of k entries holds the table for k + 1 core cycles, and a hit that finds
+for such traffic. A merge of k entries holds the table for k + 2 core cycles, and a hit that finds
 every pixel slot taken evicts, which ``EVICTIONS`` counts. Every latency of release 3.1 holds for
 hits that merge nothing.

@@ -1789,7 +1789,7 @@ At 48 slots with the slot test in the match cycle, a first trial placed the tabl
 short. The slot test therefore runs one stage early, the bound test of a merge one cycle late, and a
 release one cycle after its close (section "Join, open and close").
 
-The cells fill the channel outside the placement regions, so the flow gives the north units'
+The cells fill the channel outside the placement regions, so the flow gives the port units'
 regions less of the channel (a depth of 60 um below the macro row and 40 um beside the gap, from 150
 and 100 um), takes a placement density of 0.82 and a utilization band up to 84%, and keeps hold
 buffers off the nets between synchronizer stages, where the smaller regions had let one in. The
