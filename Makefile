@@ -755,32 +755,56 @@ fast32-function: fast32-source
 
 # The group table is generated from the routed layout before spares and committed. Hit FIFO 2's
 # registers beside its gap's macro lie up to 416 um from where a group may stand, so a plan within
-# 250 or 270 um found none in 200 groups.
-FAST32_SPARE_PLAN_UM := 300
+# 260 um found none in 200 groups. The plan within 280 um leaves 20 um for legalization.
+FAST32_SPARE_PLAN_UM := 280
 fast32-spare-plan: fast32-flow
 	$(PYTHON_EXE) flow/spare_plan.py --gaps --leaves $(FAST32_FLOW)/final/$(DESIGN).def $(FAST32_SPARE_PLAN_UM) \
 	  $(FAST32_SPARE_GROUPS) $(SPARE_LEFS)
 
-fast32_inputs = $(FAST32_FLOW)/final/$(DESIGN).odb $(FAST_SDC) $(common_inputs) flow/spare.tcl $(FAST32_SPARE_GROUPS)
+# SPARES AND REPAIR ECO
+# The spare stage writes spare/, and the repair ECO on that routed database writes final/, from which
+# the GDS, the checks, the hand-off views and sign-off read
+fast32_spare_inputs = $(FAST32_FLOW)/final/$(DESIGN).odb $(FAST_SDC) $(common_inputs) flow/spare.tcl \
+  $(FAST32_SPARE_GROUPS)
 
-$(FAST32_BUILD)/final/inputs.md5: $(fast32_inputs) FORCE
+$(FAST32_BUILD)/spare/inputs.md5: $(fast32_spare_inputs) FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
-	  awk -v want='$(spare_config)|COMPACT OUTLINE|FAST GRADE|FAST RESPIN|CLUSTER MEND' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
+	  awk -v want='$(spare_config)|COMPACT OUTLINE|FAST GRADE|FAST RESPIN|CLUSTER MEND|CLUSTER MEND SPARES' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
 	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new$(RUN_ID)
 	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); else mv $@.new$(RUN_ID) $@; echo "fast 3.2 spare: inputs changed"; fi
 
-$(FAST32_BUILD)/final/$(DESIGN).odb: $(FAST32_BUILD)/final/inputs.md5
+$(FAST32_BUILD)/spare/$(DESIGN).odb: $(FAST32_BUILD)/spare/inputs.md5
 	@echo "fast 3.2 spare: running"
 	@start=$$(date +%s); \
-	BUILD=$(FAST32_BUILD) STAGE=final START_DB=$(FAST32_FLOW)/final/$(DESIGN).odb THREADS=$(THREADS) \
+	BUILD=$(FAST32_BUILD) STAGE=spare START_DB=$(FAST32_FLOW)/final/$(DESIGN).odb THREADS=$(THREADS) \
 	  SPARE_GROUPS=$(FAST32_SPARE_GROUPS) OUTLINE=compact GRADE=fast FLOW_RELEASE=3.2 SDC_FILE=$(FAST_SDC) \
-	  PNR_SETUP=$(PNR_SETUP) $(PNR) flow/spare.tcl > $(FAST32_BUILD)/final/spare.log 2>&1 \
-	  || { rm -f $@; tail -20 $(FAST32_BUILD)/final/spare.log; echo "fast 3.2 spare: failed, see $(FAST32_BUILD)/final/spare.log"; exit 1; }; \
-	echo $$(( $$(date +%s) - start )) > $(FAST32_BUILD)/final/elapsed_s; \
-	echo "fast 3.2 spare: done in $$(cat $(FAST32_BUILD)/final/elapsed_s) s"
+	  PNR_SETUP=$(PNR_SETUP) $(PNR) flow/spare.tcl > $(FAST32_BUILD)/spare/spare.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FAST32_BUILD)/spare/spare.log; echo "fast 3.2 spare: failed, see $(FAST32_BUILD)/spare/spare.log"; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(FAST32_BUILD)/spare/elapsed_s; \
+	echo "fast 3.2 spare: done in $$(cat $(FAST32_BUILD)/spare/elapsed_s) s"
 
-.PRECIOUS: $(FAST32_BUILD)/final/inputs.md5 $(FAST32_BUILD)/final/$(DESIGN).odb
+fast32_repair_inputs = $(FAST32_BUILD)/spare/$(DESIGN).odb $(FAST_SDC) $(common_inputs) flow/repair_eco.tcl
+
+$(FAST32_BUILD)/final/inputs.md5: $(fast32_repair_inputs) FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
+	  awk -v want='COMMON|ROUTING|FINAL|REPAIR ECO|COMPACT OUTLINE|FAST GRADE|FAST RESPIN|CLUSTER MEND' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
+	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new$(RUN_ID)
+	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); else mv $@.new$(RUN_ID) $@; echo "fast 3.2 repair: inputs changed"; fi
+
+$(FAST32_BUILD)/final/$(DESIGN).odb: $(FAST32_BUILD)/final/inputs.md5
+	@echo "fast 3.2 repair: running"
+	@start=$$(date +%s); \
+	BUILD=$(FAST32_BUILD) STAGE=final START_DB=$(FAST32_BUILD)/spare/$(DESIGN).odb THREADS=$(THREADS) \
+	  OUTLINE=compact GRADE=fast FLOW_RELEASE=3.2 SDC_FILE=$(FAST_SDC) \
+	  PNR_SETUP=$(PNR_SETUP) $(PNR) flow/repair_eco.tcl > $(FAST32_BUILD)/final/repair.log 2>&1 \
+	  || { rm -f $@; tail -20 $(FAST32_BUILD)/final/repair.log; echo "fast 3.2 repair: failed, see $(FAST32_BUILD)/final/repair.log"; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(FAST32_BUILD)/final/elapsed_s; \
+	echo "fast 3.2 repair: done in $$(cat $(FAST32_BUILD)/final/elapsed_s) s"
+
+.PRECIOUS: $(FAST32_BUILD)/spare/inputs.md5 $(FAST32_BUILD)/spare/$(DESIGN).odb \
+  $(FAST32_BUILD)/final/inputs.md5 $(FAST32_BUILD)/final/$(DESIGN).odb
 
 fast32-stage: $(FAST32_BUILD)/final/$(DESIGN).odb
 fast32: fast32-flow

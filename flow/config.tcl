@@ -165,6 +165,17 @@ set layer_map $platform_dir/sg13g2.map
 # path has more than 1.2 ns of slack.
 set eco_setup_margin 0.9
 
+# REPAIR ECO
+# Release 3.2 mends its last misses on its routed database with spares. A clock gate farther than
+# eco_gate_reach um from the one buffer that it drives is moved beside it. The hit FIFOs' gates
+# stood up to 428 um away and gave that buffer up to 0.80 ns of slew at the slow corner, while no
+# gate within 40 um gave more than 0.18 ns.
+set eco_clock_gates {sg13g2_slgcp_1}
+set eco_gate_reach 40.0
+# Margins of the repair on the flow's extraction, in percent of each pin's limit
+set eco_cap_margin 20
+set eco_slew_margin 10
+
 # SPARE CELLS
 # Release 1.3 places spare-cell groups into release 1.2's routed database for later metal-only
 # fixes. The mix of one group and the reach follow from the fixes worked through in the
@@ -193,6 +204,8 @@ set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
 # Length of each row of a group's starting block, before legalization
 set spare_row_width 24.0
+# Half width of the window around each group centre whose cells may shift to make room (0: none)
+set spare_room 0.0
 
 # METAL ECO
 # Release 1.4 connects spare cells of release 1.3 by metal and via layers alone. The changed nets
@@ -316,4 +329,13 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.2"} {
   # leaves 0.19 ns apart, and hold repair put a buffer between them, which takes from their
   # resolution time. Without it the fast corner's hold slack there is +0.05 ns.
   set sync_links_kept 1
+}
+
+# CLUSTER MEND SPARES
+# With the plan within 280 um, release 3.2's spare stage found no free run of a flip-flop's width
+# near many group centres at 81% of the rows, and moved 55 spare flip-flops over 12 rows, one by
+# 891 um. The cells around each centre may shift to make room for the flip-flops, and the nets of
+# those that moved are routed again.
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.2"} {
+  set spare_room 30.0
 }

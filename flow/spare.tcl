@@ -82,17 +82,38 @@ proc join_region {cells centre_x centre_y} {
   }
 }
 
-# Everything placed so far is locked, so detailed placement moves only the new cells
-proc legalize {} {
-  global block
+# Everything placed so far is locked, so detailed placement moves only the new cells. Where
+# spare_room is set, the cells within that many um of a group's centre stay free as well, so that
+# the legalizer can shift them to make room for the group.
+proc near_group {inst} {
+  global spare_groups spare_room dbu
+  lassign [$inst getLocation] x y
+  foreach group $spare_groups {
+    lassign $group number centre_x centre_y
+    if {abs($x / double($dbu) - $centre_x) <= $spare_room && abs($y / double($dbu) - $centre_y) <= $spare_room} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc legalize {{max_displacement 0}} {
+  global block spare_room
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare* [$inst getName]]} {
+      if {$spare_room > 0 && [near_group $inst]} {
+        continue
+      }
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  detailed_placement
+  if {$max_displacement > 0} {
+    detailed_placement -max_displacement $max_displacement
+  } else {
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -117,7 +138,7 @@ foreach pass {flops others} {
     lappend new_insts {*}$cells
   }
   if {$pass eq "flops"} {
-    legalize
+    legalize [expr {round($spare_room)}]
     foreach inst $new_insts {
       $inst setPlacementStatus FIRM
     }
@@ -162,15 +183,31 @@ foreach inst $new_insts {
 check_placement -verbose
 
 set moved 0
+set moved_nets [dict create]
+set farthest 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_places $name] && [dict get $start_places $name] ne [$inst getLocation]} {
     incr moved
+    lassign [dict get $start_places $name] x y
+    lassign [$inst getLocation] new_x new_y
+    set farthest [expr {max($farthest, (abs($new_x - $x) + abs($new_y - $y)) / double($dbu))}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set moved_nets [$net getName] $net
+      }
+    }
   }
 }
-if {$moved > 0} {
+if {$moved > 0 && $spare_room <= 0} {
   error "spare: $moved start cells moved"
 }
+if {$moved > 0 && $farthest > 2 * $spare_room} {
+  error "spare: a start cell moved [format %.1f $farthest] um, more than twice the room of $spare_room um"
+}
+puts [format "spare: %d start cells moved to make room, at most %.1f um, %d nets routed again" $moved $farthest \
+  [dict size $moved_nets]]
 
 # Spread of each group after legalization
 set out [open $stage_dir/spare_groups.rpt w]
@@ -192,7 +229,14 @@ foreach group $spare_groups {
 close $out
 
 # ROUTING
-# Only the tie nets are new. The router may move wires of other nets around the new cells.
+# Only the tie nets are new. The router may move wires of other nets around the new cells. The
+# nets of cells that moved to make room give up their wires.
+foreach net [dict values $moved_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/drc.rpt
 check_antennas
