@@ -1792,8 +1792,16 @@ release one cycle after its close (section "Join, open and close").
 The cells fill the channel outside the placement regions, so the flow gives the port units'
 regions less of the channel (a depth of 60 um below the macro row and 40 um beside the gap, from 150
 and 100 um), takes a placement density of 0.82 and a utilization band up to 84%, and keeps hold
-buffers off the nets between synchronizer stages, where the smaller regions had let one in. The
-layout's figures are in run record "Release 3.2".
+buffers off the nets between synchronizer stages, where the smaller regions had let one in.
+
+The regions hold the hit FIFOs' clock gates under the gaps, up to 428 um from the tree buffer that
+each drives in the channel, and a gate has one drive strength. A scripted repair on the routed
+database with its spares (``flow/repair_eco.tcl``) therefore moves every clock gate that stands
+farther than 40 um from its one buffer beside it, and repairs capacitance and slew with margins of
+20% and 10% of each limit, since sign-off's slow corner reads long nets about 10% above the flow's
+extraction (336.4 against 305.0 fF on one hit FIFO net). The spare groups are planned within 280 um, which leaves 20 um of the 300 um reach for
+legalization, and the cells within 30 um of a group's centre may shift to make room for its
+flip-flops. The layout's figures are in run record "Release 3.2".
 
 Verification
 ------------

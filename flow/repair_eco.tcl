@@ -88,9 +88,9 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $moved_gates] clock gates moved"
 
 # CAPACITANCE AND SLEW
-# Sign-off's slow corner reads long nets up to 12% above this extraction (336.4 fF on a hit FIFO
-# write-data net that the flow read within 300 fF), so the repair keeps a margin. Resized and new
-# cells are legalized with the moved gates and their nets routed again.
+# Sign-off's slow corner reads long nets about 10% above this extraction (336.4 fF on a hit FIFO
+# write-data net that it reads as 305.0 fF), so the repair keeps a margin. Resized and new cells
+# are legalized with the moved gates and their nets routed again.
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 set repaired {}
 foreach inst [$block getInsts] {

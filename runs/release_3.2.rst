@@ -72,6 +72,8 @@ P      48 slots, slot test in the match cycle, CI pins (placed)  92,458    -0.44
 6      regions 30 um deep, 10 um beside, density 0.80            94,496    -0.017       n/a
 7      5 with the slot wait fixed, spare plan within 300 um      94,496    +0.053       80.7%
 8      7 with release 3.1's regions at a density of 0.88         94,496    +0.018       88.3%
+9      7 with the spare plan within 280 um and room for spares   94,496    +0.053       80.9%
+10     9 with the repair ECO on the routed database              94,496    +0.055 s/o   80.9%
 =====  ========================================================  ========  ===========  ========
 
 Trial 1 met timing but filled the channel outside the regions to 91.0% of its rows against the
@@ -97,7 +99,7 @@ check two tie nets of spare groups 51 and 91 without complete parasitics, and th
 spare scan flip-flops up to 523.3 um from a register (groups at the west end of the channel were
 legalized up to 768 um from their places).
 
-Trial 7 is the working build of the release (routed DEF ccce741944ade2511357180fc24bae63). Its RTL
+Trial 7 was the working build until the repair ECO (routed DEF ccce741944ade2511357180fc24bae63). Its RTL
 is trial 5's with the fix of the slot wait, which changed the placement enough that no spare plan
 within 250 or 270 um exists: hit FIFO 2's registers beside their macro lie 416 um from where a group
 may stand. The plan within 300 um has 49 groups. Sign-off on trial 7:
@@ -121,7 +123,71 @@ um. The congestion map gathers where the hit FIFOs under their gaps meet the cha
 lies on a hit FIFO's nets, so trial 8 gave the gap regions back their release 3.1 size at a density
 of 0.88. Its electrical and parasitics checks passed, but two setup endpoints of the hit FIFOs'
 read into the merge missed by up to 0.214 ns, the density reached 88.3% against 0.88, and the reach
-check's worst item was 763.2 um, so the release keeps trial 7.
+check's worst item was 763.2 um, so trial 7 stayed the base of the repair below.
+
+Repair ECO and spares
+---------------------
+
+The three sign-off misses of trial 7 had one cause. A hit FIFO's word clock gates and its head
+gate are unit cells, so they stay in the FIFO's placement region under the gap, while the tree
+builder places the buffer that each gate drives, and the gate's own clock and enable drivers, in
+the channel below. A gate up to 428 um from its buffer drives that wire alone with the kit's only
+size of gate, so its slew reached 0.80 ns and its registers got their clock up to 0.8 ns late.
+Hit FIFO 3's head gate launched the failing setup path, and the late word gates of hit FIFOs 1
+and 2 were the port registers over the skew bound. The two nets over 300 fF are hit FIFO 0's
+write data, driven by one-size inverters in the channel into hold buffers at the storage
+registers, 300 um north. From the probe on sign-off's extraction:
+
+.. code-block:: text
+
+   g_hit[2].u_hit_fifo.u_fifo.g_word[0].u_gate.u_cell/GCLK (sg13g2_slgcp_1)   0.124 pF  slew 0.785  delay 0.646
+   clkbuf_0__001472_/X (sg13g2_buf_16)                                      0.081 pF  slew 0.083  delay 0.314
+   _128689_/Y (sg13g2_inv_1)   0.336 pF  slew 1.726  delay 1.225  -> hold47068/A at (868, 1087), driver at (878, 792)
+
+``flow/repair_eco.tcl`` is a scripted stage on the routed database with its spares, in
+``build/argun_evc_fast_3.2/final`` (section REPAIR ECO of the flow settings). It moves every clock
+gate farther than 40 um from the one buffer that it drives out of its region and beside that
+buffer (25 gates, 42 to 428 um), runs ``repair_design`` with margins of 20% on capacitance and 10%
+on slew on the flow's extraction (19 capacitance violations; 111 cells resized, 128 buffers on 119
+nets, part of them for the router's own noise rule), legalizes only the moved and repaired cells,
+and routes their nets again. It takes 50 s at four threads, and the router leaves no violation.
+
+The spare reach missed mostly by a few microns, and by up to 122 um where a spare flip-flop found
+no free run of its width near its group. The plan within 280 um exists on this layout (60 groups)
+and leaves 20 um for legalization. With it alone the stage still moved 55 flip-flops over 12 rows
+(one by 891 um). The spare stage now leaves the cells within 30 um of each group centre free, with
+``detailed_placement -max_displacement 30`` for the flip-flops' pass (section CLUSTER MEND SPARES,
+``spare_room``; 0 and the old behaviour for releases 1.3 to 3.1). Then 4 flip-flops moved over 12
+rows (at most 65 um), and 1,677 cells shifted by up to 39 um to make room, whose 3,570 nets were
+routed again without a violation.
+
+.. code-block:: text
+
+   trial 7   FAIL slack      setup/func/slow_1p08V_125C -0.12761 ns; 1 of 31609 endpoints miss
+             FAIL clocks     port_skew/func/slow_1p08V_125C/clk_ro 0.64248 ns (at most 0.5), 87 of 1323 over
+             FAIL electrical capacitance/func/slow_1p08V_125C: 2 pins over; worst _128689_/Y 336.4 fF (at most 300)
+   trial 10  PASS slack      39 of 39 items passed
+             PASS clocks     port_skew/func/slow_1p08V_125C/clk_ro 0.22888 ns (at most 0.5), 0 of 1323 over
+             PASS electrical 19 of 19 items passed
+             figures: period_ns=8 setup_slack_ns=0.055121 hold_slack_ns=0.088945
+
+==============================  ============  ============
+figure                          trial 7       trial 10
+==============================  ============  ============
+setup, slow with OCV            -0.128 ns     +0.055 ns
+hold, worst corner              +0.063 ns     +0.089 ns
+clk_ro port skew                0.642 ns      0.229 ns
+clock skew, all domains         0.892 ns      0.414 ns
+pins over 300 fF                2             0
+spare reach items, missed       33 of 59      0 of 36
+spare groups                    49            60
+outside-region density          80.7%         80.9%
+==============================  ============  ============
+
+Trial 10 is the working build of commit 2c48b2d (routed DEF ae51934e870a7382544dbec570cb4de8),
+which ``make fast32`` builds with releases 1.0 to 3.0 unchanged. The sign-off lines above are from
+``signoff run --only slack,clocks,electrical`` on a DEF of the same checksum, which the two stages
+wrote when run outside make. The own floorplan, pin and reach checks pass on it.
 
 Not run on release 3.2: the whole ``make signoff``, ``--release``, the recording run, sign-off's
 power, IR drop, DRC, LVS, gate simulation and equivalence checks of the routed netlist, the

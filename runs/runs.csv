@@ -76,3 +76,6 @@ fast32_7_slot_wait,2026-12-25,working,final,0.053,,,,0,
 fast32_7_slot_wait_signoff,2026-12-25,working,signoff,-0.128,-0.128,0.063,,,
 fast32_8_regions_088,2026-12-25,working,final,0.018,,,,0,
 fast32_8_regions_088_signoff,2026-12-25,working,signoff,-0.214,-0.241,,,,
+fast32_9_spares_280_room,2026-12-25,2c48b2d,spare,0.053,,0.073,,0,
+fast32_10_repair_eco,2026-12-25,2c48b2d,final,0.053,0.000,0.080,,0,
+fast32_10_repair_eco_signoff,2026-12-25,2c48b2d,signoff,0.055,,0.089,,,

@@ -23,27 +23,27 @@ links is merged into one (specification, "Clustering" and "Release 3.2 cluster m
 "Release 3.2"). The bench's `link` case, which sends the two failing cases with the linking hit in
 every position of the order, fails on release 3.1 and passes on release 3.2.
 
-Release 3.2 is **not signed off**, and neither is release 3.1. The figures below come from the
-working build of the flow inputs of commit b113daf (routed DEF ccce7419..., which `make fast32`
-rebuilt to the same checksum) and sign-off's `size`, `placement`, `antenna`, `frozen`, `parasitics`, `slack`, `electrical` and
-`clocks` checks on it, and the function checks from CI's run on a clean clone of b113daf (10 of
-10 passed in 18 min 19 s). Open, with their
-figures in `signoff/pending`: one setup endpoint of the hit FIFOs' read through the merge misses by
-0.128 ns at the slow corner, two output pins stand over 300 fF, and spare cells stand up to
-422.2 um from a register against 300 um. The whole `make signoff`, `--release`, the recording run,
-power, IR drop, DRC and LVS of this build were not run, nor was its rebuild on a clean clone.
+Release 3.2 is **not signed off** yet, and neither is release 3.1. The figures below come from the
+working build of commit 2c48b2d (routed DEF ae51934e..., from `make fast32`), whose last stage is a
+scripted repair on the routed database with its spares (`flow/repair_eco.tcl`: the hit FIFOs' clock
+gates moved beside the tree buffers they drive, capacitance and slew repaired with margin), and
+from sign-off's `slack`, `clocks`, `electrical` and `placement` checks on it, all passed. The
+function checks come from CI's run on a clean clone of b113daf (10 of 10 passed in 18 min 19 s),
+whose RTL and bench are release 3.2's. The whole `make signoff`, `--release`, the recording run,
+power, IR drop, DRC and LVS of this build have not been run yet.
 
 | figure | limit | release 3.2 | release 3.1 | release 3.0 |
 |---|---|---|---|---|
 | clusters independent of arrival order (link case) | every order | passes | fails | fails |
 | cluster table entries, pixel slots | 8 to 24 entries | 24, 64 | 24, none | 16, none |
 | bench runs, coverage lines / branches, mutants (control) | 85% mutants | 12 of 12, 100% / 98.0%, 93.3% (90.0%) | 12 of 12, 86.7% (95%) | 93.3% (95%) |
-| func setup, slow with OCV | >= 0 | -0.128 ns, 1 endpoint (hit FIFO read) | +0.042 ns | +0.050 ns |
-| hold, slow and fast | >= 0 | met | +0.079 ns | +0.077 ns |
-| output capacitance | 300 fF | 2 pins at 336.4 and 320.5 fF | met | met |
+| func setup, slow with OCV | >= 0 | +0.055 ns | +0.042 ns | +0.050 ns |
+| hold, slow and fast | >= 0 | +0.089 ns | +0.079 ns | +0.077 ns |
+| output capacitance | 300 fF | met | met | met |
+| clk_ro port skew, slow | 0.5 ns | 0.229 ns | | |
 | cells after synthesis | 96,000 (1.5 times 64,000) | 94,496 | 75,505 | 65,509 |
-| utilization; cells outside the regions | band 62% to 84% (3.2) | 80.7%; 80.7% of the rows, target 0.82 | 73.9%; 69.8% | 72.2%; 64.9% |
-| spare reach | 300 um | 422.2 um (miss), 49 groups | 244.8 um | 332.8 um (miss) |
+| utilization; cells outside the regions | band 62% to 84% (3.2) | 80.8%; 80.9% of the rows, target 0.82 | 73.9%; 69.8% | 72.2%; 64.9% |
+| spare reach | 300 um | 296.6 um, 60 groups | 244.8 um | 332.8 um (miss) |
 | routed DRC by the router | 0 | 0 | 0 | 0 |
 | pins: edge, order, offset | release 3.0's | 229 of 229 equal | 229 of 229 equal | |
 
@@ -173,13 +173,15 @@ and 0.88.
   evictions a ms, and TW = 32, the reset value, evicts at any rate near full (design review T1, T2;
   not run in the bench).
 - The hit FIFOs' read paths through the merge read -0.414 ns placed at 20 entries in release 3.1's
-  trials and met after the tree. In release 3.2's denser layout one of them misses at sign-off by
-  0.128 ns (hit FIFO 3's head register into hit FIFO 0's read register).
-- The standard cells outside the placement regions fill 80.7% of those rows in release 3.2's working
+  trials and met after the tree. In release 3.2's denser layout they meet sign-off only after the
+  repair stage moves the hit FIFOs' clock gates out of their regions (+0.055 ns; -0.128 ns before),
+  so a flow change that keeps the gates in the regions would miss again.
+- The standard cells outside the placement regions fill 80.9% of those rows in release 3.2's working
   build (run record "Release 3.2"), which is placed at a target density of 0.82 (release 3.1: 69.8%
   at 0.70). The floorplan check takes the placement target as its bound, so a later fix that adds
-  cells outside the regions has about 1.3% of the rows left before it must raise the target, and
-  spare cells already stand beyond their reach there.
+  cells outside the regions has about 1.1% of the rows left before it must raise the target. The
+  spares reach every unit within 300 um only because the cells around each group shift to make room
+  for its flip-flops.
 - Release 3.2's clusters are the same in every arrival order only while no entry reaches the guard's
   bounds, nothing is evicted and no hit comes late or after the idle time (specification,
   "Order-dependent cases"). The 64 pixel slots hold the peak of the bench's real-time case, but a
