@@ -105,9 +105,3 @@ reason = "read-side discard request after a read-side reset, a level through a t
 scheme = "qualified"
 from = ["g_hit*.u_hit_fifo.u_fifo.storage", "u_event_fifo.u_fifo.storage"]
 reason = "FIFO words stored on the write side and read only once the synchronized Gray write pointer shows them"
-
-# POWER
-# The workload run loads calibration over a faster ring to stay short; for power it is replayed with
-# the ring at its signed-off 100 ns period.
-[power]
-workload = "test=workload +cfg_ns=100"

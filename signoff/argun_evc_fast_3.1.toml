@@ -22,3 +22,9 @@ sdc = ["constraints/argun_evc_eco.shift.sdc"]
 [frozen]
 start = "build/argun_evc_fast/final/argun_evc.def"
 keep = ["ports", "pin_order"]
+
+# POWER
+# The bench's workload shares its run with the real-time case since release 3.1, so the power run
+# names the workload case alone, as in release 3.0, with the ring at its signed-off 100 ns period.
+[power]
+workload = "+test=workload +cfg_ns=100"

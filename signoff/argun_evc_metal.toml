@@ -1,4 +1,4 @@
-include = ["signoff/argun_evc_lp.limits.toml", "signoff/argun_evc_block.toml"]
+include = ["signoff/argun_evc_lp.limits.toml", "signoff/argun_evc_block.toml", "signoff/argun_evc_power.toml"]
 design = "eco/design_metal.json"
 
 [files]
