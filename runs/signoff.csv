@@ -59,6 +59,21 @@ argun_evc_fast,setup_slack_ns,0.050456
 argun_evc_fast,synth_cells,65499
 argun_evc_fast,timed_endpoints,74074
 argun_evc_fast,wire_length_um,6.47387e+06
+argun_evc_fast_3.2,bench_event_rate_mevents,62.5
+argun_evc_fast_3.2,bench_hit_rate_mhits,125
+argun_evc_fast_3.2,cell_area_um2,1.89841e+06
+argun_evc_fast_3.2,core_area_um2,5.61742e+06
+argun_evc_fast_3.2,die_area_um2,5.7115e+06
+argun_evc_fast_3.2,excepted_endpoints,32244
+argun_evc_fast_3.2,exceptions,36
+argun_evc_fast_3.2,hold_slack_ns,0.088945
+argun_evc_fast_3.2,max_delays_ns,60.5
+argun_evc_fast_3.2,period_ns,8
+argun_evc_fast_3.2,power_mw,18.0352
+argun_evc_fast_3.2,setup_slack_ns,0.055121
+argun_evc_fast_3.2,synth_cells,94280
+argun_evc_fast_3.2,timed_endpoints,93830
+argun_evc_fast_3.2,wire_length_um,9.09198e+06
 argun_evc_lp,bench_event_rate_mevents,62.5
 argun_evc_lp,bench_hit_rate_mhits,100
 argun_evc_lp,cell_area_um2,1.41688e+06
