@@ -253,8 +253,22 @@ clock-stop sequence. What changes at the chip top:
 * A merge of k entries holds the table for k + 2 core cycles, and a hit that finds all 64 pixel
   slots taken evicts, which ``EVICTIONS`` counts. Real-time traffic that holds more than 64 hits in
   open clusters evicts more often than in release 3.1 (design review, U1).
-* The clock insertion delays and the power are those of a new layout. Release 3.2 is not signed
-  off, and its figures are in the README.
+* The clock insertion delays and the power are those of a new layout (table below). The workload
+  draws 18.035 mW at the typical corner (release 3.0: 15.50 mW).
+
+Release 3.2's insertion delays, from the own clock-tree check on sign-off's extraction of the
+routed DEF ae51934e (run record "Release 3.2"), with the SRAM clock pins included. At the slow
+corner ``clk_core`` is 0.071 ns over the block's limit of 3.0 ns and ``clk_ro`` 0.108 ns over
+2.7 ns, which the chip top's clock balance must take into account while the miss stands:
+
+=========  ========  ==================  ==================
+clock      period    slow, min to max    fast, min to max
+=========  ========  ==================  ==================
+clk_core   8.0 ns    2.17 to 3.07 ns     0.94 to 1.28 ns
+clk_ro     12.5 ns   2.43 to 2.81 ns     1.04 to 1.18 ns
+clk_tx     8.0 ns    1.54 to 1.61 ns     0.67 to 0.69 ns
+clk_cfg    100.0 ns  0.93 to 0.94 ns     0.42 to 0.43 ns
+=========  ========  ==================  ==================
 
 Release 3.1's insertion delays, from the own clock-tree check on sign-off's extraction of the
 working build (run record "Release 3.1"), with the SRAM clock pins included. ``clk_core`` at the

@@ -189,10 +189,83 @@ which ``make fast32`` builds with releases 1.0 to 3.0 unchanged. The sign-off li
 ``signoff run --only slack,clocks,electrical`` on a DEF of the same checksum, which the two stages
 wrote when run outside make. The own floorplan, pin and reach checks pass on it.
 
-Not run on release 3.2: the whole ``make signoff``, ``--release``, the recording run, sign-off's
-power, IR drop, DRC, LVS, gate simulation and equivalence checks of the routed netlist, the
-hand-off views and their checks, and a rebuild on a clean clone. CI ran on a clean clone of b113daf with an empty home directory: 10 of 10 steps passed in 18 min
-19 s, among them the function checks (bench 18 of 18 items, lines 100%, branches 98.0%, mutants
-93.3%, control 90.0%), the flow through placement with the equivalence check of its netlist, the
-early sign-off and the floorplan check. ``make fast32`` rebuilt the working build to the same DEF
-checksum, ccce7419. The misses stand in ``signoff/pending``.
+Sign-off
+--------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` ran on a clone of fe62763. The
+clone had built every release from commit 2c48b2d (the flow inputs of trial 10) and took the
+later commits, after which make redid only the repair stage, for a comment, and gave the same DEF,
+ae51934e. The whole sign-off passed, the DRC with the kit's extra rules included, in 10,582 s with
+the own checks:
+
+.. code-block:: text
+
+   PASS  power        6 of 6 items passed, 1489 s
+   PASS  ir           2 of 2 items passed, 2195 s
+   PASS  mutants      2 of 2 items passed, 2309 s
+   PASS  lvs          11 of 11 items passed, 2552 s
+   PASS  drc          3 of 3 items passed, 10359 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS argun_evc_fast_3.2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: power 18.035 mW on the workload at the typical corner (release 3.0: 15.50 mW, limit
+21.0 mW), static drop 0.035% on VDD and 0.054% on VSS, 1,007,819 vias and 9.092 m of wire, mutants
+93.3% (control 90.0%), lines 100% and branches 98.0%. The first try of this run stopped power and
+IR drop at an error, since the shared power setting named the run ``test=workload``, which the
+bench of releases 3.1 and 3.2 runs together with the real-time case. Commit fe62763 names the
+workload case alone by its plusargs for both releases, and keeps the old setting for releases 1.0
+to 3.0. The recorded row comes from a recording run of bench, size, placement, exceptions,
+constrained, slack, power and routing on the working build (commit cd4b101).
+
+Of the own checks the floorplan check (86 items, utilization 80.8%, 80.9% of the rows outside the
+regions), the four-state check on the RTL and the routed netlist, the scan shift (8 chains, the 120
+spare flip-flops in none), the spare reach (36 items) and the pin places (229 of 229) passed, each
+bad input failing. The clock-tree check missed at the slow corner, so ``make signoff`` ended with
+exit 2:
+
+.. code-block:: text
+
+   clock     corner  sinks  srams   min ns   max ns  skew ns  insertion     skew  result
+   clk_core  slow   13516     12    2.170    3.071    0.901      3.000    0.700  MISS insertion, skew
+     earliest u_reorder.u_rob_hi.u_macro/B_CLK
+     latest   g_hit[1].u_hit_fifo.u_fifo.g_write_sync[1].u_sync.stage1$_DFF_PP0_/CLK
+   clk_ro    slow    1344      0    2.428    2.808    0.380      2.700    0.700  MISS insertion
+     latest   g_hit[3].u_hit_fifo.u_fifo.u_discard_sync.q$_DFF_PP1_/CLK
+
+The latest sinks of both clocks are hit FIFO registers in the regions under the gaps, whose
+branches run up from the channel. The fast corner passes (clk_core 1.279 ns, skew 0.341 ns). The
+same check on the database before the repair stage, with sign-off's extraction of it, read
+clk_core at 3.397 ns with 1.230 ns of skew (latest hit FIFO 3's read register, behind its head
+gate) and clk_ro at 3.329 ns with 0.886 ns (hit FIFO 2's storage word 0), so the moved gates took
+most of the miss away and the rest lies on ungated leaves in the regions. The miss stands in
+``signoff/pending``.
+
+``make check-handoff-3.2`` passed on the working build: the LEF outline and the 229 signal pins and
+two supply pins equal release 3.0's, and every LEF pin has its GDS pin box, metal and label.
+
+CI ran on a clean clone of fe62763 with an empty home directory: 10 of 10 steps passed in 22 min
+48 s (mutants 90.0%, control 90.0%; survivors 3, 9 and 32, control 105 and 107; lines 100%,
+branches 98.0%). A clean clone of 5979670 built releases 1.0 to 3.2 with ``make fast32
+fast32-synth`` in 30 min 10 s, to release 3.0's DEF and release 3.2's ae51934e.
+
+The release run, ``signoff run signoff/argun_evc_fast_3.2.toml -j 12 --release``, ran on a clean
+clone of 5979670 after its own ``make fast32 fast32-synth``, brought to cd4b101 for the recorded
+row, which changes no flow input. It passed every check with nothing open, the DRC without the
+kit's extra rules, as the release run does, in 4,471 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3316 s
+   PASS  rtl          7 of 7 items passed, 4446 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS argun_evc_fast_3.2: 31 passed; not applicable: rebuilt, levels, faults
+
+What failed or went unchecked
+-----------------------------
+
+- The own clock check misses at the slow corner, as above (``signoff/pending``), so release 3.2 is
+  signed off by the command but not by every own check.
+- The repair stage's ``repair_design`` inserted 128 buffers on 119 nets, part of them for the
+  router's own noise rule (RSZ-9970, RSZ-9972), which no limit asks for. They were not taken out.
+- No chip-level timing run read the hand-off views, and no ATPG was run.

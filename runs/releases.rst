@@ -1,9 +1,9 @@
 Release history
 ===============
 
-Argun-EVC has had six releases, and all six stay buildable from the current checkout. Each
+Argun-EVC has had eight releases, and all eight stay buildable from the current checkout. Each
 release builds on the one before it, so a later build rebuilds the earlier layouts first. Every
-stage runs again only when the content of its inputs changes, and the six routed DEFs come out
+stage runs again only when the content of its inputs changes, and the eight routed DEFs come out
 the same at the same thread count (``THREADS=4`` in every run below). ``build/`` may be a link to
 a folder outside the checkout. The full verdicts and figures of each release are in its own run
 record. This record keeps what each release changed, how it is rebuilt and how it was signed off.
@@ -54,6 +54,18 @@ record. This record keeps what each release changed, how it is rebuilt and how i
      - af2d3aec74479e13ab20a1c50144d69d
      - ``make compact``
      - all but record passed, 2 h 42 min; release run PASS, 42 min
+   * - 3.0
+     - d403008
+     - release 2.0's function at 125 MHz in release 2.0's die and pins
+     - 3561cc9fafacfdadaecd146e7c0a5b58
+     - ``make fast``
+     - PASS, 2 h 20 min, own spare reach missed; release run PASS, 41 min
+   * - 3.2
+     - 5979670
+     - cluster table with pixel slots and merges, repair ECO on the routed layout
+     - ae51934e870a7382544dbec570cb4de8
+     - ``make fast32``
+     - PASS, 2 h 56 min, own clock check missed; release run PASS, 75 min
 
 The sign-off column gives the time of ``make signoff`` on a clean clone of the release commit and
 of the release run (``signoff run --release``) on a second one.
@@ -236,23 +248,31 @@ FLOW_RELEASE=3.1`` (run record "Release 3.1"). It is not signed off.
   (``signoff/pending``). The whole ``make signoff`` and ``--release`` runs were not run, nor was a
   rebuild on a clean clone.
 
-Release 3.2 (not released)
---------------------------
+Release 3.2
+-----------
 
 Release 3.2 is release 3.1 with the cluster table's pixel slots, exact adjacency and merges, through
 the patch ``eco/argun_evc_3.2.patch`` on release 3.1's patched sources and the flow settings
-``GRADE=fast FLOW_RELEASE=3.2`` (run record "Release 3.2"). It is not signed off.
+``GRADE=fast FLOW_RELEASE=3.2``, with a spare stage that makes room for its flip-flops and a
+scripted repair on the routed database (run record "Release 3.2"). Its flow inputs are those of
+commit 5979670, and later commits change only the sign-off configuration's power run, run records
+and documents.
 
 - ``make fast32 THREADS=4`` builds releases 1.0 to 3.0 as above, then synthesizes release 3.2's
-  patched copy and runs the flow into ``build/argun_evc_fast_3.2_flow`` and the spare stage into
-  ``build/argun_evc_fast_3.2``. The working build's routed DEF, from the flow inputs of the commit
-  that adds this entry, is ccce741944ade2511357180fc24bae63. With the flow changes of release 3.2
-  (a kept synchronizer link in the tree and route stages, off for the earlier releases), make
-  rebuilt releases 1.0 to 3.1 on the working build to their released or recorded DEFs.
-- Sign-off's ``size``, ``placement``, ``antenna``, ``frozen`` and ``parasitics`` checks passed on the
-  working build. ``slack`` misses one setup endpoint by 0.128 ns and ``electrical`` two output pins
-  over 300 fF, both in the hit FIFOs, and the own reach check misses (``signoff/pending``). The
-  whole ``make signoff`` and ``--release`` runs were not run, nor was a rebuild on a clean clone.
+  patched copy, runs the flow into ``build/argun_evc_fast_3.2_flow``, the spare stage into
+  ``build/argun_evc_fast_3.2/spare`` and the repair ECO into ``build/argun_evc_fast_3.2/final``. The
+  routed DEF is ae51934e870a7382544dbec570cb4de8; a clean clone of 5979670 built it in 30 min 10 s.
+  With release 3.2's flow changes (the spare room, off for the earlier releases), make rebuilt
+  releases 1.0 to 3.1 to their released or recorded DEFs.
+- ``make signoff THREADS=4 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` (release 3.2 is the default) on a
+  clone of fe62763 gave **SIGNOFF PASS** with 30 passed, the DRC with the kit's extra rules included
+  (2 h 56 min), and every own check passed but the clock-tree check, whose slow-corner insertion
+  and skew misses ``signoff/pending`` lists.
+- ``signoff run signoff/argun_evc_fast_3.2.toml --release`` after ``make fast32 fast32-synth``, on a
+  clean clone of 5979670 brought to cd4b101 (its recorded row), with no flow input changed:
+  **SIGNOFF PASS** with 31 passed, ``record`` included, in 74 min, with nothing open.
+- ``make check-handoff-3.2`` checks release 3.2's hand-off views and compares its LEF abstract with
+  release 3.0's, outline and every pin.
 
 Not run
 -------

@@ -79,3 +79,5 @@ fast32_8_regions_088_signoff,2026-12-25,working,signoff,-0.214,-0.241,,,,
 fast32_9_spares_280_room,2026-12-25,2c48b2d,spare,0.053,,0.073,,0,
 fast32_10_repair_eco,2026-12-25,2c48b2d,final,0.053,0.000,0.080,,0,
 fast32_10_repair_eco_signoff,2026-12-25,2c48b2d,signoff,0.055,,0.089,,,
+fast32_10_make_signoff,2026-12-25,fe62763,signoff,0.055,,0.089,,0,
+fast32_10_release_run,2026-12-25,cd4b101,signoff,0.055,,0.089,,0,

@@ -23,14 +23,21 @@ links is merged into one (specification, "Clustering" and "Release 3.2 cluster m
 "Release 3.2"). The bench's `link` case, which sends the two failing cases with the linking hit in
 every position of the order, fails on release 3.1 and passes on release 3.2.
 
-Release 3.2 is **not signed off** yet, and neither is release 3.1. The figures below come from the
-working build of commit 2c48b2d (routed DEF ae51934e..., from `make fast32`), whose last stage is a
-scripted repair on the routed database with its spares (`flow/repair_eco.tcl`: the hit FIFOs' clock
-gates moved beside the tree buffers they drive, capacitance and slew repaired with margin), and
-from sign-off's `slack`, `clocks`, `electrical` and `placement` checks on it, all passed. The
-function checks come from CI's run on a clean clone of b113daf (10 of 10 passed in 18 min 19 s),
-whose RTL and bench are release 3.2's. The whole `make signoff`, `--release`, the recording run,
-power, IR drop, DRC and LVS of this build have not been run yet.
+Release 3.2 is signed off by the sign-off command but not by every own check, and release 3.1 is
+not signed off. Its layout ends with a scripted repair on the routed database with its spares
+(`flow/repair_eco.tcl`): the hit FIFOs' clock gates, which their regions held up to 428 um from the
+tree buffers they drive, are moved beside them, and capacitance and slew are repaired with margin.
+`make fast32` builds it to routed DEF ae51934e..., on a clean clone of 5979670 in 30 min. On a
+clone of fe62763 `make signoff` gave **SIGNOFF PASS** (30 passed, the DRC with the kit's extra
+rules included, 2 h 56 min), and every own check passed but the clock-tree check at the slow
+corner: `clk_core`'s insertion delay is 3.071 ns against 3.0 ns and its skew with the SRAM clock
+pins 0.901 ns against 0.7 ns, and `clk_ro`'s insertion delay 2.808 ns against 2.7 ns
+(`signoff/pending`). On a clean clone of 5979670 brought to cd4b101 (the recorded row; no flow input changed),
+`signoff run signoff/argun_evc_fast_3.2.toml --release` gave **SIGNOFF PASS** (31 passed, `record`
+included, the DRC without the kit's extra rules, as the release run does, 74 min) with nothing
+open. CI passed 10 of 10 in 22 min 48 s on a clean clone of
+fe62763. The figures below come from that sign-off run and its own checks (run record "Release
+3.2").
 
 | figure | limit | release 3.2 | release 3.1 | release 3.0 |
 |---|---|---|---|---|
@@ -41,13 +48,18 @@ power, IR drop, DRC and LVS of this build have not been run yet.
 | hold, slow and fast | >= 0 | +0.089 ns | +0.079 ns | +0.077 ns |
 | output capacitance | 300 fF | met | met | met |
 | clk_ro port skew, slow | 0.5 ns | 0.229 ns | | |
+| insertion delay, clk_core / others, slow | 3.0 / 2.7 ns | 3.071 (miss) / 2.808 ns (clk_ro, miss) | 3.198 (miss) | 2.496 / 2.492 ns |
+| skew within each domain, slow | 0.7 ns | 0.901 ns (clk_core with its SRAM pins, miss) | 0.655 ns | 0.676 ns |
+| workload power, typical | 21.0 mW | 18.035 mW | | 15.50 mW |
+| static IR drop per rail | 3% | 0.054% | | 0.03% |
+| DRC, LVS | clean | clean | | clean |
 | cells after synthesis | 96,000 (1.5 times 64,000) | 94,496 | 75,505 | 65,509 |
 | utilization; cells outside the regions | band 62% to 84% (3.2) | 80.8%; 80.9% of the rows, target 0.82 | 73.9%; 69.8% | 72.2%; 64.9% |
 | spare reach | 300 um | 296.6 um, 60 groups | 244.8 um | 332.8 um (miss) |
 | routed DRC by the router | 0 | 0 | 0 | 0 |
 | pins: edge, order, offset | release 3.0's | 229 of 229 equal | 229 of 229 equal | |
 
-Release 3.1 (24 entries, bounding-box joins) is not signed off either: its working build met setup
+Release 3.1 (24 entries, bounding-box joins) is not signed off: its working build met setup
 and hold at sign-off and missed `clk_core`'s insertion delay, 3.198 ns against 3.0 ns (run record
 "Release 3.1", `signoff/pending`).
 
@@ -86,7 +98,7 @@ verdicts and routed DEF checksums.
 | 2.0 | d951675 | `make compact`, `make signoff RELEASE=2.0` |
 | 3.0 | d403008 | `make fast`, `make signoff RELEASE=3.0` |
 | 3.1 | not released | `make fast31`, `make signoff RELEASE=3.1` |
-| 3.2 | not released | `make fast32`, `make signoff` |
+| 3.2 | 5979670 (flow inputs) | `make fast32`, `make signoff` |
 
 Release 3.0 changes no function at the ports: the records, registers and every latency in core
 cycles are release 2.0's. The weaknesses listed below stay open.
@@ -172,6 +184,11 @@ and 0.88.
   a model of two-hit clusters with exponential gaps at 125 Mhit/s and TW = 4 gives about 23
   evictions a ms, and TW = 32, the reset value, evicts at any rate near full (design review T1, T2;
   not run in the bench).
+- Release 3.2's clock trees miss the own clock check at the slow corner: `clk_core` reaches its
+  latest sink, a hit FIFO's write-pointer synchronizer in the region under a gap, at 3.071 ns
+  against 3.0 ns, 0.901 ns after the earliest SRAM clock pin against 0.7 ns, and `clk_ro` reaches
+  hit FIFO 3's discard synchronizer at 2.808 ns against 2.7 ns. The chip top's clock balance must
+  allow for these while the miss stands (integration notes).
 - The hit FIFOs' read paths through the merge read -0.414 ns placed at 20 entries in release 3.1's
   trials and met after the tree. In release 3.2's denser layout they meet sign-off only after the
   repair stage moves the hit FIFOs' clock gates out of their regions (+0.055 ns; -0.128 ns before),
