@@ -23,8 +23,8 @@ links is merged into one (specification, "Clustering" and "Release 3.2 cluster m
 "Release 3.2"). The bench's `link` case, which sends the two failing cases with the linking hit in
 every position of the order, fails on release 3.1 and passes on release 3.2.
 
-Release 3.2 is signed off by the sign-off command but not by every own check, and release 3.1 is
-not signed off. Its layout ends with a scripted repair on the routed database with its spares
+Release 3.2 is signed off by the sign-off command but not by every own check, so it is not fully
+signed off, and release 3.1 is not signed off. Its layout ends with a scripted repair on the routed database with its spares
 (`flow/repair_eco.tcl`): the hit FIFOs' clock gates, which their regions held up to 428 um from the
 tree buffers they drive, are moved beside them, and capacitance and slew are repaired with margin.
 `make fast32` builds it to routed DEF ae51934e..., on a clean clone of 5979670 in 30 min. On a
