@@ -54,8 +54,13 @@ set_dont_touch [get_cells u_clock_reset.u_root_gate.u_cell]
 # SYNTHESIS
 # Aim at 80% of the period with a 10% path derate, so that placement and scan start with margin
 # on the core clock: at the default aim every path is built just fast enough by the estimate, and
-# the first placement missed by up to 0.6 ns. The cost was 0.3% of area.
-set_layout_estimate -figures {aim 0.8 derate 0.1}
+# the first placement missed by up to 0.6 ns. The cost was 0.3% of area. SYNTH_AIM gives a release
+# an aim of its own (tools/README.rst).
+set aim 0.8
+if {[info exists env(SYNTH_AIM)] && $env(SYNTH_AIM) ne ""} {
+  set aim $env(SYNTH_AIM)
+}
+set_layout_estimate -figures [list aim $aim derate 0.1]
 synthesize -stages $out_dir/stages
 
 # REPORTS

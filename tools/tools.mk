@@ -15,10 +15,13 @@ SYNTH_SDC := constraints/argun_evc.func.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
-# Synthesis runs again when the content of its inputs changes, not their dates.
+# Synthesis runs again when the content of its inputs changes, not their dates. SYNTH_AIM, where a
+# release sets it, counts as an input.
+SYNTH_AIM ?=
+export SYNTH_AIM
 $(SYNTH_DIR)/inputs.md5: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_RTL) $(DESIGN_JSON) FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@md5sum $(filter-out FORCE,$^) > $@.new
+	@{ md5sum $(filter-out FORCE,$^); $(if $(SYNTH_AIM),echo "aim $(SYNTH_AIM)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
 
 .PRECIOUS: $(SYNTH_DIR)/inputs.md5
