@@ -139,3 +139,38 @@ check-handoff-pins-3.2-bad: $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST32_BUILD)/
 	  echo "a moved pin passed the abstract comparison"; exit 1; fi
 	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/fast32_one_moved_lef.log \
 	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/fast32_one_moved_lef.log; exit 1; }
+
+# PIN PLACES OF RELEASE 3.3
+# Release 3.3 keeps release 3.0's outline and every signal pin of it in place
+PINS_BAD_DEF_33 := $(CHECKS_DIR)/pins/$(DESIGN)_fast33_one_moved.def
+PINS_BAD_LEF_33 := $(CHECKS_DIR)/pins/$(DESIGN)_fast33_one_moved.lef
+.PHONY: check-pins-3.3 check-pins-3.3-bad check-handoff-pins-3.3 check-handoff-pins-3.3-bad
+
+check-pins-3.3: $(FAST_BUILD)/final/$(DESIGN).def $(FAST33_BUILD)/final/$(DESIGN).def checks/pin_places.py
+	$(PYTHON_EXE) checks/pin_places.py $(FAST_BUILD)/final/$(DESIGN).def $(FAST33_BUILD)/final/$(DESIGN).def
+
+# One pin of release 3.3's DEF moved by one track must fail the comparison
+check-pins-3.3-bad: $(FAST_BUILD)/final/$(DESIGN).def $(FAST33_BUILD)/final/$(DESIGN).def checks/pin_places.py \
+    tests/cases/pin_places_one_moved.awk
+	@mkdir -p $(dir $(PINS_BAD_DEF_33))
+	awk -f tests/cases/pin_places_one_moved.awk $(FAST33_BUILD)/final/$(DESIGN).def > $(PINS_BAD_DEF_33)
+	@if cmp -s $(FAST33_BUILD)/final/$(DESIGN).def $(PINS_BAD_DEF_33); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/pin_places.py $(FAST_BUILD)/final/$(DESIGN).def $(PINS_BAD_DEF_33) \
+	    > $(CHECKS_DIR)/pins/fast33_one_moved.log 2>&1; then \
+	  echo "a moved pin passed the pin comparison"; exit 1; fi
+	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/fast33_one_moved.log \
+	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/fast33_one_moved.log; exit 1; }
+
+check-handoff-pins-3.3: $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST33_BUILD)/handoff/$(DESIGN).lef checks/pin_places.py
+	$(PYTHON_EXE) checks/pin_places.py $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST33_BUILD)/handoff/$(DESIGN).lef
+
+check-handoff-pins-3.3-bad: $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST33_BUILD)/handoff/$(DESIGN).lef \
+    checks/pin_places.py tests/cases/pin_places_one_moved_lef.awk
+	@mkdir -p $(dir $(PINS_BAD_LEF_33))
+	awk -f tests/cases/pin_places_one_moved_lef.awk $(FAST33_BUILD)/handoff/$(DESIGN).lef > $(PINS_BAD_LEF_33)
+	@if cmp -s $(FAST33_BUILD)/handoff/$(DESIGN).lef $(PINS_BAD_LEF_33); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/pin_places.py $(FAST_BUILD)/handoff/$(DESIGN).lef $(PINS_BAD_LEF_33) \
+	    > $(CHECKS_DIR)/pins/fast33_one_moved_lef.log 2>&1; then \
+	  echo "a moved pin passed the abstract comparison"; exit 1; fi
+	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/fast33_one_moved_lef.log \
+	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/fast33_one_moved_lef.log; exit 1; }
