@@ -141,6 +141,8 @@ set sync_links_kept 0
 # Clock ports or gate outputs whose trunk, down to the first split, takes one cell (FAST RESPIN)
 set clock_trunk_clocks {}
 set clock_trunk_cell sg13g2_buf_16
+# Placement regions, by name, that let the tree's cells in while it is built (MERGE RATE)
+set cts_open_regions {}
 
 # ROUTING
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -337,5 +339,33 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.2"} {
 # 891 um. The cells around each centre may shift to make room for the flip-flops, and the nets of
 # those that moved are routed again.
 if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.2"} {
+  set spare_room 30.0
+}
+
+# MERGE RATE
+# Release 3.3 is release 3.2 with merges of two entries taken in the hit's cycle, laid out anew in
+# release 3.0's outline and pins (GRADE=fast FLOW_RELEASE=3.3). It takes release 3.2's settings.
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.3"} {
+  set scan_gate_groups 1
+  set clock_trunk_clocks {clk_ro}
+  set setup_margin 0.7
+  set unit_depth 60.0
+  set unit_overhang 40.0
+  set utilization_band {0.62 0.84}
+  set place_density 0.82
+  set sync_links_kept 1
+
+  # The regions keep the tree's cells out. Release 3.2's smaller regions put the hit FIFOs' registers
+  # up in the gaps, up to 530 um from the nearest leaf buffer and their gates up to 410 um from the
+  # buffers that they drive, and the tree balanced the other branches to those: clk_ro took 14 to 16
+  # levels, where release 3.1 took 8 to 9.
+  set cts_open_regions {*}
+
+  # Between its levels the tree drives up to 900 um of wire with buf_8 cells
+  set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+}
+
+# MERGE RATE SPARES
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.3"} {
   set spare_room 30.0
 }

@@ -4,12 +4,57 @@ read_stage place
 read_constraints
 set_layers
 
+# PLACEMENT REGIONS
+# The listed regions give way while the tree is built, since they keep its cells out too. Each
+# then stands again with its own cells and the tree's cells inside its boxes.
+set block [ord::get_db_block]
+set regions {}
+foreach region [$block getRegions] {
+  foreach pattern $cts_open_regions {
+    if {![string match $pattern [$region getName]]} {
+      continue
+    }
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    lappend regions [list [$region getName] [$region getRegionType] $boxes [$region getRegionInsts]]
+    odb::dbRegion_destroy $region
+    break
+  }
+}
+
 # CLOCK TREE
 # The router's own setup file may add options of its tree builder here
 set tool_options [expr {[info exists ::cts_tool_options] ? $::cts_tool_options : {}}]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels {*}$tool_options
+
+foreach entry $regions {
+  lassign $entry name type boxes insts
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$cell xMin] >= $x0 && [$cell yMin] >= $y0 && [$cell xMax] <= $x1 && [$cell yMax] <= $y1} {
+        $region addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "placement regions: $name takes $joined more cells"
+}
 
 # CLOCK TRUNKS
 # Where set, the buffers below each listed clock port or gate output, down to the first split, take
