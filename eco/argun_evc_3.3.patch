@@ -71,11 +71,13 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
    logic                        merge_active;   // merge_pending is not empty
 +  logic                        merge_continue; // the next cycle adds a pending entry
    logic                        merge_busy;
-+  logic                        second_valid;   // the readout port gives an operand
-+  logic                        port_borrowed;
- 
+-
 -  assign merge_busy = merge_check | merge_active | update_merge;
 -  assign merge_go = merge_check & ~|((merge_candidates | merge_winner) & near);
++  logic                        second_valid;   // the readout port gives an operand
++  entry_set_t                  merge_read;     // the entry that the readout port reads for a merge
++  logic                        port_borrowed;  // merge_read is not empty
++
 +  assign merge_ok = ~|((fold_candidates | fold_select) & near);
 +  assign merge_go = fold_any & merge_ok;
 +  assign merge_second = fold_second;
@@ -85,7 +87,6 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
 +  assign merge_busy = merge_long | merge_active;
 +  assign merge_continue = merge_long | merge_active & |(merge_pending & ~merge_current);
 +  assign second_valid = merge_go | merge_active;
-+  assign port_borrowed = merge_active | fold_any;
  
    // BEAT KIND
    logic                        is_hit;
@@ -185,7 +186,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
  
    // A hit that joins an entry near its bound is followed by two empty cycles,
    // one while the hit is written and one while the entry's stop takes effect,
-@@ -452,30 +477,20 @@
+@@ -452,35 +477,42 @@
    end
  
    // MERGE SEQUENCE
@@ -195,6 +196,10 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
 +  // A hit that matched more than two entries holds the table while the others are read one a
 +  // cycle through the readout port and added to the winner. The update stage keeps the winner's
 +  // select through these cycles.
++  entry_set_t                  next_current;
++
++  assign next_current = merge_long ? lowest(fold_candidates & ~merge_second) : lowest(merge_pending & ~merge_current);
++
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 -      merge_check <= 1'b0;
@@ -216,24 +221,41 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
 -        merge_pending <= merge_candidates;
 -        merge_active <= |merge_candidates;
 -        merge_current <= lowest(merge_candidates);
-+      // The readout port's select takes merge_current from a register of its own
 +      if (merge_long) begin
 +        merge_pending <= fold_candidates & ~merge_second;
 +        merge_active <= 1'b1;
-+        merge_current <= lowest(fold_candidates & ~merge_second);
        end else begin
          merge_pending <= merge_pending & ~merge_current;
          merge_active <= |(merge_pending & ~merge_current);
-@@ -491,15 +506,17 @@
+-        merge_current <= lowest(merge_pending & ~merge_current);
+       end
++      merge_current <= next_current;
++    end
++  end
++
++  // The readout port's select for a merge comes from a register of its own, loaded with the next
++  // entry of a held merge or with the lowest other entry of a hit that the table takes
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      merge_read <= '0;
++      port_borrowed <= 1'b0;
++    end else if (merge_continue) begin
++      merge_read <= next_current;
++      port_borrowed <= 1'b1;
++    end else begin
++      merge_read <= slot_take ? lowest(merge_losers) : '0;
++      port_borrowed <= slot_take & |merge_losers;
+     end
+   end
+ 
+@@ -491,15 +523,15 @@
    entry_set_t                  hold_select;
    logic [TOA_WIDTH-1:0]        readout_toa_max;
  
 -  assign closed_valid = |entry_waiting & ~merge_active;
 -  assign readout_select = merge_active ? merge_current : hold_valid ? hold_select : lowest(entry_waiting);
 +  assign closed_valid = |entry_waiting & ~port_borrowed;
-+  assign readout_select = merge_active ? merge_current
-+                        : fold_any ? merge_second
-+                        : hold_valid ? hold_select : lowest(entry_waiting);
++  assign readout_select = port_borrowed ? merge_read : hold_valid ? hold_select : lowest(entry_waiting);
    assign transfer_select = (closed_ready & closed_valid) ? readout_select : '0;
  
    always_ff @(posedge clk or negedge rst_n) begin
@@ -245,7 +267,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
        hold_valid <= closed_valid & ~closed_ready;
        hold_select <= readout_select;
      end
-@@ -520,7 +537,7 @@
+@@ -520,7 +552,7 @@
          closed_sum_e |= sum_e[i];
          closed_sum_ex |= sum_ex[i];
          closed_sum_ey |= sum_ey[i];
@@ -254,7 +276,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
          closed_size |= size_full[i] ? 6'd63 : hit_count[i][5:0];
          closed_toa |= toa_min[i];
          closed_row |= earliest_row[i];
-@@ -532,7 +549,9 @@
+@@ -532,7 +564,9 @@
  
    assign closed_late = |(readout_select & any_late);
    assign closed_zero_den = |(readout_select & any_zero_den);
@@ -265,7 +287,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
  
    // ENTRY FLAGS
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -541,7 +560,7 @@
+@@ -541,7 +575,7 @@
        entry_waiting <= '0;
        entry_evicted <= '0;
      end else begin
@@ -274,7 +296,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
        entry_waiting <= (entry_waiting & ~transfer_select) | closing | evict_select;
        entry_evicted <= ((entry_evicted & ~open_select) | evict_select | stopped) & ~fresh;
      end
-@@ -554,21 +573,25 @@
+@@ -554,21 +588,25 @@
    // The release follows one cycle later, when the entry is no longer open and its slots no
    // longer match. A hit that finds no free slot while a release frees one waits for it. A stopped
    // entry is released in every cycle while it stays open, which frees nothing after the first.
@@ -304,7 +326,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
      end
    end
  
-@@ -579,7 +602,7 @@
+@@ -579,7 +617,7 @@
  
      assign slot_load = is_hit & slot_target[s];
      assign slot_owned = |(slot_owner[s] & owner_test);
@@ -313,7 +335,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
  
      evc_clock_gate u_slot_gate (
        .clk(clk),
-@@ -605,11 +628,11 @@
+@@ -605,11 +643,11 @@
          slot_valid[s] <= 1'b0;
          slot_entry[s] <= '0;
        end else begin
@@ -328,7 +350,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
          end
        end
      end
-@@ -618,64 +641,65 @@
+@@ -618,64 +656,65 @@
    // UPDATE STAGE
    // The joined entry's select drives every field of all entries in the read mux, and the sums
    // take copies of it of their own, so that each copy drives a quarter of that load. The read,
@@ -435,7 +457,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
      end
    end
  
-@@ -687,8 +711,7 @@
+@@ -687,8 +726,7 @@
    logic [SUM_E_WIDTH-1:0]      read_sum_e;
    logic [SUM_MOMENT_WIDTH-1:0] read_sum_ex;
    logic [SUM_MOMENT_WIDTH-1:0] read_sum_ey;
@@ -445,7 +467,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
    logic [COORD_WIDTH-1:0]      read_earliest_row;
    logic [COORD_WIDTH-1:0]      read_earliest_column;
    logic                        read_late;
-@@ -723,60 +746,129 @@
+@@ -723,60 +761,129 @@
      end
    end
  
@@ -602,7 +624,7 @@ diff -ruN a/rtl/evc_cluster.sv b/rtl/evc_cluster.sv
  
    // Each entry's fields have a clock gate, open in the cycles that update the entry. The enable
    // stays behind the gate, so while scan_en holds every gate open the entries hold as before.
-@@ -819,15 +911,17 @@
+@@ -819,15 +926,17 @@
    // entry flags
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -704,7 +726,125 @@ diff -ruN a/tb/argun_evc_tb.sv b/tb/argun_evc_tb.sv
      $display("FIGURE hit_rate_mhits %0.2f", rate);
    endtask
  
-@@ -4719,6 +4722,132 @@
+@@ -4514,7 +4517,8 @@
+   // one cluster in every order, through a merge where the middle pixel comes last. A diagonal track
+   // and a second electron at (14, 94), which touches none of the track's pixels, stay two clusters
+   // wherever the electron falls in the order. Further groups link an entry near the hit guard to
+-  // another, and evict around an entry that the guard has stopped.
++  // another, evict around an entry that the guard has stopped, and merge two entries into one that
++  // the guard stops and the next beat closes.
+   localparam int LINK_TOT = 100;
+   localparam int LINK_ROW_TOA = 9010;
+   localparam int LINK_TRACK_TOA = 9210;
+@@ -4528,6 +4532,13 @@
+   localparam logic [63:0] LINK_HOT_ALONE_RECORD = 64'h0f45f50930af0320;  // 61 hits of (50, 94)
+   localparam logic [63:0] LINK_LONE_RECORD = 64'h0040190930af0340;       // (52, 94)
+   localparam logic [63:0] LINK_PAIR_RECORD = 64'h0080320930af0338;       // (52, 94) and (51, 94)
++  localparam int LINK_SPLIT_TOA = 9808;    // the first count of a bin
++  localparam int LINK_SPLIT_COLUMN = 20;
++  localparam int LINK_SPLIT_ROW = 64;
++  localparam int LINK_SPLIT_PART = 31;     // pixels of each entry before the link
++  // The centroid (21, 79) lies more than half a pixel from the earliest pixel (20, 64) on both axes,
++  // so the entry point is clamped to (16 x 20 + 8, 16 x 64 + 8).
++  localparam logic [63:0] LINK_SPLIT_RECORD = 64'h8fc6270994204148;      // 63 hits, split
+ 
+   function automatic string pixels_text(int column [$], int row [$]);
+     string text;
+@@ -4553,8 +4564,9 @@
+     return make_record(split ? 1 << FLAG_SPLIT : 0, hits, hits * LINK_TOT, 16'(toa), 16 * row, 16 * column);
+   endfunction
+ 
++  // With stop_expected set, one record of 63 hits must arrive, and with the split flag.
+   task automatic link_group(int column [$], int row [$], int toa [$], logic [63:0] expected [$], int merges,
+-                            int evictions = 0, string name = "");
++                            int evictions = 0, string name = "", bit stop_expected = 1'b0);
+     string label;
+     string text [$];
+     logic [63:0] none [$];
+@@ -4562,6 +4574,7 @@
+     int merges_before;
+     int evictions_before;
+     int table_cycles;
++    int stopped_records;
+     label = name != "" ? {"link, ", name} : {"link, order ", pixels_text(column, row)};
+     first = accepted_ids.size();
+     merges_before = model.merges;
+@@ -4592,6 +4605,20 @@
+     text.delete();
+     if (compare_records(expected, received, text) != 0)
+       foreach (text[i]) fail({label, ": ", text[i]});
++
++    // the stopped entry's split flag
++    if (stop_expected) begin
++      stopped_records = 0;
++      foreach (received[i])
++        if (record_size(received[i]) == HITS_MAX) begin
++          stopped_records++;
++          if (!received[i][60 + FLAG_SPLIT])
++            fail($sformatf("%s: record %s of %0d hits has the split flag clear", label, record_text(received[i]),
++                           HITS_MAX));
++        end
++      if (stopped_records != 1)
++        fail($sformatf("%s: %0d records of %0d hits received, one expected", label, stopped_records, HITS_MAX));
++    end
+     compare_records_now(label, 0, none);
+   endtask
+ 
+@@ -4610,6 +4637,12 @@
+     load_pixel(14, 94, identity);
+     for (int c = 50; c <= 52; c++) load_pixel(c, 94, identity);
+     for (int c = 60; c <= 72; c += 2) load_pixel(c, LINK_STOP_ROW, identity);
++    /* verilator unroll_disable */
++    for (int r = LINK_SPLIT_ROW; r < LINK_SPLIT_ROW + LINK_SPLIT_PART; r++) begin
++      load_pixel(LINK_SPLIT_COLUMN, r, identity);
++      load_pixel(LINK_SPLIT_COLUMN + 2, r, identity);
++    end
++    load_pixel(LINK_SPLIT_COLUMN + 1, LINK_SPLIT_ROW + LINK_SPLIT_PART / 2, identity);
+     configure(0, 65535, 4);
+     set_ctrl(CTRL_CORE_CLK_EN);
+ 
+@@ -4716,9 +4749,173 @@
+                    link_pixel_record(66, LINK_STOP_ROW, LINK_STOP_TOA, 1, 0)};
+       link_group(column, row, toa, expected, 0, 1, "a pixel slot wanted beside a stopped entry");
+     end
++
++    // MERGE TO THE HIT GUARD, CLOSED AT ONCE
++    // W (column 20, rows 64 to 94) and L (column 22, the same rows) open entries 0 and 1 with 31
++    // hits each at one ToA, and (21, 79) links them last. The merged entry holds 63 hits and stops,
++    // and the next beat closes it: the idle flush in the first group, a MARK of the next bin in the
++    // second.
++    // The drain reads the group's bin one hit a cycle. Its idle time has passed by then, so the flush
++    // is due once the bin is empty and leaves in the cycle after the linking hit. In the second group
++    // a hit of (52, 94) eight bins later, sent last, moves the window start to the bin after the
++    // group's: the drain reads the group at once, moves to that empty bin in the cycle that reads the
++    // linking hit, and the MARK leaves in the next cycle. The units after the reorder buffer keep
++    // beats back to back, and the table holds the beat after a merge that leaves 61 hits or more for
++    // one cycle, so the closing beat meets the table in the cycle right after the linking hit's
++    // update. The ports cannot show that cycle, which follows from the drain and the hold.
++    /* verilator unroll_disable */
++    for (int variant = 0; variant < 2; variant++) begin
++      int column [$];
++      int row [$];
++      int toa [$];
++      int mark_toa;
++      logic [63:0] expected [$];
++      column.delete();
++      row.delete();
++      toa.delete();
++      for (int r = LINK_SPLIT_ROW; r < LINK_SPLIT_ROW + LINK_SPLIT_PART; r++)
++        link_add(column, row, toa, LINK_SPLIT_COLUMN, r, LINK_SPLIT_TOA);
++      for (int r = LINK_SPLIT_ROW; r < LINK_SPLIT_ROW + LINK_SPLIT_PART; r++)
++        link_add(column, row, toa, LINK_SPLIT_COLUMN + 2, r, LINK_SPLIT_TOA);
++      link_add(column, row, toa, LINK_SPLIT_COLUMN + 1, LINK_SPLIT_ROW + LINK_SPLIT_PART / 2, LINK_SPLIT_TOA);
++      expected = '{LINK_SPLIT_RECORD};
++      if (variant == 1) begin
++        mark_toa = LINK_SPLIT_TOA + (REORDER_WINDOW << BIN_SHIFT);
++        link_add(column, row, toa, 52, 94, mark_toa);
++        expected.push_back(link_pixel_record(52, 94, mark_toa, 1, 0));
++      end
++      link_group(column, row, toa, expected, 1, 0,
++                 variant == 0 ? "63 hits by a merge, then the flush" : "63 hits by a merge, then a mark", 1'b1);
++    end
      check_counters("link");
    endtask
  
@@ -837,7 +977,7 @@ diff -ruN a/tb/argun_evc_tb.sv b/tb/argun_evc_tb.sv
    // +test may name several tests, separated by commas, which run one after the other in one
    // simulation, each from its own chip reset, so that a new case needs no run of its own.
    function automatic void split_tests(string text, ref string names [$]);
-@@ -4805,6 +4934,7 @@
+@@ -4805,6 +5002,7 @@
          "energy": test_energy();
          "order": test_order();
          "link": test_link();
