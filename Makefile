@@ -871,9 +871,8 @@ fast33-function: fast33-source
 	signoff run signoff/$(DESIGN)_fast_3.3.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/fast33_function
 
-# The group table is generated from the routed layout before spares and committed. Hit FIFO 2's
-# registers beside its gap's macro lie up to 416 um from where a group may stand, so a plan within
-# 260 um found none in 200 groups. The plan within 280 um leaves 20 um for legalization.
+# The group table is generated from the routed layout before spares and committed. Release 3.2's
+# plan within 280 um, which leaves 20 um for legalization, gives 51 groups here.
 FAST33_SPARE_PLAN_UM := 280
 fast33-spare-plan: fast33-flow
 	$(PYTHON_EXE) flow/spare_plan.py --gaps --leaves $(FAST33_FLOW)/final/$(DESIGN).def $(FAST33_SPARE_PLAN_UM) \

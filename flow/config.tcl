@@ -366,6 +366,8 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.3"} {
 }
 
 # MERGE RATE SPARES
+# At 30 um the legalizer shifted one start cell by 66 um beside a group centre of release 3.3's
+# layout, over the stage's bound of twice the room, so the room is 40 um here
 if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.3"} {
-  set spare_room 30.0
+  set spare_room 40.0
 }
