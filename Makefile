@@ -906,7 +906,7 @@ fast33_repair_inputs = $(FAST33_BUILD)/spare/$(DESIGN).odb $(FAST_SDC) $(common_
 $(FAST33_BUILD)/final/inputs.md5: $(fast33_repair_inputs) FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE flow/config.tcl,$^); \
-	  awk -v want='COMMON|ROUTING|FINAL|REPAIR ECO|COMPACT OUTLINE|FAST GRADE|FAST RESPIN|MERGE RATE|MERGE RATE REPAIR' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
+	  awk -v want='COMMON|ROUTING|FINAL|REPAIR ECO|COMPACT OUTLINE|FAST GRADE|FAST RESPIN|MERGE RATE' '$(section_program)' flow/config.tcl | md5sum | sed 's/-$$/config/'; \
 	  echo '$(PNR) $(THREADS)' | md5sum | sed 's/-$$/command/'; } > $@.new$(RUN_ID)
 	@if cmp -s $@.new$(RUN_ID) $@; then rm $@.new$(RUN_ID); else mv $@.new$(RUN_ID) $@; echo "fast 3.3 repair: inputs changed"; fi
 

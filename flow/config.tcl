@@ -177,10 +177,6 @@ set eco_gate_reach 40.0
 # Margins of the repair on the flow's extraction, in percent of each pin's limit
 set eco_cap_margin 20
 set eco_slew_margin 10
-# Least size of a clock gate's driver, and the loads (pF, this extraction) over which a buffer
-# below a gate takes the next size (MERGE RATE REPAIR)
-set eco_gate_driver {}
-set eco_branch_upsize {}
 
 # SPARE CELLS
 # Release 1.3 places spare-cell groups into release 1.2's routed database for later metal-only
@@ -374,17 +370,4 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.3"} {
 # layout, over the stage's bound of twice the room, so the room is 40 um here
 if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.3"} {
   set spare_room 40.0
-}
-
-# MERGE RATE REPAIR
-# Sign-off read release 3.3's clk_core skew with the SRAM clock pins as 0.756 ns: hit FIFO 0's head
-# gate, clocked by a buf_2 leaf at 0.15 ns of slew, reached its registers at 2.870 ns, and the
-# cluster table's entry gates drive branches of about 700 um through buf_8 and buf_4 cells
-# (2.846 ns), against the reorder SRAM at 2.113 ns, whose lead its reads need. On sign-off's
-# extraction the sizes below took the latest register to 2.785 ns and the skew to 0.672 ns, with
-# the SRAMs where they were.
-if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.3"} {
-  set eco_gate_driver sg13g2_buf_8
-  set eco_branch_upsize {sg13g2_buf_8 {0.10 sg13g2_buf_16} sg13g2_buf_4 {0.04 sg13g2_buf_8}
-    sg13g2_buf_2 {0.04 sg13g2_buf_8} sg13g2_buf_1 {0.04 sg13g2_buf_8}}
 }

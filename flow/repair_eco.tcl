@@ -87,63 +87,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $moved_gates] clock gates moved"
 
-# CLOCK BUFFERS
-# Where set, the buffer that drives a clock gate's clock input is at least eco_gate_driver, and a
-# buffer below a gate other than the root gate takes the next size once its net carries more than
-# its load in eco_branch_upsize. Such branches reach the latest registers of the domain, and the
-# cells ahead of the root gate and of the SRAM taps keep their sizes, so the SRAMs' lead stays.
-proc gated_branch {inst} {
-  global root_gate_cell
-  set input [$inst findITerm A]
-  while {$input ne "NULL" && [$input getNet] ne "NULL"} {
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set upper [$driver getInst]
-    if {[[$upper getMaster] getName] in $::eco_clock_gates} {
-      return [expr {[$upper getName] ne $root_gate_cell}]
-    }
-    set input [$upper findITerm A]
-  }
-  return 0
-}
-
-set root_gate_cell u_clock_reset.u_root_gate.u_cell
-set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set resized_buffers 0
-if {$eco_gate_driver ne "" || [llength $eco_branch_upsize]} {
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set output [$inst findITerm X]
-    if {![string match clkbuf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set net [$output getNet]
-    set drives_gate 0
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] in $eco_clock_gates && [[$iterm getMTerm] getName] eq "CLK"} {
-        set drives_gate 1
-      }
-    }
-    set size ""
-    if {$drives_gate && $eco_gate_driver ne "" && [lsearch $buffer_sizes $master] < [lsearch $buffer_sizes $eco_gate_driver]} {
-      set size $eco_gate_driver
-    }
-    if {[dict exists $eco_branch_upsize $master] && [gated_branch $inst]} {
-      lassign [dict get $eco_branch_upsize $master] load bigger
-      if {[get_property [get_nets [$net getName]] capacitance] > $load} {
-        set size $bigger
-      }
-    }
-    if {$size ne ""} {
-      replace_cell [get_cells [$inst getName]] $size
-      incr resized_buffers
-    }
-  }
-}
-puts "eco: $resized_buffers clock buffers resized"
-
 # CAPACITANCE AND SLEW
 # Sign-off's slow corner reads long nets about 10% above this extraction (336.4 fF on a hit FIFO
 # write-data net that it reads as 305.0 fF), so the repair keeps a margin. Resized and new cells
