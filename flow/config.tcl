@@ -143,8 +143,6 @@ set clock_trunk_clocks {}
 set clock_trunk_cell sg13g2_buf_16
 # Placement regions, by name, that let the tree's cells in while it is built (MERGE RATE)
 set cts_open_regions {}
-# Longest tree wire between buffers in um, where set (MERGE RATE)
-set cts_buffer_distance {}
 
 # ROUTING
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -365,11 +363,6 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.3"} {
 
   # Between its levels the tree drives up to 900 um of wire with buf_8 cells
   set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-
-  # The cluster table's entry gates reach registers up to about 600 um away through one wire, which
-  # took 0.41 ns behind a buf_16 at sign-off's slow corner and made those registers the latest of
-  # clk_core, 0.76 ns after the reorder SRAM's clock pin
-  set cts_buffer_distance 200
 }
 
 # MERGE RATE SPARES

@@ -24,10 +24,9 @@ foreach region [$block getRegions] {
 # CLOCK TREE
 # The router's own setup file may add options of its tree builder here
 set tool_options [expr {[info exists ::cts_tool_options] ? $::cts_tool_options : {}}]
-set distance_options [expr {$cts_buffer_distance ne "" ? [list -distance_between_buffers $cts_buffer_distance] : {}}]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels {*}$distance_options {*}$tool_options
+  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels {*}$tool_options
 
 foreach entry $regions {
   lassign $entry name type boxes insts
