@@ -1008,9 +1008,11 @@ as the table says, before the release layout.
        the first bin and merges them one by one. A 32-pixel diagonal then costs 15 merges and 16
        entries at once, and tracks were not in the bench.
      - medium
-     - Each merge costs three table cycles, and the specification states this and the entries
-       that such a track holds. The rate loss is listed as a weakness; no bench case measures it.
-     - link (merges of two entries)
+     - From release 3.3 a merge of one entry into another costs no table cycle, and a hit that
+       merges k entries, k of 2 or more, holds the table for k cycles (specification, "Release 3.3
+       merge rate"). A track read column by column links at most two parts with each hit, so it
+       keeps one hit per core cycle. Release 3.2 took three cycles for each merge.
+     - link; merge_rate (2,500 merges of two entries at 0.99 hit per core cycle or more)
    * - U6
      - The order-free condition left out the eviction that only some orders cause, and a hit held
        back past the idle time, which opens its own entry without the late flag.
@@ -1030,3 +1032,61 @@ Checked and found correct: the close test against on-time hits, consecutive link
 slot written in the match cycle, merges by one hit and by consecutive hits in any order, the sums
 below saturation up to 64 hits, the derivation of the ToA bounds with merges, the ToA wrap, FLUSH
 and MARK beats during a merge or a scan, and the absence of a deadlock with a stalled classifier.
+
+Release 3.3 merge rate
+----------------------
+
+The plan of release 3.3's merge (specification, "Release 3.3 merge rate") was reviewed with the
+requirements and its RTL by a reviewer who had no part in it, who worked the cases below on the
+table alone against the reference model, with the classifier stalled at random, over 48 runs of
+about 20,000 beats. The RTL and plan were then changed as the table says, before the release
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - Two parts of 31 hits, (10, 0..30) and (12, 0..30), and the linking hit (11, 15) merge into
+       63 hits, which stops the entry. A FLUSH or a MARK of the next bin in the next cycle closes
+       it while the merge hold delays that beat, before its stop flag is written, and the record
+       loses its split flag (0fc04ec0190040a8 for 8fc04ec0190040a8).
+     - medium
+     - The split flag of the record reads the entry's stop flag too, which a waiting entry keeps.
+     - link: a 63-hit merge followed by a FLUSH and by a MARK
+   * - V2
+     - A hit that matches an entry of 62 hits and one of 1 joins the lower index alone. Which index
+       is lower depends on the entries that the classifier has taken, so with the classifier
+       stalled at random the hit joined the other entry than the model's. Release 3.2 has the same
+       rule, and release 3.3 offers entries to the classifier in other cycles.
+     - low
+     - Listed among the order-dependent cases as depending on backpressure too, and in the
+       interface's release notes. The choice stays by index, as in release 3.2.
+     - none
+   * - V3
+     - The ToA bound for the slot match left out the 15 counts of the drain's bin: 22,538 + 1,024
+       counts is 23,562, not less than 23,547.
+     - low
+     - Corrected. The margin below the half range stays over 9,000 counts.
+     - none
+   * - V4
+     - The merge's outcome goes back into the next beat's match, free entries and close test, where
+       release 3.2 had moved the bound test a cycle later for timing, and the plan gave no slack for
+       it at the synthesis aim of 85%.
+     - low
+     - The bound test reads registered flags, and the outcome reaches the match from registers of
+       the update stage. The layout's slack is in run record "Release 3.3".
+     - flow and sign-off ``slack``
+
+Checked and found correct: the next hit in the merge cycle, which counts the merged entry's slots
+for the joined entry and may reopen the merged entry; consecutive merges into one entry and chains
+of merges; the flags that the bound test reads, which stand as before the hit; the merge hold, with
+which no hit joins a stopped entry and no entry passes 64 hits; the deferred slot releases, which
+lose no slot, free none twice and keep a reopened entry's new slot; no eviction in a merge cycle;
+merges of three entries or more; the readout port's borrowing with a stalled classifier; and the
+budgets of 20,476 and 22,538 counts, 26 cycles and 0.50 hit per cycle for release 3.2.

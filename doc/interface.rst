@@ -564,13 +564,22 @@ wins, or that the order is free and what can differ.
        entries, 18 in releases 1.0 to 3.0 with 16.
    * - cluster table
      - hits behind a hit that merges k entries
-     - They wait k + 2 core cycles. No entry closes meanwhile. A hit that matches several entries,
-       one of them near a bound, holds the table for one.
+     - From release 3.3, the next hit is taken in the next core cycle when k is 1, and after k core
+       cycles when k is 2 or more, during which no entry closes. A merge of one entry that leaves
+       61 hits or more, or a page difference of 2 or more, holds the next hit for one cycle. In
+       release 3.2 they wait k + 2 core cycles, and one after a hit that matches several entries,
+       one of them near a bound.
+   * - cluster table
+     - a hit in the cycle after a hit that merged entries
+     - The merged entries count as the entry that they were merged into: a hit linked to one of
+       their hits joins that entry, and they are free for a new cluster.
    * - cluster output
      - several closed entries waiting
      - The lowest index is offered first. An entry offered to a stalled classifier stays offered
        when a lower one closes meanwhile. While a merge reads its entries, nothing is offered, and
-       the entry offered before is offered again after it. The order of records is free.
+       the entry offered before is offered again after it: from release 3.3 in the cycle after each
+       hit that matches several entries and in the cycles that a merge holds the table. The order
+       of records is free.
 
 Resets at the ports
 -------------------
@@ -734,3 +743,16 @@ or more from every hit of it opens an entry of its own. Both give other records 
 for such traffic. A merge of k entries holds the table for k + 2 core cycles, and a hit that finds
 every pixel slot taken evicts, which ``EVICTIONS`` counts. Every latency of release 3.1 holds for
 hits that merge nothing.
+
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 at the ports, with merges that do not hold the table. Pins, registers,
+ring operations, record layout and records are release 3.2's, except that a hit which matches an
+entry near a bound while the classifier stalls may join another entry than in release 3.2, since
+the classifier is offered entries in other cycles (specification, "Order-dependent cases"). A hit that links two open entries is
+taken in one core cycle with its merge, so clusters that arrive in two parts pass at one hit per
+core cycle (125 Mhit/s), where release 3.2 took k + 2 cycles for a merge of k entries. A hit that
+merges k entries, k of 2 or more, holds the table for k cycles. Every latency of release 3.2 holds
+for hits that merge nothing.

@@ -59,9 +59,12 @@ ports' ``ready``.
      - all
      - root clock gate, core soft-reset sequence, reset synchronizers
 
-The sustained rate is one hit per core cycle (100 Mhit/s) at the input and one record per two
-``clk_tx`` cycles (62.5 Mrecord/s) at the output. Because clusters average two or more hits, the
-serializer is not the limit in steady state.
+The sustained rate is one hit per core cycle (100 Mhit/s, 125 Mhit/s from release 3.0) at the
+input and one record per two ``clk_tx`` cycles (62.5 Mrecord/s) at the output. Because clusters
+average two or more hits, the serializer is not the limit in steady state. From release 3.3 the
+rate holds for clusters that arrive in parts: a hit that links two open entries is taken in one core
+cycle like any other, with the merge, and the next beat follows in the next cycle. A hit that links
+three or more entries still holds the table (section "Join, open and close").
 
 From the reorder buffer onwards the datapath carries beats of three kinds. A HIT beat carries one
 hit, a MARK beat only tells that the drain has moved to a new bin, and a FLUSH beat closes every
@@ -296,7 +299,8 @@ span ``tmin``..``tmax``) and the sums added one stage after the match.
      - hits, saturating at 63
    * - count
      - 16
-     - hits, not saturating, for the conservation counters
+     - hits, not saturating, for the conservation counters. No entry holds more than 64 hits, so
+       from release 3.3 the table keeps 7 bits and passes 16 on
    * - earliest pixel
      - 16 + 7 + 7
      - the hit with the earliest toa, then the lowest row, then the lowest column
@@ -307,7 +311,9 @@ span ``tmin``..``tmax``) and the sums added one stage after the match.
 Each of the ``PIXEL_SLOTS`` (64) pixel slots holds one hit's column, row and toa and the index of
 its entry. Every hit that the table takes is written into the lowest free slot. A slot is freed in
 the cycle after its entry closes or stops, and moves to the surviving entry when its entry is
-merged. An open entry that has not stopped therefore holds one slot for each of its hits, and
+merged. A merge moves the slots in the update stage of its hit, and the releases due in that cycle
+follow in the next, while their entries count as not free. An open entry that has not stopped
+therefore holds one slot for each of its hits, and
 since only such entries take hits or merge, no entry holds more than 64 hits. The sums hold 64 hits
 at full scale exactly. A hit never takes an entry past 63 hits, and a merge that passes 63 stops
 the merged entry (section "Span and size guard").
@@ -333,16 +339,23 @@ an eviction or a merge:
 
 A merge adds the sums and counts, takes the earlier ``tmin``, the later ``tmax`` and the earlier of
 the two earliest pixels, ORs the flags, and moves the merged entry's slots to the surviving entry.
-The merged entry is then free and makes no record. In the cycle after the hit the table tests the
-bound on the stored entries, which then stand as before the hit. The merged entries are then read
-one a cycle through the classifier's readout port and added in the update stage. While the port is
-borrowed, ``closed_valid`` is low, the classifier takes nothing, and the entry offered before is
-offered again afterwards. A hit that merges k entries therefore holds the table for k + 2 cycles
-after its own, and a hit that matches several entries, one of them near a bound, for one. No entry
-closes and no eviction starts until the last addition has been written.
+The merged entry is then free and makes no record. The bound is tested in the update stage of the
+hit, on the stored entries, which then stand as before the hit. In the same cycle the lowest of the
+other matching entries is read through the classifier's readout port and added to the surviving
+entry together with the hit, every merged entry's slots move, and the merged entries leave the open
+set. The table stage already treats them so in that cycle: a slot of a merged entry counts for the
+surviving entry, a merged entry is free, and the surviving entry closes on a beat only when it and
+every merged entry have passed their window. A hit that merges one entry therefore costs no table
+cycle. A hit that merges k entries, k of 2 or more, holds the table while the other k - 1 are read
+one a cycle and added, so for k cycles after its own, and no entry closes and no eviction starts
+meanwhile. While the port is borrowed, in the cycle after every hit that matches several entries
+and during these k cycles, ``closed_valid`` is low, the classifier takes nothing, and the entry
+offered before is offered again afterwards.
 
 When a hit needs an entry while every entry is open, or needs a slot while every slot is taken and
-none is about to be freed, and no entry closes on the beat, the table evicts. It scans the entries
+none is about to be freed, and no entry closes on the beat, the table evicts. In the cycle of a
+merge a hit that needs a slot waits instead, since the releases due in that cycle wait for the
+next (section "Pixel slots"). It scans the entries
 one a cycle from entry 0 upward for the open entry with the oldest ``tmin``, and a higher index wins
 only with a strictly earlier ``tmin``. A scan for a slot passes over stopped entries, which hold no
 slots. The entry found is closed with the ``split`` flag and frees its slots, and the beat is then
@@ -423,8 +436,8 @@ span lies somewhere between 12,289 and 16,384 counts. The bound is derived as fo
 * The earliest-pixel test and the merge compare values at most 20,476 counts apart, and the
   eviction scan compares the ``tmin`` of open entries, whose ``tmax`` lie no further than TW + 15
   counts behind the drain, at most 22,538 apart. The slot match compares an on-time hit, at most
-  the reorder buffer's horizon of 1,024 counts ahead of the drain, with hits of open entries, less
-  than 23,547 counts apart.
+  the reorder buffer's horizon of 1,024 counts ahead of the drain, with hits of open entries, at
+  most 23,562 counts apart.
 * This leaves more than 9,000 counts below the half range of 32,768 for late hits and for the
   drain's moves between beats.
 
@@ -436,7 +449,10 @@ hits after it had stopped, and a span could pass half the range, where the resul
 
 The match of a beat overlaps the write of the hit before it, so the stop of an entry shows one
 cycle after the hit that stops it. A hit that joins an entry near a bound is therefore followed by
-two empty cycles of the table, so that the next beat meets the entry as stopped. Two hits add at
+two empty cycles of the table, so that the next beat meets the entry as stopped. A merge can bring
+an entry near a bound in one step, so a hit that merges one entry into another and leaves it with 61
+hits or more, or with a page difference of 2 or more, holds the next beat for one cycle. Both
+tests are made on the values written and kept as flags beside each entry's fields. Two hits add at
 most 2 x 2,047 counts to the span and two to the count, so an entry that is not near cannot stop
 with the next two hits, the one held in the update stage and the one being matched. The empty
 cycles cost two core cycles for each such hit, at most six for each 63 hits of a hot pixel, or about
@@ -487,7 +503,9 @@ given as (column, row):
   therefore be split at different hits in different orders.
 * **A cluster that reaches a bound.** A cluster of more than 63 hits is split at its 63rd hit in
   arrival order, and a hit that matches an entry near a bound joins the lowest matching entry
-  without a merge. Which hits fall into which part then depends on the order.
+  without a merge. Which hits fall into which part then depends on the order, and since the
+  lowest index depends on which entries the classifier has already taken, on its backpressure as
+  well.
 * **A late hit after its neighbours' entry has closed.** A late hit that arrives after the entry
   of the hits that it is linked to has closed opens an entry of its own. When it arrives depends
   on the clocks.
@@ -496,11 +514,14 @@ given as (column, row):
   entry of its own.
 
 Which entry a cluster takes also depends on the order and on the classifier's backpressure, but
-no record does. Traffic whose clusters have at most 60 hits and ToA spans of at most 4,096 counts,
+no record does, apart from the bound case above. Traffic whose clusters have at most 60 hits and ToA spans of at most 4,096 counts,
 that causes no eviction in any order, has no late hit and no hit held back past the idle time,
 gives the same records in every arrival order. A cluster that arrives in k + 1 parts, such as a
 track read column by column across a bin boundary, holds up to k + 1 entries until its linking
-hits come, and costs three table cycles for each merge.
+hits come. A linking hit that joins two parts costs no table cycle. One that links m + 1 parts at
+once, m of 2 or more, holds the table for m cycles. Read column by column, a hit can only link
+parts in its own and the previous column, of which at most two are apart from each other within one
+window, so such hits need parts from two windows or hits that come out of column order.
 
 Classifier
 ----------
@@ -1803,6 +1824,56 @@ extraction (336.4 against 305.0 fF on one hit FIFO net). The spare groups are pl
 legalization, and the cells within 30 um of a group's centre may shift to make room for its
 flip-flops. The layout's figures are in run record "Release 3.2".
 
+Release 3.3 merge rate
+----------------------
+
+Release 3.3 is release 3.2 with merges that do not hold the cluster table. In release 3.2 a hit that
+linked open entries went on as a join, and the table then stood for the bound test, one cycle for
+each merged entry read through the readout port, and one for the last write: k + 2 cycles for k
+merged entries. Clusters that arrive in two parts, such as a pair of pixels two rows apart and the
+pixel between them read last, then passed at half a hit per core cycle. Release 3.3 keeps release
+3.2's clusters, die, pins, clocks, constraints, port budgets and register map. The RTL and bench
+change is a patch on release 3.2's patched sources. The reference model has no time and is
+unchanged. The flow is release 3.0's with the settings of section MERGE RATE of the flow settings,
+selected by ``FLOW_RELEASE=3.3``.
+
+Merge in the hit's update
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table stage passes the other matching entries to the update stage with the hit. There the bound
+is tested on the entries as they stand before the hit, and the lowest other entry is read through
+the readout port and added as a third operand, beside the joined entry read by its own select and
+the hit. The earliest pixel and ``tmax`` come from three comparisons side by side. In that cycle the
+table stage already reads the merge's outcome from the update stage's registers: a slot of a merged
+entry counts for the joined entry in the match, a merged entry is free and takes no hit of its own,
+and the joined entry closes only when every merged entry's stored ``tmax`` has passed as well. The
+slots of every merged entry move to the joined entry in the same cycle, through the owner test that
+otherwise serves the releases, and the releases due then wait one cycle with their entries marked
+not free. A hit that finds no free slot in that cycle waits rather than evicts.
+
+The stop and near flags of each entry are written with its fields, so that the bound test reads
+registers and not the page difference of every entry. A merge can take an entry near a bound in one
+step, and the next beat would still read the flags of before the merge, so a merge of one entry that
+leaves the joined entry with 61 hits or more or a page difference of 2 or more holds the next beat
+for a cycle. The page difference is taken from the two entries read and the hit's page.
+
+A hit that merges two or more entries goes the same way for the lowest of them and holds the table
+while the others are read one a cycle and added, k cycles in all for k merged entries. All of them
+in the hit's cycle would need a sum of up to 25 operands and three trees of comparisons over every
+entry: a trial synthesized to 115,345 cells with the table's update 3.8 ns short of the period, far
+over the size bar. The hold is listed as a weakness.
+
+Cost
+~~~~
+
+The count of an entry is kept in 7 bits, since an entry never holds more than 64 hits, and the
+release 3.2 merge's own operand registers are gone. At the synthesis aim of 80% of the period the
+merge logic gave 97,306 cells, over the bar of 96,000, because the synthesizer built the table's
+update and match paths with about 2,500 more cells for speed. Release 3.3 is synthesized at an aim of
+85% and gives 94,834 cells, 15,018 of them registers (release 3.2's RTL gives 93,534 at 85% and
+94,290 at 80%). The flow closes the paths that the aim leaves shorter. The layout's figures are in
+run record "Release 3.3".
+
 Verification
 ------------
 
@@ -1894,7 +1965,13 @@ listed as a weakness.
        (14, 98) with a second electron at (14, 94) in each of the six places of the order, which
        give two; then merges beside an entry of 60 and of 61 hits, and evictions beside a stopped
        entry for want of an entry and of a slot. Each group is compared with its exact record
-       words and with the model.
+       words and with the model. Since release 3.3 the ``merge_rate`` case sends 2,500 groups of
+       three hits, (5s, 20), (5s, 22) and (5s + 1, 21) at toa 1000 + 3j with s = j mod 24, group j
+       on hit port j mod 4 with every port offering at each edge, TW = 4 and E = ToT. Each group
+       opens two entries and merges them with its third hit. Every record is compared with its
+       exact words and with the model, and ``HITS_IN`` over at least 3,000 core cycles in steady
+       state, and the hits of the records sent meanwhile, must come to 0.99 hit per core cycle or
+       more (``FIGURE merge_rate_hits_per_cycle``). Release 3.2 gives 0.50.
 
 Records are compared with the model, as a multiset, only for traffic free of the order-dependent
 cases (section "Order-dependent cases"). All other traffic is checked by conservation: the hits accepted at the ports equal the sizes
