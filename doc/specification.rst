@@ -1870,7 +1870,7 @@ The count of an entry is kept in 7 bits, since an entry never holds more than 64
 release 3.2 merge's own operand registers are gone. At the synthesis aim of 80% of the period the
 merge logic gave 97,306 cells, over the bar of 96,000, because the synthesizer built the table's
 update and match paths with about 2,500 more cells for speed. Release 3.3 is synthesized at an aim of
-85% and gives 94,834 cells, 15,018 of them registers (release 3.2's RTL gives 93,534 at 85% and
+85% and gives 95,186 cells, 15,043 of them registers (release 3.2's RTL gives 93,534 at 85% and
 94,290 at 80%). The flow closes the paths that the aim leaves shorter. The layout's figures are in
 run record "Release 3.3".
 
@@ -1879,7 +1879,7 @@ Verification
 
 The self-checking testbench is written from this specification and *Argun-EVC interface*, and
 checks against a reference model. The plan asks for runs that take under 40 seconds together.
-Release 3.2's take 79 to 85 seconds by the sign-off's bench check on a loaded machine, which is
+Release 3.3's take 72 to 93 seconds by the sign-off's bench check on a loaded machine, which is
 listed as a weakness.
 
 .. list-table::

@@ -81,3 +81,10 @@ fast32_10_repair_eco,2026-12-25,2c48b2d,final,0.053,0.000,0.080,,0,
 fast32_10_repair_eco_signoff,2026-12-25,2c48b2d,signoff,0.055,,0.089,,,
 fast32_10_make_signoff,2026-12-25,fe62763,signoff,0.055,,0.089,,0,
 fast32_10_release_run,2026-12-25,cd4b101,signoff,0.055,,0.089,,0,
+fast33_1_regions_closed,2026-12-25,uncommitted,final,0.028,0.000,0.026,,,
+fast33_2_regions_open_tree,2026-12-25,uncommitted,final,0.008,0.000,0.061,,,
+fast33_3_split_flag_fix,2026-12-25,6f176d1,final,-0.784,-101.456,0.103,,,
+fast33_4_merge_read_register,2026-12-25,ca9eb74,final,0.029,0.000,0.123,,,
+fast33_4_spares_repair_signoff,2026-12-25,75b7afa,signoff-only,0.025,,0.090,,,
+fast33_5_repair_clock_sizes_signoff,2026-12-25,b9505e1,signoff-only,0.015,,0.029,,,
+fast33_6_tree_buffer_distance,2026-12-25,e59d18b,final,0.038,0.000,0.077,,,
