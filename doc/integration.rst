@@ -256,6 +256,33 @@ clock-stop sequence. What changes at the chip top:
 * The clock insertion delays and the power are those of a new layout (table below). The workload
   draws 18.035 mW at the typical corner (release 3.0: 15.50 mW).
 
+Release 3.3 is release 3.2 with merges that do not hold the cluster table (specification,
+"Release 3.3 merge rate"), laid out anew in release 3.0's outline and with its pins (``make
+check-handoff-3.3`` compares its LEF with release 3.0's). Nothing changes at the pins, the
+constraints or the reset and clock-stop sequence. What changes at the chip top:
+
+* A hit that links two open entries is taken in one core cycle with the merge, so clusters that
+  arrive in two parts pass at 125 Mhit/s, where release 3.2 took three cycles for each merge. A hit
+  that merges k entries, k of 2 or more, holds the table for k core cycles. The records are release
+  3.2's, apart from the bound case that the interface's release notes give.
+* The clock insertion delays and the power are those of a new layout (table below). The workload
+  draws 18.231 mW at the typical corner (release 3.2: 18.035 mW).
+
+Release 3.3's insertion delays, from the own clock-tree check on sign-off's extraction of the
+routed DEF 51599f75 (run record "Release 3.3"), with the SRAM clock pins included. Both clocks now meet
+their insertion limits at the slow corner. ``clk_core``'s skew with the SRAM clock pins is
+0.756 ns against the block's 0.7 ns, which the chip top's clock balance must take into account
+while the miss stands:
+
+=========  ========  ==================  ==================
+clock      period    slow, min to max    fast, min to max
+=========  ========  ==================  ==================
+clk_core   8.0 ns    2.11 to 2.87 ns     0.93 to 1.28 ns
+clk_ro     12.5 ns   1.77 to 2.03 ns     0.84 to 0.92 ns
+clk_tx     8.0 ns    1.30 to 1.36 ns     0.61 to 0.63 ns
+clk_cfg    100.0 ns  0.89 to 0.90 ns     0.42 to 0.43 ns
+=========  ========  ==================  ==================
+
 Release 3.2's insertion delays, from the own clock-tree check on sign-off's extraction of the
 routed DEF ae51934e (run record "Release 3.2"), with the SRAM clock pins included. At the slow
 corner ``clk_core`` is 0.071 ns over the block's limit of 3.0 ns and ``clk_ro`` 0.108 ns over

@@ -1,9 +1,9 @@
 Release history
 ===============
 
-Argun-EVC has had eight releases, and all eight stay buildable from the current checkout. Each
+Argun-EVC has had nine releases, and all nine stay buildable from the current checkout. Each
 release builds on the one before it, so a later build rebuilds the earlier layouts first. Every
-stage runs again only when the content of its inputs changes, and the eight routed DEFs come out
+stage runs again only when the content of its inputs changes, and the nine routed DEFs come out
 the same at the same thread count (``THREADS=4`` in every run below). ``build/`` may be a link to
 a folder outside the checkout. The full verdicts and figures of each release are in its own run
 record. This record keeps what each release changed, how it is rebuilt and how it was signed off.
@@ -66,6 +66,12 @@ record. This record keeps what each release changed, how it is rebuilt and how i
      - ae51934e870a7382544dbec570cb4de8
      - ``make fast32``
      - PASS, 2 h 56 min, own clock check missed; release run PASS, 75 min
+   * - 3.3
+     - 75b7afa
+     - merges of two entries in the hit's cycle, layout anew with an open-region clock tree
+     - 51599f7525e2ac16cb85fd2ead012554
+     - ``make fast33``
+     - PASS, 2 h 42 min, own clock skew and spare reach missed; release run not run
 
 The sign-off column gives the time of ``make signoff`` on a clean clone of the release commit and
 of the release run (``signoff run --release``) on a second one.
@@ -273,6 +279,28 @@ and documents.
   **SIGNOFF PASS** with 31 passed, ``record`` included, in 74 min, with nothing open.
 - ``make check-handoff-3.2`` checks release 3.2's hand-off views and compares its LEF abstract with
   release 3.0's, outline and every pin.
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 with merges of two entries taken in the hit's cycle, through the patch
+``eco/argun_evc_3.3.patch`` on release 3.2's patched sources, synthesized at an aim of 85% of the
+period, and laid out anew with the flow settings ``GRADE=fast FLOW_RELEASE=3.3``, whose clock tree is
+built with the placement regions open, with its own spare plan and the repair stage (run record
+"Release 3.3"). Its flow inputs are those of commit 75b7afa; the later commits revert two trials and
+change the bench and documents.
+
+- ``make fast33 THREADS=4`` builds releases 1.0 to 3.0 as above, then synthesizes release 3.3's
+  patched copy, runs the flow into ``build/argun_evc_fast_3.3_flow``, the spare stage into
+  ``build/argun_evc_fast_3.3/spare`` and the repair ECO into ``build/argun_evc_fast_3.3/final``. The
+  routed DEF is 51599f7525e2ac16cb85fd2ead012554, on the working build and on a clean clone of
+  44218b4. Releases 1.0 to 3.2 rebuilt on the working build to their released DEFs.
+- ``make signoff THREADS=4 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` on a clean clone of 44218b4 gave
+  **SIGNOFF PASS** with 30 passed, the DRC with the kit's extra rules included (2 h 42 min), and
+  every own check passed but the clock-tree check's skew and the spare reach, which
+  ``signoff/pending`` lists. The release run was not run.
+- ``make check-handoff-3.3`` passed on the working build: the LEF outline and the 229 signal pins and
+  two supply pins equal release 3.0's.
 
 Not run
 -------

@@ -74,6 +74,22 @@ argun_evc_fast_3.2,setup_slack_ns,0.055121
 argun_evc_fast_3.2,synth_cells,94280
 argun_evc_fast_3.2,timed_endpoints,93830
 argun_evc_fast_3.2,wire_length_um,9.09198e+06
+argun_evc_fast_3.3,bench_event_rate_mevents,62.5
+argun_evc_fast_3.3,bench_hit_rate_mhits,125
+argun_evc_fast_3.3,bench_merge_rate_hits_per_cycle,1
+argun_evc_fast_3.3,cell_area_um2,1.8868e+06
+argun_evc_fast_3.3,core_area_um2,5.61742e+06
+argun_evc_fast_3.3,die_area_um2,5.7115e+06
+argun_evc_fast_3.3,excepted_endpoints,31812
+argun_evc_fast_3.3,exceptions,36
+argun_evc_fast_3.3,hold_slack_ns,0.090297
+argun_evc_fast_3.3,max_delays_ns,60.5
+argun_evc_fast_3.3,period_ns,8
+argun_evc_fast_3.3,power_mw,18.2309
+argun_evc_fast_3.3,setup_slack_ns,0.025335
+argun_evc_fast_3.3,synth_cells,95176
+argun_evc_fast_3.3,timed_endpoints,92530
+argun_evc_fast_3.3,wire_length_um,8.74008e+06
 argun_evc_lp,bench_event_rate_mevents,62.5
 argun_evc_lp,bench_hit_rate_mhits,100
 argun_evc_lp,cell_area_um2,1.41688e+06

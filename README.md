@@ -4,60 +4,61 @@ Argun-EVC is the energy-filtered electron event classifier of a hybrid-pixel rea
 takes hits from four column-group ports, sorts them by arrival time, turns time-over-threshold into
 energy with per-pixel calibration, joins adjacent hits into clusters and sends one 64-bit record
 for each electron whose energy lies inside the window. It is built flat in IHP SG13G2 with ten
-SRAMs, a core clock of 125 MHz (releases 3.0 to 3.2; 100 MHz up to release 2.0) and three
+SRAMs, a core clock of 125 MHz (releases 3.0 to 3.3; 100 MHz up to release 2.0) and three
 asynchronous clocks.
 
-![Routed layout of release 3.2](doc/layout_fast_3.2.png)
+![Routed layout of release 3.3](doc/layout_fast_3.3.png)
 
-Release 3.2's routed layout, 4,578.72 x 1,247.40 um, release 3.0's outline and pins. The ten SRAMs
+Release 3.3's routed layout, 4,578.72 x 1,247.40 um, release 3.0's outline and pins. The ten SRAMs
 stand in the two macro rows, and the logic in the channel between them. The global router's
-congestion is mapped in `doc/congestion_fast_3.2.png`; it gathers where the hit FIFOs under their
-gaps meet the channel. Release 3.1's layout is in `doc/layout_fast_3.1.png`.
+congestion is mapped in `doc/congestion_fast_3.3.png`. Release 3.2's layout is in
+`doc/layout_fast_3.2.png`, release 3.1's in `doc/layout_fast_3.1.png`.
 
 ## Status
 
-Release 3.2 is release 3.1 with a cluster table whose clusters no longer depend on the arrival
-order of the hits: each hit of an open entry is kept in one of 64 pixel slots, a hit is linked to
-the slots one pixel away or closer whose toa lies within the window, and every entry that a hit
-links is merged into one (specification, "Clustering" and "Release 3.2 cluster mend"; run record
-"Release 3.2"). The bench's `link` case, which sends the two failing cases with the linking hit in
-every position of the order, fails on release 3.1 and passes on release 3.2.
+Release 3.3 is release 3.2 with merges that do not hold the cluster table: a hit that links two open
+entries is taken in one core cycle together with the merge, so clusters that arrive in two parts
+pass at one hit per core cycle (specification, "Release 3.3 merge rate"; run record "Release 3.3").
+The bench's `merge_rate` case, 2,500 two-part clusters at the ports' full rate, fails on release 3.2
+at 0.499 hit per core cycle and passes on release 3.3 at 1.000, with every record checked. A hit
+that merges k entries, k of 2 or more, still holds the table for k cycles (release 3.2: k + 2).
+Synthesis aims at 85% of the period for this release, which keeps the netlist under the size bar
+(`tools/README.rst`).
 
-Release 3.2 is signed off by the sign-off command but not by every own check, so it is not fully
-signed off, and release 3.1 is not signed off. Its layout ends with a scripted repair on the routed database with its spares
-(`flow/repair_eco.tcl`): the hit FIFOs' clock gates, which their regions held up to 428 um from the
-tree buffers they drive, are moved beside them, and capacitance and slew are repaired with margin.
-`make fast32` builds it to routed DEF ae51934e..., on a clean clone of 5979670 in 30 min. On a
-clone of fe62763 `make signoff` gave **SIGNOFF PASS** (30 passed, the DRC with the kit's extra
-rules included, 2 h 56 min), and every own check passed but the clock-tree check at the slow
-corner: `clk_core`'s insertion delay is 3.071 ns against 3.0 ns and its skew with the SRAM clock
-pins 0.901 ns against 0.7 ns, and `clk_ro`'s insertion delay 2.808 ns against 2.7 ns
-(`signoff/pending`). On a clean clone of 5979670 brought to cd4b101 (the recorded row; no flow input changed),
-`signoff run signoff/argun_evc_fast_3.2.toml --release` gave **SIGNOFF PASS** (31 passed, `record`
-included, the DRC without the kit's extra rules, as the release run does, 74 min) with nothing
-open. CI passed 10 of 10 in 22 min 48 s on a clean clone of
-fe62763. The figures below come from that sign-off run and its own checks (run record "Release
-3.2").
+Release 3.3 is laid out anew, with the clock tree built while the placement regions are open. Both
+insertion delays now meet their limits at the slow corner, but `clk_core`'s skew with the SRAM clock
+pins stays 0.756 ns against 0.7 ns after three attempts, and the spare reach misses by up to 7.7 um
+(`signoff/pending`). On a clean clone of 44218b4 `make signoff` gave **SIGNOFF PASS** (30 passed, the DRC with
+the kit's extra rules included, 2 h 42 min), and every own check passed but those two, so release
+3.3 is signed off by the command but not by every own check, and the release run is still open. `make fast33` builds routed DEF 51599f75..., the same on a clean
+clone. CI passed 10 of 10 on clean clones of fd9795a (21 min) and 490731a (30 min, beside a sign-off run;
+mutants 90.0%, control 85.0%).
+The figures below come from that sign-off run and the own checks on the same routed DEF (run record "Release 3.3").
 
-| figure | limit | release 3.2 | release 3.1 | release 3.0 |
-|---|---|---|---|---|
-| clusters independent of arrival order (link case) | every order | passes | fails | fails |
-| cluster table entries, pixel slots | 8 to 24 entries | 24, 64 | 24, none | 16, none |
-| bench runs, coverage lines / branches, mutants (control) | 85% mutants | 12 of 12, 100% / 98.0%, 93.3% (90.0%) | 12 of 12, 86.7% (95%) | 93.3% (95%) |
-| func setup, slow with OCV | >= 0 | +0.055 ns | +0.042 ns | +0.050 ns |
-| hold, slow and fast | >= 0 | +0.089 ns | +0.079 ns | +0.077 ns |
-| output capacitance | 300 fF | met | met | met |
-| clk_ro port skew, slow | 0.5 ns | 0.229 ns | | |
-| insertion delay, clk_core / others, slow | 3.0 / 2.7 ns | 3.071 (miss) / 2.808 ns (clk_ro, miss) | 3.198 (miss) | 2.496 / 2.492 ns |
-| skew within each domain, slow | 0.7 ns | 0.901 ns (clk_core with its SRAM pins, miss) | 0.655 ns | 0.676 ns |
-| workload power, typical | 21.0 mW | 18.035 mW | | 15.50 mW |
-| static IR drop per rail | 3% | 0.054% | | 0.03% |
-| DRC, LVS | clean | clean | | clean |
-| cells after synthesis | 96,000 (1.5 times 64,000) | 94,496 | 75,505 | 65,509 |
-| utilization; cells outside the regions | band 62% to 84% (3.2) | 80.8%; 80.9% of the rows, target 0.82 | 73.9%; 69.8% | 72.2%; 64.9% |
-| spare reach | 300 um | 296.6 um, 60 groups | 244.8 um | 332.8 um (miss) |
-| routed DRC by the router | 0 | 0 | 0 | 0 |
-| pins: edge, order, offset | release 3.0's | 229 of 229 equal | 229 of 229 equal | |
+| figure | limit | release 3.3 | release 3.2 |
+|---|---|---|---|
+| two-part clusters (merge_rate case) | 0.99 hit per core cycle | 1.000 | 0.499 (fails) |
+| clusters independent of arrival order (link case) | every order | passes | passes |
+| bench runs, coverage lines / branches, mutants (control) | 85% mutants | 12 of 12, 100% / 98.1%, 90.0% (85.0%) | 12 of 12, 100% / 98.0%, 93.3% (90.0%) |
+| func setup, slow with OCV | >= 0 | +0.025 ns | +0.055 ns |
+| hold, slow and fast | >= 0 | +0.090 ns | +0.089 ns |
+| output capacitance | 300 fF | met | met |
+| insertion delay, clk_core / clk_ro, slow | 3.0 / 2.7 ns | 2.870 / 2.034 ns | 3.071 / 2.808 ns (both miss) |
+| skew within each domain, slow | 0.7 ns | 0.756 ns (clk_core with its SRAM pins, miss) | 0.901 ns (miss) |
+| workload power, typical | 21.0 mW | 18.231 mW | 18.035 mW |
+| static IR drop per rail | 3% | 0.03% | 0.054% |
+| DRC, LVS | clean | clean | clean |
+| cells after synthesis | 96,000 (1.5 times 64,000) | 95,176 | 94,280 |
+| utilization; cells outside the regions | band 62% to 84% | 80.6%; 79.5% of the rows, target 0.82 | 80.8%; 80.9% |
+| spare reach | 300 um | 307.7 um (miss), 51 groups | 296.6 um, 60 groups |
+| routed DRC by the router | 0 | 0 | 0 |
+| pins: edge, order, offset | release 3.0's | 229 of 229 equal | 229 of 229 equal |
+
+Release 3.2 (pixel slots and merges, order-free clusters) is signed off by the sign-off command but
+not by every own check: on a clone of fe62763 `make signoff` gave **SIGNOFF PASS** (30 passed, 2 h
+56 min) and its own clock-tree check missed at the slow corner, `clk_core` at 3.071 ns with 0.901 ns
+of skew and `clk_ro` at 2.808 ns, and on a clean clone brought to cd4b101 the release run gave
+**SIGNOFF PASS** (31 passed, 74 min) (run record "Release 3.2").
 
 Release 3.1 (24 entries, bounding-box joins) is not signed off: its working build met setup
 and hold at sign-off and missed `clk_core`'s insertion delay, 3.198 ns against 3.0 ns (run record
@@ -98,7 +99,8 @@ verdicts and routed DEF checksums.
 | 2.0 | d951675 | `make compact`, `make signoff RELEASE=2.0` |
 | 3.0 | d403008 | `make fast`, `make signoff RELEASE=3.0` |
 | 3.1 | not released | `make fast31`, `make signoff RELEASE=3.1` |
-| 3.2 | 5979670 (flow inputs) | `make fast32`, `make signoff` |
+| 3.2 | 5979670 (flow inputs) | `make fast32`, `make signoff RELEASE=3.2` |
+| 3.3 | 75b7afa (flow inputs) | `make fast33`, `make signoff` |
 
 Release 3.0 changes no function at the ports: the records, registers and every latency in core
 cycles are release 2.0's. The weaknesses listed below stay open.
@@ -184,41 +186,54 @@ and 0.88.
   a model of two-hit clusters with exponential gaps at 125 Mhit/s and TW = 4 gives about 23
   evictions a ms, and TW = 32, the reset value, evicts at any rate near full (design review T1, T2;
   not run in the bench).
-- Release 3.2's clock trees miss the own clock check at the slow corner: `clk_core` reaches its
-  latest sink, a hit FIFO's write-pointer synchronizer in the region under a gap, at 3.071 ns
-  against 3.0 ns, 0.901 ns after the earliest SRAM clock pin against 0.7 ns, and `clk_ro` reaches
-  hit FIFO 3's discard synchronizer at 2.808 ns against 2.7 ns. The chip top's clock balance must
-  allow for these while the miss stands (integration notes).
+- Release 3.3's `clk_core` skew with the SRAM clock pins misses the own clock check at the slow
+  corner: 0.756 ns against 0.7 ns, from the reorder SRAM's clock pin, which leads its output
+  registers by 0.51 ns for its reads, to hit FIFO 0's read registers and the cluster table's entry
+  registers, up to 600 um from their gates. Sizing the gated branches in the repair stage and a
+  tree buffer distance were tried and were worse (run record "Release 3.3"). Release 3.2's trees
+  missed insertion and skew (3.071, 0.901 and 2.808 ns). The chip top's clock balance must allow
+  for the skew while the miss stands (integration notes).
+- Release 3.3's spare cells reach every unit within 300 um but u_calib's (307.7 um), u_tx's (302.5 um)
+  and one u_event_fifo flip-flop's (301.0 um), since the spare stage's room of 40 um let the
+  legalizer move spare cells up to 62 um from their group centres (`signoff/pending`).
 - The hit FIFOs' read paths through the merge read -0.414 ns placed at 20 entries in release 3.1's
   trials and met after the tree. In release 3.2's denser layout they meet sign-off only after the
   repair stage moves the hit FIFOs' clock gates out of their regions (+0.055 ns; -0.128 ns before),
   so a flow change that keeps the gates in the regions would miss again.
-- The standard cells outside the placement regions fill 80.9% of those rows in release 3.2's working
-  build (run record "Release 3.2"), which is placed at a target density of 0.82 (release 3.1: 69.8%
+- The standard cells outside the placement regions fill 79.5% of those rows in release 3.3's working
+  build (80.9% in release 3.2's), which is placed at a target density of 0.82 (release 3.1: 69.8%
   at 0.70). The floorplan check takes the placement target as its bound, so a later fix that adds
-  cells outside the regions has about 1.1% of the rows left before it must raise the target. The
-  spares reach every unit within 300 um only because the cells around each group shift to make room
-  for its flip-flops.
-- Release 3.2's clusters are the same in every arrival order only while no entry reaches the guard's
-  bounds, nothing is evicted and no hit comes late or after the idle time (specification,
-  "Order-dependent cases"). The 64 pixel slots hold the peak of the bench's real-time case, but a
+  cells outside the regions has about 2.5% of the rows left before it must raise the target. The
+  spares come near every unit only because the cells around each group shift to make room for its
+  flip-flops. Release 3.3's netlist is 95,186 cells, 814 below the size bar, only at a synthesis aim
+  of 85% of the period; at 80% it was over the bar.
+- Release 3.2's and 3.3's clusters are the same in every arrival order only while no entry reaches
+  the guard's bounds, nothing is evicted and no hit comes late or after the idle time
+  (specification, "Order-dependent cases"). Near a bound, which entry a hit joins also depends on
+  the classifier's backpressure, and release 3.3 offers entries in other cycles than release 3.2
+  (design review, V2). The 64 pixel slots hold the peak of the bench's real-time case, but a
   model of longer real-time runs asks for up to 65 slots with evenly drawn gaps and 77 with
   exponential gaps, which then evict (design review, U1), and a large cluster can run out of slots
   before its 63rd hit while other entries hold slots.
-- A merge holds the table for three core cycles, so a track read column by column across a bin
-  boundary loses input rate and holds an entry for each part until its linking hits arrive (design
-  review, U5). No bench case measures this rate.
+- A hit that merges k entries, k of 2 or more, still holds the table for k core cycles, so clusters
+  whose linking hit touches three or more parts at once, which a readout column by column brings
+  only from two windows or out of column order, lose input rate. Merging them all in the hit's cycle
+  took a trial to 115,345 cells. The `merge_rate` case measures only clusters of two parts, and a
+  track holds an entry for each part until its linking hits arrive (design review, U5).
 - No bench run merges while the serializer holds `evt_ready` low, the case in which a merge borrows
   the classifier's port from an offered entry (design review, U7).
-- CI took 18 min 19 s on a clean clone of b113daf (10 of 10 passed), most of it in the mutant
-  runs, whose bench now takes 78 to 103 s against the 40 s that keeps them fast, with the 64-slot
-  table and the link case. Its mutant draw scores 93.3% (control 90.0%) with survivors 9, 32
-  (`u_energy.divide[1].source_beat` without reset), control 105 (`is_hit` stuck at 1 in a slot's
-  load enable, which writes a free slot's fields and by reasoning is not seen at the ports) and
-  control 107 (release 3.1's). A draw on 1255796 scored 90.0% with survivor 3
-  (`u_reorder.spare_hit` without reset) as well. Survivors 32 and 105 were not proved; release
-  3.1's survivor 6 did not come up in either draw.
-- CI places release 3.2's flow with the pins of the gap rules, since release 3.0's routed layout is
+- CI took 21 min on a clean clone of fd9795a and 30 min on one of 490731a beside a sign-off run (10
+  of 10 passed in both), most of it in the mutant runs, whose bench now takes 72 to 97 s against the
+  40 s that keeps them fast. Its mutant draw scores
+  90.0% (control 85.0%) with survivors 6 (`u_classify.stage_x` without reset), 9, 22 (the merge
+  hold's page test of the second entry below the hit's page stuck at 0), control 96 (a merge's slot
+  move into `slot_entry` stuck at 0), control 107 (`is_hit` stuck at 1 in a slot's load enable) and
+  control 110 (`u_cfg_cross.req_sync` stuck at 1 for the access data, a twin of 9). By reasoning 22
+  changes no record: the hold it drops follows a merge to a page difference of exactly 2, from which
+  the next two hits cannot reach the stop at 4. A draw on 490731a, whose link case has groups that
+  fail with the move removed from every slot, reported 96 alive as well, which was not examined
+  further. Survivors 6, 96, 107 and 110 were not proved.
+- CI places release 3.3's flow with the pins of the gap rules, since release 3.0's routed layout is
   not built there, so CI's placement is not the release's.
 - Release 1.4's hand-off views were checked on a clean clone only in this release's work, and no
   release's views were read into a chip-level timing run.
