@@ -365,6 +365,43 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.3"} {
   set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 }
 
+# WIDE MERGE
+# Release 3.4 is release 3.3 with merges of any number of entries taken in the hit's cycle, laid out
+# anew in release 3.0's outline and pins (GRADE=fast FLOW_RELEASE=3.4). It takes release 3.3's
+# settings and brings clk_core's latest registers earlier.
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.4"} {
+  set scan_gate_groups 1
+  set clock_trunk_clocks {clk_ro}
+  set setup_margin 0.7
+  set unit_depth 60.0
+  set unit_overhang 40.0
+  set utilization_band {0.62 0.84}
+  set place_density 0.82
+  set sync_links_kept 1
+  set cts_open_regions {*}
+  set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+
+  # Release 3.3's repair ECO moved the read gate of hit FIFO 0, 43.5 um from its one tree buffer, out
+  # of its region, and the legalizer left it 137 um away: its 40 registers came 0.21 ns late, the
+  # latest of clk_core. A tree buffer that a gate alone drives from farther than this now moves
+  # beside the gate, so that the ECO finds none to move.
+  set cts_gate_reach 20.0
+
+  # Each entry gate of the cluster table clocks 133 registers over about 1,300 x 700 um through three
+  # levels of the tree, which came up to 0.73 ns after u_rob_hi at sign-off. The tree builder prices
+  # the long wires of these branches short. Stronger cells there take about 0.09 ns off.
+  set cts_strong_gates {u_cluster.g_entry*.u_field_gate.u_cell}
+  set cts_strong_cell sg13g2_buf_16
+  set cts_strong_leaf sg13g2_buf_8
+}
+
+# WIDE MERGE SPARES
+# At 30 um release 3.3's legalizer shifted a start cell by 66 um, over the spare stage's bound of
+# twice the room; at 40 um no start cell moved more than 45.1 um with plans of 51 to 68 groups.
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.4"} {
+  set spare_room 40.0
+}
+
 # MERGE RATE SPARES
 # At 30 um the legalizer shifted one start cell by 66 um beside a group centre of release 3.3's
 # layout, over the stage's bound of twice the room, so the room is 40 um here

@@ -28,6 +28,88 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels {*}$tool_options
 
+# GATE BUFFERS
+# Where set, a tree buffer that a clock gate alone drives from farther than cts_gate_reach um moves
+# beside the gate. Left apart, the repair ECO moves the gate, with every other cell locked.
+if {[info exists cts_gate_reach]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tree_cells [concat $cts_buffers $cts_root_buffer]
+  set moved {}
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ni $sram_tap_gates} {
+      continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ni $tree_cells} {
+      continue
+    }
+    set buffer [lindex $loads 0]
+    lassign [$gate getLocation] x y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+    if {$distance > $cts_gate_reach} {
+      $buffer setLocation $x $y
+      lappend moved [format "%s %.1f" [$buffer getName] $distance]
+    }
+  }
+  puts "gate buffers: [llength $moved] moved beside their gates: $moved"
+}
+
+# STRONG GATED BRANCHES
+# Where set, the tree cells below the listed clock gates take cts_strong_cell, their leaves
+# cts_strong_leaf. The tree builder prices the long wires of wide branches short, and their weak
+# cells then come last after routing.
+if {[info exists cts_strong_gates]} {
+  set block [ord::get_db_block]
+  set tree_cells [concat $cts_buffers $cts_root_buffer]
+  set strong_master [[ord::get_db] findMaster $cts_strong_cell]
+  set leaf_master [[ord::get_db] findMaster $cts_strong_leaf]
+  set resized 0
+  foreach gate [$block getInsts] {
+    set listed 0
+    foreach pattern $cts_strong_gates {
+      if {[string match $pattern [$gate getName]]} {
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      continue
+    }
+    set front [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          set buffer [$iterm getInst]
+          if {[$iterm isOutputSignal] || [[$buffer getMaster] getName] ni $tree_cells} {
+            continue
+          }
+          set out [[$buffer findITerm X] getNet]
+          set leaf 1
+          foreach load [$out getITerms] {
+            if {![$load isOutputSignal] && [[[$load getInst] getMaster] getName] in $tree_cells} {
+              set leaf 0
+            }
+          }
+          set master [expr {$leaf ? $leaf_master : $strong_master}]
+          if {[$buffer getMaster] ne $master} {
+            $buffer swapMaster $master
+            incr resized
+          }
+          lappend next $out
+        }
+      }
+      set front $next
+    }
+  }
+  puts "strong gated branches: $resized tree cells resized"
+}
+
 foreach entry $regions {
   lassign $entry name type boxes insts
   set region [odb::dbRegion_create $block $name]

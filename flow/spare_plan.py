@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Places spare-cell groups over the registers of a routed layout and writes their table.
 
-usage: spare_plan.py [--gaps] [--leaves] [--add=X,Y]... ROUTED_DEF REACH_UM OUTPUT_TCL MACRO_LEF...
+usage: spare_plan.py [--gaps] [--leaves [--leaf-fit]] [--add=X,Y]... ROUTED_DEF REACH_UM OUTPUT_TCL MACRO_LEF...
 """
 import os
 import sys
@@ -23,6 +23,16 @@ SOURCES = {
     "build/argun_evc_fast_3.1_flow/final/argun_evc.def": "release 3.1's routed DEF before spares",
 }
 ROUNDS = 30
+
+# GROUPS FOR THE CLOCK LEAVES (--leaf-fit)
+# A group for the leaves must bring its register this much nearer than the groups before it, and
+# stands at least this far from the other groups for the leaves: a group's 25 cells fill about
+# 30 um around its centre in the channel at 81% of the rows.
+LEAF_GAIN = 10.0
+LEAF_SPACING = 50.0
+# The spare stage starts each flip-flop at the west end of its group's start rows, half of
+# spare_row_width (flow/config.tcl) west of the centre
+FLOP_START_OFFSET = 12.0
 
 
 def bounds(macros, die, gaps):
@@ -90,7 +100,7 @@ def main():
     added = [tuple(float(value) for value in argument.split("=", 1)[1].split(","))
              for argument in sys.argv[1:] if argument.startswith("--add=")]
     arguments = [argument for argument in sys.argv[1:]
-                 if argument not in ("--gaps", "--leaves") and not argument.startswith("--add=")]
+                 if argument not in ("--gaps", "--leaves", "--leaf-fit") and not argument.startswith("--add=")]
     if len(arguments) < 4:
         print(__doc__.strip().splitlines()[-1], file=sys.stderr)
         return 2
@@ -139,6 +149,8 @@ def main():
     # register clock gates only the root gate's branch serves. Where a group's nearest such leaf lies
     # beyond the reach, a group is added halfway between the worst register and that leaf.
     added_for_leaves = 0
+    left_for_leaves = 0
+    fit = "--leaf-fit" in sys.argv
     if "--leaves" in sys.argv:
         leaf_of_centre = {}
 
@@ -155,7 +167,19 @@ def main():
             if score(point, key, leaf_places) <= reach:
                 continue
             leaf = min(leaf_places, key=lambda place: manhattan(point, place))
-            centres.append(clamp(((point[0] + leaf[0]) / 2, (point[1] + leaf[1]) / 2), band, layout.die))
+            halfway = ((point[0] + leaf[0]) / 2 + (FLOP_START_OFFSET if fit else 0.0), (point[1] + leaf[1]) / 2)
+            centre = clamp(halfway, band, layout.die)
+            # A register more than twice the reach from its nearest leaf stays beyond the reach at
+            # any halfway point. Without this test each such register stacked another group beside
+            # the last (8 within 40 um at 250 um), and the spare stage moved start cells 111 um.
+            before = score(point, key, leaf_places)
+            if fit and (before - manhattan(point, leaf) / 2 < LEAF_GAIN or any(
+                    manhattan(centre, other) < LEAF_SPACING for other in centres[len(centres) - added_for_leaves:])):
+                left_for_leaves += 1
+                print(f"spare_plan: register at ({point[0]:.0f}, {point[1]:.0f}) of {key} stays {before:.0f} um "
+                      f"from a group and a free leaf, {manhattan(point, leaf) / 2:.0f} um at best", file=sys.stderr)
+                continue
+            centres.append(centre)
             added_for_leaves += 1
             after = score(point, key, leaf_places)
             if after > reach:
@@ -181,7 +205,7 @@ def main():
             handle.write(f"lappend spare_groups {{{index:02d} {x:.2f} {y:.2f}}}\n")
     print(f"spare_plan: {len(centres)} groups, {SEED_GROUPS} by density, {len(added)} by hand and "
           f"{len(centres) - SEED_GROUPS - len(added) - added_for_leaves} for reach and {added_for_leaves} for the clock "
-          f"leaves, worst register {distance:.0f} um from a group")
+          f"leaves ({left_for_leaves} registers left to those before), worst register {distance:.0f} um from a group")
     return 0
 
 
