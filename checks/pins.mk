@@ -174,3 +174,38 @@ check-handoff-pins-3.3-bad: $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST33_BUILD)/
 	  echo "a moved pin passed the abstract comparison"; exit 1; fi
 	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/fast33_one_moved_lef.log \
 	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/fast33_one_moved_lef.log; exit 1; }
+
+# PIN PLACES OF RELEASE 3.4
+# Release 3.4 keeps release 3.0's outline and every signal pin of it in place
+PINS_BAD_DEF_34 := $(CHECKS_DIR)/pins/$(DESIGN)_fast34_one_moved.def
+PINS_BAD_LEF_34 := $(CHECKS_DIR)/pins/$(DESIGN)_fast34_one_moved.lef
+.PHONY: check-pins-3.4 check-pins-3.4-bad check-handoff-pins-3.4 check-handoff-pins-3.4-bad
+
+check-pins-3.4: $(FAST_BUILD)/final/$(DESIGN).def $(FAST34_BUILD)/final/$(DESIGN).def checks/pin_places.py
+	$(PYTHON_EXE) checks/pin_places.py $(FAST_BUILD)/final/$(DESIGN).def $(FAST34_BUILD)/final/$(DESIGN).def
+
+# One pin of release 3.4's DEF moved by one track must fail the comparison
+check-pins-3.4-bad: $(FAST_BUILD)/final/$(DESIGN).def $(FAST34_BUILD)/final/$(DESIGN).def checks/pin_places.py \
+    tests/cases/pin_places_one_moved.awk
+	@mkdir -p $(dir $(PINS_BAD_DEF_34))
+	awk -f tests/cases/pin_places_one_moved.awk $(FAST34_BUILD)/final/$(DESIGN).def > $(PINS_BAD_DEF_34)
+	@if cmp -s $(FAST34_BUILD)/final/$(DESIGN).def $(PINS_BAD_DEF_34); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/pin_places.py $(FAST_BUILD)/final/$(DESIGN).def $(PINS_BAD_DEF_34) \
+	    > $(CHECKS_DIR)/pins/fast34_one_moved.log 2>&1; then \
+	  echo "a moved pin passed the pin comparison"; exit 1; fi
+	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/fast34_one_moved.log \
+	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/fast34_one_moved.log; exit 1; }
+
+check-handoff-pins-3.4: $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST34_BUILD)/handoff/$(DESIGN).lef checks/pin_places.py
+	$(PYTHON_EXE) checks/pin_places.py $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST34_BUILD)/handoff/$(DESIGN).lef
+
+check-handoff-pins-3.4-bad: $(FAST_BUILD)/handoff/$(DESIGN).lef $(FAST34_BUILD)/handoff/$(DESIGN).lef \
+    checks/pin_places.py tests/cases/pin_places_one_moved_lef.awk
+	@mkdir -p $(dir $(PINS_BAD_LEF_34))
+	awk -f tests/cases/pin_places_one_moved_lef.awk $(FAST34_BUILD)/handoff/$(DESIGN).lef > $(PINS_BAD_LEF_34)
+	@if cmp -s $(FAST34_BUILD)/handoff/$(DESIGN).lef $(PINS_BAD_LEF_34); then echo "bad input: the edit changed nothing"; exit 1; fi
+	@if $(PYTHON_EXE) checks/pin_places.py $(FAST_BUILD)/handoff/$(DESIGN).lef $(PINS_BAD_LEF_34) \
+	    > $(CHECKS_DIR)/pins/fast34_one_moved_lef.log 2>&1; then \
+	  echo "a moved pin passed the abstract comparison"; exit 1; fi
+	@grep "^  hit2_valid: offset differs" $(CHECKS_DIR)/pins/fast34_one_moved_lef.log \
+	  || { echo "the comparison failed, but not on the moved pin"; cat $(CHECKS_DIR)/pins/fast34_one_moved_lef.log; exit 1; }
