@@ -381,6 +381,13 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.4"} {
   set cts_open_regions {*}
   set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 
+  # The event FIFO's read registers feed the serializer on clk_tx behind the FIFO's head gate. The
+  # placer put them by their storage words, up to 450 um east and into the south gap past u_cal6,
+  # 717 um from the nearest ungated clk_tx leaf, which a spare flip-flop for them must reach. With
+  # their gate they join the serializer's region after global placement. In the region from the
+  # floorplan on, the placer moved u_cluster's drain limit 1,900 um and missed setup by 0.07 ns.
+  set unit_guests {south 3 {u_event_fifo.u_fifo.rd_data* u_event_fifo.u_fifo.u_head_gate.*}}
+
   # Release 3.3's repair ECO moved the read gate of hit FIFO 0, 43.5 um from its one tree buffer, out
   # of its region, and the legalizer left it 137 um away: its 40 registers came 0.21 ns late, the
   # latest of clk_core. A tree buffer that a gate alone drives from farther than this now moves

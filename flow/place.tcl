@@ -16,6 +16,37 @@ if {$timing_driven} {
 }
 global_placement {*}$options
 
+# REGION GUESTS
+# Where set, the cells that unit_guests names join the region of a port unit after global placement,
+# each at the nearest point inside it, and the rest of the placement stays as the placer left it
+if {[info exists unit_guests]} {
+  set block [ord::get_db_block]
+  foreach {side gap patterns} $unit_guests {
+    set region [$block findRegion "${side}_$gap"]
+    set box [lindex [$region getBoundaries] 0]
+    set joined 0
+    foreach inst [$block getInsts] {
+      set listed 0
+      foreach pattern $patterns {
+        if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+          set listed 1
+        }
+      }
+      if {!$listed} {
+        continue
+      }
+      set master [$inst getMaster]
+      lassign [$inst getLocation] x y
+      set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+      set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+      $inst setLocation $x $y
+      $region addInst $inst
+      incr joined
+    }
+    puts "region guests: $joined cells join [$region getName]"
+  }
+}
+
 # SCAN CHAINS
 scan_stitch $stage_dir/chains.txt
 
