@@ -400,6 +400,13 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "3.4"} {
   set cts_strong_gates {u_cluster.g_entry*.u_field_gate.u_cell}
   set cts_strong_cell sg13g2_buf_16
   set cts_strong_leaf sg13g2_buf_8
+
+  # The SRAM taps are the domain's earliest sinks, u_rob_hi 0.735 ns ahead of the latest register
+  # at sign-off, and its reads need that lead. These four SRAMs and their output registers' gates
+  # come a buffer later together, so that their leads stay and the earliest sinks move up.
+  set sram_late_macros {u_reorder.u_rob_hi.u_macro u_calib.u_cal7.u_macro u_calib.u_cal3.u_macro
+    u_calib.u_cal0.u_macro}
+  set sram_late_cell sg13g2_buf_2
 }
 
 # WIDE MERGE SPARES

@@ -286,6 +286,27 @@ if {$sram_clock_tap} {
     }
     puts [format "sram clock taps: %s leads by %.3f ns through %s from %s" $name $lead \
       [[$buffer getMaster] getName] [$tap_net getName]]
+
+    # Where listed, the SRAM and its output registers' gate both come one buffer later, each
+    # through a buffer of its own with one load, so that the lead stays and the domain's earliest
+    # sinks move up
+    if {[info exists sram_late_macros] && $name in $sram_late_macros} {
+      foreach {pin_inst label} [list $gate gate $buffer tap] {
+        set input [$pin_inst findITerm [expr {$label eq "gate" ? "CLK" : "A"}]]
+        set from [$input getNet]
+        set late [odb::dbInst_create $block [[ord::get_db] findMaster $sram_late_cell] clkbuf_late_${label}_$tap_name]
+        set late_net [odb::dbNet_create $block clknet_late_${label}_$tap_name]
+        $late_net setSigType CLOCK
+        $input disconnect
+        [$late findITerm A] connect $from
+        [$late findITerm X] connect $late_net
+        $input connect $late_net
+        lassign [$pin_inst getLocation] x y
+        $late setLocation $x $y
+        $late setPlacementStatus PLACED
+      }
+      puts "sram clock taps: $name and its register gate one $sram_late_cell later"
+    }
   }
 }
 

@@ -3,148 +3,148 @@
 # Above each, the registers for which it is the nearest group, by unit.
 set spare_groups {}
 # u_cluster 114, u_calib 10
-lappend spare_groups {00 43.16 837.81}
+lappend spare_groups {00 43.17 837.81}
 # u_cluster 103, u_calib 10
 lappend spare_groups {01 43.86 406.01}
-# u_cluster 226
-lappend spare_groups {02 111.73 630.61}
+# u_cluster 231
+lappend spare_groups {02 112.41 631.50}
 # u_cluster 126, u_calib 3
 lappend spare_groups {03 143.04 480.06}
-# u_cluster 88, u_calib 8
+# u_cluster 98, u_calib 9
 lappend spare_groups {04 201.84 837.27}
-# u_cluster 134, u_calib 13
-lappend spare_groups {05 241.62 843.71}
-# u_cluster 124, u_calib 18
-lappend spare_groups {06 257.12 396.06}
-# u_cluster 334
-lappend spare_groups {07 349.45 597.89}
-# u_cluster 207, u_calib 17
-lappend spare_groups {08 463.69 397.48}
-# u_cluster 166, u_calib 20
-lappend spare_groups {09 494.56 843.71}
-# u_cluster 326
-lappend spare_groups {10 593.34 704.72}
-# u_cluster 160, u_calib 17
-lappend spare_groups {11 756.07 399.50}
+# u_cluster 124, u_calib 13
+lappend spare_groups {05 255.20 844.23}
+# u_cluster 123, u_calib 18
+lappend spare_groups {06 257.13 396.06}
+# u_cluster 330
+lappend spare_groups {07 348.92 594.09}
+# u_cluster 205, u_calib 17
+lappend spare_groups {08 463.68 397.48}
+# u_cluster 160, u_calib 19
+lappend spare_groups {09 494.55 843.71}
+# u_cluster 332
+lappend spare_groups {10 589.56 706.78}
+# u_cluster 165, u_calib 17
+lappend spare_groups {11 755.37 400.78}
 # u_cluster 66, g_hit[0].u_hit_fifo 32, u_calib 13
-lappend spare_groups {12 761.22 802.52}
+lappend spare_groups {12 761.32 802.52}
 # g_hit[0].u_hit_fifo 112
 lappend spare_groups {13 836.08 1166.02}
 # u_cluster 77
-lappend spare_groups {14 839.54 31.25}
-# u_cluster 169
-lappend spare_groups {15 843.11 600.81}
-# g_hit[0].u_hit_fifo 77, u_cluster 1
+lappend spare_groups {14 839.43 31.25}
+# u_cluster 166
+lappend spare_groups {15 842.93 600.81}
+# g_hit[0].u_hit_fifo 77, u_cluster 2
 lappend spare_groups {16 858.48 865.62}
 # g_hit[0].u_hit_fifo 128
-lappend spare_groups {17 896.06 949.38}
-# u_cluster 62, u_energy 40, g_hit[0].u_hit_fifo 34, u_cfg_cross 9, u_calib 1
-lappend spare_groups {18 994.29 745.16}
-# u_cluster 171, u_calib 26
-lappend spare_groups {19 1062.73 394.02}
-# u_energy 94, u_cluster 61, u_calib 18, g_hit[0].u_hit_fifo 8
-lappend spare_groups {20 1125.56 836.28}
-# u_cluster 243, u_energy 5
-lappend spare_groups {21 1172.86 625.59}
+lappend spare_groups {17 895.61 950.98}
+# u_cluster 61, u_energy 41, g_hit[0].u_hit_fifo 37, u_cfg_cross 9, u_calib 1
+lappend spare_groups {18 997.81 746.69}
+# u_cluster 172, u_calib 26
+lappend spare_groups {19 1062.66 394.02}
+# u_energy 93, u_cluster 60, u_calib 18, g_hit[0].u_hit_fifo 5
+lappend spare_groups {20 1125.51 836.28}
+# u_cluster 241, u_energy 5
+lappend spare_groups {21 1171.23 625.77}
 # u_cluster 81, u_calib 18
-lappend spare_groups {22 1340.09 848.25}
+lappend spare_groups {22 1340.13 848.25}
 # u_cluster 234, u_calib 20
-lappend spare_groups {23 1344.81 401.75}
-# u_cluster 307
-lappend spare_groups {24 1527.15 608.43}
-# u_cluster 218, u_calib 25, g_hit[1].u_hit_fifo 7, u_cfg_cross 5, u_energy 2
-lappend spare_groups {25 1614.86 843.20}
+lappend spare_groups {23 1344.89 401.75}
+# u_cluster 306
+lappend spare_groups {24 1525.81 607.70}
+# u_cluster 221, u_calib 25, g_hit[1].u_hit_fifo 7, u_cfg_cross 5, u_energy 2
+lappend spare_groups {25 1615.22 841.93}
 # u_cluster 199, u_calib 17
-lappend spare_groups {26 1630.97 410.20}
+lappend spare_groups {26 1630.50 409.74}
 # u_cluster 358, u_classify 114
-lappend spare_groups {27 1779.78 151.08}
-# u_cluster 429, u_classify 5
-lappend spare_groups {28 1828.62 567.87}
+lappend spare_groups {27 1779.81 151.08}
+# u_cluster 448, u_classify 7
+lappend spare_groups {28 1827.86 568.51}
 # g_hit[1].u_hit_fifo 111
 lappend spare_groups {29 1837.48 1187.25}
-# g_hit[1].u_hit_fifo 144
-lappend spare_groups {30 1877.71 991.20}
-# g_hit[1].u_hit_fifo 118, u_reorder 6, u_calib 2
+# g_hit[1].u_hit_fifo 142
+lappend spare_groups {30 1876.38 991.89}
+# g_hit[1].u_hit_fifo 113, u_cluster 30, u_calib 2
 lappend spare_groups {31 1891.68 839.16}
-# u_cluster 189, g_hit[1].u_hit_fifo 11, u_classify 5, u_cfg_cross 2, u_energy 2
-lappend spare_groups {32 1991.23 713.15}
-# u_cluster 145, u_calib 23
-lappend spare_groups {33 1995.53 404.25}
-# u_cluster 351, u_classify 16
-lappend spare_groups {34 2132.44 583.12}
-# u_cluster 220, u_reorder 10, u_energy 9, u_classify 1
-lappend spare_groups {35 2224.53 783.17}
-# u_cluster 217, u_calib 19, u_classify 1
-lappend spare_groups {36 2319.31 408.75}
-# u_cluster 340, u_energy 38, u_classify 9, u_reorder 1
-lappend spare_groups {37 2397.65 656.23}
-# u_cluster 97, u_calib 76
-lappend spare_groups {38 2539.70 403.33}
-# u_energy 199, u_reorder 19, u_cluster 6, u_classify 3
-lappend spare_groups {39 2569.49 794.23}
-# u_cluster 170, u_classify 86, u_energy 79, u_cfg_cross 50, u_calib 16
-lappend spare_groups {40 2613.89 537.74}
-# u_tx 70, u_event_fifo 57, u_ring 21, u_energy 10, u_clock_reset 2, u_classify 2
-lappend spare_groups {41 2818.75 360.92}
-# u_energy 241, u_calib 79, u_cfg_cross 76, u_reorder 47, u_classify 23
-lappend spare_groups {42 2835.13 710.21}
-# u_ring 135, u_cfg_cross 84, u_clock_reset 30, u_energy 25, u_calib 20, u_classify 11, u_event_fifo 7, u_tx 1
-lappend spare_groups {43 2918.86 456.61}
-# u_reorder 150, u_calib 49, u_energy 33, u_merge 25
-lappend spare_groups {44 3030.73 762.77}
-# u_energy 308, u_cfg_cross 68, u_calib 40, u_reorder 39, u_classify 13, u_ring 2
-lappend spare_groups {45 3138.73 638.03}
-# u_cfg_cross 82, u_ring 77, u_classify 31, u_event_fifo 30, u_calib 21, u_energy 2
-lappend spare_groups {46 3181.40 408.91}
-# u_energy 91, g_hit[2].u_hit_fifo 28, u_calib 21, u_merge 17, u_reorder 12, u_cfg_cross 1
-lappend spare_groups {47 3351.20 769.68}
-# u_event_fifo 160, u_classify 102, u_energy 82, u_calib 8, u_cfg_cross 1
-lappend spare_groups {48 3374.33 480.63}
-# g_hit[2].u_hit_fifo 82
+# u_cluster 138, u_calib 20
+lappend spare_groups {32 1995.77 403.06}
+# u_cluster 143, g_hit[1].u_hit_fifo 18, u_reorder 9, u_classify 3, u_cfg_cross 2, u_energy 2
+lappend spare_groups {33 2039.52 793.05}
+# u_cluster 368, u_classify 17
+lappend spare_groups {34 2127.16 583.08}
+# u_cluster 207, u_calib 20, u_classify 1
+lappend spare_groups {35 2253.61 411.10}
+# u_cluster 175, u_reorder 7, u_energy 6, u_classify 1
+lappend spare_groups {36 2258.63 780.76}
+# u_cluster 307, u_energy 74, u_classify 8, u_reorder 3
+lappend spare_groups {37 2394.23 715.63}
+# u_cluster 272, u_calib 79, u_classify 59, u_energy 4
+lappend spare_groups {38 2501.08 469.99}
+# u_energy 143, u_cluster 29, u_reorder 15, u_classify 6
+lappend spare_groups {39 2584.34 799.56}
+# u_energy 194, u_cfg_cross 86, u_cluster 47, u_classify 38, u_calib 16
+lappend spare_groups {40 2729.88 678.80}
+# u_energy 115, u_reorder 45, u_calib 34
+lappend spare_groups {41 2816.39 781.60}
+# u_tx 71, u_event_fifo 64, u_ring 25, u_calib 16, u_clock_reset 9, u_energy 2, u_classify 2
+lappend spare_groups {42 2818.76 360.92}
+# u_cfg_cross 132, u_ring 97, u_energy 87, u_calib 47, u_clock_reset 23, u_classify 20, u_reorder 1
+lappend spare_groups {43 2923.60 538.95}
+# u_reorder 169, u_calib 58, u_energy 58, u_merge 26
+lappend spare_groups {44 3030.76 762.77}
+# u_ring 113, u_cfg_cross 67, u_calib 21
+lappend spare_groups {45 3092.64 402.75}
+# u_energy 281, u_cfg_cross 66, u_calib 27, u_reorder 23, u_classify 21
+lappend spare_groups {46 3181.62 609.45}
+# u_event_fifo 151, u_classify 65, u_calib 18, u_cfg_cross 10, u_energy 10
+lappend spare_groups {47 3310.89 402.10}
+# u_energy 120, u_calib 26, g_hit[2].u_hit_fifo 26, u_reorder 20, u_merge 16, u_cfg_cross 1
+lappend spare_groups {48 3346.49 760.65}
+# g_hit[2].u_hit_fifo 74
 lappend spare_groups {49 3429.12 893.97}
-# g_hit[2].u_hit_fifo 118
-lappend spare_groups {50 3460.47 1038.44}
-# g_hit[2].u_hit_fifo 86
-lappend spare_groups {51 3508.41 1188.90}
-# u_classify 98, u_energy 78, u_reorder 43, u_calib 31, u_cfg_cross 1
-lappend spare_groups {52 3521.46 681.50}
-# u_event_fifo 133, u_classify 30, u_calib 21
-lappend spare_groups {53 3525.96 400.78}
-# g_hit[2].u_hit_fifo 65, u_calib 2
-lappend spare_groups {54 3538.08 893.97}
-# u_reorder 83, u_calib 20, g_hit[2].u_hit_fifo 12, u_classify 9, u_merge 1
-lappend spare_groups {55 3658.76 853.38}
-# u_classify 268, u_event_fifo 14, u_reorder 11
-lappend spare_groups {56 3665.80 548.58}
-# u_classify 95, u_event_fifo 80
-lappend spare_groups {57 3715.27 54.64}
-# u_event_fifo 131, u_classify 86, u_calib 13
-lappend spare_groups {58 3773.29 394.02}
-# u_reorder 279, u_classify 28, u_calib 10
-lappend spare_groups {59 3869.40 744.84}
-# u_reorder 307, u_classify 31, u_calib 15
-lappend spare_groups {60 3960.40 477.51}
-# u_reorder 219, u_calib 23
-lappend spare_groups {61 4082.83 840.98}
-# u_reorder 345
-lappend spare_groups {62 4152.29 599.01}
-# u_reorder 209, u_calib 23
-lappend spare_groups {63 4264.46 404.66}
-# u_reorder 207, g_hit[3].u_hit_fifo 16, u_calib 1
-lappend spare_groups {64 4299.74 731.01}
-# g_hit[3].u_hit_fifo 76, u_calib 9
-lappend spare_groups {65 4397.28 933.66}
+# g_hit[2].u_hit_fifo 114
+lappend spare_groups {50 3466.28 991.03}
+# u_classify 225, u_event_fifo 151, u_energy 96, u_calib 17, u_reorder 12, u_cfg_cross 1
+lappend spare_groups {51 3490.10 536.49}
+# g_hit[2].u_hit_fifo 106
+lappend spare_groups {52 3508.41 1188.90}
+# g_hit[2].u_hit_fifo 51, u_calib 12, u_energy 5, u_reorder 2
+lappend spare_groups {53 3538.08 893.97}
+# u_reorder 39, u_calib 24, g_hit[2].u_hit_fifo 20, u_classify 18, u_merge 1
+lappend spare_groups {54 3625.93 853.38}
+# u_event_fifo 149, u_calib 15, u_classify 5
+lappend spare_groups {55 3720.23 260.30}
+# u_classify 90, u_event_fifo 28
+lappend spare_groups {56 3727.37 54.20}
+# u_classify 260, u_event_fifo 69, u_reorder 31
+lappend spare_groups {57 3735.42 506.30}
+# u_reorder 262, u_classify 69, u_calib 8
+lappend spare_groups {58 3795.62 735.80}
+# u_reorder 331, u_classify 38, u_calib 19
+lappend spare_groups {59 3974.01 468.30}
+# u_reorder 214, u_calib 25
+lappend spare_groups {60 4008.27 841.78}
+# u_reorder 421
+lappend spare_groups {61 4167.10 669.96}
+# u_reorder 248, u_calib 22
+lappend spare_groups {62 4228.26 404.79}
+# u_reorder 65, g_hit[3].u_hit_fifo 36, u_calib 14
+lappend spare_groups {63 4336.65 803.63}
+# g_hit[3].u_hit_fifo 67
+lappend spare_groups {64 4397.28 933.66}
 # g_hit[3].u_hit_fifo 105
-lappend spare_groups {66 4410.21 1186.59}
-# u_reorder 259
-lappend spare_groups {67 4431.84 538.79}
-# u_reorder 99, u_calib 5
-lappend spare_groups {68 4437.36 468.72}
-# g_hit[3].u_hit_fifo 89
-lappend spare_groups {69 4445.77 993.91}
-# u_reorder 92, u_calib 10
-lappend spare_groups {70 4521.17 408.24}
-# u_reorder 79, g_hit[3].u_hit_fifo 54
-lappend spare_groups {71 4521.31 797.64}
-# g_hit[3].u_hit_fifo 51
+lappend spare_groups {65 4410.21 1186.59}
+# u_reorder 89, g_hit[3].u_hit_fifo 17
+lappend spare_groups {66 4420.32 723.87}
+# u_reorder 204
+lappend spare_groups {67 4422.43 528.56}
+# u_reorder 106, u_calib 7
+lappend spare_groups {68 4436.88 468.72}
+# g_hit[3].u_hit_fifo 88
+lappend spare_groups {69 4448.65 996.63}
+# u_reorder 110, g_hit[3].u_hit_fifo 11
+lappend spare_groups {70 4519.03 690.34}
+# u_reorder 90, u_calib 10
+lappend spare_groups {71 4521.19 408.24}
+# g_hit[3].u_hit_fifo 67
 lappend spare_groups {72 4558.72 958.23}
