@@ -1008,11 +1008,13 @@ as the table says, before the release layout.
        the first bin and merges them one by one. A 32-pixel diagonal then costs 15 merges and 16
        entries at once, and tracks were not in the bench.
      - medium
-     - From release 3.3 a merge of one entry into another costs no table cycle, and a hit that
-       merges k entries, k of 2 or more, holds the table for k cycles (specification, "Release 3.3
-       merge rate"). A track read column by column links at most two parts with each hit, so it
-       keeps one hit per core cycle. Release 3.2 took three cycles for each merge.
-     - link; merge_rate (2,500 merges of two entries at 0.99 hit per core cycle or more)
+     - From release 3.4 a hit that merges any number of entries costs no table cycle, apart from
+       the holds that the specification lists (sections "Join, open and close" and "Release 3.4
+       wide merge"). A track read column by column links at most two parts with each hit, so it
+       keeps one hit per core cycle. Release 3.2 took three cycles for each merge, release 3.3 k
+       cycles for a merge of k entries, k of 2 or more.
+     - link; merge_rate (2,500 merges of two entries) and merge_wide (1,500 groups of four and of
+       five hits), each at 0.99 hit per core cycle or more
    * - U6
      - The order-free condition left out the eviction that only some orders cause, and a hit held
        back past the idle time, which opens its own entry without the late flag.
@@ -1090,3 +1092,81 @@ which no hit joins a stopped entry and no entry passes 64 hits; the deferred slo
 lose no slot, free none twice and keep a reopened entry's new slot; no eviction in a merge cycle;
 merges of three entries or more; the readout port's borrowing with a stalled classifier; and the
 budgets of 20,476 and 22,538 counts, 26 cycles and 0.50 hit per cycle for release 3.2.
+
+Release 3.4 wide merge
+----------------------
+
+The plan of release 3.4's merge (specification, "Release 3.4 wide merge") was reviewed with the
+requirements and its RTL by a reviewer who had no part in it, who worked the cases below on the
+table alone against the reference model and release 3.3's RTL, with the classifier stalled at
+random: about 3,400 runs of random clusters of two to eight parts, late hits, FLUSH and MARK beats,
+page boundaries, clusters of 58 to 70 hits and a full table. The RTL and plan were then changed as
+the table says, before the layout, and 600 further runs of the same kind passed on the final RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - A draft took merges at once also where a matching entry was a root whose parts waited. Hits
+       (18, 10), (20, 10), (22, 10) and (20, 12) open four entries, (21, 11) joins the second and
+       leaves the fourth as its part, and (19, 11) joins the first and merges the second, so the
+       part passes to the first entry. In that cycle the first entry was not yet a root, and a
+       FLUSH right behind closed it with energy 67 where one record of size 6 and energy 81 was
+       due. In groups of six where the second linking hit joins a lower entry, 300 of 300
+       clusters were wrong.
+     - serious
+     - A hit that matches a root whose parts wait, and another entry, waits for those parts, so
+       no part passes from one root to another.
+     - link: hand-over groups, with and without a FLUSH behind
+   * - W2
+     - In the same draft the close test of the merge cycle read only the merged entries' own
+       ``tmax``, not that of a merged root's parts. A late hit linked to such a part in that cycle
+       opened an entry of its own, and one cluster of 8 hits came out as records of 7 and 1.
+     - serious
+     - No root whose parts wait is merged (W1), so every root's parts are in its close test.
+     - link: hand-over groups
+   * - W3
+     - The first fix of W1 made the hit wait until every part was added. Groups of six hits whose
+       second linking hit merges the root with another entry then took three hold cycles each,
+       where release 3.3 took two.
+     - medium
+     - A merge with parts plans its first part in its own cycle, and the wait ends with the cycle
+       that adds the last part. The groups now take one hold cycle each (2,401 core cycles for 300
+       groups, release 3.3 2,701).
+     - link: hand-over groups
+   * - W4
+     - Merges outside the bounds that allow parts (three parts or more, a part of 15 hits or more,
+       more than 30 hits in the two entries read) held the table one cycle longer than release
+       3.3.
+     - medium
+     - The first part is added in the cycle after the merge, so such a merge holds the table for
+       k cycles as in release 3.3. The hold itself is listed as a weakness.
+     - link: five-parts groups
+   * - W5
+     - The plan said that a root's count is whole at once. The RTL adds a part's count when the
+       part is added and relies on the bound of 58 hits and on each joining hit adding a part,
+       which only a comment of the RTL gave.
+     - low
+     - The specification states the bound and why it keeps the flags right.
+     - none
+   * - W6
+     - After the fix of W1 the hand-over of parts from a merged root could not be reached.
+     - low
+     - Removed.
+     - none
+
+Checked and found correct: the wide streams of the specification at one beat a cycle with any
+order and the classifier ready 60 to 100% of the cycles; FLUSH and MARK beats up to two cycles after
+a merge, with up to three following hits that join the root or come late, for two to eight parts;
+late hits next to a part whose root's own ``tmax`` has passed, and the converse; clusters across
+the page boundaries at 4,096 and 65,536 counts; the table and the 64 slots full with parts waiting,
+with no deadlock and no hit or energy lost; and, by invariant checks in every run, no open or
+waiting part, no root closed with parts, no entry opened or closed twice, and no part written
+beside a merge or in its root's bank. Not checked by the review: the cell count, the timing and the
+top-level bench.

@@ -256,6 +256,31 @@ clock-stop sequence. What changes at the chip top:
 * The clock insertion delays and the power are those of a new layout (table below). The workload
   draws 18.035 mW at the typical corner (release 3.0: 15.50 mW).
 
+Release 3.4 is release 3.3 with merges of any number of entries taken in the hit's cycle
+(specification, "Release 3.4 wide merge"), laid out anew in release 3.0's outline and with its pins
+(``make check-handoff-3.4`` compares its LEF with release 3.0's). Nothing changes at the pins, the
+constraints or the reset and clock-stop sequence. What changes at the chip top:
+
+* A hit that links any number of open entries is taken in one core cycle with its merge, so
+  clusters that arrive in three or more parts pass at 125 Mhit/s, where release 3.3 took k core
+  cycles for a merge of k entries, k of 2 or more. The records are release 3.3's, and the few holds
+  that remain are in the interface's release notes.
+* The clock insertion delays and the power are those of a new layout (table below).
+
+Release 3.4's insertion delays, from the own clock-tree check on sign-off's extraction of the routed
+DEF d686d94c (run record "Release 3.4"), with the SRAM clock pins included. Every clock meets its
+insertion and skew limits at both corners; ``clk_core``'s skew with the SRAM clock pins is 0.684 ns
+at the slow corner:
+
+=========  ========  ==================  ==================
+clock      period    slow, min to max    fast, min to max
+=========  ========  ==================  ==================
+clk_core   8.0 ns    1.91 to 2.60 ns     0.86 to 1.23 ns
+clk_ro     12.5 ns   1.92 to 2.19 ns     0.91 to 1.08 ns
+clk_tx     8.0 ns    1.05 to 1.09 ns     0.47 to 0.48 ns
+clk_cfg    100.0 ns  0.91 to 0.92 ns     0.42 to 0.43 ns
+=========  ========  ==================  ==================
+
 Release 3.3 is release 3.2 with merges that do not hold the cluster table (specification,
 "Release 3.3 merge rate"), laid out anew in release 3.0's outline and with its pins (``make
 check-handoff-3.3`` compares its LEF with release 3.0's). Nothing changes at the pins, the

@@ -564,22 +564,27 @@ wins, or that the order is free and what can differ.
        entries, 18 in releases 1.0 to 3.0 with 16.
    * - cluster table
      - hits behind a hit that merges k entries
-     - From release 3.3, the next hit is taken in the next core cycle when k is 1, and after k core
-       cycles when k is 2 or more, during which no entry closes. A merge of one entry that leaves
-       61 hits or more, or a page difference of 2 or more, holds the next hit for one cycle. In
-       release 3.2 they wait k + 2 core cycles, and one after a hit that matches several entries,
-       one of them near a bound.
+     - From release 3.4, the next hit is taken in the next core cycle for every k. A merge that may
+       leave 61 hits or more, or a page difference of 2 or more, holds the next hit for one cycle.
+       A merge of two or more entries whose entries do not all lie in the hit's 4,096-count page,
+       or that may reach 59 hits (more than 30 in the joined entry and the lowest other with the
+       hit, a further merged entry of 15 hits or more, or four or more others), holds the table for
+       k - 1 cycles more. A hit that matches several entries waits while four merges have parts waiting, or
+       while it matches an entry whose parts wait, for one cycle a part. In release 3.3 the next
+       hit waits k cycles when k is 2 or more, in release 3.2 k + 2 cycles.
    * - cluster table
      - a hit in the cycle after a hit that merged entries
      - The merged entries count as the entry that they were merged into: a hit linked to one of
-       their hits joins that entry, and they are free for a new cluster.
+       their hits joins that entry, and the lowest merged entry is free for a new cluster. From
+       release 3.4 the other merged entries are free once they have been added to that entry, in
+       later cycles; a hit that needs a free entry meanwhile waits for them, without an eviction.
    * - cluster output
      - several closed entries waiting
      - The lowest index is offered first. An entry offered to a stalled classifier stays offered
        when a lower one closes meanwhile. While a merge reads its entries, nothing is offered, and
-       the entry offered before is offered again after it: from release 3.3 in the cycle after each
-       hit that matches several entries and in the cycles that a merge holds the table. The order
-       of records is free.
+       the entry offered before is offered again after it: in the cycle after each hit that matches
+       several entries and, from release 3.4, in each cycle that adds a merged entry to its cluster.
+       The order of records is free.
 
 Resets at the ports
 -------------------
@@ -756,3 +761,15 @@ taken in one core cycle with its merge, so clusters that arrive in two parts pas
 core cycle (125 Mhit/s), where release 3.2 took k + 2 cycles for a merge of k entries. A hit that
 merges k entries, k of 2 or more, holds the table for k cycles. Every latency of release 3.2 holds
 for hits that merge nothing.
+
+
+Release 3.4
+-----------
+
+Release 3.4 is release 3.3 at the ports, with merges of any number of entries taken in the hit's
+core cycle. Pins, registers, ring operations, record layout and records are release 3.3's. A hit
+that links k open entries is taken in one core cycle with its merge for every k, so clusters that
+arrive in three or more parts pass at one hit per core cycle (125 Mhit/s), where release 3.3 took k
+cycles for k of 2 or more. The holds that remain are those in the table above. The entry that a
+cluster takes, and so the order of records, may differ from release 3.3's. Every latency of release
+3.3 holds for hits that merge nothing.

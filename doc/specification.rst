@@ -61,10 +61,10 @@ ports' ``ready``.
 
 The sustained rate is one hit per core cycle (100 Mhit/s, 125 Mhit/s from release 3.0) at the
 input and one record per two ``clk_tx`` cycles (62.5 Mrecord/s) at the output. Because clusters
-average two or more hits, the serializer is not the limit in steady state. From release 3.3 the
-rate holds for clusters that arrive in parts: a hit that links two open entries is taken in one core
-cycle like any other, with the merge, and the next beat follows in the next cycle. A hit that links
-three or more entries still holds the table (section "Join, open and close").
+average two or more hits, the serializer is not the limit in steady state. From release 3.4 the
+rate holds for clusters that arrive in parts: a hit that links any number of open entries is taken
+in one core cycle like any other, with its merge, and the next beat follows in the next cycle. The
+few cases in which the table still holds are listed in section "Join, open and close".
 
 From the reorder buffer onwards the datapath carries beats of three kinds. A HIT beat carries one
 hit, a MARK beat only tells that the drain has moved to a new bin, and a FLUSH beat closes every
@@ -345,12 +345,27 @@ other matching entries is read through the classifier's readout port and added t
 entry together with the hit, every merged entry's slots move, and the merged entries leave the open
 set. The table stage already treats them so in that cycle: a slot of a merged entry counts for the
 surviving entry, a merged entry is free, and the surviving entry closes on a beat only when it and
-every merged entry have passed their window. A hit that merges one entry therefore costs no table
-cycle. A hit that merges k entries, k of 2 or more, holds the table while the other k - 1 are read
-one a cycle and added, so for k cycles after its own, and no entry closes and no eviction starts
-meanwhile. While the port is borrowed, in the cycle after every hit that matches several entries
-and during these k cycles, ``closed_valid`` is low, the classifier takes nothing, and the entry
-offered before is offered again afterwards.
+every merged entry have passed their window.
+
+Further merged entries become parts of the surviving entry, which is their root (section
+"Release 3.4 wide merge"). A part keeps its fields and is added to its root in a later cycle,
+through the readout port, while the table goes on. Until its last part is added, the root counts as
+expired only when every part's ``tmax`` has passed too, it closes only afterwards, and a FLUSH beat
+and an eviction wait. A part is free in the cycle in which it is added. A hit that merges entries
+therefore costs no table cycle, apart from these holds:
+
+* A merge that may leave the surviving entry near a bound, with 61 hits or more or a page
+  difference of 2 or more by the two entries read and the hit, holds the next beat for one cycle.
+* A merge with parts holds the table until they are added, one cycle for each, when its entries do
+  not all lie in the hit's 4,096-count page, or when the cluster may reach 59 hits: more than 30 in
+  the two entries read with the hit, a part of 15 hits or more, or three parts or more.
+* A hit that matches several entries waits while four merges have parts waiting, and while a root
+  that it matches still has a part after the current cycle.
+* A hit that finds no free entry while parts wait waits for them instead of an eviction.
+
+While the port is borrowed, in the cycle after every hit that matches several entries and in each
+cycle that adds a part, ``closed_valid`` is low, the classifier takes nothing, and the entry offered
+before is offered again afterwards.
 
 When a hit needs an entry while every entry is open, or needs a slot while every slot is taken and
 none is about to be freed, and no entry closes on the beat, the table evicts. In the cycle of a
@@ -513,15 +528,13 @@ given as (column, row):
   flush has closed its neighbours' entry starts a new window without the late flag and opens an
   entry of its own.
 
-Which entry a cluster takes also depends on the order and on the classifier's backpressure, but
-no record does, apart from the bound case above. Traffic whose clusters have at most 60 hits and ToA spans of at most 4,096 counts,
+Which entry a cluster takes also depends on the order, on the classifier's backpressure and on
+the parts that wait, but no record does, apart from the bound case above. Traffic whose clusters have at most 60 hits and ToA spans of at most 4,096 counts,
 that causes no eviction in any order, has no late hit and no hit held back past the idle time,
 gives the same records in every arrival order. A cluster that arrives in k + 1 parts, such as a
 track read column by column across a bin boundary, holds up to k + 1 entries until its linking
-hits come. A linking hit that joins two parts costs no table cycle. One that links m + 1 parts at
-once, m of 2 or more, holds the table for m cycles. Read column by column, a hit can only link
-parts in its own and the previous column, of which at most two are apart from each other within one
-window, so such hits need parts from two windows or hits that come out of column order.
+hits come. A linking hit costs no table cycle however many parts it links, apart from the holds of
+section "Join, open and close".
 
 Classifier
 ----------
@@ -1857,11 +1870,12 @@ step, and the next beat would still read the flags of before the merge, so a mer
 leaves the joined entry with 61 hits or more or a page difference of 2 or more holds the next beat
 for a cycle. The page difference is taken from the two entries read and the hit's page.
 
-A hit that merges two or more entries goes the same way for the lowest of them and holds the table
-while the others are read one a cycle and added, k cycles in all for k merged entries. All of them
-in the hit's cycle would need a sum of up to 25 operands and three trees of comparisons over every
-entry: a trial synthesized to 115,345 cells with the table's update 3.8 ns short of the period, far
-over the size bar. The hold is listed as a weakness.
+In release 3.3 a hit that merged two or more entries went the same way for the lowest of them and
+held the table while the others were read one a cycle and added, k cycles in all for k merged
+entries. All of them in the hit's cycle would need a sum of up to 25 operands and three trees of
+comparisons over every entry: a trial synthesized to 115,345 cells with the table's update 3.8 ns
+short of the period, far over the size bar. Release 3.4 takes these merges without the hold
+(section "Release 3.4 wide merge").
 
 Cost
 ~~~~
@@ -1874,13 +1888,81 @@ update and match paths with about 2,500 more cells for speed. Release 3.3 is syn
 94,290 at 80%). The flow closes the paths that the aim leaves shorter. The layout's figures are in
 run record "Release 3.3".
 
+Release 3.4 wide merge
+----------------------
+
+Release 3.4 is release 3.3 with merges of any number of entries taken in the hit's cycle. In
+release 3.3 groups of four hits whose last links three open entries passed at 0.667 hit per core
+cycle, and groups of five that link four at 0.625, below the requirement's one hit per core cycle.
+Release 3.4 keeps release 3.3's clusters and records, die, pins, clocks, constraints, port budgets
+and register map. The RTL and bench change is a patch on release 3.3's patched sources, the
+reference model is unchanged, and the flow is release 3.3's with the settings of section WIDE MERGE
+of the flow settings, selected by ``FLOW_RELEASE=3.4``.
+
+Parts
+~~~~~
+
+A merge reads two entries in the hit's cycle: the surviving one by its own select and the lowest
+other one through the readout port. The table has the bandwidth for the other entries, since every
+entry is opened by one hit and leaves the table once, as a record, a merged entry or a part, but not
+in that cycle. They therefore become parts of the surviving entry, their root. A part leaves the
+open set at once and keeps its fields until it is added. Its slots move to the root in the hit's
+cycle, so every later hit links to the root.
+
+A set holds the parts of one merge and the index of their root. Four sets cover merges in four
+consecutive cycles, which the four hit ports give when each carries one cluster of a bin. Adding a
+part takes the readout port, the update stage's read of the root, its adders and a write of the
+root. A part is added:
+
+* with a hit that joins its root, as the third operand of that join,
+* while the beat waits, in an update stage without a hit,
+* beside a hit that opens a new cluster. The new cluster's fields are the hit's own and need no
+  adder, so the two writes take two buses: entries of even index take their fields from one and
+  entries of odd index from the other. A new cluster is opened in the other bank than the next
+  part's root whenever a free entry is there.
+
+A merge with parts plans its first part in its own cycle.
+
+Until its last part is added, the root stands for the whole cluster in every test:
+
+* A part's count reaches the root only when the part is added. A merge with parts is therefore
+  taken at once only where the cluster stays at 58 hits or fewer: at most 30 hits in the two entries
+  read with the hit, and at most two parts of at most 14 hits each. Every hit that joins the root
+  adds one of its parts, so the root is whole by the third such hit, and until then the cluster
+  stays below the near bound of 61. The root's count, stop and near flags are then those of the
+  whole cluster.
+* A merge with parts is taken at once only where every merged entry lies in the hit's page, so that
+  the root's own span, which lacks the parts, gives the same page difference to every later hit.
+* The root counts as expired only when every part's stored ``tmax`` has passed as well, and it
+  closes only after its last part. An expired entry takes no hit, so the later close changes no
+  record.
+* The eviction scan compares first ToAs, so it waits for the last part, and so does a FLUSH beat,
+  which closes the roots too.
+* A hit that matches a root with a part after the current cycle and another entry waits for that
+  part, since the root's count is not yet whole.
+
+Merges outside these bounds hold the table while their parts are added, one cycle for each, as
+release 3.3 held every merge of two or more entries (section "Join, open and close").
+
+Cost
+~~~~
+
+The parts take four sets of 29 register bits with their expiry and close logic, the two bank buses,
+the choice of the bank and the bound tests. The bank buses alone cost about 650 cells. At the
+synthesis aims of 90% to 98% of the period the netlist came to 96,044 to 97,479 cells, over the bar
+of 96,000 cells, and at 100% to 95,786 cells, 15,187 of them registers. Release 3.3's RTL gives 93,146
+cells at 95% and 95,186 at its own 85%. A whole count at once, as a sum of the counts of every merged
+entry or a count of the moved slots, cost 1,000 to 1,400 cells more at 95% and put the count on the
+path to the stop flags. The flow closes the paths that the aim leaves longer. The trials and the
+layout's figures are in run record "Release 3.4".
+
 Verification
 ------------
 
 The self-checking testbench is written from this specification and *Argun-EVC interface*, and
 checks against a reference model. The plan asks for runs that take under 40 seconds together.
-Release 3.3's take 72 to 93 seconds by the sign-off's bench check on a loaded machine, which is
-listed as a weakness.
+Release 3.4's take 79 seconds by the sign-off's bench check on a loaded machine (release 3.3's 72 to
+93), which is listed as a weakness.
 
 .. list-table::
    :header-rows: 1
@@ -1971,7 +2053,15 @@ listed as a weakness.
        opens two entries and merges them with its third hit. Every record is compared with its
        exact words and with the model, and ``HITS_IN`` over at least 3,000 core cycles in steady
        state, and the hits of the records sent meanwhile, must come to 0.99 hit per core cycle or
-       more (``FIGURE merge_rate_hits_per_cycle``). Release 3.2 gives 0.50.
+       more (``FIGURE merge_rate_hits_per_cycle``). Release 3.2 gives 0.50. Since release 3.4 the
+       ``merge_wide`` case sends 1,500 groups of four hits, (5s, 20), (5s, 22), (5s + 2, 21) and
+       (5s + 1, 21) at toa 1000 + 4j, and after the idle flush 1,500 groups of five, (5s, 20),
+       (5s, 22), (5s + 2, 20), (5s + 2, 22) and (5s + 1, 21) at toa 26000 + 5j, in these orders, with
+       s = j mod 24, group j on hit port j mod 4, TW = 4 and E = ToT. The last hit of each group
+       merges two or three entries into the first. Every record is compared with its exact words
+       and with the model, and each stream must take 0.99 hit per core cycle or more
+       (``FIGURE merge_wide_four_hits_per_cycle``, ``FIGURE merge_wide_five_hits_per_cycle``).
+       Release 3.3 gives 0.669 and 0.623.
 
 Records are compared with the model, as a multiset, only for traffic free of the order-dependent
 cases (section "Order-dependent cases"). All other traffic is checked by conservation: the hits accepted at the ports equal the sizes
