@@ -1,9 +1,9 @@
 Release history
 ===============
 
-Argun-EVC has had nine releases, and all nine stay buildable from the current checkout. Each
+Argun-EVC has had ten releases, and all ten stay buildable from the current checkout. Each
 release builds on the one before it, so a later build rebuilds the earlier layouts first. Every
-stage runs again only when the content of its inputs changes, and the nine routed DEFs come out
+stage runs again only when the content of its inputs changes, and the ten routed DEFs come out
 the same at the same thread count (``THREADS=4`` in every run below). ``build/`` may be a link to
 a folder outside the checkout. The full verdicts and figures of each release are in its own run
 record. This record keeps what each release changed, how it is rebuilt and how it was signed off.
@@ -72,6 +72,12 @@ record. This record keeps what each release changed, how it is rebuilt and how i
      - 51599f7525e2ac16cb85fd2ead012554
      - ``make fast33``
      - PASS, 2 h 42 min, own clock skew and spare reach missed; release run not run
+   * - 3.4
+     - 4462dbb (flow inputs)
+     - merges of any number of entries in the hit's cycle, parts added later; layout anew
+     - d686d94cd7aa77c729285b4e4bcca6a4
+     - ``make fast34``
+     - not yet run: every check but the DRC passed in parts on the working build
 
 The sign-off column gives the time of ``make signoff`` on a clean clone of the release commit and
 of the release run (``signoff run --release``) on a second one.
@@ -301,6 +307,28 @@ change the bench and documents.
   ``signoff/pending`` lists. The release run was not run.
 - ``make check-handoff-3.3`` passed on the working build: the LEF outline and the 229 signal pins and
   two supply pins equal release 3.0's.
+
+
+Release 3.4
+-----------
+
+Release 3.4 is release 3.3 with merges of any number of entries taken in the hit's cycle, through
+the patch ``eco/argun_evc_3.4.patch`` on release 3.3's patched sources, synthesized at an aim of
+100% of the period, and laid out anew with the flow settings ``GRADE=fast FLOW_RELEASE=3.4``, whose
+clock tree moves gates' lone buffers and brings four SRAMs later, and whose placement puts the event
+FIFO's read registers in the serializer's region (run record "Release 3.4"). Its flow inputs are
+those of commit 4462dbb.
+
+- ``make fast34 THREADS=4`` builds releases 1.0 to 3.0 and release 3.3's patched sources as above,
+  then synthesizes release 3.4's patched copy, runs the flow into ``build/argun_evc_fast_3.4_flow``,
+  the spare stage into ``build/argun_evc_fast_3.4/spare`` and the repair ECO into
+  ``build/argun_evc_fast_3.4/final``. The routed DEF is d686d94cd7aa77c729285b4e4bcca6a4 on the
+  working build. Releases 1.0 to 3.0 rebuilt on the working build to their released DEFs.
+- ``signoff run signoff/argun_evc_fast_3.4.toml`` with every check but the DRC and the recorded row,
+  in two parts on that DEF, passed them all but the goals, which need the bench's figures of the
+  function run beside it; the function run passed separately. ``make signoff`` with the DRC, its
+  recorded row and the release run on clean clones have not run yet.
+- ``make check-handoff-3.4`` passed on the second layout (DEF 77100dd0), whose pins are the same.
 
 Not run
 -------

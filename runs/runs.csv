@@ -88,3 +88,6 @@ fast33_4_merge_read_register,2026-12-25,ca9eb74,final,0.029,0.000,0.123,,,
 fast33_4_spares_repair_signoff,2026-12-25,75b7afa,signoff-only,0.025,,0.090,,,
 fast33_5_repair_clock_sizes_signoff,2026-12-25,b9505e1,signoff-only,0.015,,0.029,,,
 fast33_6_tree_buffer_distance,2026-12-25,e59d18b,final,0.038,0.000,0.077,,,
+fast34_1_tree_changes_signoff,2026-12-25,0251f20,signoff-only,0.068,,0.064,,0,
+fast34_2_fifo_region_signoff,2026-12-25,2e5349d,signoff-only,0.068,,0.104,,0,1930500
+fast34_3_later_srams_signoff,2026-12-26,4462dbb,signoff-only,0.080,,0.110,,0,1929200

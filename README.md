@@ -4,55 +4,60 @@ Argun-EVC is the energy-filtered electron event classifier of a hybrid-pixel rea
 takes hits from four column-group ports, sorts them by arrival time, turns time-over-threshold into
 energy with per-pixel calibration, joins adjacent hits into clusters and sends one 64-bit record
 for each electron whose energy lies inside the window. It is built flat in IHP SG13G2 with ten
-SRAMs, a core clock of 125 MHz (releases 3.0 to 3.3; 100 MHz up to release 2.0) and three
+SRAMs, a core clock of 125 MHz (releases 3.0 to 3.4; 100 MHz up to release 2.0) and three
 asynchronous clocks.
 
-![Routed layout of release 3.3](doc/layout_fast_3.3.png)
+![Routed layout of release 3.4](doc/layout_fast_3.4.png)
 
-Release 3.3's routed layout, 4,578.72 x 1,247.40 um, release 3.0's outline and pins. The ten SRAMs
+Release 3.4's routed layout, 4,578.72 x 1,247.40 um, release 3.0's outline and pins. The ten SRAMs
 stand in the two macro rows, and the logic in the channel between them. The global router's
-congestion is mapped in `doc/congestion_fast_3.3.png`. Release 3.2's layout is in
-`doc/layout_fast_3.2.png`, release 3.1's in `doc/layout_fast_3.1.png`.
+congestion is mapped in `doc/congestion_fast_3.4.png`. Release 3.3's layout is in
+`doc/layout_fast_3.3.png`, release 3.2's in `doc/layout_fast_3.2.png`.
 
 ## Status
 
-Release 3.3 is release 3.2 with merges that do not hold the cluster table: a hit that links two open
-entries is taken in one core cycle together with the merge, so clusters that arrive in two parts
-pass at one hit per core cycle (specification, "Release 3.3 merge rate"; run record "Release 3.3").
-The bench's `merge_rate` case, 2,500 two-part clusters at the ports' full rate, fails on release 3.2
-at 0.499 hit per core cycle and passes on release 3.3 at 1.000, with every record checked. A hit
-that merges k entries, k of 2 or more, still holds the table for k cycles (release 3.2: k + 2).
-Synthesis aims at 85% of the period for this release, which keeps the netlist under the size bar
-(`tools/README.rst`).
+Release 3.4 is release 3.3 with merges of any number of entries taken in the hit's cycle: a hit that
+links k open entries adds the lowest with it, and the others become parts of the joined entry, added
+one a cycle while the table goes on (specification, "Release 3.4 wide merge"; run record
+"Release 3.4"). The bench's `merge_wide` case, groups of four and of five hits whose last hit links
+three or four parts, fails on release 3.3 at 0.669 and 0.623 hit per core cycle and passes on
+release 3.4 at 1.000 and 1.000, with every record checked. Synthesis aims at 100% of the period for
+this release, which keeps the netlist under the size bar (`tools/README.rst`).
 
-Release 3.3 is laid out anew, with the clock tree built while the placement regions are open. Both
-insertion delays now meet their limits at the slow corner, but `clk_core`'s skew with the SRAM clock
-pins stays 0.756 ns against 0.7 ns after three attempts, and the spare reach misses by up to 7.7 um
-(`signoff/pending`). On a clean clone of 44218b4 `make signoff` gave **SIGNOFF PASS** (30 passed, the DRC with
-the kit's extra rules included, 2 h 42 min), and every own check passed but those two, so release
-3.3 is signed off by the command but not by every own check, and the release run is still open. `make fast33` builds routed DEF 51599f75..., the same on a clean
-clone. CI passed 10 of 10 on clean clones of fd9795a (21 min) and 490731a (30 min, beside a sign-off run;
-mutants 90.0%, control 85.0%).
-The figures below come from that sign-off run and the own checks on the same routed DEF (run record "Release 3.3").
+Release 3.4 is laid out anew. The clock tree moves each gate's lone buffer beside it, gives the
+cluster table's gated branches strong cells and brings the four earliest SRAMs and their output
+registers' gates one buffer later, and the event FIFO's read registers join the serializer's region
+after global placement. Both figures that release 3.3 missed now pass: `clk_core`'s skew with the
+SRAM clock pins is 0.684 ns and the spare reach 264.2 um. `make fast34` builds routed DEF
+d686d94c... from the flow inputs of commit 4462dbb, with every earlier release rebuilt to its own DEF.
+On that DEF every sign-off check but the DRC passed, in parts, and every own check passed (run record
+"Release 3.4"). **Release 3.4 is not signed off**: the whole `make signoff` with the DRC and its
+recorded row, and the release run, on clean clones, are still to run. CI passed 10 of 10 in 23 min
+on a clean clone of 4462dbb. The figures below come from those runs on DEF d686d94c.
 
-| figure | limit | release 3.3 | release 3.2 |
+| figure | limit | release 3.4 | release 3.3 |
 |---|---|---|---|
-| two-part clusters (merge_rate case) | 0.99 hit per core cycle | 1.000 | 0.499 (fails) |
-| clusters independent of arrival order (link case) | every order | passes | passes |
-| bench runs, coverage lines / branches, mutants (control) | 85% mutants | 12 of 12, 100% / 98.1%, 90.0% (85.0%) | 12 of 12, 100% / 98.0%, 93.3% (90.0%) |
-| func setup, slow with OCV | >= 0 | +0.025 ns | +0.055 ns |
-| hold, slow and fast | >= 0 | +0.090 ns | +0.089 ns |
-| output capacitance | 300 fF | met | met |
-| insertion delay, clk_core / clk_ro, slow | 3.0 / 2.7 ns | 2.870 / 2.034 ns | 3.071 / 2.808 ns (both miss) |
-| skew within each domain, slow | 0.7 ns | 0.756 ns (clk_core with its SRAM pins, miss) | 0.901 ns (miss) |
-| workload power, typical | 21.0 mW | 18.231 mW | 18.035 mW |
-| static IR drop per rail | 3% | 0.03% | 0.054% |
-| DRC, LVS | clean | clean | clean |
-| cells after synthesis | 96,000 (1.5 times 64,000) | 95,176 | 94,280 |
-| utilization; cells outside the regions | band 62% to 84% | 80.6%; 79.5% of the rows, target 0.82 | 80.8%; 80.9% |
-| spare reach | 300 um | 307.7 um (miss), 51 groups | 296.6 um, 60 groups |
+| groups of four / five hits (merge_wide case) | 0.99 hit per core cycle | 1.000 / 1.000 | 0.669 / 0.623 (fail) |
+| two-part clusters (merge_rate case) | 0.99 hit per core cycle | 1.000 | 1.000 |
+| bench runs, coverage lines / branches, mutants (control) | 85% (70%) mutants | 12 of 12, 100% / 97.9%, 93.3% (70.0%) | 12 of 12, 100% / 98.1%, 90.0% (85.0%) |
+| func setup, slow with OCV | >= 0 | +0.080 ns | +0.025 ns |
+| hold, slow and fast | >= 0 | +0.110 ns | +0.090 ns |
+| output capacitance, slew, fanout | the limits | met | met |
+| insertion delay, clk_core / clk_ro, slow | 3.0 / 2.7 ns | 2.598 / 2.186 ns | 2.870 / 2.034 ns |
+| skew within each domain, slow | 0.7 ns | 0.684 ns (clk_core with its SRAM pins) | 0.756 ns (miss) |
+| workload power, typical | 21.0 mW | 18.166 mW | 18.231 mW |
+| static IR drop per rail | 3% | 0.023% | 0.034% |
+| DRC, LVS | clean | DRC not run, LVS clean | clean |
+| cells after synthesis | 96,000 (1.5 times 64,000) | 95,776 | 95,176 |
+| spare reach | 300 um | 264.2 um, 73 groups | 307.7 um (miss), 51 groups |
+| utilization; cells outside the regions | band 62% to 84% | 81.3%; 81.0% of the rows, target 0.82 | 80.6%; 79.5% |
 | routed DRC by the router | 0 | 0 | 0 |
 | pins: edge, order, offset | release 3.0's | 229 of 229 equal | 229 of 229 equal |
+
+Release 3.3 (merges of one entry with the hit) is signed off by the sign-off command but not by every
+own check: on a clean clone of 44218b4 `make signoff` gave **SIGNOFF PASS** (30 passed, 2 h 42 min),
+and its own checks missed `clk_core`'s skew (0.756 ns) and the spare reach (307.7 um); its release run
+was not made (run record "Release 3.3").
 
 Release 3.2 (pixel slots and merges, order-free clusters) is signed off by the sign-off command but
 not by every own check: on a clone of fe62763 `make signoff` gave **SIGNOFF PASS** (30 passed, 2 h
@@ -100,7 +105,8 @@ verdicts and routed DEF checksums.
 | 3.0 | d403008 | `make fast`, `make signoff RELEASE=3.0` |
 | 3.1 | not released | `make fast31`, `make signoff RELEASE=3.1` |
 | 3.2 | 5979670 (flow inputs) | `make fast32`, `make signoff RELEASE=3.2` |
-| 3.3 | 75b7afa (flow inputs) | `make fast33`, `make signoff` |
+| 3.3 | 75b7afa (flow inputs) | `make fast33`, `make signoff RELEASE=3.3` |
+| 3.4 | not released; flow inputs of 4462dbb | `make fast34`, `make signoff` |
 
 Release 3.0 changes no function at the ports: the records, registers and every latency in core
 cycles are release 2.0's. The weaknesses listed below stay open.
@@ -192,22 +198,25 @@ and 0.88.
   registers, up to 600 um from their gates. Sizing the gated branches in the repair stage and a
   tree buffer distance were tried and were worse (run record "Release 3.3"). Release 3.2's trees
   missed insertion and skew (3.071, 0.901 and 2.808 ns). The chip top's clock balance must allow
-  for the skew while the miss stands (integration notes).
+  for the skew while the miss stands (integration notes). Release 3.4 meets the skew at 0.684 ns,
+  16 ps inside the limit: its second layout read 0.735 ns before the four earliest SRAMs came later,
+  so the figure moves with the placement by some 40 ps, and u_rob_hi's reads keep +0.080 ns.
 - Release 3.3's spare cells reach every unit within 300 um but u_calib's (307.7 um), u_tx's (302.5 um)
   and one u_event_fifo flip-flop's (301.0 um), since the spare stage's room of 40 um let the
-  legalizer move spare cells up to 62 um from their group centres (`signoff/pending`).
+  legalizer move spare cells up to 62 um from their group centres (`signoff/pending`). Release 3.4
+  reaches every unit within 264.2 um, with a plan of 250 um and the event FIFO's read registers in
+  the serializer's region.
 - The hit FIFOs' read paths through the merge read -0.414 ns placed at 20 entries in release 3.1's
   trials and met after the tree. In release 3.2's denser layout they meet sign-off only after the
   repair stage moves the hit FIFOs' clock gates out of their regions (+0.055 ns; -0.128 ns before),
   so a flow change that keeps the gates in the regions would miss again.
-- The standard cells outside the placement regions fill 79.5% of those rows in release 3.3's working
-  build (80.9% in release 3.2's), which is placed at a target density of 0.82 (release 3.1: 69.8%
+- The standard cells outside the placement regions fill 81.0% of those rows in release 3.4's working
+  build (release 3.3: 79.5%), which is placed at a target density of 0.82 (release 3.1: 69.8%
   at 0.70). The floorplan check takes the placement target as its bound, so a later fix that adds
-  cells outside the regions has about 2.5% of the rows left before it must raise the target. The
+  cells outside the regions has about 1% of the rows left before it must raise the target. The
   spares come near every unit only because the cells around each group shift to make room for its
-  flip-flops. Release 3.3's netlist is 95,186 cells, 814 below the size bar, only at a synthesis aim
-  of 85% of the period; at 80% it was over the bar.
-- Release 3.2's and 3.3's clusters are the same in every arrival order only while no entry reaches
+  flip-flops.
+- Release 3.2's to 3.4's clusters are the same in every arrival order only while no entry reaches
   the guard's bounds, nothing is evicted and no hit comes late or after the idle time
   (specification, "Order-dependent cases"). Near a bound, which entry a hit joins also depends on
   the classifier's backpressure, and release 3.3 offers entries in other cycles than release 3.2
@@ -215,25 +224,33 @@ and 0.88.
   model of longer real-time runs asks for up to 65 slots with evenly drawn gaps and 77 with
   exponential gaps, which then evict (design review, U1), and a large cluster can run out of slots
   before its 63rd hit while other entries hold slots.
-- A hit that merges k entries, k of 2 or more, still holds the table for k core cycles, so clusters
-  whose linking hit touches three or more parts at once, which a readout column by column brings
-  only from two windows or out of column order, lose input rate. Merging them all in the hit's cycle
-  took a trial to 115,345 cells. The `merge_rate` case measures only clusters of two parts, and a
-  track holds an entry for each part until its linking hits arrive (design review, U5).
+- From release 3.4 a merge of any number of entries costs no table cycle within its bounds, but the
+  table still holds in a few cases (specification, "Join, open and close"): a merge whose parts
+  may reach 59 hits (three parts or more, a part of 15 hits or more, more than 30 hits in the two
+  entries read) or leave the hit's 4,096-count page holds for one cycle a part, as release 3.3 held
+  every merge of two or more entries; a hit that matches a root whose parts wait, and another entry,
+  waits for them (one cycle in the review's groups of six); and a hit that matches several entries
+  waits while four merges have parts waiting. A track holds an entry for each part until its
+  linking hits arrive (design review, U5, W3, W4).
+- Release 3.4's netlist is 95,786 cells, 214 below the size bar, only at a synthesis aim of 100% of
+  the period; at 98% it was 96,044. The parts cost about 3,300 cells at one aim, 650 of them in the
+  two bank buses, and any later logic in the cluster table has no room left under the bar. At 100%
+  the classifier's divider stages leave synthesis about 0.8 ns long and rely on the flow's repair.
 - No bench run merges while the serializer holds `evt_ready` low, the case in which a merge borrows
   the classifier's port from an offered entry (design review, U7).
-- CI took 21 min on a clean clone of fd9795a and 30 min on one of 490731a beside a sign-off run (10
-  of 10 passed in both), most of it in the mutant runs, whose bench now takes 72 to 97 s against the
-  40 s that keeps them fast. Its mutant draw scores
-  90.0% (control 85.0%) with survivors 6 (`u_classify.stage_x` without reset), 9, 22 (the merge
-  hold's page test of the second entry below the hit's page stuck at 0), control 96 (a merge's slot
-  move into `slot_entry` stuck at 0), control 107 (`is_hit` stuck at 1 in a slot's load enable) and
-  control 110 (`u_cfg_cross.req_sync` stuck at 1 for the access data, a twin of 9). By reasoning 22
-  changes no record: the hold it drops follows a merge to a page difference of exactly 2, from which
-  the next two hits cannot reach the stop at 4. A draw on 490731a, whose link case has groups that
-  fail with the move removed from every slot, reported 96 alive as well, which was not examined
-  further. Survivors 6, 96, 107 and 110 were not proved.
-- CI places release 3.3's flow with the pins of the gap rules, since release 3.0's routed layout is
+- CI took 23 min on a clean clone of 4462dbb (10 of 10 passed), most of it in the mutant runs,
+  whose bench takes 79 to 82 s against the 40 s that keeps them fast. Its mutant draw scores 93.3%
+  (control 70.0%, exactly the bar) with survivors 9 and control 109 (`u_cfg_cross.req_sync` stuck at
+  1 for the access address and data), 22 (the merge hold's page test of the second entry below the
+  hit's page stuck at 0; by reasoning it changes no record, since the hold it drops follows a merge
+  to a page difference of exactly 2, from which the next two hits cannot reach the stop at 4),
+  control 95 (a merge's slot move into `slot_entry` stuck at 0, which the link case's slot-move and
+  hand-over groups do not catch either), control 102 (entry 15's field write stuck at 1 for its late
+  flag), control 104 and 108 (entries 4 and 18's field writes stuck for their one-page flags) and
+  control 106 (`is_hit` stuck at 1 in a slot's load enable). No run keeps 16 entries open with late
+  hits among them, and the one-page flag changes only the holds of merges with parts across a page
+  boundary, which no run sends. These survivors have no better test yet and were not proved.
+- CI places release 3.4's flow with the pins of the gap rules, since release 3.0's routed layout is
   not built there, so CI's placement is not the release's.
 - Release 1.4's hand-off views were checked on a clean clone only in this release's work, and no
   release's views were read into a chip-level timing run.
@@ -250,7 +267,11 @@ OpenROAD and KLayout do the rest.
 |---|---|
 | `make test` | CI's landing checks |
 | `make final`, `make eco`, `make lp`, `make spare`, `make metal`, `make compact`, `make fast`, `make fast31`, `make fast32` | release 1.0, 1.1, 1.2, 1.3, 1.4, 2.0, 3.0, 3.1 or 3.2 to its routed database and GDS |
-| `make signoff` | release 3.2 (or `RELEASE=3.1`, `3.0`, `2.0`, `1.4`, `1.3`, `1.2`, `1.1`, `1.0`): flow, whole sign-off, own checks |
+| `make fast34`, `make fast33` | release 3.4 or 3.3 to its routed database with spares and GDS |
+| `make signoff` | release 3.4 (or `RELEASE=3.3`, `3.2`, `3.1`, `3.0`, `2.0`, `1.4`, `1.3`, `1.2`, `1.1`, `1.0`): flow, whole sign-off, own checks |
+| `make handoff RELEASE=3.4`, `make check-handoff-3.4`, `make check-pins-3.4` | release 3.4's hand-off views and pins against release 3.0's |
+| `make fast34-function`, `make fast34-checks` | release 3.4's function checks; its own checks after a sign-off run |
+| `make picture-fast34`, `make picture-congestion-fast34`, `make fast34-spare-plan` | release 3.4's layout picture, congestion map and spare group table |
 | `make handoff RELEASE=3.2`, `make check-handoff-3.2`, `make check-pins-3.2` | release 3.2's hand-off views and pins against release 3.0's |
 | `make fast32-function` | release 3.2's function checks: bench at 8 ns, coverage, mutants |
 | `make picture-fast32`, `make picture-congestion-fast32`, `make fast32-spare-plan` | release 3.2's layout picture, congestion map and spare group table |
