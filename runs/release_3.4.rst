@@ -160,8 +160,8 @@ passed every clock at both corners (``clk_core`` 1.914 to 2.598 ns at the slow c
 with the SRAM clock pins; ``clk_ro`` 1.916 to 2.186 ns), the spare reach passed 36 of 36 (worst
 264.2 um, u_calib's nor3), the floorplan check 86 of 86 (utilization 81.3%, 81.0% of the rows outside
 the regions against the target of 0.82), the pin places 229 of 229 equal to release 3.0's, the scan
-shift through all 8 chains and the four-state check on the RTL and the final netlist. Each bad
-input failed its check.
+shift through all 8 chains, the four-state check on the RTL and the final netlist, and ``make
+check-handoff-3.4`` (LEF outline and pins equal to release 3.0's). Each bad input failed its check.
 
 Not run: the DRC with the kit's extra rules, ``make signoff`` on a clean clone with its recorded row,
 and the release run, which needs that row.

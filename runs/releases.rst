@@ -328,7 +328,8 @@ those of commit 4462dbb.
   in two parts on that DEF, passed them all but the goals, which need the bench's figures of the
   function run beside it; the function run passed separately. ``make signoff`` with the DRC, its
   recorded row and the release run on clean clones have not run yet.
-- ``make check-handoff-3.4`` passed on the second layout (DEF 77100dd0), whose pins are the same.
+- ``make check-handoff-3.4`` passed on the working build: the LEF outline and the 229 signal pins and
+  two supply pins equal release 3.0's, and the moved-pin copy failed.
 
 Not run
 -------
