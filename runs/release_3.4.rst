@@ -153,7 +153,9 @@ more proved equivalent) and control 70.0% (14 of 20, the bar): survivors 9 and 1
 stuck at 1 in ``u_cfg_cross``), 22 (the merge hold's page test of the second entry below the hit's
 page), 95 (the slot move into ``slot_entry`` stuck at 0), 102 (one entry's field write stuck at 1
 for its late flag), 104 and 108 (one entry's field write stuck for its one-page flag) and 106
-(``is_hit`` stuck at 1 in a slot's load enable).
+(``is_hit`` stuck at 1 in a slot's load enable). The link case then gained 22 clusters open at once,
+ten with late hits, which fail with one entry's late flag written in every cycle; CI's run on a
+clean clone of 56a9a09 with it gave 93.3% and control 75.0%, with 102 caught.
 
 The own checks on the third layout, with that run's extraction where they need one: the clock check
 passed every clock at both corners (``clk_core`` 1.914 to 2.598 ns at the slow corner, skew 0.684 ns

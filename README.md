@@ -32,14 +32,15 @@ SRAM clock pins is 0.684 ns and the spare reach 264.2 um. `make fast34` builds r
 d686d94c... from the flow inputs of commit 4462dbb, with every earlier release rebuilt to its own DEF.
 On that DEF every sign-off check but the DRC passed, in parts, and every own check passed (run record
 "Release 3.4"). **Release 3.4 is not signed off**: the whole `make signoff` with the DRC and its
-recorded row, and the release run, on clean clones, are still to run. CI passed 10 of 10 in 23 min
-on a clean clone of 4462dbb. The figures below come from those runs on DEF d686d94c.
+recorded row, and the release run, on clean clones, are still to run. CI passed 10 of 10 in 22 min
+on a clean clone of 56a9a09. The figures below come from those runs on DEF d686d94c, the mutants
+and coverage from that CI run.
 
 | figure | limit | release 3.4 | release 3.3 |
 |---|---|---|---|
 | groups of four / five hits (merge_wide case) | 0.99 hit per core cycle | 1.000 / 1.000 | 0.669 / 0.623 (fail) |
 | two-part clusters (merge_rate case) | 0.99 hit per core cycle | 1.000 | 1.000 |
-| bench runs, coverage lines / branches, mutants (control) | 85% (70%) mutants | 12 of 12, 100% / 97.9%, 93.3% (70.0%) | 12 of 12, 100% / 98.1%, 90.0% (85.0%) |
+| bench runs, coverage lines / branches, mutants (control) | 85% (70%) mutants | 12 of 12, 100% / 97.9%, 93.3% (75.0%) | 12 of 12, 100% / 98.1%, 90.0% (85.0%) |
 | func setup, slow with OCV | >= 0 | +0.080 ns | +0.025 ns |
 | hold, slow and fast | >= 0 | +0.110 ns | +0.090 ns |
 | output capacitance, slew, fanout | the limits | met | met |
@@ -238,18 +239,18 @@ and 0.88.
   the classifier's divider stages leave synthesis about 0.8 ns long and rely on the flow's repair.
 - No bench run merges while the serializer holds `evt_ready` low, the case in which a merge borrows
   the classifier's port from an offered entry (design review, U7).
-- CI took 23 min on a clean clone of 4462dbb (10 of 10 passed), most of it in the mutant runs,
-  whose bench takes 79 to 82 s against the 40 s that keeps them fast. Its mutant draw scores 93.3%
-  (control 70.0%, exactly the bar) with survivors 9 and control 109 (`u_cfg_cross.req_sync` stuck at
-  1 for the access address and data), 22 (the merge hold's page test of the second entry below the
-  hit's page stuck at 0; by reasoning it changes no record, since the hold it drops follows a merge
-  to a page difference of exactly 2, from which the next two hits cannot reach the stop at 4),
-  control 95 (a merge's slot move into `slot_entry` stuck at 0, which the link case's slot-move and
-  hand-over groups do not catch either), control 102 (entry 15's field write stuck at 1 for its late
-  flag), control 104 and 108 (entries 4 and 18's field writes stuck for their one-page flags) and
-  control 106 (`is_hit` stuck at 1 in a slot's load enable). No run keeps 16 entries open with late
-  hits among them, and the one-page flag changes only the holds of merges with parts across a page
-  boundary, which no run sends. These survivors have no better test yet and were not proved.
+- CI took 22 min on a clean clone of 56a9a09 (10 of 10 passed), most of it in the mutant runs,
+  whose bench takes about 80 s against the 40 s that keeps them fast. Its mutant draw scores 93.3%
+  (control 75.0%) with survivors 9 and control 109 (`u_cfg_cross.req_sync` stuck at 1 for the access
+  address and data), 22 (the merge hold's page test of the second entry below the hit's page stuck
+  at 0; by reasoning it changes no record, since the hold it drops follows a merge to a page
+  difference of exactly 2, from which the next two hits cannot reach the stop at 4), control 95 (a
+  merge's slot move into `slot_entry` stuck at 0, which the link case's slot-move and hand-over
+  groups do not catch either), control 104 and 108 (entries 4 and 18's field writes stuck for their
+  one-page flags) and control 106 (`is_hit` stuck at 1 in a slot's load enable). The one-page flag
+  changes only the holds of merges with parts across a page boundary, which no run sends. These
+  survivors have no better test yet and were not proved. Control 102 (an entry's late flag written in
+  every cycle) survived until the link case gained 22 clusters open at once with late hits.
 - CI places release 3.4's flow with the pins of the gap rules, since release 3.0's routed layout is
   not built there, so CI's placement is not the release's.
 - Release 1.4's hand-off views were checked on a clean clone only in this release's work, and no
